@@ -1,0 +1,516 @@
+.. ----------------------------------------------------------------------
+.. interface.rst   Ottawa-STK ports, formats, protocol and registers
+.. ----------------------------------------------------------------------
+
+=====================================
+Ottawa-STK interface specification
+=====================================
+
+Ottawa-STK is the stack-trunk block of a stackable Ethernet switch chip. It
+takes cells from the switch core, numbers them per destination stream and
+sends them over two links of two lanes each. It receives the peer's cells on
+the same four lanes, puts them back in sequence per stream and hands them to
+the switch core. This document gives everything that can be seen at the ports
+and registers. The block is verified against it.
+
+1. Ports
+========
+
+The top module is ``ottawa_stk`` with one parameter, ``NUM_STREAMS``
+(default 64, one of 8, 16, 32 or 64). All ports are listed below. Directions
+are seen from the block.
+
+.. table:: Ports
+
+   ===================== ====== ======= ================ ===================================
+   Port                  Dir    Width   Clock            Function
+   ===================== ====== ======= ================ ===================================
+   ``core_clk``          in     1                        core clock, 1.475 GHz
+   ``core_rst_n``        in     1       async            core reset, active low
+   ``cell_in_valid``     in     1       ``core_clk``     transmit cell offered
+   ``cell_in_ready``     out    1       ``core_clk``     transmit cell taken
+   ``cell_in_data``      in     576     ``core_clk``     transmit cell
+   ``cell_out_valid``    out    1       ``core_clk``     receive cell offered
+   ``cell_out_ready``    in     1       ``core_clk``     receive cell taken
+   ``cell_out_data``     out    576     ``core_clk``     receive cell
+   ``rx_clkN``           in     1                        lane N receive clock, 830.08 MHz
+   ``rx_rst_nN``         in     1       async            lane N reset, active low
+   ``laneN_rx_valid``    in     1       ``rx_clkN``      lane N word present
+   ``laneN_rx_data``     in     64      ``rx_clkN``      lane N word
+   ``tx_clk``            in     1                        transmit clock, 830.08 MHz
+   ``tx_rst_n``          in     1       async            transmit reset, active low
+   ``laneN_tx_valid``    out    1       ``tx_clk``       lane N word present
+   ``laneN_tx_data``     out    64      ``tx_clk``       lane N word
+   ``reg_req``           in     1       async            register request
+   ``reg_write``         in     1       async            1 for a write
+   ``reg_addr``          in     16      async            byte address
+   ``reg_wdata``         in     32      async            write data
+   ``reg_ack``           out    1       ``core_clk``     register acknowledge
+   ``reg_rdata``         out    32      ``core_clk``     read data
+   ``scan_en``           in     1                        scan shift enable
+   ``scan_in``           in     21                       scan chain inputs
+   ``scan_out``          out    21                       scan chain outputs
+   ===================== ====== ======= ================ ===================================
+
+N runs from 0 to 3. Link 0 uses lanes 0 and 1, and link 1 uses lanes 2 and 3.
+The lower-numbered lane of a link is its first lane. In functional mode
+``scan_en`` is 0.
+
+2. Clocks and resets
+====================
+
+The six clocks are asynchronous to each other. Every reset input is asserted
+and released asynchronously. Inside the block each reset passes a two-stage
+synchronizer in its own domain, so a clock must run while its reset is
+asserted.
+
+.. table:: Effect of each reset alone
+
+   ================= ============== ===================================================================
+   Reset             Minimum length Effect
+   ================= ============== ===================================================================
+   ``core_rst_n``    20 ns          clears all core-domain state, empties every two-clock FIFO, holds
+                                    ``cell_in_ready``, ``cell_out_valid`` low and delays ``reg_ack``;
+                                    after release the block restarts the trunk (section 9)
+   ``rx_rst_nN``     20 ns          empties lane N's elastic buffer; the link of lane N leaves service
+                                    until its lanes realign and the peer's markers qualify again
+   ``tx_rst_n``      20 ns          empties all four lane FIFOs and drives ``laneN_tx_valid`` low; both
+                                    links leave service, and each framer starts with a marker when the
+                                    reset ends
+   ================= ============== ===================================================================
+
+The minimum length covers the two-stage synchronizer in the reset's own
+domain, the transfer of the FIFO side reset into the other domain through a
+second synchronizer (three cycles of the slower clock, 3.6 ns), and margin for
+a stopped pipeline stage. 20 ns is 16.6 periods of the 1204.7 ps clocks and
+29.5 periods of ``core_clk``.
+
+Each two-clock FIFO is reset as one unit. While either side's reset is
+asserted, both pointers and both pointer synchronizers are held at zero, and
+the write side discards words. A link is out of service until both sides of
+all its FIFOs are out of reset. No port accepts a transfer while the logic
+behind it is in reset: ``cell_in_ready`` and ``cell_out_valid`` are low during
+``core_rst_n`` and until the restart opens the trunk, and lane words arriving
+during ``core_rst_n`` or ``rx_rst_nN`` are discarded.
+
+The register handshake is not cleared by ``core_rst_n`` (section 10.1).
+
+3. Cell format
+==============
+
+A cell is 576 bits. Bits 575 to 512 are the header and bits 511 to 0 the
+payload. The block reads two header fields and passes all other bits
+unchanged.
+
+.. table:: Header fields
+
+   ============ ============= ==========================================================
+   Field        Cell bits     Meaning
+   ============ ============= ==========================================================
+   ``stream``   517 to 512    destination module on transmit, source stream on receive
+   ``sequence`` 540 to 520    per-stream sequence number, written by the stamper
+   ============ ============= ==========================================================
+
+The stream index used inside the block is the low log2(``NUM_STREAMS``) bits
+of ``stream``. The stamper overwrites ``sequence`` and leaves every other bit
+of the transmitted cell as it was received. A received cell is delivered with
+its 576 bits exactly as the peer sent them.
+
+4. Transmit path
+================
+
+4.1 Input and stamping
+----------------------
+
+A cell is taken in each cycle in which ``cell_in_valid`` and ``cell_in_ready``
+are both high. ``cell_in_ready`` does not depend on ``cell_in_valid`` in the
+same cycle. The bus can take one cell per cycle while the stages behind it
+have room. ``cell_in_ready`` is low while the trunk is not open (section 9).
+
+Each accepted cell of stream ``s`` gets the stream's next sequence number,
+which starts at 0 after every restart and increases by one per cell, modulo
+2^21. A cell is admitted only while its stream has fewer than 16 cells in
+flight, where the in-flight count is cells stamped minus the peer's freed
+count for the stream, both modulo 32 (section 8.2). A cell that is not admitted
+waits at the head of the input and stops the bus, so a stream at its limit
+holds back the cells behind it. Cells leave the stamper in the order they were
+taken.
+
+4.2 Sprayer and links
+---------------------
+
+The sprayer hands each cell to the next link in round-robin order that is in
+service and holds peer credit (section 8.1). It waits for that link's framer
+to take the cell. A link that is not in service or lacks credit is passed
+over. With no link in service, cells wait in the sprayer. The order of cells
+of one stream on one link is their stamp order.
+
+4.3 Framer
+----------
+
+Each link has a framer. It writes a ten-word frame (section 6) two words per
+core cycle, even words to the link's first lane and odd words to its second
+lane, into the lane FIFOs. When it has no cell it writes an idle frame, but
+only when its lane FIFOs would otherwise run dry, so a new cell waits behind at
+most about four queued words. The sent, consumed and token fields are taken
+from the state of the cycle in which the frame's control word is formed.
+
+Every ``MARKER_INTERVAL`` frames the framer writes one marker word into both
+lanes of the link at the same position, and it writes a marker first after
+``tx_rst_n`` or ``core_rst_n`` ends. The lane word stream of each lane is
+therefore a marker followed by 5 x ``MARKER_INTERVAL`` frame words, repeated.
+
+4.4 Lane FIFO and lane outputs
+------------------------------
+
+Each lane has an eight-word FIFO written in ``core_clk`` and read in
+``tx_clk``. ``laneN_tx_valid`` and ``laneN_tx_data`` are registers in
+``tx_clk``. A word is sent in each ``tx_clk`` cycle in which the FIFO holds
+one, so in normal operation ``laneN_tx_valid`` stays high. The peer takes a
+word in every ``rx_clk`` cycle with valid high.
+
+5. Lane and frame timing
+========================
+
+One lane carries one 64-bit word per 1204.7 ps. A frame occupies five words on
+each lane of its link, which is 6.02 ns or 8.88 core cycles. With two links
+the trunk carries one cell per 4.44 core cycles before markers, and
+4.44 x (5M + 1) / 5M with one marker per M frames (4.456 at the reset value
+64).
+
+6. Lane word formats
+====================
+
+6.1 Frame
+---------
+
+A frame has ten 64-bit words, w0 to w9. The first lane of the link carries
+w0, w2, w4, w6 and w8 and the second lane w1, w3, w5, w7 and w9, so that w0
+and w1 are at the same position on the two lanes.
+
+.. table:: Frame words
+
+   ======= ============================== ======================================
+   Word    Cell frame                     Idle frame
+   ======= ============================== ======================================
+   w0      control (63:32), CRC (31:0)    control (63:32), CRC (31:0)
+   w1      cell bits 575 to 512 (header)  position record
+   w2..w9  cell bits 64k+63 to 64k for    zero
+           k = 0 to 7 in w(k+2)
+   ======= ============================== ======================================
+
+The CRC is CRC-32 with polynomial 0x04C11DB7, initial value 0xFFFFFFFF, no
+bit reflection and no final inversion, over the 608 bits w0[63:32], w1, w2,
+..., w9, each word taken from bit 63 down to bit 0. A frame whose CRC does not
+match, or whose kind is neither cell nor idle, is dropped and counted in
+``CRC_ERRORS`` of its link.
+
+.. table:: Control word, w0 bits 63 to 32
+
+   ======== ============ ==========================================================
+   Bits     Field        Meaning
+   ======== ============ ==========================================================
+   63:60    kind         4'h5 cell frame, 4'hA idle frame
+   59:52    sent         cell frames sent on this link, modulo 256, this one included
+   51:44    consumed     cell frames of the peer consumed on this link, modulo 256
+   43:38    token stream stream of the token record
+   37:33    token freed  that stream's freed count, modulo 32
+   32       zero
+   ======== ============ ==========================================================
+
+.. table:: Position record, w1 of an idle frame
+
+   ======== ============ ==========================================================
+   Bits     Field        Meaning
+   ======== ============ ==========================================================
+   63       present      1 when the record holds a stream
+   5:0      stream       stream of the record
+   12:8     next         low five bits of the stream's next sequence number
+                         after its last cell handed to a framer
+   others   zero
+   ======== ============ ==========================================================
+
+6.2 Marker
+----------
+
+.. table:: Marker word
+
+   ======== ============ ==========================================================
+   Bits     Field        Meaning
+   ======== ============ ==========================================================
+   63:56    code         8'hC5
+   55:54    lane         sender's lane number, 0 to 3
+   53       aligned      sender's receive side of this link is aligned
+   52       restarting   sender is restarting (section 9)
+   51:44    epoch        sender's epoch, 0 while none is chosen
+   43       accept       sender accepts cells of its epoch (section 9)
+   42:8     zero
+   7:0      CRC-8        polynomial 0x07, initial 0x00, over bits 63:8 from bit 63 down
+   ======== ============ ==========================================================
+
+A good marker has code 8'hC5, a matching CRC-8, and a lane number whose low
+bit equals the receiving lane's position in its link (0 for the first lane).
+
+7. Receive path
+===============
+
+7.1 Elastic buffer, lock and deskew
+-----------------------------------
+
+Each lane's valid words are written into its elastic buffer in ``rx_clkN``
+and read in ``core_clk``. The buffer holds 64 words, enough for 32 words of
+lane skew. A word arriving when the buffer is full is discarded.
+
+A link aligns its lanes in this sequence:
+
+1. Each lane hunts for a good marker, discarding the words before it.
+2. A lane that has found one holds. When both lanes hold, the two markers are
+   taken as the same position and the lanes are read in pairs from then on.
+   If the leading lane's buffer fills to 48 words before the other lane finds
+   its marker, both lanes hunt again.
+3. The position 5 x ``MARKER_INTERVAL`` words after a marker is the next marker
+   slot. The word pair between slots forms frames of five pairs each. The link
+   is aligned once two consecutive marker slots hold a good marker on at least
+   one lane.
+4. An aligned link hunts again after two consecutive marker slots with no good
+   marker on either lane, or after eight consecutive frames that fail their
+   CRC.
+
+``MARKER_INTERVAL`` must be equal at both ends of a link. A single bit error in
+a marker or frame never takes the link out of alignment.
+
+7.2 Qualified marker view
+-------------------------
+
+For each link the block keeps the peer's qualified view: aligned, restarting,
+epoch and accept. A new value of these four fields is taken only when both
+lanes show it in good markers at two consecutive marker slots. The view is
+cleared (aligned 0, restarting 0, epoch 0, accept 0) while the link is not
+aligned and while any FIFO of the link is in reset.
+
+A link is in service when it is aligned, the view shows aligned 1, the view's
+epoch equals the block's own epoch, the view shows accept 1, the block is open
+(section 9) and no FIFO of the link is in reset.
+
+7.3 Frame check and window
+--------------------------
+
+Each checked frame updates the link's consumed count to the frame's sent
+field, cell and idle frames alike, so frames lost on the link are consumed by
+the jump. The token record of every checked frame, and the position record of
+an idle frame, are used only while the link's view shows the block's own epoch
+and accept 1.
+
+A checked cell frame is discarded and counted in ``DISCARDS`` while the block
+does not accept (section 9). Otherwise the cell of stream ``s`` with sequence ``q`` is compared
+with the stream's head ``h`` (the next expected sequence), with
+``d = (q - h) mod 2^21``:
+
+.. table:: Window check
+
+   =================== ===================================================
+   Condition           Outcome
+   =================== ===================================================
+   d < 16, slot free   stored in slot ``q[3:0]``; bank ``q[1:0]``, row
+                       {``s``, ``q[3:2]``} of the reorder buffer
+   d < 16, slot full   dropped and counted in ``LATE_DROPS``
+   16 <= d < 2^20      dropped and counted in ``OVERRUN_DROPS``
+   d >= 2^20           dropped and counted in ``LATE_DROPS``
+   =================== ===================================================
+
+An arrival and a head move of the same stream in one cycle are resolved
+against the moved head, so a cell whose sequence is skipped in that cycle is
+dropped as late.
+
+7.4 Release and skip
+--------------------
+
+A stream's head is released when its slot is full. When the head slot is empty
+and a gap is shown, the stream's loss timer runs. A gap is shown by a stored
+later cell of the stream, or by a position record whose ``next`` lies 1 to 16
+ahead of the head modulo 32. The timer counts ticks of a shared 16-cycle
+prescaler, restarts whenever the head moves, and when it reaches
+``LOSS_TIMEOUT`` the head is skipped: it advances by one, and the skip is
+counted in the stream's ``SKIPPED`` counter. A skip therefore comes between
+16 x (``LOSS_TIMEOUT`` - 1) and 16 x ``LOSS_TIMEOUT`` + 16 core cycles after the
+gap is shown. One release or skip is made per core cycle over all streams,
+and each release or skip adds one to the stream's freed count. Every released
+cell is counted in the stream's ``DELIVERED`` counter.
+
+Cells of one stream leave in sequence order. The order between streams is
+free.
+
+7.5 Output
+----------
+
+``cell_out_valid`` stays high with ``cell_out_data`` stable until the cell is
+taken in a cycle with ``cell_out_ready`` high. The bus moves one cell per
+cycle while ``cell_out_ready`` is high and cells are ready. No cell is lost
+while ``cell_out_ready`` is low, for any length of time.
+
+7.6 Latency
+-----------
+
+An in-order cell (its stream's head, with an empty output path) reaches
+``cell_out_valid`` at most 12 core cycles after its frame's last word pair
+leaves deskew. Measured from the lane inputs, the front end adds at most 2
+``rx_clk`` periods and 6 core cycles, so the bound is 2 x 1204.7 ps + 18 core
+cycles from the ``rx_clk`` edge that samples the later of the frame's two last
+words (w8, w9).
+
+8. Flow control
+===============
+
+8.1 Link credit
+---------------
+
+Credit is counted in frames per link. A link holds credit while
+(sent - peer consumed) mod 256 is below ``LINK_CREDIT``, where peer consumed
+is the consumed field of the last checked frame on the same link. Only cell
+frames need credit, and idle frames and markers are always sent.
+
+8.2 Stream tokens
+-----------------
+
+The receiver's freed count of a stream is the number of its releases and
+skips since the restart, modulo 32. A token record carries a stream and its
+freed count. The framer that forms a control word takes the record of the
+next stream, in rotation, whose freed count changed since its last record,
+or, when none has, of the next stream in rotation. The sender replaces its
+copy of the stream's freed count with the record's, so a lost or repeated
+record is corrected by the next one.
+
+8.3 Position records
+--------------------
+
+An idle frame carries a position record for the next stream in rotation that
+has cells in flight, giving the low five bits of the sequence that follows the
+stream's last cell handed to a framer. A cell still waiting for a link is
+never covered. With no stream in flight, ``present`` is 0.
+
+8.4 Round trip and the single-stream bound
+------------------------------------------
+
+One stream alone is limited to 16 cells per round trip of its tokens. With no
+delay outside the block, the round trip is about 25 core cycles of transmit
+path, 15 of receive path to the release, 16 of waiting for the peer's next
+control word and 20 of the returning frame and its check, about 78 core
+cycles in all. One stream therefore reaches about 4.9 core cycles per cell,
+and never less than 4.44. A single-stream run at the reset values must reach
+5.5 core cycles per cell or better. The throughput goals are measured with
+traffic over all streams.
+
+9. Restart
+==========
+
+Each end holds an epoch (8 bits), a restarting flag and an open flag. A core
+reset clears all three.
+
+1. An end leaving reset is restarting with epoch 0. It clears its sequence
+   memory with 64 writes and sends markers with restarting 1.
+2. A restarting end that has chosen an epoch leaves restarting when a link's
+   view shows the peer with that same epoch, restarting or not.
+3. Otherwise a restarting end that sees, in a link's view, a peer that is not
+   restarting with epoch P takes epoch P + 1 (255 is followed by 1, since 0
+   means none), and one that sees a restarting
+   peer takes epoch 1, whatever it chose before.
+4. An end that is not restarting and sees the peer restarting closes its input
+   and stops sending cell frames. When it then sees the peer's epoch one step
+   ahead of its own, it clears its stream state, sequence numbers, freed counts
+   and in-flight counts, clears its sequence memory and takes that epoch. A
+   restarting peer with an epoch other than 0, its own or its own plus one
+   sends the end into restarting itself (step 1 without the reset).
+5. An end sets accept in its markers once it is not restarting and its
+   sequence memory is cleared. It opens (``cell_in_ready`` may rise) when every
+   aligned link whose view shows aligned 1 also shows its epoch with accept 1,
+   at least one link does, and no link's view shows the peer restarting.
+
+Only aligned links count, so the trunk restarts and runs on one link while the
+other is down. A link that aligns later carries cells only once its view shows
+the current epoch with accept. Cell frames are sent only while open, and cell
+frames received while the end does not accept are discarded. An end accepts
+before it opens, so the first cells of the peer are kept.
+
+10. Registers
+=============
+
+10.1 Register port
+------------------
+
+The port is a four-phase handshake from an asynchronous domain. The manager
+holds ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable while ``reg_req`` is
+high and for 2 ns before it rises. The block synchronizes ``reg_req`` into
+``core_clk``, samples the request two core cycles after the synchronized
+``reg_req`` first rises, performs the access, loads ``reg_rdata`` and raises
+``reg_ack`` four core cycles after ``reg_rdata`` is stable. ``reg_ack`` and
+``reg_rdata`` stay until the synchronized ``reg_req`` falls, and ``reg_ack``
+then falls.
+
+The handshake state is cleared only while the synchronized ``reg_req`` is low,
+never by ``core_rst_n``. A request that is pending when ``core_rst_n`` is
+asserted is performed once, after the core domain leaves reset, and then
+acknowledged. A request already acknowledged keeps ``reg_ack`` and
+``reg_rdata`` until ``reg_req`` falls. Every request is acknowledged exactly
+once.
+
+10.2 Register map
+-----------------
+
+Addresses are byte addresses of 32-bit registers. Reads of unmapped addresses
+return 0 and writes to them or to read-only registers are ignored, and all are
+acknowledged. Bits not listed read 0. Every register returns to its reset
+value on ``core_rst_n``. Counters wrap.
+
+.. table:: Register map
+
+   ========== =================== ===== ============ =============================================
+   Address    Name                Access Reset       Content
+   ========== =================== ===== ============ =============================================
+   0x0000     ``ID``              RO    see content  31:16 0x0571, 15:8 0x01, 7:0 ``NUM_STREAMS``
+   0x0004     ``MARKER_INTERVAL`` RW    64           7:0 frames per marker; below 4 acts as 4
+   0x0008     ``LINK_CREDIT``     RW    24           6:0 credit per link in frames
+   0x000C     ``LOSS_TIMEOUT``    RW    64           7:0 loss time in 16-cycle ticks; 0 acts as 1
+   0x0010     ``STATUS``          RO    0            0 link 0 aligned, 1 link 1 aligned,
+                                                     2 link 0 in service, 3 link 1 in service,
+                                                     4 restarting, 5 open, 6 accept,
+                                                     15:8 epoch
+   0x0020     ``CRC_ERRORS0``     RO    0            frames of link 0 dropped by the check
+   0x0024     ``CRC_ERRORS1``     RO    0            frames of link 1 dropped by the check
+   0x0028     ``LATE_DROPS``      RO    0            cells dropped as late or repeated
+   0x002C     ``OVERRUN_DROPS``   RO    0            cells dropped beyond the window
+   0x0030     ``DISCARDS``        RO    0            cell frames discarded while not accepting
+   0x1000+8s  ``DELIVERED[s]``    RO    0            bits 31:0 of stream s's delivered cells
+   0x1004+8s                                         bits 63:32, from the hold register
+   0x2000+8s  ``SKIPPED[s]``      RO    0            bits 31:0 of stream s's skipped cells
+   0x2004+8s                                         bits 63:32, from the hold register
+   ========== =================== ===== ============ =============================================
+
+A read of a low word of ``DELIVERED`` or ``SKIPPED`` returns bits 31:0 and
+loads bits 63:32 of the same counter into a hold register, which a read of any
+high word returns. The per-stream counters are cleared by 64 writes after each
+``core_rst_n``; a counter read in that time is acknowledged once the clear has
+passed its stream.
+
+11. Requests that meet
+======================
+
+The table gives the outcome wherever two requests can meet on one address or
+resource.
+
+.. table:: Outcomes of simultaneous requests
+
+   =============================================== =========================================================
+   Requests                                        Outcome
+   =============================================== =========================================================
+   register read of a stream counter and a         the read returns the count before or after it; the
+   release or skip of that stream                  order is free
+   write of ``MARKER_INTERVAL``, ``LINK_CREDIT``   used from the next frame, credit decision or timer
+   or ``LOSS_TIMEOUT`` while in use                tick; a frame being sent keeps its marker count
+   cells of both links checked in one cycle        both are written, one per cycle, in a free order
+   arrival and release or skip of one stream in    the arrival is checked against the moved head
+   one cycle
+   write and read of one reorder-buffer bank in    the write goes first and the read waits
+   one cycle
+   two framers forming control words in one cycle  they may carry the same token record
+   an accepted cell and a restart in one cycle     the cell is discarded by the restart
+   =============================================== =========================================================
