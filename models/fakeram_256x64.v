@@ -1,0 +1,27 @@
+// ----------------------------------------------------------------------
+// fakeram_256x64.v   Simulation model of the fakeram_256x64 macro
+// ----------------------------------------------------------------------
+
+module fakeram_256x64 (
+  output reg  [63:0] rd_out,
+  input  wire [7:0] addr_in,
+  input  wire         we_in,
+  input  wire [63:0] wd_in,
+  input  wire         clk,
+  input  wire         ce_in
+);
+
+  reg [63:0] mem [0:255];
+
+  // Write replaces the word, and read data show the old contents
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {64{1'bx}};
+    end
+  end
+
+endmodule
