@@ -1,0 +1,546 @@
+// ----------------------------------------------------------------------
+// stk_stamper.sv   Sequence stamping and stream window admission
+// ----------------------------------------------------------------------
+
+module stk_stamper #(
+  parameter int NUM_STREAMS = 64
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+  input  logic                   restart_clear,
+  output logic                   seq_clear_done,
+  // input stage
+  input  logic                   in_valid,
+  input  logic [575:0]           in_cell,
+  output logic                   take,
+  // freed counts from the peer
+  input  logic [1:0]             token_valid,
+  input  logic [1:0][5:0]        token_stream,
+  input  logic [1:0][4:0]        token_freed,
+  // stamped cells
+  output logic                   head_valid,
+  output logic [575:0]           head_cell,
+  output logic [31:0]            head_crc,
+  output logic [4:0]             head_next,
+  input  logic                   pop,
+  output logic [NUM_STREAMS-1:0] in_flight
+);
+
+  import stk_pkg::*;
+
+  localparam int INDEX_BITS = (NUM_STREAMS > 32) ? 6 :
+                              (NUM_STREAMS > 16) ? 5 :
+                              (NUM_STREAMS > 8)  ? 4 : 3;
+  localparam int SEQ_MSB    = SEQUENCE_LSB + SEQUENCE_BITS - 1;
+  localparam int SLOTS      = 4;
+  localparam int BUFFERS    = 4;
+
+  typedef logic [INDEX_BITS-1:0]    index_t;
+  typedef logic [SEQUENCE_BITS-1:0] sequence_t;
+
+  // ----------------------------------------------------------------------
+  // Freed count records
+  // ----------------------------------------------------------------------
+
+  logic [1:0]       token_valid_q;
+  index_t [1:0]     token_index;
+  logic [1:0][4:0]  token_freed_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart_clear)
+      token_valid_q <= 2'b00;
+    else
+      token_valid_q <= token_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    token_index[0] <= token_stream[0][INDEX_BITS-1:0];
+    token_index[1] <= token_stream[1][INDEX_BITS-1:0];
+    token_freed_q  <= token_freed;
+  end
+
+  // ----------------------------------------------------------------------
+  // Stamped and freed counts per stream
+  // ----------------------------------------------------------------------
+
+  logic [4:0] stamped_q [NUM_STREAMS];
+  logic [4:0] freed_q   [NUM_STREAMS];
+  logic       admit;
+  index_t     a_index;
+
+  for (genvar stream = 0; stream < NUM_STREAMS; stream++) begin : g_stream
+    always_ff @(posedge clk) begin
+      if (!rst_n || restart_clear) begin
+        stamped_q[stream] <= 5'd0;
+        freed_q[stream]   <= 5'd0;
+      end else begin
+        if (admit && a_index == index_t'(stream))
+          stamped_q[stream] <= stamped_q[stream] + 5'd1;
+        if (token_valid_q[1] && token_index[1] == index_t'(stream))
+          freed_q[stream] <= token_freed_q[1];
+        else if (token_valid_q[0] && token_index[0] == index_t'(stream))
+          freed_q[stream] <= token_freed_q[0];
+      end
+    end
+
+    assign in_flight[stream] = stamped_q[stream] != freed_q[stream];
+  end
+
+  // ----------------------------------------------------------------------
+  // Admission stage
+  // ----------------------------------------------------------------------
+
+  // The counts of the input cell's stream are selected one cycle ahead.
+  // The cell ahead of it may be admitted at the same edge, which the
+  // selected count misses, so that case is kept in a_bump. a_base is the
+  // in-flight count without it, and follows every freed record of the
+  // stream while the cell waits.
+  logic         a_valid;
+  logic [575:SEQ_MSB+1]    a_upper;
+  logic [SEQUENCE_LSB-1:0] a_lower;
+  logic [4:0]   a_stamped;
+  logic [4:0]   a_base;
+  logic         a_bump;
+  logic [8:0][31:0] a_share;
+  logic         a_clock;
+
+  index_t       in_index;
+  logic [4:0]   in_stamped;
+  logic [4:0]   in_freed;
+  logic [8:0][31:0] in_share;
+  logic         window_open;
+  logic         buffer_space;
+  logic         slot_free;
+  logic         clear_active_q;
+
+  assign in_index   = in_cell[STREAM_LSB +: INDEX_BITS];
+  assign in_stamped = stamped_q[in_index];
+
+  always_comb begin
+    if (token_valid_q[1] && token_index[1] == in_index)
+      in_freed = token_freed_q[1];
+    else if (token_valid_q[0] && token_index[0] == in_index)
+      in_freed = token_freed_q[0];
+    else
+      in_freed = freed_q[in_index];
+  end
+
+  // Cell CRC shares. The input stage passes the sequence field as zero,
+  // and the stamp adds its share later.
+  for (genvar word = 0; word < 9; word++) begin : g_share
+    stk_tx_crc #(.WIDTH(WORD_BITS), .CELL_LSB(WORD_BITS * word)) u_share (
+      .data (in_cell[WORD_BITS*word +: WORD_BITS]),
+      .crc  (in_share[word])
+    );
+  end
+
+  assign take = in_valid && (!a_valid || admit) && !restart_clear;
+
+  stk_clock_gate u_a_gate (
+    .clk     (clk),
+    .enable  (take),
+    .scan_en (scan_en),
+    .gclk    (a_clock)
+  );
+
+  always_ff @(posedge a_clock) begin
+    a_upper <= in_cell[575:SEQ_MSB+1];
+    a_lower <= in_cell[SEQUENCE_LSB-1:0];
+    a_share <= in_share;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart_clear)
+      a_valid <= 1'b0;
+    else if (take)
+      a_valid <= 1'b1;
+    else if (admit)
+      a_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      a_index   <= in_index;
+      a_stamped <= in_stamped;
+      a_base    <= in_stamped - in_freed;
+      a_bump    <= admit && a_index == in_index;
+    end else if (token_valid_q[1] && token_index[1] == a_index) begin
+      a_base    <= a_stamped - token_freed_q[1];
+    end else if (token_valid_q[0] && token_index[0] == a_index) begin
+      a_base    <= a_stamped - token_freed_q[0];
+    end
+  end
+
+  // In flight below 16, with the bump: a_base is below 15, or is 31
+  always_comb begin
+    if (a_bump)
+      window_open = (!a_base[4] && a_base != 5'd15) || a_base == 5'd31;
+    else
+      window_open = !a_base[4];
+  end
+
+  assign admit = a_valid && window_open && slot_free && buffer_space &&
+                 !clear_active_q && !restart_clear;
+
+  // ----------------------------------------------------------------------
+  // Cell slots
+  // ----------------------------------------------------------------------
+
+  logic [575:SEQ_MSB+1] slot_upper [SLOTS];
+  logic [SEQUENCE_LSB-1:0] slot_lower [SLOTS];
+  sequence_t            slot_sequence [SLOTS];
+  logic [31:0]          slot_crc [SLOTS];
+  logic [4:0]           slot_next [SLOTS];
+  logic [SLOTS-1:0]     slot_ready_q;
+  logic [1:0]           slot_head_q;
+  logic [1:0]           slot_tail_q;
+  logic [2:0]           slot_count_q;
+
+  logic                 s3_valid;
+  logic [1:0]           s3_slot;
+  sequence_t            s3_sequence;
+  logic [4:0]           s3_next;
+  logic                 s4_valid;
+  logic [1:0]           s4_slot;
+  logic [31:0]          s4_crc;
+
+  assign slot_free = slot_count_q != 3'(SLOTS);
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic slot_clock;
+
+    stk_clock_gate u_slot_gate (
+      .clk     (clk),
+      .enable  (admit && slot_tail_q == 2'(slot)),
+      .scan_en (scan_en),
+      .gclk    (slot_clock)
+    );
+
+    logic [575:SEQ_MSB+1]    upper_q;
+    logic [SEQUENCE_LSB-1:0] lower_q;
+
+    // The sequence field of a slot is written later, by the stamp.
+    always_ff @(posedge slot_clock) begin
+      upper_q <= a_upper;
+      lower_q <= a_lower;
+    end
+
+    assign slot_upper[slot] = upper_q;
+    assign slot_lower[slot] = lower_q;
+
+    always_ff @(posedge clk) begin
+      if (s3_valid && s3_slot == 2'(slot)) begin
+        slot_sequence[slot] <= s3_sequence;
+        slot_next[slot]     <= s3_next;
+      end
+      if (s4_valid && s4_slot == 2'(slot))
+        slot_crc[slot] <= s4_crc;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || restart_clear)
+        slot_ready_q[slot] <= 1'b0;
+      else if (s4_valid && s4_slot == 2'(slot))
+        slot_ready_q[slot] <= 1'b1;
+      else if (pop && slot_head_q == 2'(slot))
+        slot_ready_q[slot] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart_clear) begin
+      slot_head_q  <= 2'd0;
+      slot_tail_q  <= 2'd0;
+      slot_count_q <= 3'd0;
+    end else begin
+      if (admit)
+        slot_tail_q <= slot_tail_q + 2'd1;
+      if (pop)
+        slot_head_q <= slot_head_q + 2'd1;
+      if (admit && !pop)
+        slot_count_q <= slot_count_q + 3'd1;
+      else if (pop && !admit)
+        slot_count_q <= slot_count_q - 3'd1;
+    end
+  end
+
+  assign head_valid = slot_ready_q[slot_head_q];
+  assign head_cell  = {slot_upper[slot_head_q], slot_sequence[slot_head_q], slot_lower[slot_head_q]};
+  assign head_crc   = slot_crc[slot_head_q];
+  assign head_next  = slot_next[slot_head_q];
+
+  // ----------------------------------------------------------------------
+  // Stamp pipeline
+  // ----------------------------------------------------------------------
+
+  // s1 reads the memory and the write-back buffer, s2 registers the macro
+  // output, s3 picks the newest value and stamps, s4 adds the sequence to
+  // the CRC. The lookup misses the cells in s2 and s3 at that time, so s3
+  // takes their values from the last two stamps (last1 and last2 in s3).
+  // After a gap in s3 only last1 can have been missed.
+  logic                 s1_valid;
+  logic [1:0]           s1_slot;
+  index_t               s1_index;
+  logic [31:0]          s1_crc;
+  logic                 s2_valid;
+  logic [1:0]           s2_slot;
+  index_t               s2_index;
+  logic [31:0]          s2_crc;
+  logic                 s2_hit;
+  sequence_t            s2_hit_value;
+  index_t               s3_index;
+  logic [31:0]          s3_crc;
+  logic                 s3_hit;
+  sequence_t            s3_hit_value;
+  logic                 s3_forward1;
+  logic                 s3_forward2;
+  sequence_t            s4_sequence;
+  logic [31:0]          s4_base_crc;
+  logic [31:0]          sequence_crc;
+
+  logic                 last1_valid;
+  index_t               last1_index;
+  sequence_t            last1_next;
+  sequence_t            last2_next;
+
+  logic [BUFFERS-1:0]   buffer_valid_q;
+  index_t               buffer_index_q [BUFFERS];
+  sequence_t            buffer_value_q [BUFFERS];
+  logic [BUFFERS-1:0]   buffer_match;
+  logic                 lookup_hit;
+  sequence_t            lookup_value;
+
+  sequence_t            memory_q;
+  sequence_t            read_data;
+  sequence_t            stamp_sequence;
+  sequence_t            stamp_next;
+  logic [31:0]          share_sum;
+
+  always_comb begin
+    share_sum = '0;
+    for (int word = 0; word < 9; word++)
+      share_sum = share_sum ^ a_share[word];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart_clear) begin
+      s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
+      s4_valid <= 1'b0;
+    end else begin
+      s1_valid <= admit;
+      s2_valid <= s1_valid;
+      s3_valid <= s2_valid;
+      s4_valid <= s3_valid;
+    end
+  end
+
+  // Stage 1
+  always_ff @(posedge clk) begin
+    s1_slot  <= slot_tail_q;
+    s1_index <= a_index;
+    s1_crc   <= share_sum;
+  end
+
+  always_comb begin
+    lookup_hit   = 1'b0;
+    lookup_value = '0;
+    for (int entry = 0; entry < BUFFERS; entry++) begin
+      buffer_match[entry] = buffer_valid_q[entry] && buffer_index_q[entry] == s1_index;
+      if (buffer_match[entry]) begin
+        lookup_hit   = 1'b1;
+        lookup_value = buffer_value_q[entry];
+      end
+    end
+  end
+
+  // Stage 2
+  always_ff @(posedge clk) begin
+    s2_slot      <= s1_slot;
+    s2_index     <= s1_index;
+    s2_crc       <= s1_crc;
+    s2_hit       <= lookup_hit;
+    s2_hit_value <= lookup_value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (s2_valid)
+      memory_q <= read_data;
+  end
+
+  // Stage 3
+  always_ff @(posedge clk) begin
+    s3_slot      <= s2_slot;
+    s3_index     <= s2_index;
+    s3_crc       <= s2_crc;
+    s3_hit       <= s2_hit;
+    s3_hit_value <= s2_hit_value;
+    if (s3_valid) begin
+      s3_forward1 <= s3_index == s2_index;
+      s3_forward2 <= last1_valid && last1_index == s2_index;
+    end else begin
+      s3_forward1 <= last1_valid && last1_index == s2_index;
+      s3_forward2 <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    if (s3_forward1)
+      stamp_sequence = last1_next;
+    else if (s3_forward2)
+      stamp_sequence = last2_next;
+    else if (s3_hit)
+      stamp_sequence = s3_hit_value;
+    else
+      stamp_sequence = memory_q;
+  end
+
+  assign stamp_next  = stamp_sequence + sequence_t'(1);
+  assign s3_sequence = stamp_sequence;
+  assign s3_next     = stamp_next[4:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart_clear)
+      last1_valid <= 1'b0;
+    else if (s3_valid)
+      last1_valid <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (s3_valid) begin
+      last1_index <= s3_index;
+      last1_next  <= stamp_next;
+      last2_next  <= last1_next;
+    end
+  end
+
+  // Stage 4
+  always_ff @(posedge clk) begin
+    s4_slot     <= s3_slot;
+    s4_sequence <= stamp_sequence;
+    s4_base_crc <= s3_crc;
+  end
+
+  stk_tx_crc #(.WIDTH(SEQUENCE_BITS), .CELL_LSB(SEQUENCE_LSB)) u_sequence_crc (
+    .data (s4_sequence),
+    .crc  (sequence_crc)
+  );
+
+  assign s4_crc = s4_base_crc ^ sequence_crc;
+
+  // ----------------------------------------------------------------------
+  // Write-back buffer
+  // ----------------------------------------------------------------------
+
+  // An admitted cell needs a buffer entry at s3 unless its stream already
+  // has one, so admission keeps an entry free for every cell in s1 to s3.
+  logic [BUFFERS-1:0] stamp_match;
+  logic [BUFFERS-1:0] allocate;
+  logic [BUFFERS-1:0] drain_select;
+  logic               drain;
+  logic [2:0]         buffer_demand;
+  index_t             drain_index;
+  sequence_t          drain_value;
+
+  always_comb begin
+    buffer_demand = 3'(s1_valid) + 3'(s2_valid) + 3'(s3_valid);
+    for (int entry = 0; entry < BUFFERS; entry++)
+      buffer_demand = buffer_demand + 3'(buffer_valid_q[entry]);
+  end
+
+  assign buffer_space = buffer_demand < 3'(BUFFERS);
+
+  always_comb begin
+    for (int entry = 0; entry < BUFFERS; entry++)
+      stamp_match[entry] = s3_valid && buffer_valid_q[entry] && buffer_index_q[entry] == s3_index;
+  end
+
+  always_comb begin
+    allocate     = '0;
+    drain_select = '0;
+    drain_index  = buffer_index_q[0];
+    drain_value  = buffer_value_q[0];
+    for (int entry = BUFFERS - 1; entry >= 0; entry--) begin
+      if (!buffer_valid_q[entry]) begin
+        allocate     = '0;
+        allocate[entry] = s3_valid && stamp_match == '0;
+      end
+    end
+    for (int entry = BUFFERS - 1; entry >= 0; entry--) begin
+      if (buffer_valid_q[entry]) begin
+        drain_select        = '0;
+        drain_select[entry] = 1'b1;
+        drain_index         = buffer_index_q[entry];
+        drain_value         = buffer_value_q[entry];
+      end
+    end
+  end
+
+  assign drain = !clear_active_q && !s1_valid && buffer_valid_q != '0;
+
+  for (genvar entry = 0; entry < BUFFERS; entry++) begin : g_buffer
+    always_ff @(posedge clk) begin
+      if (!rst_n || restart_clear)
+        buffer_valid_q[entry] <= 1'b0;
+      else if (stamp_match[entry] || allocate[entry])
+        buffer_valid_q[entry] <= 1'b1;
+      else if (drain && drain_select[entry])
+        buffer_valid_q[entry] <= 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+      if (stamp_match[entry] || allocate[entry]) begin
+        buffer_index_q[entry] <= s3_index;
+        buffer_value_q[entry] <= stamp_next;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Sequence memory and its clear
+  // ----------------------------------------------------------------------
+
+  logic [5:0]  clear_address_q;
+  logic        memory_enable;
+  logic        memory_write;
+  logic [5:0]  memory_address;
+  sequence_t   memory_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart_clear) begin
+      clear_active_q  <= 1'b1;
+      clear_address_q <= 6'd0;
+    end else if (clear_active_q) begin
+      clear_address_q <= clear_address_q + 6'd1;
+      if (clear_address_q == 6'd63)
+        clear_active_q <= 1'b0;
+    end
+  end
+
+  assign seq_clear_done = !clear_active_q;
+
+  always_comb begin
+    memory_enable  = clear_active_q || s1_valid || drain;
+    memory_write   = clear_active_q || !s1_valid;
+    memory_address = 6'(drain_index);
+    memory_data    = drain_value;
+    if (clear_active_q) begin
+      memory_address = clear_address_q;
+      memory_data    = '0;
+    end else if (s1_valid) begin
+      memory_address = 6'(s1_index);
+    end
+  end
+
+  stk_ram_64x21 u_sequence_ram (
+    .clk        (clk),
+    .enable     (memory_enable),
+    .write      (memory_write),
+    .address    (memory_address),
+    .write_data (memory_data),
+    .read_data  (read_data)
+  );
+
+endmodule
