@@ -1,0 +1,100 @@
+// ----------------------------------------------------------------------
+// stk_arrival_merge.sv   Merge of both links' cells, one per cycle
+// ----------------------------------------------------------------------
+
+module stk_arrival_merge
+  import stk_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic                 accepting,
+  input  logic                 restart_clear,
+  input  logic [1:0]           cell_valid,
+  input  logic [1:0][575:0]    cell_data,
+  output logic                 next_valid,
+  output logic [5:0]           next_stream,
+  output logic [1:0]           next_bank,
+  output logic                 check_valid,
+  output logic [575:0]         check_cell,
+  output logic [2:0]           discarded
+);
+
+  // Each link delivers at most one cell per frame, five cycles or more
+  // apart, so a link 1 cell held over one cycle never meets a new one.
+  logic         hold_valid;
+  logic [575:0] next_cell;
+  logic [575:0] hold_cell;
+  logic [1:0]   take;
+  logic         hold_load;
+  logic         hold_clk;
+  logic         check_clk;
+
+  assign take[0] = cell_valid[0] && accepting && !restart_clear;
+  assign take[1] = cell_valid[1] && accepting && !restart_clear;
+
+  // Oldest first: the held cell, then link 0, then link 1
+  assign next_valid = hold_valid || take[0] || take[1];
+
+  always_comb begin
+    if (hold_valid) begin
+      next_cell = hold_cell;
+    end else if (take[0]) begin
+      next_cell = cell_data[0];
+    end else begin
+      next_cell = cell_data[1];
+    end
+  end
+
+  assign next_stream = next_cell[STREAM_LSB +: STREAM_BITS];
+  assign next_bank   = next_cell[SEQUENCE_LSB +: 2];
+
+  assign hold_load = take[0] && take[1];
+
+  // Cells dropped here
+  assign discarded = 3'(cell_valid[0] && !take[0])
+                   + 3'(cell_valid[1] && !take[1])
+                   + 3'(restart_clear && hold_valid)
+                   + 3'(restart_clear && check_valid);
+
+  // Hold register for link 1
+  stk_clock_gate u_hold_gate (
+    .clk     (clk),
+    .enable  (hold_load),
+    .scan_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_cell <= cell_data[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart_clear) begin
+      hold_valid <= 1'b0;
+    end else begin
+      hold_valid <= hold_load;
+    end
+  end
+
+  // Window check register
+  stk_clock_gate u_check_gate (
+    .clk     (clk),
+    .enable  (next_valid),
+    .scan_en (scan_en),
+    .gclk    (check_clk)
+  );
+
+  always_ff @(posedge check_clk) begin
+    check_cell <= next_cell;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart_clear) begin
+      check_valid <= 1'b0;
+    end else begin
+      check_valid <= next_valid;
+    end
+  end
+
+endmodule
