@@ -1,0 +1,124 @@
+// ----------------------------------------------------------------------
+// stk_restart.sv   Trunk restart handshake and epoch
+// ----------------------------------------------------------------------
+
+module stk_restart (
+  input  logic            clk,
+  input  logic            rst_n,
+
+  // Per link: own alignment and the peer's qualified view
+  input  logic [1:0]      aligned,
+  input  logic [1:0]      view_aligned,
+  input  logic [1:0]      view_restarting,
+  input  logic [1:0]      view_accept,
+  input  logic [1:0][7:0] view_epoch,
+
+  // Sequence memory clear in the transmit path
+  input  logic            seq_clear_done,
+
+  output logic [7:0]      epoch,
+  output logic            restarting,
+  output logic            accept,
+  output logic            open,
+  output logic            restart_clear
+);
+
+  logic [1:0] counted;
+  logic [1:0] same_epoch;
+  logic [1:0] peer_restarting;
+  logic [1:0] peer_settled;
+  logic [1:0] peer_ahead;
+  logic [1:0] peer_foreign;
+  logic [1:0] link_ready;
+  logic [7:0] epoch_step;
+  logic [7:0] settled_epoch;
+  logic [7:0] settled_step;
+  logic       leave;
+  logic       take_step;
+  logic       fall_back;
+  logic       clear_now;
+  logic       open_ok;
+
+  // Epoch 0 means none chosen, so 255 steps to 1.
+  assign epoch_step = (epoch == 8'd255) ? 8'd1 : epoch + 8'd1;
+
+  // Link views
+  // Only a link aligned in both directions takes part.
+  for (genvar link = 0; link < 2; link++) begin : g_link
+    assign counted[link]         = aligned[link] && view_aligned[link];
+    assign same_epoch[link]      = counted[link] && (view_epoch[link] == epoch);
+    assign peer_restarting[link] = counted[link] && view_restarting[link];
+    assign peer_settled[link]    = counted[link] && !view_restarting[link];
+    assign peer_ahead[link]      = peer_restarting[link] && (view_epoch[link] == epoch_step);
+    assign peer_foreign[link]    = peer_restarting[link]
+                                   && (view_epoch[link] != 8'd0)
+                                   && (view_epoch[link] != epoch)
+                                   && (view_epoch[link] != epoch_step);
+    assign link_ready[link]      = !counted[link] || ((view_epoch[link] == epoch) && view_accept[link]);
+  end
+
+  // Epoch of a settled peer
+  assign settled_epoch = peer_settled[0] ? view_epoch[0] : view_epoch[1];
+  assign settled_step  = (settled_epoch == 8'd255) ? 8'd1 : settled_epoch + 8'd1;
+
+  // Decisions
+  // The two views change at different marker slots. A foreign epoch on
+  // one link is taken as stale while the other shows the own epoch, so
+  // the end does not fall back and clear on every stale view.
+  assign leave     = restarting && (epoch != 8'd0) && (same_epoch != 2'b00);
+  assign take_step = !restarting && (peer_ahead != 2'b00);
+  assign fall_back = !restarting && (peer_ahead == 2'b00) && (same_epoch == 2'b00)
+                     && (peer_foreign != 2'b00);
+  assign clear_now = take_step || fall_back;
+
+  // Restart state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restarting <= 1'b1;
+      epoch      <= 8'd0;
+    end else if (restarting) begin
+      if (leave) begin
+        restarting <= 1'b0;
+      end else if (peer_restarting != 2'b00) begin
+        epoch <= 8'd1;
+      end else if (peer_settled != 2'b00) begin
+        epoch <= settled_step;
+      end
+    end else if (take_step) begin
+      epoch <= epoch_step;
+    end else if (fall_back) begin
+      restarting <= 1'b1;
+      epoch      <= 8'd0;
+    end
+  end
+
+  // Clear pulse
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restart_clear <= 1'b0;
+    end else begin
+      restart_clear <= clear_now;
+    end
+  end
+
+  // The transmit path lowers seq_clear_done in the cycle after the pulse,
+  // so the pulse itself holds accept low until then.
+  assign accept = !restarting && !restart_clear && seq_clear_done;
+
+  // Open
+  assign open_ok = accept
+                   && (link_ready == 2'b11)
+                   && (counted != 2'b00)
+                   && (view_restarting == 2'b00);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open <= 1'b0;
+    end else if (restarting || (view_restarting != 2'b00)) begin
+      open <= 1'b0;
+    end else if (open_ok) begin
+      open <= 1'b1;
+    end
+  end
+
+endmodule
