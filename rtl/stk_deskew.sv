@@ -1,0 +1,252 @@
+// ----------------------------------------------------------------------
+// stk_deskew.sv   Lane lock, marker slots and word pairs
+// ----------------------------------------------------------------------
+
+module stk_deskew
+  import stk_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic [7:0]       marker_interval,
+  input  logic [1:0]       lane_ready,
+  output logic [1:0]       lane_read,
+  output logic [1:0]       lane_flush,
+  input  logic [1:0]       lane_word_valid,
+  input  logic [1:0][63:0] lane_word,
+  input  logic [1:0][6:0]  lane_fill,
+  input  logic             frame_passed,
+  input  logic             frame_failed,
+  output logic             aligned,
+  output logic             slot_valid,
+  output logic [1:0]       slot_good,
+  output logic [1:0][10:0] slot_fields,
+  output logic             pair_valid,
+  output logic [4:0]       pair_slot,
+  output logic [1:0][63:0] pair_data
+);
+
+  // Each bit of the marker CRC-8, compared with the received one, as a
+  // parity over a constant mask of the whole word
+  function automatic logic [7:0][63:0] marker_masks();
+    logic [7:0][63:0] masks;
+    logic [7:0]       term;
+    for (int j = 0; j < 56; j++) begin
+      term = crc8_marker(56'(1) << j);
+      for (int i = 0; i < 8; i++) begin
+        masks[i][j + 8] = term[i];
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      for (int j = 0; j < 8; j++) begin
+        masks[i][j] = i == j;
+      end
+    end
+    return masks;
+  endfunction
+
+  localparam logic [7:0][63:0] MARKER_MASK = marker_masks();
+
+  logic [1:0]       marker_good;
+  logic [1:0]       check_valid;
+  logic [1:0][63:0] check_word;
+  logic [1:0]       check_marker;
+  logic [1:0]       found;
+  logic [1:0]       hold;
+  logic             paired;
+  logic             pair_present;
+  logic             slot;
+  logic             slot_any_good;
+  logic             frame_pair;
+  logic             lock;
+  logic             release_hold;
+  logic             lose;
+  logic             slot_due;
+  logic [2:0]       pair_count;
+  logic [7:0]       frame_count;
+  logic [7:0]       interval_q;
+  logic [7:0]       interval_used;
+  logic [7:0]       interval_last;
+  logic [6:0]       hold_limit;
+  logic [1:0]       hold_full;
+  logic             good_before;
+  logic             bad_before;
+  logic [2:0]       fail_count;
+  logic             pair_clk;
+
+  // ====================================================================
+  // Marker check stage
+  // ====================================================================
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic [7:0]  marker_mismatch;
+    logic        check_clk;
+    logic [63:0] word_q;
+    logic        marker_q;
+
+    for (genvar i = 0; i < 8; i++) begin : g_crc
+      assign marker_mismatch[i] = ^(lane_word[lane] & MARKER_MASK[i]);
+    end
+
+    assign marker_good[lane] = lane_word[lane][MRK_CODE_LSB +: 8] == MARKER_CODE
+                            && lane_word[lane][MRK_LANE_LSB] == (lane == 1)
+                            && marker_mismatch == 8'h00;
+
+    stk_clock_gate u_check_gate (
+      .clk     (clk),
+      .enable  (lane_word_valid[lane]),
+      .scan_en (scan_en),
+      .gclk    (check_clk)
+    );
+
+    always_ff @(posedge check_clk) begin
+      word_q   <= lane_word[lane];
+      marker_q <= marker_good[lane];
+    end
+
+    assign check_word[lane]   = word_q;
+    assign check_marker[lane] = marker_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_valid <= '0;
+    end else begin
+      check_valid <= lane_word_valid & ~lane_flush;
+    end
+  end
+
+  // ====================================================================
+  // Hunt, hold and pairs
+  // ====================================================================
+
+  assign found         = paired ? 2'b00 : check_valid & check_marker;
+  assign lane_flush    = found;
+  assign lock          = !paired && (hold | found) == 2'b11;
+  assign hold_full[0]  = hold[0] && lane_fill[0] >= hold_limit;
+  assign hold_full[1]  = hold[1] && lane_fill[1] >= hold_limit;
+  assign release_hold  = !paired && !lock && hold_full != 2'b00;
+  assign lane_read[0]  = paired ? &lane_ready : lane_ready[0] && !hold[0];
+  assign lane_read[1]  = paired ? &lane_ready : lane_ready[1] && !hold[1];
+
+  assign pair_present  = paired && &check_valid;
+  assign slot          = pair_present && slot_due;
+  assign slot_any_good = |check_marker;
+  assign frame_pair    = pair_present && !slot_due;
+  assign lose          = slot && !slot_any_good && bad_before
+                      || frame_failed && fail_count == 3'd7;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold   <= '0;
+      paired <= 1'b0;
+    end else if (paired) begin
+      paired <= !lose;
+    end else if (lock) begin
+      hold   <= '0;
+      paired <= 1'b1;
+    end else if (release_hold) begin
+      hold   <= '0;
+    end else begin
+      hold   <= hold | found;
+    end
+  end
+
+  // ====================================================================
+  // Frame position and marker slots
+  // ====================================================================
+
+  always_ff @(posedge clk) begin
+    interval_q <= marker_interval;
+  end
+
+  assign interval_used = interval_q < 8'd4 ? 8'd4 : interval_q;
+
+  always_ff @(posedge clk) begin
+    interval_last <= interval_used - 8'd1;
+  end
+
+  // The hold limit is 48 words, or half the marker spacing where that is
+  // less. With markers closer than 48 words plus the lane skew, a 48-word
+  // hold can pair markers one slot apart after a lane reset, and every
+  // later hunt would pair them the same way.
+  always_ff @(posedge clk) begin
+    if (interval_used >= 8'd19) begin
+      hold_limit <= 7'd48;
+    end else begin
+      hold_limit <= 7'((8'd5 * interval_used + 8'd1) >> 1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || lock || slot) begin
+      pair_count  <= '0;
+      frame_count <= '0;
+      slot_due    <= 1'b0;
+    end else if (frame_pair && pair_count == 3'd4) begin
+      pair_count  <= '0;
+      frame_count <= frame_count + 8'd1;
+      slot_due    <= frame_count >= interval_last;
+    end else if (frame_pair) begin
+      pair_count  <= pair_count + 3'd1;
+    end
+  end
+
+  // Alignment
+  always_ff @(posedge clk) begin
+    if (!rst_n || lock) begin
+      good_before <= 1'b0;
+      bad_before  <= 1'b0;
+    end else if (slot) begin
+      good_before <= slot_any_good;
+      bad_before  <= !slot_any_good;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || lose) begin
+      aligned <= 1'b0;
+    end else if (slot && slot_any_good && good_before) begin
+      aligned <= 1'b1;
+    end
+  end
+
+  // Consecutive failed frames
+  always_ff @(posedge clk) begin
+    if (!rst_n || !paired || frame_passed) begin
+      fail_count <= '0;
+    end else if (frame_failed) begin
+      fail_count <= fail_count + 3'd1;
+    end
+  end
+
+  // ====================================================================
+  // Outputs
+  // ====================================================================
+
+  assign slot_valid     = slot;
+  assign slot_good      = check_marker;
+  assign slot_fields[0] = check_word[0][MRK_ALIGNED_BIT:MRK_ACCEPT_BIT];
+  assign slot_fields[1] = check_word[1][MRK_ALIGNED_BIT:MRK_ACCEPT_BIT];
+
+  stk_clock_gate u_pair_gate (
+    .clk     (clk),
+    .enable  (frame_pair),
+    .scan_en (scan_en),
+    .gclk    (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    pair_data <= check_word;
+    pair_slot <= 5'(1) << pair_count;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_valid <= 1'b0;
+    end else begin
+      pair_valid <= frame_pair;
+    end
+  end
+
+endmodule

@@ -1,0 +1,141 @@
+// ----------------------------------------------------------------------
+// stk_rx_link.sv   Receive link front end, two lanes
+// ----------------------------------------------------------------------
+
+module stk_rx_link #(
+  parameter int LINK = 0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic [1:0]       rx_clk,
+  input  logic [1:0]       rx_rst_n,
+  input  logic [1:0]       lane_rx_valid,
+  input  logic [1:0][63:0] lane_rx_data,
+  input  logic [7:0]       marker_interval,
+  output logic             fifo_in_reset,
+  output logic             aligned,
+  output logic             view_aligned,
+  output logic             view_restarting,
+  output logic             view_accept,
+  output logic [7:0]       view_epoch,
+  output logic             crc_error,
+  output logic             frame_valid,
+  output logic             frame_is_cell,
+  output logic [7:0]       frame_sent,
+  output logic [7:0]       frame_consumed,
+  output logic [5:0]       frame_token_stream,
+  output logic [4:0]       frame_token_freed,
+  output logic             frame_pos_present,
+  output logic [5:0]       frame_pos_stream,
+  output logic [4:0]       frame_pos_next,
+  output logic [575:0]     frame_cell,
+  output logic [7:0]       consumed
+);
+
+  logic [1:0]       lane_in_reset;
+  logic [1:0]       lane_ready;
+  logic [1:0]       lane_read;
+  logic [1:0]       lane_flush;
+  logic [1:0]       lane_word_valid;
+  logic [1:0][63:0] lane_word;
+  logic [1:0][6:0]  lane_fill;
+  logic             slot_valid;
+  logic [1:0]       slot_good;
+  logic [1:0][10:0] slot_fields;
+  logic             pair_valid;
+  logic [4:0]       pair_slot;
+  logic [1:0][63:0] pair_data;
+
+  // ====================================================================
+  // Elastic buffers
+  // ====================================================================
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    stk_elastic_buffer u_buffer (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .rx_clk     (rx_clk[lane]),
+      .rx_rst_n   (rx_rst_n[lane]),
+      .lane_valid (lane_rx_valid[lane]),
+      .lane_data  (lane_rx_data[lane]),
+      .in_reset   (lane_in_reset[lane]),
+      .ready      (lane_ready[lane]),
+      .read       (lane_read[lane]),
+      .flush      (lane_flush[lane]),
+      .word_valid (lane_word_valid[lane]),
+      .word       (lane_word[lane]),
+      .fill       (lane_fill[lane])
+    );
+  end
+
+  // Both buffers take the core reset, so this covers it too
+  assign fifo_in_reset = |lane_in_reset;
+
+  // ====================================================================
+  // Deskew and marker view
+  // ====================================================================
+
+  stk_deskew u_deskew (
+    .clk             (clk),
+    .rst_n           (!fifo_in_reset),
+    .scan_en         (scan_en),
+    .marker_interval (marker_interval),
+    .lane_ready      (lane_ready),
+    .lane_read       (lane_read),
+    .lane_flush      (lane_flush),
+    .lane_word_valid (lane_word_valid),
+    .lane_word       (lane_word),
+    .lane_fill       (lane_fill),
+    .frame_passed    (frame_valid),
+    .frame_failed    (crc_error),
+    .aligned         (aligned),
+    .slot_valid      (slot_valid),
+    .slot_good       (slot_good),
+    .slot_fields     (slot_fields),
+    .pair_valid      (pair_valid),
+    .pair_slot       (pair_slot),
+    .pair_data       (pair_data)
+  );
+
+  stk_marker_view u_view (
+    .clk             (clk),
+    .rst_n           (!fifo_in_reset),
+    .aligned         (aligned),
+    .slot_valid      (slot_valid),
+    .slot_good       (slot_good),
+    .slot_fields     (slot_fields),
+    .view_aligned    (view_aligned),
+    .view_restarting (view_restarting),
+    .view_epoch      (view_epoch),
+    .view_accept     (view_accept)
+  );
+
+  // ====================================================================
+  // Frame check
+  // ====================================================================
+
+  stk_frame_check u_check (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .pair_valid         (pair_valid),
+    .pair_slot          (pair_slot),
+    .pair_data          (pair_data),
+    .crc_error          (crc_error),
+    .frame_valid        (frame_valid),
+    .frame_is_cell      (frame_is_cell),
+    .frame_sent         (frame_sent),
+    .frame_consumed     (frame_consumed),
+    .frame_token_stream (frame_token_stream),
+    .frame_token_freed  (frame_token_freed),
+    .frame_pos_present  (frame_pos_present),
+    .frame_pos_stream   (frame_pos_stream),
+    .frame_pos_next     (frame_pos_next),
+    .frame_cell         (frame_cell)
+  );
+
+  assign consumed = frame_sent;
+
+endmodule
