@@ -151,9 +151,16 @@ of one stream on one link is their stamp order.
 Each link has a framer. It writes a ten-word frame (section 6) two words per
 core cycle, even words to the link's first lane and odd words to its second
 lane, into the lane FIFOs. When it has no cell it writes an idle frame, but
-only when its lane FIFOs would otherwise run dry, so a new cell waits behind at
-most about four queued words. The sent, consumed and token fields are taken
-from the state of the cycle in which the frame's control word is formed.
+only when no cell is ready and a lane FIFO holds six words or fewer by the
+core side's count, which lags the reads by up to three cycles. A new cell
+therefore waits behind about four to six queued words. The sent, consumed and
+token fields are taken from the state of the cycle in which the frame's
+control word is formed, and the marker fields from the cycle before.
+
+A cell that a framer holds counts as sent for the credit decision. When a lane
+FIFO of the link enters reset, the framer abandons the frame in progress,
+which stays in the sent count, keeps its held cell, and starts with a marker
+after the reset. Sent counts are kept through a transmit reset and a restart.
 
 Every ``MARKER_INTERVAL`` frames the framer writes one marker word into both
 lanes of the link at the same position, and it writes a marker first after
@@ -266,15 +273,23 @@ A link aligns its lanes in this sequence:
 1. Each lane hunts for a good marker, discarding the words before it.
 2. A lane that has found one holds. When both lanes hold, the two markers are
    taken as the same position and the lanes are read in pairs from then on.
-   If the leading lane's buffer fills to 48 words before the other lane finds
-   its marker, both lanes hunt again.
+   If the leading lane's buffer fills to H words before the other lane finds
+   its marker, both lanes hunt again, with H = min(48, (5M + 1) / 2) for an
+   interval of M frames. Markers alone cannot resolve a skew of half the
+   marker spacing, so the skew tolerance is 32 words or less than half the
+   spacing, whichever is smaller (32 words for M of 13 or more).
 3. The position 5 x ``MARKER_INTERVAL`` words after a marker is the next marker
-   slot. The word pair between slots forms frames of five pairs each. The link
-   is aligned once two consecutive marker slots hold a good marker on at least
-   one lane.
-4. An aligned link hunts again after two consecutive marker slots with no good
+   slot. The word pairs between slots form frames of five pairs each, which are
+   checked from the lock on. The link is aligned once two consecutive marker
+   slots after the lock hold a good marker on at least one lane, which is at
+   the third marker.
+4. A locked link hunts again after two consecutive marker slots with no good
    marker on either lane, or after eight consecutive frames that fail their
-   CRC.
+   CRC or kind.
+
+A change of ``MARKER_INTERVAL`` takes effect at the next frame boundary. A lane
+that stops while its link is locked leaves the link locked until words
+resume, and the rules above then act.
 
 ``MARKER_INTERVAL`` must be equal at both ends of a link. A single bit error in
 a marker or frame never takes the link out of alignment.
@@ -318,17 +333,18 @@ with the stream's head ``h`` (the next expected sequence), with
    d >= 2^20           dropped and counted in ``LATE_DROPS``
    =================== ===================================================
 
-An arrival and a head move of the same stream in one cycle are resolved
-against the moved head, so a cell whose sequence is skipped in that cycle is
-dropped as late.
+An overrun is judged against the head at the window check. An arrival and a
+head move of the same stream in one cycle are resolved against the moved head,
+so a cell whose sequence is skipped in that cycle is dropped as late.
 
 7.4 Release and skip
 --------------------
 
 A stream's head is released when its slot is full. When the head slot is empty
 and a gap is shown, the stream's loss timer runs. A gap is shown by a stored
-later cell of the stream, or by a position record whose ``next`` lies 1 to 16
-ahead of the head modulo 32. The timer counts ticks of a shared 16-cycle
+later cell of the stream, or while the head lies behind the furthest position
+record received for the stream, one whose ``next`` lay 1 to 16 ahead of the
+head modulo 32. The timer saturates at 255. The timer counts ticks of a shared 16-cycle
 prescaler, restarts whenever the head moves, and when it reaches
 ``LOSS_TIMEOUT`` the head is skipped: it advances by one, and the skip is
 counted in the stream's ``SKIPPED`` counter. A skip therefore comes between
@@ -419,11 +435,15 @@ reset clears all three.
    ahead of its own, it clears its stream state, sequence numbers, freed counts
    and in-flight counts, clears its sequence memory and takes that epoch. A
    restarting peer with an epoch other than 0, its own or its own plus one
-   sends the end into restarting itself (step 1 without the reset).
+   sends the end into restarting itself (step 1 without the reset), unless
+   another counted link shows the end's own epoch, because the two links'
+   views change at different marker slots.
 5. An end sets accept in its markers once it is not restarting and its
    sequence memory is cleared. It opens (``cell_in_ready`` may rise) when every
    aligned link whose view shows aligned 1 also shows its epoch with accept 1,
-   at least one link does, and no link's view shows the peer restarting.
+   at least one link does, and no link's view shows the peer restarting. An
+   open end stays open while its links are down, and its cells then wait in
+   the sprayer.
 
 Only aligned links count, so the trunk restarts and runs on one link while the
 other is down. A link that aligns later carries cells only once its view shows
@@ -447,11 +467,12 @@ high and for 2 ns before it rises. The block synchronizes ``reg_req`` into
 then falls.
 
 The handshake state is cleared only while the synchronized ``reg_req`` is low,
-never by ``core_rst_n``. A request that is pending when ``core_rst_n`` is
-asserted is performed once, after the core domain leaves reset, and then
-acknowledged. A request already acknowledged keeps ``reg_ack`` and
-``reg_rdata`` until ``reg_req`` falls. Every request is acknowledged exactly
-once.
+never by ``core_rst_n``. A request that is not yet acknowledged when
+``core_rst_n`` is asserted is issued again after the core domain leaves reset
+and then acknowledged, so it takes effect once, in the state after the reset.
+A request already acknowledged keeps ``reg_ack`` and ``reg_rdata`` until
+``reg_req`` falls. Every request is acknowledged exactly once. A write returns
+0 on ``reg_rdata``.
 
 10.2 Register map
 -----------------
@@ -488,8 +509,8 @@ value on ``core_rst_n``. Counters wrap.
 A read of a low word of ``DELIVERED`` or ``SKIPPED`` returns bits 31:0 and
 loads bits 63:32 of the same counter into a hold register, which a read of any
 high word returns. The per-stream counters are cleared by 64 writes after each
-``core_rst_n``; a counter read in that time is acknowledged once the clear has
-passed its stream.
+``core_rst_n``. A counter read in that time waits for the whole clear, and other
+accesses do not wait.
 
 11. Requests that meet
 ======================
@@ -513,4 +534,6 @@ resource.
    one cycle
    two framers forming control words in one cycle  they may carry the same token record
    an accepted cell and a restart in one cycle     the cell is discarded by the restart
+   a checked cell and a restart clear in one       the cell is discarded and counted in ``DISCARDS``;
+   cycle                                           cells already released are delivered
    =============================================== =========================================================

@@ -1,0 +1,61 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst   Ottawa-STK plan review findings and their covers
+.. ----------------------------------------------------------------------
+
+================================
+Ottawa-STK design review record
+================================
+
+The plan was reviewed by engineers who had no part in it, working concrete
+cases through it. The plan was then fixed. A second reading of the plan
+produced the cases S1 to S6, and writing the specification produced S7 to
+S10. The table below gives each failing case, its severity, the fix or the
+reason for none, and the test or run that covers it. Sections are those of the
+Ottawa-STK interface specification unless another document is named. Run
+names are those of the testbench.
+
+.. table:: Review findings
+
+   ==== ============================================ ========= ====================================================== ===============================
+   Id   Failing case                                 Severity  Fix                                                    Cover
+   ==== ============================================ ========= ====================================================== ===============================
+   R1   A token record lost in a bad frame leaves    serious   cumulative freed counts modulo 32, repeated in         run ``errors``; message model
+        the sender's in-flight count high for good             rotation; in flight is stamped minus freed (8.2)
+   R2   One bit error in a marker restarts the       serious   CRC-8 in the marker; a change is taken only from both  run ``errors``
+        trunk                                                  lanes in two consecutive good markers (7.2)
+   R3   The epoch that a core reset should advance   serious   a restart handshake that keeps no state across the     run ``restart``; message model
+        is cleared by that reset                               reset (9)
+   R4   A two-clock FIFO reset from one side only    serious   each FIFO reset as one unit, both pointers held at     runs ``resets``, ``resets_all``
+        breaks the pointers                                    zero while either side is in reset (2)
+   R5   A core reset during a register access cuts   moderate  handshake state not cleared by the core reset; a       run ``reg_reset``
+        the handshake and repeats the access                   pending request is performed once after it (10.1)
+   R6   The 16-cell window against the token round   serious   idle frames only when a lane FIFO would run dry,       runs ``workload``,
+        trip limits one stream, and a full stream              counts taken with the control word, round trip and     ``single_stream``
+        stops the bus                                          head-of-line blocking stated (4.1, 8.4)
+   R7   4.4 cycles per cell is below the line's      minor     4.44 quoted as the best case, markers every 64 frames  run ``workload``
+        best case                                              at reset; the 4.5 goal stays (block specification 4.4)
+   R8   The locked cell ceiling is twice the         moderate  none: the ceiling guards against gross errors, and     first synthesis record in runs/
+        estimate                                               ``NUM_STREAMS`` is set from the first synthesis
+   R9   Skew, insertion delay and the 12-cycle       moderate  a clock report script of the project at both corners,  latency assertion in every run;
+        latency have no locked goal                            and a latency assertion in the testbench (7.6)         clock report on routed runs
+   S1   A core reset while one link is down hangs    serious   only aligned links count for the restart, and at       run ``link_down``; message model
+        the trunk                                              least one is needed (9, step 5)
+   S2   A cell that arrives as its sequence is       serious   the entry update checks the arrival again against the  pipeline model; run ``errors``
+        skipped is later released as another cell              head as moved in that cycle (7.3)
+   S3   Overlapping core resets leave the ends on    serious   a restarting end that sees a restarting peer takes     run ``restart``; message model
+        epochs that never converge                             epoch 1 (9, step 3)
+   S4   The end that was not reset sends cells       serious   an accept flag in the marker; an end opens only when   run ``restart``
+        before its peer accepts the new epoch                  the peer sets it on every link in service (6.2, 9)
+   S5   Address and data that take up to the 2 ns    moderate  the request is sampled two core cycles after the       runs ``resets``, ``reg_reset``;
+        bound are sampled before they arrive                   synchronized request, and the acknowledge rises four   constraints of the register port
+                                                               cycles after the read data (10.1)
+   S6   A position record makes the receiver skip    serious   records come from the last cell handed to a framer     run ``link_down``; message model
+        a cell still waiting for a link                        (8.3)
+   S7   A cell word that looks like a marker takes   serious   markers are recognized by position once a lane is      run ``skew``
+        a lane out of frame                                    locked (7.1)
+   S8   The end that opens first discards the        serious   an end accepts cells before it opens (9)               run ``restart``
+        peer's first cells
+   S9   Epoch 255 plus one reads as no epoch         minor     255 is followed by 1 (9, step 3)                       message model
+   S10  A restarting end that sees its peer adopt    serious   leaving restarting on an equal epoch takes priority    run ``restart``; message model
+        its epoch chooses again                                over choosing (9, step 2)
+   ==== ============================================ ========= ====================================================== ===============================
