@@ -12,9 +12,10 @@ module stk_arrival_merge
   input  logic                 restart_clear,
   input  logic [1:0]           cell_valid,
   input  logic [1:0][575:0]    cell_data,
-  output logic                 next_valid,
   output logic [5:0]           next_stream,
-  output logic [1:0]           next_bank,
+  output logic                 read_valid,
+  output logic [5:0]           read_stream,
+  output logic [1:0]           read_bank,
   output logic                 check_valid,
   output logic [575:0]         check_cell,
   output logic [2:0]           discarded
@@ -23,11 +24,14 @@ module stk_arrival_merge
   // Each link delivers at most one cell per frame, five cycles or more
   // apart, so a link 1 cell held over one cycle never meets a new one.
   logic         hold_valid;
+  logic         next_valid;
   logic [575:0] next_cell;
   logic [575:0] hold_cell;
+  logic [575:0] read_cell;
   logic [1:0]   take;
   logic         hold_load;
   logic         hold_clk;
+  logic         read_clk;
   logic         check_clk;
 
   assign take[0] = cell_valid[0] && accepting && !restart_clear;
@@ -46,16 +50,16 @@ module stk_arrival_merge
     end
   end
 
-  assign next_stream = next_cell[STREAM_LSB +: STREAM_BITS];
-  assign next_bank   = next_cell[SEQUENCE_LSB +: 2];
-
   assign hold_load = take[0] && take[1];
 
   // Cells dropped here
   assign discarded = 3'(cell_valid[0] && !take[0])
                    + 3'(cell_valid[1] && !take[1])
                    + 3'(restart_clear && hold_valid)
+                   + 3'(restart_clear && read_valid)
                    + 3'(restart_clear && check_valid);
+
+  assign next_stream = next_cell[STREAM_LSB +: STREAM_BITS];
 
   // Hold register for link 1
   stk_clock_gate u_hold_gate (
@@ -77,23 +81,48 @@ module stk_arrival_merge
     end
   end
 
+  // Window read register
+  // The stream table is read from a register, because the 64-way head
+  // read cannot follow the merge select in the same cycle.
+  stk_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (next_valid),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_cell <= next_cell;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart_clear) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= next_valid;
+    end
+  end
+
+  assign read_stream = read_cell[STREAM_LSB +: STREAM_BITS];
+  assign read_bank   = read_cell[SEQUENCE_LSB +: 2];
+
   // Window check register
   stk_clock_gate u_check_gate (
     .clk     (clk),
-    .enable  (next_valid),
+    .enable  (read_valid),
     .scan_en (scan_en),
     .gclk    (check_clk)
   );
 
   always_ff @(posedge check_clk) begin
-    check_cell <= next_cell;
+    check_cell <= read_cell;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || restart_clear) begin
       check_valid <= 1'b0;
     end else begin
-      check_valid <= next_valid;
+      check_valid <= read_valid;
     end
   end
 

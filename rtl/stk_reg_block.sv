@@ -72,23 +72,30 @@ module stk_reg_block
   logic read_access;
 
   // Address decode
-  assign hit_id              = (access_address == REG_ID);
-  assign hit_marker_interval = (access_address == REG_MARKER_INTERVAL);
-  assign hit_link_credit     = (access_address == REG_LINK_CREDIT);
-  assign hit_loss_timeout    = (access_address == REG_LOSS_TIMEOUT);
-  assign hit_status          = (access_address == REG_STATUS);
-  assign hit_crc_errors0     = (access_address == REG_CRC_ERRORS0);
-  assign hit_crc_errors1     = (access_address == REG_CRC_ERRORS1);
-  assign hit_late_drops      = (access_address == REG_LATE_DROPS);
-  assign hit_overrun_drops   = (access_address == REG_OVERRUN_DROPS);
-  assign hit_discards        = (access_address == REG_DISCARDS);
+  // The hits are registered. The port holds the address from the sample
+  // and issues the access one cycle later, so they are ready by then.
+  always_ff @(posedge clk) begin
+    hit_id              <= (access_address == REG_ID);
+    hit_marker_interval <= (access_address == REG_MARKER_INTERVAL);
+    hit_link_credit     <= (access_address == REG_LINK_CREDIT);
+    hit_loss_timeout    <= (access_address == REG_LOSS_TIMEOUT);
+    hit_status          <= (access_address == REG_STATUS);
+    hit_crc_errors0     <= (access_address == REG_CRC_ERRORS0);
+    hit_crc_errors1     <= (access_address == REG_CRC_ERRORS1);
+    hit_late_drops      <= (access_address == REG_LATE_DROPS);
+    hit_overrun_drops   <= (access_address == REG_OVERRUN_DROPS);
+    hit_discards        <= (access_address == REG_DISCARDS);
+  end
 
   // Stream counters at BASE + 8s, low word then high word
-  assign hit_counter = ((access_address[15:12] == REG_DELIVERED_BASE[15:12])
-                        || (access_address[15:12] == REG_SKIPPED_BASE[15:12]))
-                       && (access_address[11:9] == 3'd0)
-                       && (access_address[1:0] == 2'd0)
-                       && ({1'b0, access_address[8:3]} < 7'(NUM_STREAMS));
+  always_ff @(posedge clk) begin
+    hit_counter <= ((access_address[15:12] == REG_DELIVERED_BASE[15:12])
+                    || (access_address[15:12] == REG_SKIPPED_BASE[15:12]))
+                   && (access_address[11:9] == 3'd0)
+                   && (access_address[1:0] == 2'd0)
+                   && ({1'b0, access_address[8:3]} < 7'(NUM_STREAMS));
+  end
+
   assign hit_counter_low  = hit_counter && !access_address[2];
   assign hit_counter_high = hit_counter && access_address[2];
 

@@ -68,13 +68,19 @@ module stk_reg_port (
 
         ISSUE: begin
           if (rst_n) begin
-            state <= WAIT;
+            if (count == 2'd1) begin
+              state <= WAIT;
+              count <= 2'd0;
+            end else begin
+              count <= 2'd1;
+            end
           end
         end
 
         WAIT: begin
           if (!rst_n) begin
             state <= ISSUE;
+            count <= 2'd0;
           end else if (access_done) begin
             state     <= HOLD;
             reg_rdata <= access_rdata;
@@ -108,6 +114,8 @@ module stk_reg_port (
     end
   end
 
-  assign access_valid = (state == ISSUE) && rst_n;
+  // The access is issued one cycle after the sample, which gives the
+  // register block a cycle to decode the address.
+  assign access_valid = (state == ISSUE) && (count == 2'd1) && rst_n;
 
 endmodule

@@ -14,9 +14,10 @@ module stk_reseq
   input  logic [7:0]          loss_timeout,
 
   // arrivals
-  input  logic                next_valid,
   input  logic [5:0]          next_stream,
-  input  logic [1:0]          next_bank,
+  input  logic                read_valid,
+  input  logic [5:0]          read_stream,
+  input  logic [1:0]          read_bank,
   input  logic                check_valid,
   input  logic [5:0]          check_stream,
   input  logic [20:0]         check_sequence,
@@ -50,6 +51,9 @@ module stk_reseq
   // Output credits: four skid entries and the output register
   localparam logic [2:0] CREDITS = 3'd5;
 
+  // Entries in groups of eight share copies of the wide-fanout controls
+  localparam int GROUPS = (NUM_STREAMS + 7) / 8;
+
   // Stream table
   logic [NUM_STREAMS-1:0][20:0] head;
   logic [NUM_STREAMS-1:0][15:0] bitmap;
@@ -61,6 +65,9 @@ module stk_reseq
   logic [NUM_STREAMS-1:0]       grant;
 
   // Window read
+  logic [NUM_STREAMS-1:0] read_select;
+  logic [20:0]   select_head;
+  logic [15:0]   select_bitmap;
   logic [20:0]   read_head;
   logic [15:0]   read_bitmap;
 
@@ -109,12 +116,14 @@ module stk_reseq
   // Timers
   logic [3:0]    prescale;
   logic          tick;
-  logic [7:0]    timeout;
+  logic [GROUPS-1:0]      group_tick;
+  logic [GROUPS-1:0][7:0] group_timeout;
+  logic [GROUPS-1:0]      group_rst_n;
 
   // Scheduler
+  logic [GROUPS-1:0]      group_hold;
   logic [2:0]             credit;
   logic                   release_enable;
-  logic                   skip_enable;
   logic [NUM_STREAMS-1:0] request;
   logic [SW-1:0]          grant_index;
   logic                   grant_any;
@@ -124,12 +133,27 @@ module stk_reseq
   logic [SW-1:0]          event_index;
 
   // ----------------------------------------------------------------------
-  // Window read, in the merge cycle
+  // Window read
   // ----------------------------------------------------------------------
 
+  // The stream is decoded in the merge cycle, so that the read is a
+  // one-hot AND-OR over the entries.
   always_ff @(posedge clk) begin
-    read_head   <= head[next_stream[SW-1:0]];
-    read_bitmap <= bitmap[next_stream[SW-1:0]];
+    read_select <= NUM_STREAMS'(1) << next_stream[SW-1:0];
+  end
+
+  always_comb begin
+    select_head   = '0;
+    select_bitmap = '0;
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      select_head   = select_head | (read_select[s] ? head[s] : 21'd0);
+      select_bitmap = select_bitmap | (read_select[s] ? bitmap[s] : 16'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_head   <= select_head;
+    read_bitmap <= select_bitmap;
   end
 
   // ----------------------------------------------------------------------
@@ -214,7 +238,7 @@ module stk_reseq
 
     stk_stream_entry u_entry (
       .clk                (clk),
-      .rst_n              (rst_n),
+      .rst_n              (group_rst_n[s / 8]),
       .restart_clear      (restart_clear),
       .grant              (grant[s]),
       .arrival_hit        (update_candidate && (update_index == SW'(s))),
@@ -223,10 +247,10 @@ module stk_reseq
       .arrival_late_moved (late_moved),
       .record_hit         (record_hit),
       .record_next        (record_next),
-      .tick               (tick),
-      .timeout            (timeout),
-      .next_check_valid   (next_valid),
-      .next_check_bank    (next_bank),
+      .tick               (group_tick[s / 8]),
+      .timeout            (group_timeout[s / 8]),
+      .next_check_valid   (read_valid),
+      .next_check_bank    (read_bank),
       .token_clear        (token_clear[s]),
       .head               (head[s]),
       .bitmap             (bitmap[s]),
@@ -275,28 +299,46 @@ module stk_reseq
 
   assign tick = (prescale == 4'hF);
 
-  // A new timeout takes effect at the next tick
+  // The tick is registered a cycle ahead, one copy per group.
+  // A new timeout takes effect at the next tick.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      prescale <= '0;
-      timeout  <= LOSS_TIMEOUT_RESET;
+      prescale      <= '0;
+      group_tick    <= '0;
+      group_timeout <= {GROUPS{LOSS_TIMEOUT_RESET}};
     end else begin
-      prescale <= prescale + 4'd1;
+      prescale   <= prescale + 4'd1;
+      group_tick <= {GROUPS{prescale == 4'hE}};
       if (tick) begin
-        timeout <= (loss_timeout == 8'd0) ? 8'd1 : loss_timeout;
+        group_timeout <= {GROUPS{(loss_timeout == 8'd0) ? 8'd1 : loss_timeout}};
       end
     end
+  end
+
+  // Entry reset, one cycle behind the core reset. Nothing reaches an
+  // entry in the first cycle of either edge of the reset.
+  always_ff @(posedge clk) begin
+    group_rst_n <= {GROUPS{rst_n}};
   end
 
   // ----------------------------------------------------------------------
   // Release and skip scheduler
   // ----------------------------------------------------------------------
 
-  assign release_enable = (credit != 3'd0) && !schedule_hold;
-  assign skip_enable    = !schedule_hold;
+  // The counter clear hold is registered here, away from the counters'
+  // own loads. It ends one cycle after the clear, before any cell can come.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_hold <= '1;
+    end else begin
+      group_hold <= {GROUPS{schedule_hold}};
+    end
+  end
+
+  assign release_enable = (credit != 3'd0);
 
   for (genvar s = 0; s < NUM_STREAMS; s++) begin : g_request
-    assign request[s] = (release_ready[s] && release_enable) || (skip_ready[s] && skip_enable);
+    assign request[s] = !group_hold[s / 8] && ((release_ready[s] && release_enable) || skip_ready[s]);
   end
 
   stk_round_robin #(
@@ -355,6 +397,8 @@ module stk_reseq
     .restart_clear (restart_clear),
     .changed       (changed),
     .freed         (freed),
+    .event_valid   (event_valid),
+    .event_index   (event_index),
     .tok_take      (tok_take),
     .tok_stream    (tok_stream),
     .tok_freed     (tok_freed),

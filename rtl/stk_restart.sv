@@ -37,6 +37,7 @@ module stk_restart (
   logic       take_step;
   logic       fall_back;
   logic       clear_now;
+  logic       restarting_next;
   logic       open_ok;
 
   // Epoch 0 means none chosen, so 255 steps to 1.
@@ -101,9 +102,19 @@ module stk_restart (
     end
   end
 
-  // The transmit path lowers seq_clear_done in the cycle after the pulse,
-  // so the pulse itself holds accept low until then.
-  assign accept = !restarting && !restart_clear && seq_clear_done;
+  // Accept is registered from the next restart state, so it falls with
+  // the clear pulse as before. The transmit path lowers seq_clear_done in
+  // the cycle after the pulse, which the pulse itself covers. Accept rises
+  // one cycle after seq_clear_done, which no peer can see before a marker.
+  assign restarting_next = restarting ? !leave : fall_back;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept <= 1'b0;
+    end else begin
+      accept <= !restarting_next && !clear_now && !restart_clear && seq_clear_done;
+    end
+  end
 
   // Open
   assign open_ok = accept

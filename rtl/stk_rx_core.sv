@@ -36,9 +36,10 @@ module stk_rx_core
 
   localparam int SW = $clog2(NUM_STREAMS);
 
-  logic         next_valid;
   logic [5:0]   next_stream;
-  logic [1:0]   next_bank;
+  logic         read_valid;
+  logic [5:0]   read_stream;
+  logic [1:0]   read_bank;
   logic         check_valid;
   logic [575:0] check_cell;
   logic [2:0]   discarded;
@@ -72,9 +73,10 @@ module stk_rx_core
     .restart_clear (restart_clear),
     .cell_valid    (cell_valid),
     .cell_data     (cell_data),
-    .next_valid    (next_valid),
     .next_stream   (next_stream),
-    .next_bank     (next_bank),
+    .read_valid    (read_valid),
+    .read_stream   (read_stream),
+    .read_bank     (read_bank),
     .check_valid   (check_valid),
     .check_cell    (check_cell),
     .discarded     (discarded)
@@ -92,9 +94,10 @@ module stk_rx_core
     .rst_n          (rst_n),
     .restart_clear  (restart_clear),
     .loss_timeout   (loss_timeout),
-    .next_valid     (next_valid),
     .next_stream    (next_stream),
-    .next_bank      (next_bank),
+    .read_valid     (read_valid),
+    .read_stream    (read_stream),
+    .read_bank      (read_bank),
     .check_valid    (check_valid),
     .check_stream   (check_cell[STREAM_LSB +: STREAM_BITS]),
     .check_sequence (check_cell[SEQUENCE_LSB +: SEQUENCE_BITS]),

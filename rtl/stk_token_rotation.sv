@@ -11,6 +11,8 @@ module stk_token_rotation #(
   input  logic                        restart_clear,
   input  logic [NUM_STREAMS-1:0]      changed,
   input  logic [NUM_STREAMS-1:0][4:0] freed,
+  input  logic                        event_valid,
+  input  logic [SW-1:0]               event_index,
   input  logic [1:0]                  tok_take,
   output logic [5:0]                  tok_stream,
   output logic [4:0]                  tok_freed,
@@ -19,8 +21,11 @@ module stk_token_rotation #(
 
   logic [SW-1:0]          offer;
   logic [SW-1:0]          last;
+  logic [SW-1:0]          record;
+  logic [4:0]             record_freed;
   logic                   taken;
-  logic [NUM_STREAMS-1:0] offer_bit;
+  logic                   stale;
+  logic [NUM_STREAMS-1:0] record_bit;
   logic [NUM_STREAMS-1:0] others;
   logic [SW-1:0]          stay_index;
   logic                   stay_any;
@@ -29,9 +34,9 @@ module stk_token_rotation #(
   logic [SW-1:0]          stay_pick;
   logic [SW-1:0]          next_pick;
 
-  assign taken     = |tok_take;
-  assign offer_bit = NUM_STREAMS'(1) << offer;
-  assign others    = changed & ~offer_bit;
+  assign taken      = |tok_take;
+  assign record_bit = NUM_STREAMS'(1) << record;
+  assign others     = changed & ~record_bit;
 
   // Both picks are formed ahead so that a take only selects between them
   stk_round_robin #(
@@ -50,7 +55,7 @@ module stk_token_rotation #(
     .WIDTH (SW)
   ) u_next (
     .request (others),
-    .last    (offer),
+    .last    (record),
     .grant   (),
     .index   (next_index),
     .any     (next_any)
@@ -58,7 +63,7 @@ module stk_token_rotation #(
 
   // With no changed count, the next stream in rotation
   assign stay_pick = stay_any ? stay_index : last + SW'(1);
-  assign next_pick = next_any ? next_index : offer + SW'(1);
+  assign next_pick = next_any ? next_index : record + SW'(1);
 
   always_ff @(posedge clk) begin
     if (!rst_n || restart_clear) begin
@@ -66,16 +71,32 @@ module stk_token_rotation #(
       last  <= '0;
     end else if (taken) begin
       offer <= next_pick;
-      last  <= offer;
+      last  <= record;
     end else begin
       offer <= stay_pick;
     end
   end
 
-  // The freed count is read live, so a take always carries the count
-  // whose changed bit it clears.
-  assign tok_stream  = 6'(offer);
-  assign tok_freed   = freed[offer];
-  assign token_clear = taken ? offer_bit : '0;
+  // Offered record
+  // The record follows the offer one cycle later, so that the framers
+  // see a register and not the 64-way freed count read. Freed counts are
+  // cumulative, so a count one cycle old is still a valid record.
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart_clear) begin
+      record       <= '0;
+      record_freed <= '0;
+    end else begin
+      record       <= offer;
+      record_freed <= freed[offer];
+    end
+  end
+
+  // A head move of the stream in the cycle the count was read leaves a
+  // newer count, so the take then keeps the changed bit set.
+  assign stale = event_valid && (event_index == record);
+
+  assign tok_stream  = 6'(record);
+  assign tok_freed   = record_freed;
+  assign token_clear = (taken && !stale) ? record_bit : '0;
 
 endmodule
