@@ -50,7 +50,9 @@ them. The block's insertion delay is at most 380 ps on each clock, which the
 top level's tree should allow for at the block's clock pins. Every reset input
 is asserted and released asynchronously and must be held for at least 20 ns
 with its clock running. Both ends of a trunk must program the same
-``MARKER_INTERVAL``.
+``MARKER_INTERVAL``, and the delay of every lane between the two blocks must
+stay below one marker interval (387 ns at the reset value), which the restart
+handshake relies on.
 
 4. Timing at the boundary
 =========================

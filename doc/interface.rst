@@ -222,7 +222,7 @@ match, or whose kind is neither cell nor idle, is dropped and counted in
    51:44    consumed     cell frames of the peer consumed on this link, modulo 256
    43:38    token stream stream of the token record
    37:33    token freed  that stream's freed count, modulo 32
-   32       zero
+   32       accept       sender accepts cells of its epoch (section 9)
    ======== ============ ==========================================================
 
 .. table:: Position record, w1 of an idle frame
@@ -232,8 +232,8 @@ match, or whose kind is neither cell nor idle, is dropped and counted in
    ======== ============ ==========================================================
    63       present      1 when the record holds a stream
    5:0      stream       stream of the record
-   12:8     next         low five bits of the stream's next sequence number
-                         after its last cell handed to a framer
+   28:8     next         the sequence number that follows the stream's last
+                         cell handed to a framer
    others   zero
    ======== ============ ==========================================================
 
@@ -313,8 +313,9 @@ epoch equals the block's own epoch, the view shows accept 1, the block is open
 Each checked frame updates the link's consumed count to the frame's sent
 field, cell and idle frames alike, so frames lost on the link are consumed by
 the jump. The token record of every checked frame, and the position record of
-an idle frame, are used only while the link's view shows the block's own epoch
-and accept 1.
+an idle frame, are used only from frames whose accept bit is set and while the
+link's view shows the block's own epoch and accept 1. Frames that a peer sends
+just after its own reset therefore never reach the stream state.
 
 A checked cell frame is discarded and counted in ``DISCARDS`` while the block
 does not accept (section 9). Otherwise the cell of stream ``s`` with sequence ``q`` is compared
@@ -344,7 +345,7 @@ A stream's head is released when its slot is full. When the head slot is empty
 and a gap is shown, the stream's loss timer runs. A gap is shown by a stored
 later cell of the stream, or while the head lies behind the furthest position
 record received for the stream, one whose ``next`` lay 1 to 16 ahead of the
-head modulo 32. The timer saturates at 255. The timer counts ticks of a shared 16-cycle
+head modulo 2^21. The timer saturates at 255. The timer counts ticks of a shared 16-cycle
 prescaler, restarts whenever the head moves, and when it reaches
 ``LOSS_TIMEOUT`` the head is skipped: it advances by one, and the skip is
 counted in the stream's ``SKIPPED`` counter. A skip therefore comes between
@@ -393,16 +394,20 @@ skips since the restart, modulo 32. A token record carries a stream and its
 freed count. The framer that forms a control word takes the record of the
 next stream, in rotation, whose freed count changed since its last record,
 or, when none has, of the next stream in rotation. The sender replaces its
-copy of the stream's freed count with the record's, so a lost or repeated
-record is corrected by the next one.
+copy of the stream's freed count with the record's when the record's count
+lies from the copy up to the stream's stamped count, modulo 32, and ignores it
+otherwise. A lost or repeated record is thus corrected by the next one, and a
+record overtaken on the other link never moves the copy back.
 
 8.3 Position records
 --------------------
 
 An idle frame carries a position record for the next stream in rotation that
-has cells in flight, giving the low five bits of the sequence that follows the
-stream's last cell handed to a framer. A cell still waiting for a link is
-never covered. With no stream in flight, ``present`` is 0.
+has cells in flight, giving the sequence that follows the stream's last cell
+handed to a framer. A cell still waiting for a link is never covered. The
+record carries all 21 bits, so a record overtaken on the other link by any
+number of the stream's cells never reads as a gap ahead of the head. With no
+stream in flight, ``present`` is 0.
 
 8.4 Round trip and the single-stream bound
 ------------------------------------------
@@ -444,6 +449,13 @@ reset clears all three.
    at least one link does, and no link's view shows the peer restarting. An
    open end stays open while its links are down, and its cells then wait in
    the sprayer.
+
+The handshake assumes that no marker stays outside the block for longer than a
+link needs to lock and qualify a view after a reset, four marker slots. The
+delay of every lane outside the block must therefore stay below one marker
+interval, 387 ns at the reset value. A stale restarting marker could otherwise
+lead a restarting end to the epoch that the other end already runs with its
+old counts.
 
 Only aligned links count, so the trunk restarts and runs on one link while the
 other is down. A link that aligns later carries cells only once its view shows
