@@ -124,8 +124,10 @@ module ottawa_stk #(
   logic [7:0] epoch;
   logic       restarting;
   logic       accept;
+  logic       accept_next;
   logic       open;
   logic       restart_clear;
+  logic       restart_clear_next;
   logic       seq_clear_done;
 
   // Receive links
@@ -319,8 +321,8 @@ module ottawa_stk #(
     .clk            (core_clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
-    .accepting      (accept),
-    .restart_clear  (restart_clear),
+    .accept_next        (accept_next),
+    .restart_clear_next (restart_clear_next),
     .cell_valid     (cell_valid),
     .cell_data      (frame_cell),
     .pos_valid      (pos_valid),
@@ -359,8 +361,10 @@ module ottawa_stk #(
     .epoch           (epoch),
     .restarting      (restarting),
     .accept          (accept),
+    .accept_next     (accept_next),
     .open            (open),
-    .restart_clear   (restart_clear)
+    .restart_clear   (restart_clear),
+    .restart_clear_next (restart_clear_next)
   );
 
   // ----------------------------------------------------------------------

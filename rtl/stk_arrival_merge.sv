@@ -8,14 +8,16 @@ module stk_arrival_merge
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 scan_en,
-  input  logic                 accepting,
-  input  logic                 restart_clear,
+  input  logic                 accept_next,
+  input  logic                 restart_clear_next,
   input  logic [1:0]           cell_valid,
   input  logic [1:0][575:0]    cell_data,
   output logic [5:0]           next_stream,
   output logic                 read_valid,
   output logic [5:0]           read_stream,
-  output logic [1:0]           read_bank,
+  output logic                 head_valid,
+  output logic [5:0]           head_stream,
+  output logic [20:0]          head_sequence,
   output logic                 check_valid,
   output logic [575:0]         check_cell,
   output logic [2:0]           discarded
@@ -23,16 +25,26 @@ module stk_arrival_merge
 
   // Each link delivers at most one cell per frame, five cycles or more
   // apart, so a link 1 cell held over one cycle never meets a new one.
+  logic         accepting;
+  logic         restart_clear;
   logic         hold_valid;
   logic         next_valid;
   logic [575:0] next_cell;
   logic [575:0] hold_cell;
   logic [575:0] read_cell;
+  logic [575:0] head_cell;
   logic [1:0]   take;
   logic         hold_load;
   logic         hold_clk;
   logic         read_clk;
+  logic         head_clk;
   logic         check_clk;
+
+  // Own copies of the accept flag and the clear pulse
+  always_ff @(posedge clk) begin
+    accepting     <= accept_next;
+    restart_clear <= restart_clear_next;
+  end
 
   assign take[0] = cell_valid[0] && accepting && !restart_clear;
   assign take[1] = cell_valid[1] && accepting && !restart_clear;
@@ -43,7 +55,7 @@ module stk_arrival_merge
   always_comb begin
     if (hold_valid) begin
       next_cell = hold_cell;
-    end else if (take[0]) begin
+    end else if (cell_valid[0]) begin
       next_cell = cell_data[0];
     end else begin
       next_cell = cell_data[1];
@@ -57,6 +69,7 @@ module stk_arrival_merge
                    + 3'(cell_valid[1] && !take[1])
                    + 3'(restart_clear && hold_valid)
                    + 3'(restart_clear && read_valid)
+                   + 3'(restart_clear && head_valid)
                    + 3'(restart_clear && check_valid);
 
   assign next_stream = next_cell[STREAM_LSB +: STREAM_BITS];
@@ -104,25 +117,47 @@ module stk_arrival_merge
   end
 
   assign read_stream = read_cell[STREAM_LSB +: STREAM_BITS];
-  assign read_bank   = read_cell[SEQUENCE_LSB +: 2];
+
+  // Head register, second cycle of the window read
+  stk_clock_gate u_head_gate (
+    .clk     (clk),
+    .enable  (read_valid),
+    .scan_en (scan_en),
+    .gclk    (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_cell <= read_cell;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart_clear) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= read_valid;
+    end
+  end
+
+  assign head_stream   = head_cell[STREAM_LSB +: STREAM_BITS];
+  assign head_sequence = head_cell[SEQUENCE_LSB +: SEQUENCE_BITS];
 
   // Window check register
   stk_clock_gate u_check_gate (
     .clk     (clk),
-    .enable  (read_valid),
+    .enable  (head_valid),
     .scan_en (scan_en),
     .gclk    (check_clk)
   );
 
   always_ff @(posedge check_clk) begin
-    check_cell <= read_cell;
+    check_cell <= head_cell;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || restart_clear) begin
       check_valid <= 1'b0;
     end else begin
-      check_valid <= read_valid;
+      check_valid <= head_valid;
     end
   end
 

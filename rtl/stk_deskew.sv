@@ -67,6 +67,7 @@ module stk_deskew
   logic [7:0]       interval_q;
   logic [7:0]       interval_used;
   logic [7:0]       interval_last;
+  logic             at_last;
   logic [6:0]       hold_limit;
   logic [1:0]       hold_full;
   logic             good_before;
@@ -178,6 +179,12 @@ module stk_deskew
     end
   end
 
+  // The frame count moves at most once per five pairs, so its compare
+  // with the interval can be registered ahead of its use.
+  always_ff @(posedge clk) begin
+    at_last <= frame_count >= interval_last;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || lock || slot) begin
       pair_count  <= '0;
@@ -186,7 +193,7 @@ module stk_deskew
     end else if (frame_pair && pair_count == 3'd4) begin
       pair_count  <= '0;
       frame_count <= frame_count + 8'd1;
-      slot_due    <= frame_count >= interval_last;
+      slot_due    <= at_last;
     end else if (frame_pair) begin
       pair_count  <= pair_count + 3'd1;
     end

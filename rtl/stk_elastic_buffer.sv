@@ -115,6 +115,7 @@ module stk_elastic_buffer (
   // Read side, core_clk
   // ====================================================================
 
+
   // Lane reset seen in core_clk
   stk_sync u_lane_reset_sync (
     .clk   (clk),
@@ -123,7 +124,13 @@ module stk_elastic_buffer (
     .q     (lane_rst_seen_n)
   );
 
-  assign read_rst_n = rst_n && lane_rst_seen_n;
+  // The read side is reset from a register that joins its own copy of
+  // the core reset with the lane reset, both one cycle late. The
+  // crossing takes the core reset synchronizer output itself.
+  always_ff @(posedge clk) begin
+    read_rst_n <= rst_n && lane_rst_seen_n;
+  end
+
   assign in_reset   = !read_rst_n;
 
   // Write pointer seen in core_clk

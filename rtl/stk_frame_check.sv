@@ -27,7 +27,9 @@ module stk_frame_check
   // The CRC register advances by 128 bits per pair. The first pair holds
   // only 96 checked bits, so its data are padded with 32 leading zeros,
   // the register is not carried in, and the initial value carried over
-  // 96 zeros is added instead.
+  // 96 zeros is added instead. The even word's term is formed both ways
+  // and chosen after the parity, and the four half-word terms are added
+  // in the CRC register stage.
   localparam logic [31:0] FIRST_TERM = crc32_word64(crc32_word32(CRC32_INIT, 32'h0), 64'h0);
 
   // Each CRC bit is written as a parity over a constant mask, so that
@@ -65,18 +67,23 @@ module stk_frame_check
   localparam logic [31:0][128:0] DATA_MASK  = data_masks();
   localparam logic [31:0][31:0]  STATE_MASK = state_masks();
 
-  logic [63:0]           crc_high;
-  logic [128:0]          crc_data;
-  logic [31:0]           data_term_next;
+  logic [1:0][31:0]      odd_term_next;
+  logic [1:0][31:0]      even_term_full;
+  logic [31:0]           even_term_first;
+  logic [1:0][31:0]      even_term_next;
+  logic [1:0][31:0]      odd_term;
+  logic [1:0][31:0]      even_term;
   logic [31:0]           crc_shift;
   logic                  stage_valid;
   logic [4:0]            stage_slot;
-  logic [31:0]           data_term;
   logic [1:0][63:0]      stage_data;
   logic                  stage_clk;
   logic [31:0]           crc;
   logic [31:0]           crc_kept;
   logic [31:0]           crc_next;
+  logic [31:0]           crc_expected;
+  logic [31:0]           data_sum;
+  logic                  crc_zero;
   logic [4:0][1:0][63:0] frame;
   logic                  check_pending;
   logic [63:0]           control;
@@ -92,12 +99,16 @@ module stk_frame_check
   // Data term
   // ====================================================================
 
-  assign crc_high = pair_slot[0] ? {32'h0, pair_data[0][63:32]} : pair_data[0];
-  assign crc_data = {pair_slot[0], crc_high, pair_data[1]};
-
   for (genvar i = 0; i < 32; i++) begin : g_data_term
-    assign data_term_next[i] = ^(crc_data & DATA_MASK[i]);
+    assign odd_term_next[1][i]  = ^({pair_slot[0], pair_data[1][63:32]} & {DATA_MASK[i][128], DATA_MASK[i][63:32]});
+    assign odd_term_next[0][i]  = ^(pair_data[1][31:0] & DATA_MASK[i][31:0]);
+    assign even_term_full[1][i] = ^(pair_data[0][63:32] & DATA_MASK[i][127:96]);
+    assign even_term_full[0][i] = ^(pair_data[0][31:0] & DATA_MASK[i][95:64]);
+    assign even_term_first[i]   = ^(pair_data[0][63:32] & DATA_MASK[i][95:64]);
   end
+
+  assign even_term_next[1] = pair_slot[0] ? even_term_first : even_term_full[1];
+  assign even_term_next[0] = pair_slot[0] ? 32'h0 : even_term_full[0];
 
   stk_clock_gate u_stage_gate (
     .clk     (clk),
@@ -108,7 +119,8 @@ module stk_frame_check
 
   always_ff @(posedge stage_clk) begin
     stage_slot  <= pair_slot;
-    data_term   <= data_term_next;
+    odd_term    <= odd_term_next;
+    even_term   <= even_term_next;
     stage_data  <= pair_data;
   end
 
@@ -124,17 +136,23 @@ module stk_frame_check
   // CRC register and assembly
   // ====================================================================
 
-  assign crc_kept = stage_slot[0] ? 32'h0 : crc;
-
   for (genvar i = 0; i < 32; i++) begin : g_crc_shift
-    assign crc_shift[i] = ^(crc_kept & STATE_MASK[i]);
+    assign crc_shift[i] = ^(crc & STATE_MASK[i]);
   end
 
-  assign crc_next = crc_shift ^ data_term;
+  assign crc_kept = stage_slot[0] ? 32'h0 : crc_shift;
+
+  // At the last pair the received CRC is added as well, so that the
+  // register holds zero for a good frame. The zero test is registered
+  // with it, as a compare of the carried register with the data terms.
+  assign crc_expected = stage_slot[4] ? frame[0][0][31:0] : 32'h0;
+  assign data_sum     = (odd_term[1] ^ odd_term[0]) ^ (even_term[1] ^ even_term[0]) ^ crc_expected;
+  assign crc_next     = crc_kept ^ data_sum;
 
   always_ff @(posedge clk) begin
     if (stage_valid) begin
-      crc <= crc_next;
+      crc      <= crc_next;
+      crc_zero <= crc_kept == data_sum;
     end
   end
 
@@ -170,11 +188,17 @@ module stk_frame_check
   // Check and decode
   // ====================================================================
 
+  // Kind decode as the first pair is stored
+  always_ff @(posedge clk) begin
+    if (stage_valid && stage_slot[0]) begin
+      kind_cell <= stage_data[0][CTL_KIND_LSB +: 4] == KIND_CELL;
+      kind_idle <= stage_data[0][CTL_KIND_LSB +: 4] == KIND_IDLE;
+    end
+  end
+
   assign control   = frame[0][0];
   assign second    = frame[0][1];
-  assign crc_match = crc == control[31:0];
-  assign kind_cell = control[CTL_KIND_LSB +: 4] == KIND_CELL;
-  assign kind_idle = control[CTL_KIND_LSB +: 4] == KIND_IDLE;
+  assign crc_match = crc_zero;
   assign good      = check_pending && crc_match && (kind_cell || kind_idle);
 
   always_ff @(posedge clk) begin
@@ -187,20 +211,28 @@ module stk_frame_check
     end
   end
 
-  // Fields of the last good frame, whose sent field is the consumed count
+  // The sent field of the last good frame is the consumed count. The
+  // other fields follow every checked frame and are used only with
+  // frame_valid, which keeps the check result off their enables.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_sent <= '0;
+    end else if (good) begin
+      frame_sent <= control[CTL_SENT_LSB +: 8];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_is_cell      <= 1'b0;
-      frame_sent         <= '0;
       frame_consumed     <= '0;
       frame_token_stream <= '0;
       frame_token_freed  <= '0;
       frame_pos_present  <= 1'b0;
       frame_pos_stream   <= '0;
       frame_pos_next     <= '0;
-    end else if (good) begin
+    end else if (check_pending) begin
       frame_is_cell      <= kind_cell;
-      frame_sent         <= control[CTL_SENT_LSB +: 8];
       frame_consumed     <= control[CTL_CONSUMED_LSB +: 8];
       frame_token_stream <= control[CTL_TSTREAM_LSB +: 6];
       frame_token_freed  <= control[CTL_TFREED_LSB +: 5];
@@ -212,7 +244,7 @@ module stk_frame_check
 
   stk_clock_gate u_header_gate (
     .clk     (clk),
-    .enable  (good),
+    .enable  (check_pending),
     .scan_en (scan_en),
     .gclk    (header_clk)
   );

@@ -15,7 +15,7 @@ module stk_framer #(
   input  logic [575:0]       cell_data,
   input  logic [31:0]        cell_crc,
   output logic               pending,
-  output logic [7:0]         sent,
+  output logic [7:0]         committed,
   // control word fields
   input  logic [7:0]         own_consumed,
   input  logic [5:0]         tok_stream,
@@ -32,8 +32,8 @@ module stk_framer #(
   input  logic [7:0]         marker_interval,
   // lane FIFOs
   input  logic               fifo_reset,
-  input  logic               room,
-  input  logic               low,
+  input  logic [1:0]         room,
+  input  logic [1:0]         low,
   output logic               write,
   output logic [1:0][63:0]   write_data
 );
@@ -49,6 +49,8 @@ module stk_framer #(
   logic         idle_q;
   logic [2:0]   pair_q;
   logic [7:0]   sent_q;
+  logic [7:0]   committed_q;
+  logic         flushed_q;
   logic [7:0]   frame_count_q;
   logic         marker_first_q;
   logic         marker_due_q;
@@ -58,31 +60,37 @@ module stk_framer #(
   logic         accept_q;
   logic [31:0]  cell_own_crc_q;
   logic [31:0]  idle_own_crc_q;
+  logic [7:0]   interval_q;
+  logic         write_q;
+  logic [1:0][63:0] word_q;
+  logic [18:0]  fields_q;
+  logic         cell_start_q;
 
   logic         next_clock;
   logic         payload_clock;
 
   logic         in_frame;
   logic         marker_needed;
-  logic         cell_ready;
   logic         can_write;
+  logic         has_room;
+  logic         is_low;
   logic         write_pair;
   logic         write_marker;
+  logic         start_slot;
   logic         start;
   logic         start_cell;
   logic         start_idle;
-  logic [7:0]   interval;
+  logic         cell_slot;
   logic [7:0]   sent_next;
 
-  logic [31:0]  control;
   logic [31:0]  cell_own_crc;
   logic [31:0]  idle_own_crc;
-  logic [31:0]  shared_crc;
-  logic [31:0]  frame_crc;
-  logic [63:0]  first_word;
-  logic [63:0]  second_word;
+  logic [31:0]  fields_crc;
+  logic [1:0][63:0] cell_start_word;
+  logic [1:0][63:0] idle_start_word;
   logic [1:0][63:0] marker_word;
-  logic [1:0][63:0] payload_pair;
+  logic [1:0][63:0] word;
+  logic [1:0][63:0] held_word;
 
   // ----------------------------------------------------------------------
   // Next cell and payload banks
@@ -100,15 +108,20 @@ module stk_framer #(
     next_crc_q  <= cell_crc;
   end
 
+  // The payload is loaded at a cell start and shifts down one pair per
+  // pair written, so the lane words need no pair select.
   stk_clock_gate u_payload_gate (
     .clk     (clk),
-    .enable  (start_cell),
+    .enable  (start_cell || (write_pair && !idle_q)),
     .scan_en (scan_en),
     .gclk    (payload_clock)
   );
 
   always_ff @(posedge payload_clock) begin
-    payload_q <= next_cell_q[511:0];
+    if (in_frame)
+      payload_q <= {128'h0, payload_q[511:128]};
+    else
+      payload_q <= next_cell_q[511:0];
   end
 
   always_ff @(posedge clk) begin
@@ -128,21 +141,28 @@ module stk_framer #(
 
   assign in_frame      = pair_q != 3'd0;
   assign marker_needed = marker_first_q || marker_due_q;
-  assign cell_ready    = next_valid_q && open;
-  assign can_write     = room && !fifo_reset;
+  // The FIFO counts the word in the output register only once written.
+  assign has_room      = write_q ? room[1] : room[0];
+  assign is_low        = write_q ? low[1] : low[0];
+  assign can_write     = has_room && !fifo_reset;
 
+  // Open comes from afar, so each start is formed both ways from local
+  // state and open only chooses between them.
+  assign start_slot   = can_write && !in_frame && !marker_needed;
   assign write_pair   = can_write && in_frame;
   assign write_marker = can_write && !in_frame && marker_needed;
-  assign start        = can_write && !in_frame && !marker_needed && (cell_ready || low);
-  assign start_cell   = start && cell_ready;
-  assign start_idle   = start && !cell_ready;
+  assign start        = open ? start_slot && (next_valid_q || is_low) : start_slot && is_low;
+  assign start_cell   = open ? start_slot && next_valid_q : 1'b0;
+  assign start_idle   = open ? start_slot && !next_valid_q && is_low : start_slot && is_low;
 
-  assign write         = write_pair || write_marker || start;
   assign tok_take      = start;
   assign position_take = start_idle;
 
-  assign interval  = (marker_interval < MIN_INTERVAL) ? MIN_INTERVAL : marker_interval;
   assign sent_next = sent_q + 8'd1;
+
+  always_ff @(posedge clk) begin
+    interval_q <= (marker_interval < MIN_INTERVAL) ? MIN_INTERVAL : marker_interval;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -176,20 +196,40 @@ module stk_framer #(
       else if (start)
         frame_count_q <= frame_count_q + 8'd1;
 
-      marker_due_q <= !write_marker && (frame_count_q >= interval);
+      marker_due_q <= !write_marker && (frame_count_q >= interval_q);
     end
   end
 
-  assign sent = sent_q;
+  // Cell frames sent plus the held cell, for the credit decision. A
+  // held cell that a restart flushes before its start, or one loaded in
+  // the restart cycle, leaves the count one cycle later, which only holds
+  // the credit back for that cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      flushed_q <= 1'b0;
+    else
+      flushed_q <= restart_clear && ((next_valid_q && !start_cell) || load);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      committed_q <= 8'd0;
+    else if (load && !flushed_q)
+      committed_q <= committed_q + 8'd1;
+    else if (flushed_q && !load)
+      committed_q <= committed_q - 8'd1;
+  end
+
+  assign committed = committed_q;
 
   // ----------------------------------------------------------------------
-  // Control word and CRC
+  // Frame start words
   // ----------------------------------------------------------------------
 
   // Kind and sent change only at a frame start, so their CRC share is
-  // registered and ready for the next frame. Consumed and the token record
-  // enter in the start cycle itself, and the cell or position record share
-  // was formed before.
+  // registered and ready for the next frame. The cell or position record
+  // share was formed before. Consumed and the token record are taken in
+  // the start cycle and enter the word, and the CRC, one cycle later.
   stk_tx_crc #(.WIDTH(32), .CONTROL(1'b1)) u_cell_own_crc (
     .data ({KIND_CELL, sent_next, 20'h0} ^ CRC32_INIT),
     .crc  (cell_own_crc)
@@ -205,22 +245,13 @@ module stk_framer #(
     idle_own_crc_q <= idle_own_crc;
   end
 
-  assign control[31:20] = cell_ready ? {KIND_CELL, sent_next} : {KIND_IDLE, sent_q};
-  assign control[19:12] = own_consumed;
-  assign control[11:6]  = tok_stream;
-  assign control[5:1]   = tok_freed;
-  assign control[0]     = 1'b0;
-
-  stk_tx_crc #(.WIDTH(32), .CONTROL(1'b1)) u_shared_crc (
-    .data ({12'h0, control[19:0]}),
-    .crc  (shared_crc)
-  );
-
-  assign frame_crc = shared_crc ^ (cell_ready ? (cell_own_crc_q ^ next_crc_q)
-                                              : (idle_own_crc_q ^ position_crc));
-
-  assign first_word  = {control, frame_crc};
-  assign second_word = cell_ready ? next_cell_q[575:512] : position_word;
+  // The cell start word is formed in the cycle after the start from the
+  // held cell, which stays until the sprayer loads the next one. Sent has
+  // then advanced and the registered kind and sent share is unchanged.
+  assign cell_start_word[0] = {KIND_CELL, sent_q, 20'h0, cell_own_crc_q ^ next_crc_q};
+  assign cell_start_word[1] = next_cell_q[575:512];
+  assign idle_start_word[0] = {KIND_IDLE, sent_q, 20'h0, idle_own_crc_q ^ position_crc};
+  assign idle_start_word[1] = position_word;
 
   // ----------------------------------------------------------------------
   // Markers
@@ -265,22 +296,49 @@ module stk_framer #(
   // Lane words
   // ----------------------------------------------------------------------
 
-  always_comb begin
-    case (pair_q)
-      3'd1:    payload_pair = {payload_q[127:64],  payload_q[63:0]};
-      3'd2:    payload_pair = {payload_q[255:192], payload_q[191:128]};
-      3'd3:    payload_pair = {payload_q[383:320], payload_q[319:256]};
-      default: payload_pair = {payload_q[511:448], payload_q[447:384]};
-    endcase
-  end
+  // Open arrives late, so it enters only the cell start flag. The word
+  // register then holds an idle start word, which the cell's replaces.
+  assign cell_slot = next_valid_q && !in_frame && !marker_needed;
 
   always_comb begin
     if (in_frame)
-      write_data = idle_q ? '0 : payload_pair;
+      word = idle_q ? '0 : payload_q[127:0];
     else if (marker_needed)
-      write_data = marker_word;
+      word = marker_word;
     else
-      write_data = {second_word, first_word};
+      word = idle_start_word;
   end
+
+  // ----------------------------------------------------------------------
+  // Output register
+  // ----------------------------------------------------------------------
+
+  // The lane FIFOs are written from registers. Room and low count the
+  // word held here, so they are judged as before.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      write_q <= 1'b0;
+    else
+      write_q <= write_pair || write_marker || start;
+  end
+
+  always_ff @(posedge clk) begin
+    cell_start_q <= cell_slot && open;
+  end
+
+  always_ff @(posedge clk) begin
+    word_q   <= word;
+    fields_q <= start ? {own_consumed, tok_stream, tok_freed} : '0;
+  end
+
+  stk_tx_crc #(.WIDTH(32), .CONTROL(1'b1)) u_fields_crc (
+    .data ({12'h0, fields_q, 1'b0}),
+    .crc  (fields_crc)
+  );
+
+  assign held_word     = cell_start_q ? cell_start_word : word_q;
+  assign write         = write_q;
+  assign write_data[0] = {held_word[0][63:52], held_word[0][51:33] | fields_q, held_word[0][32:0] ^ {1'b0, fields_crc}};
+  assign write_data[1] = held_word[1];
 
 endmodule

@@ -8,8 +8,8 @@ module stk_lane_fifo (
   input  logic        rst_n,
   input  logic        write,
   input  logic [63:0] write_data,
-  output logic        room,
-  output logic        low,
+  output logic [1:0]  room,
+  output logic [1:0]  low,
   output logic        in_reset,
   // tx side
   input  logic        tx_clk,
@@ -20,14 +20,17 @@ module stk_lane_fifo (
 
   // Below this many words, as the core side counts them, the framer must
   // write an idle frame: the count lags three core cycles behind the reads,
-  // and a new word takes up to three tx_clk cycles to reach the output.
+  // and a new word takes one core cycle and up to three tx_clk cycles to
+  // reach the output.
   localparam logic [3:0] LOW_LEVEL = 4'd7;
 
   logic [63:0] storage [8];
 
+  logic       core_rst_n;
   logic       tx_active;
   logic       core_active;
   logic       write_reset;
+  logic       in_reset_q;
   logic       read_reset;
 
   logic [3:0] write_pointer;
@@ -50,9 +53,15 @@ module stk_lane_fifo (
   // Reset as one unit
   // ----------------------------------------------------------------------
 
+  // The core side uses its own copy of the core reset, one cycle late,
+  // while the crossing takes the synchronizer output itself.
+  always_ff @(posedge clk) begin
+    core_rst_n <= rst_n;
+  end
+
   stk_sync u_tx_reset_sync (
     .clk   (clk),
-    .clear (!rst_n),
+    .clear (!core_rst_n),
     .d     (tx_rst_n),
     .q     (tx_active)
   );
@@ -64,9 +73,15 @@ module stk_lane_fifo (
     .q     (core_active)
   );
 
-  assign write_reset = !rst_n || !tx_active;
+  assign write_reset = !core_rst_n || !tx_active;
   assign read_reset  = !tx_rst_n || !core_active;
-  assign in_reset    = write_reset;
+  // The framer and the service decision see the reset one cycle late from
+  // a register. A word written meanwhile is discarded by write_reset.
+  always_ff @(posedge clk) begin
+    in_reset_q <= !rst_n || !tx_active;
+  end
+
+  assign in_reset    = in_reset_q;
 
   // ----------------------------------------------------------------------
   // Write side, core_clk
@@ -110,8 +125,12 @@ module stk_lane_fifo (
     end
   end
 
-  assign room = !level_q[3];
-  assign low  = level_q < LOW_LEVEL;
+  // Bit 1 of each flag allows for a word still held in the framer's
+  // output register, which the framer selects.
+  assign room[0] = level_q < 4'd8;
+  assign room[1] = level_q < 4'd7;
+  assign low[0]  = level_q < LOW_LEVEL;
+  assign low[1]  = level_q < LOW_LEVEL - 4'd1;
 
   // ----------------------------------------------------------------------
   // Read side, tx_clk

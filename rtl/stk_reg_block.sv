@@ -70,6 +70,14 @@ module stk_reg_block
   logic hit_counter_high;
   logic write_access;
   logic read_access;
+  logic core_rst_n;
+  logic [1:0]  crc_error_q;
+  logic [15:0] status_q;
+
+  // Own copy of the core reset, one cycle late like the register port's
+  always_ff @(posedge clk) begin
+    core_rst_n <= rst_n;
+  end
 
   // Address decode
   // The hits are registered. The port holds the address from the sample
@@ -104,7 +112,7 @@ module stk_reg_block
 
   // Configuration registers
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       marker_interval_q <= MARKER_INTERVAL_RESET;
       link_credit_q     <= LINK_CREDIT_RESET;
       loss_timeout_q    <= LOSS_TIMEOUT_RESET;
@@ -127,19 +135,34 @@ module stk_reg_block
   assign loss_timeout    = loss_timeout_q;
 
   // CRC error counters
+  // The error pulses come from the links and are registered before the
+  // count, which is then one cycle late.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
+      crc_error_q <= '0;
       crc_errors0 <= '0;
       crc_errors1 <= '0;
     end else begin
-      crc_errors0 <= crc_errors0 + {31'd0, crc_error[0]};
-      crc_errors1 <= crc_errors1 + {31'd0, crc_error[1]};
+      crc_error_q <= crc_error;
+      crc_errors0 <= crc_errors0 + {31'd0, crc_error_q[0]};
+      crc_errors1 <= crc_errors1 + {31'd0, crc_error_q[1]};
+    end
+  end
+
+  // Status snapshot
+  // Status is registered once per cycle, so a read returns the state of
+  // the cycle before. Its sources lie across the block.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      status_q <= '0;
+    end else begin
+      status_q <= {epoch, 1'b0, accept, open, restarting, in_service, aligned};
     end
   end
 
   // Read values
   assign id_value     = {ID_VALUE_HIGH, ID_VERSION, 8'(NUM_STREAMS)};
-  assign status_value = {16'd0, epoch, 1'b0, accept, open, restarting, in_service, aligned};
+  assign status_value = {16'd0, status_q};
 
   // The hits are exclusive, so the read mux is a flat AND-OR.
   assign read_value = ({32{hit_id}}              & id_value)
@@ -159,7 +182,7 @@ module stk_reg_block
   assign counter_stream = access_address[8:3];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       counter_read <= 1'b0;
     end else begin
       counter_read <= read_access && hit_counter_low;
@@ -170,7 +193,7 @@ module stk_reg_block
   // A low counter word answers when the counter arrives, and its high
   // half goes to the hold register in the same cycle.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       access_done  <= 1'b0;
       access_rdata <= '0;
       hold         <= '0;

@@ -36,6 +36,12 @@ module stk_reg_port (
   logic [1:0] count;
   logic       request;
   logic       sample;
+  logic       core_rst_n;
+
+  // Own copy of the core reset, one cycle late like the register block's
+  always_ff @(posedge clk) begin
+    core_rst_n <= rst_n;
+  end
 
   // Request synchronizer
   stk_sync u_req_sync (
@@ -67,7 +73,7 @@ module stk_reg_port (
         end
 
         ISSUE: begin
-          if (rst_n) begin
+          if (core_rst_n) begin
             if (count == 2'd1) begin
               state <= WAIT;
               count <= 2'd0;
@@ -78,7 +84,7 @@ module stk_reg_port (
         end
 
         WAIT: begin
-          if (!rst_n) begin
+          if (!core_rst_n) begin
             state <= ISSUE;
             count <= 2'd0;
           end else if (access_done) begin
@@ -89,7 +95,7 @@ module stk_reg_port (
 
         HOLD: begin
           count <= count + 2'd1;
-          if (!rst_n) begin
+          if (!core_rst_n) begin
             state <= ISSUE;
             count <= 2'd0;
           end else if (count == 2'd3) begin
@@ -115,7 +121,11 @@ module stk_reg_port (
   end
 
   // The access is issued one cycle after the sample, which gives the
-  // register block a cycle to decode the address.
-  assign access_valid = (state == ISSUE) && (count == 2'd1) && rst_n;
+  // register block a cycle to decode the address. It is registered from
+  // the next state: ISSUE with count 1 and the reset copy high.
+  always_ff @(posedge clk) begin
+    access_valid <= request && (state == ISSUE) && rst_n
+                    && (core_rst_n ? (count == 2'd0) : (count == 2'd1));
+  end
 
 endmodule

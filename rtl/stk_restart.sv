@@ -20,7 +20,9 @@ module stk_restart (
   output logic            restarting,
   output logic            accept,
   output logic            open,
-  output logic            restart_clear
+  output logic            accept_next,
+  output logic            restart_clear,
+  output logic            restart_clear_next
 );
 
   logic [1:0] counted;
@@ -94,6 +96,10 @@ module stk_restart (
   end
 
   // Clear pulse
+  // The next state goes out as well, so that each unit registers its own
+  // copy of the pulse near its loads.
+  assign restart_clear_next = clear_now;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       restart_clear <= 1'b0;
@@ -108,11 +114,13 @@ module stk_restart (
   // one cycle after seq_clear_done, which no peer can see before a marker.
   assign restarting_next = restarting ? !leave : fall_back;
 
+  assign accept_next = !restarting_next && !clear_now && !restart_clear && seq_clear_done;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       accept <= 1'b0;
     end else begin
-      accept <= !restarting_next && !clear_now && !restart_clear && seq_clear_done;
+      accept <= accept_next;
     end
   end
 

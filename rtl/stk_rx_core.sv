@@ -10,8 +10,8 @@ module stk_rx_core
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
-  input  logic             accepting,
-  input  logic             restart_clear,
+  input  logic             accept_next,
+  input  logic             restart_clear_next,
   input  logic [1:0]       cell_valid,
   input  logic [1:0][575:0] cell_data,
   input  logic [1:0]       pos_valid,
@@ -39,7 +39,9 @@ module stk_rx_core
   logic [5:0]   next_stream;
   logic         read_valid;
   logic [5:0]   read_stream;
-  logic [1:0]   read_bank;
+  logic         head_valid;
+  logic [5:0]   head_stream;
+  logic [20:0]  head_sequence;
   logic         check_valid;
   logic [575:0] check_cell;
   logic [2:0]   discarded;
@@ -66,20 +68,22 @@ module stk_rx_core
   // ----------------------------------------------------------------------
 
   stk_arrival_merge u_merge (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .accepting     (accepting),
-    .restart_clear (restart_clear),
-    .cell_valid    (cell_valid),
-    .cell_data     (cell_data),
-    .next_stream   (next_stream),
-    .read_valid    (read_valid),
-    .read_stream   (read_stream),
-    .read_bank     (read_bank),
-    .check_valid   (check_valid),
-    .check_cell    (check_cell),
-    .discarded     (discarded)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .accept_next        (accept_next),
+    .restart_clear_next (restart_clear_next),
+    .cell_valid         (cell_valid),
+    .cell_data          (cell_data),
+    .next_stream        (next_stream),
+    .read_valid         (read_valid),
+    .read_stream        (read_stream),
+    .head_valid         (head_valid),
+    .head_stream        (head_stream),
+    .head_sequence      (head_sequence),
+    .check_valid        (check_valid),
+    .check_cell         (check_cell),
+    .discarded          (discarded)
   );
 
   // ----------------------------------------------------------------------
@@ -92,12 +96,14 @@ module stk_rx_core
   ) u_reseq (
     .clk            (clk),
     .rst_n          (rst_n),
-    .restart_clear  (restart_clear),
+    .restart_clear_next (restart_clear_next),
     .loss_timeout   (loss_timeout),
     .next_stream    (next_stream),
     .read_valid     (read_valid),
     .read_stream    (read_stream),
-    .read_bank      (read_bank),
+    .head_valid     (head_valid),
+    .head_stream    (head_stream),
+    .head_sequence  (head_sequence),
     .check_valid    (check_valid),
     .check_stream   (check_cell[STREAM_LSB +: STREAM_BITS]),
     .check_sequence (check_cell[SEQUENCE_LSB +: SEQUENCE_BITS]),

@@ -46,6 +46,17 @@ module stk_rx_link #(
   logic             pair_valid;
   logic [4:0]       pair_slot;
   logic [1:0][63:0] pair_data;
+  logic             check_rst_n;
+
+  // ====================================================================
+  // Reset copy
+  // ====================================================================
+
+  // The check and each buffer take their own copies of the core reset,
+  // one cycle late, to keep the synchronizer's fanout small.
+  always_ff @(posedge clk) begin
+    check_rst_n <= rst_n;
+  end
 
   // ====================================================================
   // Elastic buffers
@@ -118,7 +129,7 @@ module stk_rx_link #(
 
   stk_frame_check u_check (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (check_rst_n),
     .scan_en            (scan_en),
     .pair_valid         (pair_valid),
     .pair_slot          (pair_slot),

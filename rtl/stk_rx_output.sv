@@ -41,13 +41,16 @@ module stk_rx_output (
   assign taken       = cell_out_valid && cell_out_ready;
 
   // Skid entries
+  // An entry is written with every input cell, so that its clock gate
+  // does not wait for cell_out_ready; a cell that goes straight to the
+  // output register is not counted and its entry stays free.
   for (genvar e = 0; e < 4; e++) begin : g_entry
     logic         entry_clk;
     logic [575:0] entry_data;
 
     stk_clock_gate u_entry_gate (
       .clk     (clk),
-      .enable  (push && (write_pointer == 2'(e))),
+      .enable  (in_valid && (write_pointer == 2'(e))),
       .scan_en (scan_en),
       .gclk    (entry_clk)
     );

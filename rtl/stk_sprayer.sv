@@ -20,7 +20,7 @@ module stk_sprayer #(
   input  logic [1:0][7:0]        peer_consumed,
   input  logic [6:0]             link_credit,
   input  logic [1:0]             framer_pending,
-  input  logic [1:0][7:0]        framer_sent,
+  input  logic [1:0][7:0]        framer_committed,
   output logic [1:0]             load,
   // position records
   input  logic [1:0]             position_take,
@@ -42,27 +42,57 @@ module stk_sprayer #(
   logic                   preferred;
   logic                   target;
   logic                   handoff;
+  logic                   handed_q;
   logic [INDEX_BITS-1:0]  head_index;
 
-  logic [INDEX_BITS-1:0]  pointer_q;
+  logic [NUM_STREAMS-1:0] after_q;
   logic [NUM_STREAMS-1:0] candidates_q;
-  logic [NUM_STREAMS-1:0] at_or_after;
   logic [NUM_STREAMS-1:0] later;
   logic                   found_q;
   logic [INDEX_BITS-1:0]  index_q;
   logic                   first_found;
   logic [INDEX_BITS-1:0]  first_index;
+  logic                   record_found_q;
+  logic [INDEX_BITS-1:0]  record_index_q;
+  logic [7:0][4:0]        record_group_q;
+  logic [4:0]             record_next;
   logic [63:0]            record;
   logic [63:0]            record_q;
   logic [31:0]            record_crc;
-  logic [31:0]            record_crc_q;
+  logic [63:0]            position_q;
+  logic [31:0]            position_crc_q;
+  logic [INDEX_BITS-1:0]  position_index;
+  logic                   taken_q;
+  logic [INDEX_BITS-1:0]  taken_index_q;
 
   // ----------------------------------------------------------------------
   // Link credit
   // ----------------------------------------------------------------------
 
+  // The framers count a held cell as sent. The difference is registered,
+  // with the consumed count of that cycle, which can only be behind. A
+  // cell loaded in that cycle is added by comparing with one frame less.
+  logic [1:0] load_q;
+  logic [7:0] credit_full;
+  logic [7:0] credit_less;
+  logic       credit_zero;
+
+  assign credit_full = {1'b0, link_credit};
+  assign credit_less = credit_full - 8'd1;
+  assign credit_zero = link_credit == 7'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      load_q <= 2'b00;
+    else
+      load_q <= load;
+  end
+
   for (genvar link = 0; link < 2; link++) begin : g_link
     logic [7:0] outstanding;
+    logic [7:0] outstanding_q;
+    logic       below_full;
+    logic       below_less;
 
     always_ff @(posedge clk) begin
       if (!rst_n)
@@ -71,15 +101,20 @@ module stk_sprayer #(
         consumed_q[link] <= peer_consumed[link];
     end
 
-    // A cell held by the framer counts as sent.
-    assign outstanding = framer_sent[link] - consumed_q[link];
+    assign outstanding = framer_committed[link] - consumed_q[link];
+
+    always_ff @(posedge clk) begin
+      outstanding_q <= outstanding;
+    end
+
+    assign below_full = outstanding_q < credit_full;
+    assign below_less = outstanding_q < credit_less && !credit_zero;
 
     always_ff @(posedge clk) begin
       if (!rst_n)
         eligible_q[link] <= 1'b0;
       else
-        eligible_q[link] <= in_service[link] &&
-                            ({1'b0, outstanding} + {8'd0, framer_pending[link]} < {2'b0, link_credit});
+        eligible_q[link] <= in_service[link] && (load_q[link] ? below_less : below_full);
     end
   end
 
@@ -87,33 +122,60 @@ module stk_sprayer #(
   // Hand-off
   // ----------------------------------------------------------------------
 
+  // A hand-off is decided in one cycle and made from registers in the
+  // next, while the cell is still at the head. No hand-off is decided in
+  // that next cycle, which leaves one per two cycles, well above the
+  // rate of the two links. One made in the cycle of a restart clear is
+  // undone by the clear of the framer's held cell and the stamper's slots.
+  logic handed_target_q;
+
   assign preferred = !last_q;
   assign target    = eligible_q[preferred] ? preferred : last_q;
-  assign handoff   = head_valid && eligible_q[target] && !framer_pending[target] && !restart_clear;
+  assign handoff   = head_valid && eligible_q[target] && !framer_pending[target] && !handed_q;
 
-  assign load[0] = handoff && !target;
-  assign load[1] = handoff && target;
-  assign pop     = handoff;
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart_clear)
+      handed_q <= 1'b0;
+    else
+      handed_q <= handoff;
+  end
+
+  always_ff @(posedge clk) begin
+    handed_target_q <= target;
+  end
+
+  assign load[0] = handed_q && !handed_target_q;
+  assign load[1] = handed_q && handed_target_q;
+  assign pop     = handed_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       last_q <= 1'b1;
-    else if (handoff)
-      last_q <= target;
+    else if (handed_q && !restart_clear)
+      last_q <= handed_target_q;
   end
 
   // ----------------------------------------------------------------------
   // Position trackers
   // ----------------------------------------------------------------------
 
+  // The tracker is written as the hand-off is made.
+  logic [INDEX_BITS-1:0] handed_index_q;
+  logic [4:0]            handed_next_q;
+
   assign head_index = head_stream[INDEX_BITS-1:0];
+
+  always_ff @(posedge clk) begin
+    handed_index_q <= head_index;
+    handed_next_q  <= head_next;
+  end
 
   for (genvar stream = 0; stream < NUM_STREAMS; stream++) begin : g_tracker
     always_ff @(posedge clk) begin
       if (!rst_n || restart_clear)
         tracker_q[stream] <= 5'd0;
-      else if (handoff && head_index == INDEX_BITS'(stream))
-        tracker_q[stream] <= head_next;
+      else if (handed_q && handed_index_q == INDEX_BITS'(stream))
+        tracker_q[stream] <= handed_next_q;
     end
   end
 
@@ -121,14 +183,9 @@ module stk_sprayer #(
   // Position record rotation
   // ----------------------------------------------------------------------
 
-  // Streams in flight from the pointer on, else from stream 0
-  assign at_or_after[0] = 1'b1;
-
-  for (genvar stream = 1; stream < NUM_STREAMS; stream++) begin : g_rotation
-    assign at_or_after[stream] = INDEX_BITS'(stream) >= pointer_q;
-  end
-
-  assign later = in_flight & at_or_after;
+  // Streams in flight after the last record's stream, else from stream 0.
+  // The mask of later streams is formed when a record is taken.
+  assign later = in_flight & after_q;
 
   // The record stages are cleared with the trackers, so that no record
   // from before a restart goes out after it.
@@ -160,36 +217,77 @@ module stk_sprayer #(
     end
   end
 
-  always_comb begin
-    record                                  = '0;
-    record[POS_PRESENT_BIT]                 = found_q;
-    record[POS_STREAM_LSB +: INDEX_BITS]    = index_q;
-    record[POS_NEXT_LSB +: 5]               = found_q ? tracker_q[index_q] : 5'd0;
+  // Tracker read, the group of eight first and then the member
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart_clear) begin
+      record_found_q <= 1'b0;
+      record_index_q <= '0;
+      record_group_q <= '0;
+    end else begin
+      record_found_q <= found_q;
+      record_index_q <= index_q;
+      for (int member = 0; member < 8; member++)
+        record_group_q[member] <= tracker_q[(index_q & ~INDEX_BITS'(7)) | INDEX_BITS'(member)];
+    end
   end
 
+  assign record_next = record_group_q[record_index_q[2:0]];
+
+  always_comb begin
+    record                                = '0;
+    record[POS_PRESENT_BIT]               = record_found_q;
+    record[POS_STREAM_LSB +: INDEX_BITS]  = record_index_q;
+    record[POS_NEXT_LSB +: 5]             = record_found_q ? record_next : 5'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart_clear)
+      record_q <= '0;
+    else
+      record_q <= record;
+  end
+
+  // Record word and its CRC share
   stk_tx_crc #(.WIDTH(64), .CELL_LSB(HEADER_LSB)) u_record_crc (
-    .data (record),
+    .data (record_q),
     .crc  (record_crc)
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n || restart_clear) begin
-      record_q     <= '0;
-      record_crc_q <= '0;
+      position_q     <= '0;
+      position_crc_q <= '0;
     end else begin
-      record_q     <= record;
-      record_crc_q <= record_crc;
+      position_q     <= record_q;
+      position_crc_q <= record_crc;
     end
   end
 
+  assign position_index = position_q[POS_STREAM_LSB +: INDEX_BITS];
+
+  // The take arrives late in the cycle, so the mask follows one cycle
+  // after it, from the stream then taken.
   always_ff @(posedge clk) begin
     if (!rst_n || restart_clear)
-      pointer_q <= '0;
-    else if (position_take != 2'b00)
-      pointer_q <= record_q[POS_STREAM_LSB +: INDEX_BITS] + INDEX_BITS'(1);
+      taken_q <= 1'b0;
+    else
+      taken_q <= position_take != 2'b00;
   end
 
-  assign position_word = record_q;
-  assign position_crc  = record_crc_q;
+  always_ff @(posedge clk) begin
+    taken_index_q <= position_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart_clear) begin
+      after_q <= '1;
+    end else if (taken_q) begin
+      for (int stream = 0; stream < NUM_STREAMS; stream++)
+        after_q[stream] <= INDEX_BITS'(stream) > taken_index_q;
+    end
+  end
+
+  assign position_word = position_q;
+  assign position_crc  = position_crc_q;
 
 endmodule

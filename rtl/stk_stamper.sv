@@ -13,6 +13,8 @@ module stk_stamper #(
   // input stage
   input  logic                   in_valid,
   input  logic [575:0]           in_cell,
+  input  logic [NUM_STREAMS/8-1:0] in_group,
+  input  logic [1:0][7:0]        in_member,
   output logic                   take,
   // freed counts from the peer
   input  logic [1:0]             token_valid,
@@ -46,12 +48,22 @@ module stk_stamper #(
   logic [1:0]       token_valid_q;
   index_t [1:0]     token_index;
   logic [1:0][4:0]  token_freed_q;
+  logic [1:0][NUM_STREAMS/8-1:0] token_group_q;
+  logic [1:0][7:0]  token_member_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n || restart_clear)
       token_valid_q <= 2'b00;
     else
       token_valid_q <= token_valid;
+  end
+
+  // Each record's stream is decoded as a group of eight and a member
+  always_ff @(posedge clk) begin
+    for (int link = 0; link < 2; link++) begin
+      token_group_q[link]  <= (NUM_STREAMS/8)'(1) << (token_stream[link][INDEX_BITS-1:0] >> 3);
+      token_member_q[link] <= 8'd1 << token_stream[link][2:0];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -66,8 +78,11 @@ module stk_stamper #(
 
   logic [4:0] stamped_q [NUM_STREAMS];
   logic [4:0] freed_q   [NUM_STREAMS];
+  logic [4:0] in_count  [NUM_STREAMS];
   logic       admit;
   index_t     a_index;
+  logic [NUM_STREAMS/8-1:0] a_group;
+  logic [7:0]             a_member;
 
   for (genvar stream = 0; stream < NUM_STREAMS; stream++) begin : g_stream
     always_ff @(posedge clk) begin
@@ -75,16 +90,17 @@ module stk_stamper #(
         stamped_q[stream] <= 5'd0;
         freed_q[stream]   <= 5'd0;
       end else begin
-        if (admit && a_index == index_t'(stream))
+        if (admit && a_group[stream/8] && a_member[stream%8])
           stamped_q[stream] <= stamped_q[stream] + 5'd1;
-        if (token_valid_q[1] && token_index[1] == index_t'(stream))
+        if (token_valid_q[1] && token_group_q[1][stream/8] && token_member_q[1][stream%8])
           freed_q[stream] <= token_freed_q[1];
-        else if (token_valid_q[0] && token_index[0] == index_t'(stream))
+        else if (token_valid_q[0] && token_group_q[0][stream/8] && token_member_q[0][stream%8])
           freed_q[stream] <= token_freed_q[0];
       end
     end
 
-    assign in_flight[stream] = stamped_q[stream] != freed_q[stream];
+    assign in_count[stream]  = stamped_q[stream] - freed_q[stream];
+    assign in_flight[stream] = in_count[stream] != 5'd0;
   end
 
   // ----------------------------------------------------------------------
@@ -102,40 +118,51 @@ module stk_stamper #(
   logic [4:0]   a_stamped;
   logic [4:0]   a_base;
   logic         a_bump;
-  logic [8:0][31:0] a_share;
   logic         a_clock;
 
   index_t       in_index;
   logic [4:0]   in_stamped;
-  logic [4:0]   in_freed;
-  logic [8:0][31:0] in_share;
+  logic [NUM_STREAMS/8-1:0][4:0] group_stamped;
+  logic [NUM_STREAMS/8-1:0][4:0] group_count;
+  logic [4:0]   in_base;
+  logic         in_fix;
+  logic [4:0]   in_fix_freed;
+  logic         a_fix;
+  logic [4:0]   a_fix_freed;
   logic         window_open;
   logic         buffer_space;
   logic         slot_free;
   logic         clear_active_q;
 
-  assign in_index   = in_cell[STREAM_LSB +: INDEX_BITS];
-  assign in_stamped = stamped_q[in_index];
+  assign in_index = in_cell[STREAM_LSB +: INDEX_BITS];
 
+  // Count select by the group and member decoded in the input stage.
+  // Each member select has its own copy for the two counts.
   always_comb begin
-    if (token_valid_q[1] && token_index[1] == in_index)
-      in_freed = token_freed_q[1];
-    else if (token_valid_q[0] && token_index[0] == in_index)
-      in_freed = token_freed_q[0];
-    else
-      in_freed = freed_q[in_index];
+    group_stamped = '0;
+    group_count   = '0;
+    for (int stream = 0; stream < NUM_STREAMS; stream++) begin
+      group_stamped[stream/8] = group_stamped[stream/8] | (stamped_q[stream] & {5{in_member[0][stream%8]}});
+      group_count[stream/8]   = group_count[stream/8]   | (in_count[stream]  & {5{in_member[1][stream%8]}});
+    end
+    in_stamped = '0;
+    in_base    = '0;
+    for (int group = 0; group < NUM_STREAMS/8; group++) begin
+      in_stamped = in_stamped | (group_stamped[group] & {5{in_group[group]}});
+      in_base    = in_base    | (group_count[group]   & {5{in_group[group]}});
+    end
   end
 
-  // Cell CRC shares. The input stage passes the sequence field as zero,
-  // and the stamp adds its share later.
-  for (genvar word = 0; word < 9; word++) begin : g_share
-    stk_tx_crc #(.WIDTH(WORD_BITS), .CELL_LSB(WORD_BITS * word)) u_share (
-      .data (in_cell[WORD_BITS*word +: WORD_BITS]),
-      .crc  (in_share[word])
-    );
-  end
+  // A freed record of the same stream at this edge is missed by the
+  // select and applied in the next cycle. The count is one too old for
+  // that cycle, so the admission can only be late.
+  assign in_fix       = (token_valid_q[1] && token_index[1] == in_index) ||
+                        (token_valid_q[0] && token_index[0] == in_index);
+  assign in_fix_freed = (token_valid_q[1] && token_index[1] == in_index) ? token_freed_q[1] : token_freed_q[0];
 
-  assign take = in_valid && (!a_valid || admit) && !restart_clear;
+  // Every state that a take or an admission in the cycle of a restart
+  // clear would change is cleared at that edge, so neither looks at it.
+  assign take = in_valid && (!a_valid || admit);
 
   stk_clock_gate u_a_gate (
     .clk     (clk),
@@ -145,9 +172,14 @@ module stk_stamper #(
   );
 
   always_ff @(posedge a_clock) begin
-    a_upper <= in_cell[575:SEQ_MSB+1];
-    a_lower <= in_cell[SEQUENCE_LSB-1:0];
-    a_share <= in_share;
+    a_upper     <= in_cell[575:SEQ_MSB+1];
+    a_lower     <= in_cell[SEQUENCE_LSB-1:0];
+    a_index     <= in_index;
+    a_group     <= in_group;
+    a_member    <= in_member[0];
+    a_stamped   <= in_stamped;
+    a_bump      <= admit && a_index == in_index;
+    a_fix_freed <= in_fix_freed;
   end
 
   always_ff @(posedge clk) begin
@@ -160,15 +192,21 @@ module stk_stamper #(
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n)
+      a_fix <= 1'b0;
+    else
+      a_fix <= take && in_fix;
+  end
+
+  always_ff @(posedge clk) begin
     if (take) begin
-      a_index   <= in_index;
-      a_stamped <= in_stamped;
-      a_base    <= in_stamped - in_freed;
-      a_bump    <= admit && a_index == in_index;
+      a_base    <= in_base;
     end else if (token_valid_q[1] && token_index[1] == a_index) begin
       a_base    <= a_stamped - token_freed_q[1];
     end else if (token_valid_q[0] && token_index[0] == a_index) begin
       a_base    <= a_stamped - token_freed_q[0];
+    end else if (a_fix) begin
+      a_base    <= a_stamped - a_fix_freed;
     end
   end
 
@@ -180,20 +218,19 @@ module stk_stamper #(
       window_open = !a_base[4];
   end
 
-  assign admit = a_valid && window_open && slot_free && buffer_space &&
-                 !clear_active_q && !restart_clear;
+  assign admit = a_valid && window_open && slot_free && buffer_space && !clear_active_q;
 
   // ----------------------------------------------------------------------
   // Cell slots
   // ----------------------------------------------------------------------
 
-  logic [575:SEQ_MSB+1] slot_upper [SLOTS];
-  logic [SEQUENCE_LSB-1:0] slot_lower [SLOTS];
   sequence_t            slot_sequence [SLOTS];
   logic [31:0]          slot_crc [SLOTS];
   logic [4:0]           slot_next [SLOTS];
   logic [SLOTS-1:0]     slot_ready_q;
   logic [1:0]           slot_head_q;
+  logic [8:0][SLOTS-1:0] head_select_q;
+  logic [575:0]         slot_cell [SLOTS];
   logic [1:0]           slot_tail_q;
   logic [2:0]           slot_count_q;
 
@@ -226,8 +263,7 @@ module stk_stamper #(
       lower_q <= a_lower;
     end
 
-    assign slot_upper[slot] = upper_q;
-    assign slot_lower[slot] = lower_q;
+    assign slot_cell[slot] = {upper_q, slot_sequence[slot], lower_q};
 
     always_ff @(posedge clk) begin
       if (s3_valid && s3_slot == 2'(slot)) begin
@@ -251,13 +287,16 @@ module stk_stamper #(
   always_ff @(posedge clk) begin
     if (!rst_n || restart_clear) begin
       slot_head_q  <= 2'd0;
+      head_select_q <= {9{SLOTS'(1)}};
       slot_tail_q  <= 2'd0;
       slot_count_q <= 3'd0;
     end else begin
       if (admit)
         slot_tail_q <= slot_tail_q + 2'd1;
-      if (pop)
-        slot_head_q <= slot_head_q + 2'd1;
+      if (pop) begin
+        slot_head_q   <= slot_head_q + 2'd1;
+        head_select_q <= {9{head_select_q[0][SLOTS-2:0], head_select_q[0][SLOTS-1]}};
+      end
       if (admit && !pop)
         slot_count_q <= slot_count_q + 3'd1;
       else if (pop && !admit)
@@ -266,7 +305,16 @@ module stk_stamper #(
   end
 
   assign head_valid = slot_ready_q[slot_head_q];
-  assign head_cell  = {slot_upper[slot_head_q], slot_sequence[slot_head_q], slot_lower[slot_head_q]};
+  // The head cell is selected by one-hot copies of the head slot, one
+  // per word, to spread the select over the 576 bits.
+  always_comb begin
+    head_cell = '0;
+    for (int word = 0; word < 9; word++)
+      for (int slot = 0; slot < SLOTS; slot++)
+        head_cell[WORD_BITS*word +: WORD_BITS] = head_cell[WORD_BITS*word +: WORD_BITS]
+          | (slot_cell[slot][WORD_BITS*word +: WORD_BITS] & {WORD_BITS{head_select_q[word][slot]}});
+  end
+
   assign head_crc   = slot_crc[slot_head_q];
   assign head_next  = slot_next[slot_head_q];
 
@@ -282,12 +330,13 @@ module stk_stamper #(
   logic                 s1_valid;
   logic [1:0]           s1_slot;
   index_t               s1_index;
-  logic [31:0]          s1_crc;
+  logic [8:0][31:0]     s1_share;
   logic                 s2_valid;
   logic [1:0]           s2_slot;
   index_t               s2_index;
   logic [31:0]          s2_crc;
   logic                 s2_hit;
+  logic [BUFFERS-1:0]   s2_match;
   sequence_t            s2_hit_value;
   index_t               s3_index;
   logic [31:0]          s3_crc;
@@ -298,6 +347,8 @@ module stk_stamper #(
   sequence_t            s4_sequence;
   logic [31:0]          s4_base_crc;
   logic [31:0]          sequence_crc;
+  logic [575:0]         a_cell;
+  logic [8:0][31:0]     a_share;
 
   logic                 last1_valid;
   index_t               last1_index;
@@ -315,12 +366,27 @@ module stk_stamper #(
   sequence_t            read_data;
   sequence_t            stamp_sequence;
   sequence_t            stamp_next;
+  sequence_t            last1_step;
+  sequence_t            last2_step;
+  sequence_t            hit_step;
+  sequence_t            memory_step;
   logic [31:0]          share_sum;
+
+  // Cell CRC shares, one per word, summed in stage 1. The sequence field
+  // is zero here, and the stamp adds its share in stage 4.
+  assign a_cell = {a_upper, {SEQUENCE_BITS{1'b0}}, a_lower};
+
+  for (genvar word = 0; word < 9; word++) begin : g_share
+    stk_tx_crc #(.WIDTH(WORD_BITS), .CELL_LSB(WORD_BITS * word)) u_share (
+      .data (a_cell[WORD_BITS*word +: WORD_BITS]),
+      .crc  (a_share[word])
+    );
+  end
 
   always_comb begin
     share_sum = '0;
     for (int word = 0; word < 9; word++)
-      share_sum = share_sum ^ a_share[word];
+      share_sum = share_sum ^ s1_share[word];
   end
 
   always_ff @(posedge clk) begin
@@ -341,29 +407,35 @@ module stk_stamper #(
   always_ff @(posedge clk) begin
     s1_slot  <= slot_tail_q;
     s1_index <= a_index;
-    s1_crc   <= share_sum;
+    s1_share <= a_share;
   end
 
   always_comb begin
-    lookup_hit   = 1'b0;
-    lookup_value = '0;
-    for (int entry = 0; entry < BUFFERS; entry++) begin
+    for (int entry = 0; entry < BUFFERS; entry++)
       buffer_match[entry] = buffer_valid_q[entry] && buffer_index_q[entry] == s1_index;
-      if (buffer_match[entry]) begin
-        lookup_hit   = 1'b1;
-        lookup_value = buffer_value_q[entry];
-      end
-    end
   end
+
+  assign lookup_hit = buffer_match != '0;
 
   // Stage 2
   always_ff @(posedge clk) begin
     s2_slot      <= s1_slot;
     s2_index     <= s1_index;
-    s2_crc       <= s1_crc;
+    s2_crc       <= share_sum;
     s2_hit       <= lookup_hit;
-    s2_hit_value <= lookup_value;
+    s2_match     <= buffer_match;
   end
+
+  // The matched entry's value is read one cycle after its match. Only a
+  // stamp of the same stream can change it meanwhile, and the forwarding
+  // in s3 takes that stamp first.
+  always_comb begin
+    lookup_value = '0;
+    for (int entry = 0; entry < BUFFERS; entry++)
+      lookup_value = lookup_value | (buffer_value_q[entry] & {SEQUENCE_BITS{s2_match[entry]}});
+  end
+
+  assign s2_hit_value = lookup_value;
 
   always_ff @(posedge clk) begin
     if (s2_valid)
@@ -397,7 +469,23 @@ module stk_stamper #(
       stamp_sequence = memory_q;
   end
 
-  assign stamp_next  = stamp_sequence + sequence_t'(1);
+  // Each candidate is incremented before the choice.
+  assign last1_step  = last1_next + sequence_t'(1);
+  assign last2_step  = last2_next + sequence_t'(1);
+  assign hit_step    = s3_hit_value + sequence_t'(1);
+  assign memory_step = memory_q + sequence_t'(1);
+
+  always_comb begin
+    if (s3_forward1)
+      stamp_next = last1_step;
+    else if (s3_forward2)
+      stamp_next = last2_step;
+    else if (s3_hit)
+      stamp_next = hit_step;
+    else
+      stamp_next = memory_step;
+  end
+
   assign s3_sequence = stamp_sequence;
   assign s3_next     = stamp_next[4:0];
 
@@ -438,19 +526,18 @@ module stk_stamper #(
   // has one, so admission keeps an entry free for every cell in s1 to s3.
   logic [BUFFERS-1:0] stamp_match;
   logic [BUFFERS-1:0] allocate;
-  logic [BUFFERS-1:0] drain_select;
   logic               drain;
-  logic [2:0]         buffer_demand;
+  logic [BUFFERS-1:0] buffer_write;
+  logic [BUFFERS-1:0] buffer_valid_next;
+  index_t             buffer_index_next [BUFFERS];
+  sequence_t          buffer_value_next [BUFFERS];
+  logic [2:0]         demand_next;
+  logic [BUFFERS-1:0] drain_select_next;
+  index_t             drain_index_next;
+  sequence_t          drain_value_next;
+  logic [BUFFERS-1:0] drain_select;
   index_t             drain_index;
   sequence_t          drain_value;
-
-  always_comb begin
-    buffer_demand = 3'(s1_valid) + 3'(s2_valid) + 3'(s3_valid);
-    for (int entry = 0; entry < BUFFERS; entry++)
-      buffer_demand = buffer_demand + 3'(buffer_valid_q[entry]);
-  end
-
-  assign buffer_space = buffer_demand < 3'(BUFFERS);
 
   always_comb begin
     for (int entry = 0; entry < BUFFERS; entry++)
@@ -458,22 +545,11 @@ module stk_stamper #(
   end
 
   always_comb begin
-    allocate     = '0;
-    drain_select = '0;
-    drain_index  = buffer_index_q[0];
-    drain_value  = buffer_value_q[0];
+    allocate = '0;
     for (int entry = BUFFERS - 1; entry >= 0; entry--) begin
       if (!buffer_valid_q[entry]) begin
         allocate     = '0;
         allocate[entry] = s3_valid && stamp_match == '0;
-      end
-    end
-    for (int entry = BUFFERS - 1; entry >= 0; entry--) begin
-      if (buffer_valid_q[entry]) begin
-        drain_select        = '0;
-        drain_select[entry] = 1'b1;
-        drain_index         = buffer_index_q[entry];
-        drain_value         = buffer_value_q[entry];
       end
     end
   end
@@ -481,21 +557,64 @@ module stk_stamper #(
   assign drain = !clear_active_q && !s1_valid && buffer_valid_q != '0;
 
   for (genvar entry = 0; entry < BUFFERS; entry++) begin : g_buffer
+    assign buffer_write[entry]      = stamp_match[entry] || allocate[entry];
+    assign buffer_valid_next[entry] = buffer_write[entry] ||
+                                      (buffer_valid_q[entry] && !(drain && drain_select[entry]));
+    assign buffer_index_next[entry] = buffer_write[entry] ? s3_index : buffer_index_q[entry];
+    assign buffer_value_next[entry] = buffer_write[entry] ? stamp_next : buffer_value_q[entry];
+
     always_ff @(posedge clk) begin
       if (!rst_n || restart_clear)
         buffer_valid_q[entry] <= 1'b0;
-      else if (stamp_match[entry] || allocate[entry])
-        buffer_valid_q[entry] <= 1'b1;
-      else if (drain && drain_select[entry])
-        buffer_valid_q[entry] <= 1'b0;
+      else
+        buffer_valid_q[entry] <= buffer_valid_next[entry];
     end
 
     always_ff @(posedge clk) begin
-      if (stamp_match[entry] || allocate[entry]) begin
-        buffer_index_q[entry] <= s3_index;
-        buffer_value_q[entry] <= stamp_next;
+      buffer_index_q[entry] <= buffer_index_next[entry];
+      buffer_value_q[entry] <= buffer_value_next[entry];
+    end
+  end
+
+  // Drain choice
+  // The lowest valid entry drains. It is chosen from the next state, so
+  // the memory address and data leave registers.
+  always_comb begin
+    drain_select_next = '0;
+    drain_index_next  = buffer_index_next[0];
+    drain_value_next  = buffer_value_next[0];
+    for (int entry = BUFFERS - 1; entry >= 0; entry--) begin
+      if (buffer_valid_next[entry]) begin
+        drain_select_next        = '0;
+        drain_select_next[entry] = 1'b1;
+        drain_index_next         = buffer_index_next[entry];
+        drain_value_next         = buffer_value_next[entry];
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    drain_select <= drain_select_next;
+    drain_index  <= drain_index_next;
+    drain_value  <= drain_value_next;
+  end
+
+  // Buffer space for the next cycle's admission, from the entries and the
+  // stamps then in flight. Only the choice by this cycle's admit is left
+  // to the edge, which keeps the count off the admission path. A stamp in
+  // s3 is counted as a new entry even where it updates one, which can
+  // only hold an admission back for a cycle.
+  always_comb begin
+    demand_next = 3'(s1_valid) + 3'(s2_valid) + 3'(s3_valid) - 3'(drain);
+    for (int entry = 0; entry < BUFFERS; entry++)
+      demand_next = demand_next + 3'(buffer_valid_q[entry]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart_clear)
+      buffer_space <= 1'b1;
+    else
+      buffer_space <= admit ? demand_next < 3'(BUFFERS - 1) : demand_next < 3'(BUFFERS);
   end
 
   // ----------------------------------------------------------------------

@@ -7,14 +7,15 @@ module stk_stream_entry (
   input  logic            rst_n,
   input  logic            restart_clear,
   input  logic            grant,
-  input  logic            arrival_hit,
+  input  logic            arrival,
   input  logic [15:0]     arrival_slot,
-  input  logic            arrival_late_stay,
-  input  logic            arrival_late_moved,
+  input  logic            arrival_head,
+  input  logic            arrival_next,
   input  logic [1:0]      record_hit,
   input  logic [1:0][4:0] record_next,
   input  logic            tick,
   input  logic [7:0]      timeout,
+  input  logic [7:0]      timeout_less,
   input  logic            next_check_valid,
   input  logic [1:0]      next_check_bank,
   input  logic            token_clear,
@@ -39,12 +40,16 @@ module stk_stream_entry (
   logic        conflict_stay;
   logic        conflict_moved;
   logic [1:0][4:0] record_distance;
+  logic [1:0][4:0] record_stay;
+  logic [1:0][4:0] record_reach;
   logic [4:0]  ahead_stay;
   logic [4:0]  ahead_reach;
   logic [4:0]  ahead_moved;
   logic        running;
   logic        step;
-  logic [7:0]  timer_stay;
+  logic        timer_reached;
+  logic        timer_reached_less;
+  logic        expired;
   logic        skip_stay;
 
   // Head and its slot
@@ -53,41 +58,59 @@ module stk_stream_entry (
   assign slot_plus = head_plus[3:0];
   assign slot_bit  = 16'd1 << slot;
 
-  // Bitmap after this cycle, without and with a head move
-  assign bitmap_stay  = bitmap | ((arrival_hit && !arrival_late_stay) ? arrival_slot : 16'd0);
-  assign bitmap_moved = (bitmap & ~slot_bit) | ((arrival_hit && !arrival_late_moved) ? arrival_slot : 16'd0);
+  // Bitmap after this cycle, without and with a head move. The arrival
+  // flags come from the window check, already resolved against every
+  // move before this cycle; a move in this cycle skips an arrival at the
+  // head.
+  assign bitmap_stay  = bitmap | (arrival ? arrival_slot : 16'd0);
+  assign bitmap_moved = (bitmap & ~slot_bit) | ((arrival && !arrival_head) ? arrival_slot : 16'd0);
 
-  assign ready_stay  = bitmap_stay[slot];
-  assign ready_moved = bitmap_moved[slot_plus];
+  assign ready_stay  = bitmap[slot] || (arrival && arrival_head);
+  assign ready_moved = bitmap[slot_plus] || (arrival && arrival_next);
 
-  // The next cycle's ROB write bank is barred from a release read
+  // The ROB write bank two cycles on is barred from a release read
   assign conflict_stay  = next_check_valid && (slot[1:0] == next_check_bank);
   assign conflict_moved = next_check_valid && (slot_plus[1:0] == next_check_bank);
 
   // Furthest position record ahead of the head, kept as a distance so
   // that a skip leaves the rest of a lost tail shown. A record 17 ahead
   // counts only with a head move in the same cycle.
+  for (genvar link = 0; link < 2; link++) begin : g_record
+    assign record_distance[link] = record_next[link] - head[4:0];
+    assign record_stay[link]     = (record_hit[link] && (record_distance[link] <= 5'd16)) ? record_distance[link] : 5'd0;
+    assign record_reach[link]    = (record_hit[link] && (record_distance[link] <= 5'd17)) ? record_distance[link] : 5'd0;
+  end
+
   always_comb begin
-    ahead_stay  = ahead;
+    ahead_stay = ahead;
+    if (record_stay[0] > ahead_stay) begin
+      ahead_stay = record_stay[0];
+    end
+    if (record_stay[1] > ahead_stay) begin
+      ahead_stay = record_stay[1];
+    end
     ahead_reach = ahead;
-    for (int link = 0; link < 2; link++) begin
-      record_distance[link] = record_next[link] - head[4:0];
-      if (record_hit[link] && record_distance[link] <= 5'd16 && record_distance[link] > ahead_stay) begin
-        ahead_stay = record_distance[link];
-      end
-      if (record_hit[link] && record_distance[link] <= 5'd17 && record_distance[link] > ahead_reach) begin
-        ahead_reach = record_distance[link];
-      end
+    if (record_reach[0] > ahead_reach) begin
+      ahead_reach = record_reach[0];
+    end
+    if (record_reach[1] > ahead_reach) begin
+      ahead_reach = record_reach[1];
     end
   end
 
   assign ahead_moved = (ahead_reach == 5'd0) ? 5'd0 : ahead_reach - 5'd1;
 
   // Loss timer
-  assign running    = !bitmap[slot] && (|bitmap || (ahead != 5'd0));
-  assign step       = tick && running && (timer != 8'hFF);
-  assign timer_stay = timer + 8'(step);
-  assign skip_stay  = !ready_stay && (|bitmap_stay || (ahead_stay != 5'd0)) && (timer_stay >= timeout);
+  // The timer only steps while a gap is shown, and a gap stays shown
+  // until the head moves, so a timer at the timeout implies a gap and
+  // the skip test needs no gap term. Both comparisons are formed from
+  // registers, and the tick only picks one.
+  assign running            = !bitmap[slot] && (|bitmap || (ahead != 5'd0));
+  assign step               = tick && running && (timer != 8'hFF);
+  assign timer_reached      = (timer >= timeout);
+  assign timer_reached_less = (timer >= timeout_less);
+  assign expired            = step ? timer_reached_less : timer_reached;
+  assign skip_stay          = !ready_stay && expired;
 
   // State update
   always_ff @(posedge clk) begin
@@ -109,7 +132,7 @@ module stk_stream_entry (
       changed       <= 1'b1;
     end else begin
       bitmap        <= bitmap_stay;
-      timer         <= timer_stay;
+      timer         <= timer + 8'(step);
       ahead         <= ahead_stay;
       release_ready <= ready_stay && !conflict_stay;
       skip_ready    <= skip_stay;

@@ -8,7 +8,7 @@ module stk_token_rotation #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
-  input  logic                        restart_clear,
+  input  logic                        restart_clear_next,
   input  logic [NUM_STREAMS-1:0]      changed,
   input  logic [NUM_STREAMS-1:0][4:0] freed,
   input  logic                        event_valid,
@@ -24,8 +24,11 @@ module stk_token_rotation #(
   logic [SW-1:0]          record;
   logic [4:0]             record_freed;
   logic                   taken;
+  logic [SW-1:0]          taken_record;
+  logic                   taken_stale;
+  logic                   clear;
   logic                   stale;
-  logic [NUM_STREAMS-1:0] record_bit;
+  logic [NUM_STREAMS-1:0] taken_bit;
   logic [NUM_STREAMS-1:0] others;
   logic [SW-1:0]          stay_index;
   logic                   stay_any;
@@ -34,9 +37,29 @@ module stk_token_rotation #(
   logic [SW-1:0]          stay_pick;
   logic [SW-1:0]          next_pick;
 
-  assign taken      = |tok_take;
-  assign record_bit = NUM_STREAMS'(1) << record;
-  assign others     = changed & ~record_bit;
+  // Own copy of the clear pulse
+  always_ff @(posedge clk) begin
+    clear <= restart_clear_next;
+  end
+
+  // The take is registered before it reaches the changed bits and the
+  // rotation, and acts a cycle late on the record it took. A record may
+  // then be offered once more, which the sender takes as a repeat.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= |tok_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    taken_record <= record;
+    taken_stale  <= stale || (event_valid && (event_index == record));
+  end
+
+  assign taken_bit = NUM_STREAMS'(1) << taken_record;
+  assign others    = changed & ~taken_bit;
 
   // Both picks are formed ahead so that a take only selects between them
   stk_round_robin #(
@@ -55,7 +78,7 @@ module stk_token_rotation #(
     .WIDTH (SW)
   ) u_next (
     .request (others),
-    .last    (record),
+    .last    (taken_record),
     .grant   (),
     .index   (next_index),
     .any     (next_any)
@@ -63,15 +86,15 @@ module stk_token_rotation #(
 
   // With no changed count, the next stream in rotation
   assign stay_pick = stay_any ? stay_index : last + SW'(1);
-  assign next_pick = next_any ? next_index : record + SW'(1);
+  assign next_pick = next_any ? next_index : taken_record + SW'(1);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || restart_clear) begin
+    if (!rst_n || clear) begin
       offer <= '0;
       last  <= '0;
     end else if (taken) begin
       offer <= next_pick;
-      last  <= record;
+      last  <= taken_record;
     end else begin
       offer <= stay_pick;
     end
@@ -82,7 +105,7 @@ module stk_token_rotation #(
   // see a register and not the 64-way freed count read. Freed counts are
   // cumulative, so a count one cycle old is still a valid record.
   always_ff @(posedge clk) begin
-    if (!rst_n || restart_clear) begin
+    if (!rst_n || clear) begin
       record       <= '0;
       record_freed <= '0;
     end else begin
@@ -91,12 +114,15 @@ module stk_token_rotation #(
     end
   end
 
-  // A head move of the stream in the cycle the count was read leaves a
-  // newer count, so the take then keeps the changed bit set.
-  assign stale = event_valid && (event_index == record);
+  // A head move of the stream in the cycle the count was read, or in the
+  // cycle of the take, leaves a newer count, so the take then keeps the
+  // changed bit set. A head moves at the end of its event cycle.
+  always_ff @(posedge clk) begin
+    stale <= event_valid && (event_index == offer);
+  end
 
   assign tok_stream  = 6'(record);
   assign tok_freed   = record_freed;
-  assign token_clear = (taken && !stale) ? record_bit : '0;
+  assign token_clear = (taken && !taken_stale) ? taken_bit : '0;
 
 endmodule

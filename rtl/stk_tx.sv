@@ -44,6 +44,8 @@ module stk_tx #(
 
   logic                   in_valid;
   logic [575:0]           in_cell;
+  logic [NUM_STREAMS/8-1:0] in_group;
+  logic [1:0][7:0]        in_member;
   logic                   take;
 
   logic                   head_valid;
@@ -55,24 +57,43 @@ module stk_tx #(
 
   logic [1:0]             load;
   logic [1:0]             framer_pending;
-  logic [1:0][7:0]        framer_sent;
+  logic [1:0][7:0]        framer_committed;
   logic [1:0]             position_take;
   logic [63:0]            position_word;
   logic [31:0]            position_crc;
 
   logic [3:0]             lane_write;
   logic [3:0][63:0]       lane_write_data;
-  logic [3:0]             lane_room;
-  logic [3:0]             lane_low;
+  logic [3:0][1:0]        lane_room;
+  logic [3:0][1:0]        lane_low;
   logic [3:0]             lane_in_reset;
+
+  logic                   input_rst_n;
+  logic                   stamper_rst_n;
+  logic                   sprayer_rst_n;
+  logic [1:0]             framer_rst_n;
+
+  // ----------------------------------------------------------------------
+  // Reset copies
+  // ----------------------------------------------------------------------
+
+  // Each part takes its own copy of the core reset, one cycle late, to
+  // keep the synchronizer's fanout small. All copies switch together, and
+  // the lane FIFOs make theirs inside.
+  always_ff @(posedge clk) begin
+    input_rst_n   <= rst_n;
+    stamper_rst_n <= rst_n;
+    sprayer_rst_n <= rst_n;
+    framer_rst_n  <= {2{rst_n}};
+  end
 
   // ----------------------------------------------------------------------
   // Input, stamper, sprayer
   // ----------------------------------------------------------------------
 
-  stk_tx_input u_input (
+  stk_tx_input #(.NUM_STREAMS(NUM_STREAMS)) u_input (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (input_rst_n),
     .scan_en       (scan_en),
     .open          (open),
     .restart_clear (restart_clear),
@@ -81,17 +102,21 @@ module stk_tx #(
     .cell_in_data  (cell_in_data),
     .in_valid      (in_valid),
     .in_cell       (in_cell),
+    .in_group      (in_group),
+    .in_member     (in_member),
     .take          (take)
   );
 
   stk_stamper #(.NUM_STREAMS(NUM_STREAMS)) u_stamper (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (stamper_rst_n),
     .scan_en        (scan_en),
     .restart_clear  (restart_clear),
     .seq_clear_done (seq_clear_done),
     .in_valid       (in_valid),
     .in_cell        (in_cell),
+    .in_group       (in_group),
+    .in_member      (in_member),
     .take           (take),
     .token_valid    (token_valid),
     .token_stream   (token_stream),
@@ -106,7 +131,7 @@ module stk_tx #(
 
   stk_sprayer #(.NUM_STREAMS(NUM_STREAMS)) u_sprayer (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (sprayer_rst_n),
     .restart_clear       (restart_clear),
     .head_valid          (head_valid),
     .head_stream         (head_cell[517:512]),
@@ -118,7 +143,7 @@ module stk_tx #(
     .peer_consumed       (peer_consumed),
     .link_credit         (link_credit),
     .framer_pending      (framer_pending),
-    .framer_sent         (framer_sent),
+    .framer_committed    (framer_committed),
     .load                (load),
     .position_take       (position_take),
     .position_word       (position_word),
@@ -132,7 +157,7 @@ module stk_tx #(
   for (genvar link = 0; link < 2; link++) begin : g_link
     stk_framer #(.LINK(link)) u_framer (
       .clk             (clk),
-      .rst_n           (rst_n),
+      .rst_n           (framer_rst_n[link]),
       .scan_en         (scan_en),
       .restart_clear   (restart_clear),
       .open            (open),
@@ -140,7 +165,7 @@ module stk_tx #(
       .cell_data       (head_cell),
       .cell_crc        (head_crc),
       .pending         (framer_pending[link]),
-      .sent            (framer_sent[link]),
+      .committed       (framer_committed[link]),
       .own_consumed    (own_consumed[link]),
       .tok_stream      (tok_stream),
       .tok_freed       (tok_freed),
@@ -154,8 +179,8 @@ module stk_tx #(
       .accept          (accept),
       .marker_interval (marker_interval),
       .fifo_reset      (fifo_in_reset[link]),
-      .room            (lane_room[2*link] && lane_room[2*link+1]),
-      .low             (lane_low[2*link] || lane_low[2*link+1]),
+      .room            (lane_room[2*link] & lane_room[2*link+1]),
+      .low             (lane_low[2*link] | lane_low[2*link+1]),
       .write           (lane_write[2*link]),
       .write_data      (lane_write_data[2*link+1:2*link])
     );
