@@ -39,27 +39,113 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.6779, "target_ns": 0.6779},
-    {"port": "rx_clk0", "period_ns": 1.2047, "target_ns": 1.2047},
-    {"port": "rx_clk1", "period_ns": 1.2047, "target_ns": 1.2047},
-    {"port": "rx_clk2", "period_ns": 1.2047, "target_ns": 1.2047},
-    {"port": "rx_clk3", "period_ns": 1.2047, "target_ns": 1.2047},
-    {"port": "tx_clk", "period_ns": 1.2047, "target_ns": 1.2047}
+    {
+      "port": "core_clk",
+      "period_ns": 0.6779,
+      "target_ns": 0.6779
+    },
+    {
+      "port": "rx_clk0",
+      "period_ns": 1.2047,
+      "target_ns": 1.2047
+    },
+    {
+      "port": "rx_clk1",
+      "period_ns": 1.2047,
+      "target_ns": 1.2047
+    },
+    {
+      "port": "rx_clk2",
+      "period_ns": 1.2047,
+      "target_ns": 1.2047
+    },
+    {
+      "port": "rx_clk3",
+      "period_ns": 1.2047,
+      "target_ns": 1.2047
+    },
+    {
+      "port": "tx_clk",
+      "period_ns": 1.2047,
+      "target_ns": 1.2047
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rx_rst_n0", "active": "low", "sync": false},
-    {"port": "rx_rst_n1", "active": "low", "sync": false},
-    {"port": "rx_rst_n2", "active": "low", "sync": false},
-    {"port": "rx_rst_n3", "active": "low", "sync": false},
-    {"port": "tx_rst_n", "active": "low", "sync": false}
+    {
+      "port": "rx_rst_n0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n3",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tx_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
-  "bench": {"top": "ottawa_stk_tb", "files": null, "inc": [], "data": null, "seconds": null, "plusargs": null},
+  "bench": {
+    "top": "ottawa_stk_tb",
+    "files": [
+      "tb/stk_tb_ref_model.sv",
+      "tb/stk_tb_peer.sv",
+      "tb/ottawa_stk_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=drain",
+      "+test=loopback",
+      "+test=skew",
+      "+test=errors",
+      "+test=single_stream",
+      "+test=outready",
+      "+test=resets",
+      "+test=resets_all",
+      "+test=reg_reset",
+      "+test=restart",
+      "+test=link_down"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/interface.rst",
-  "model": null,
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_64x64", "fakeram7_64x21"],
+  "model": "tb/stk_tb_ref_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_64x64",
+    "fakeram7_64x21"
+  ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/func.sdc"]},
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
