@@ -1,0 +1,89 @@
+# ----------------------------------------------------------------------
+# ottawa_stk.toml   Sign-off configuration of the implemented block
+# ----------------------------------------------------------------------
+
+include = "signoff/ottawa_stk.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/synth/synth.v"
+def   = "build/flow/final/final.def"
+gds   = "build/flow/final/ottawa_stk.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram7_64x21"
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan flops are swapped after the floorplan and the chains stitched after the first global placement"
+
+# ----------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "rx_rst_n0", "rx_rst_n1", "rx_rst_n2", "rx_rst_n3", "tx_rst_n"]
+reason = "asynchronous reset inputs, each sampled by the two-stage synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["reg_req"]
+reason = "register request from the asynchronous management domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["reg_write", "reg_addr", "reg_wdata"]
+reason = "held stable while reg_req is high and sampled two core cycles after the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tx.g_lane*.u_lane_fifo.write_gray_q", "u_tx.g_lane*.u_lane_fifo.read_gray_q"]
+reason = "Gray-coded lane FIFO pointers, one bit changes per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx_link*.g_lane*.u_buffer.write_gray_q", "u_rx_link*.g_lane*.u_buffer.read_gray_q"]
+reason = "Gray-coded elastic buffer pointers, one bit changes per step"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_tx.g_lane*.u_lane_fifo.storage"]
+reason = "lane FIFO words, read only once the synchronized write pointer covers them"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset_sync.stage2", "u_tx_reset_sync.stage2", "u_rx*_reset_sync.stage2"]
+reason = "synchronized reset of one side of a two-clock FIFO, passed to the other side"
