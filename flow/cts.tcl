@@ -1,0 +1,177 @@
+# ----------------------------------------------------------------------
+# cts.tcl   Clock trees, timing and hold repair
+# ----------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/routing_layers.tcl
+source $::env(FLOW_DIR)/reports.tcl
+
+set block    [ord::get_db_block]
+set out_dir  $::env(STAGE_DIR)
+
+# ----------------------------------------------------------------------
+# Memory clock pins off the tree
+# ----------------------------------------------------------------------
+
+# The tree builder would put the memories on a macro tree of their own,
+# clocked well ahead of the registers. Their clock pins are taken off
+# before the tree and joined to leaf nets of the register tree after.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock==1"] {
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend memory_clocks [list $iterm $net]
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [llength $memory_clocks] memory clock pins taken off"
+
+# ----------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------
+
+# core_clk enters at the north centre and spans the core; the lane and
+# transmit clocks enter at the south beside their registers. The skew
+# bound keeps the builder from trading skew for slack.
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set root_buffer  BUFx16f_ASAP7_75t_L
+set max_skew     40
+
+clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer -max_skew $max_skew
+
+# A clock of a few registers can be left without a tree; one buffer at
+# its port gives it a tree that sign-off accepts.
+foreach clock $report_clocks {
+  set net [[$block findBTerm $clock] getNet]
+  set unbuffered 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      incr unbuffered
+    }
+  }
+  if {$unbuffered > 0} {
+    insert_buffer -net [$net getName] -buffer_cell BUFx8_ASAP7_75t_L \
+      -buffer_name ${clock}_root -net_name ${clock}_root_net
+    puts "cts: $clock had $unbuffered loads on its port net, buffer added"
+  }
+}
+
+# ----------------------------------------------------------------------
+# Memory clock pins onto the register tree
+# ----------------------------------------------------------------------
+
+# Each memory gets a leaf buffer of its own, a copy of the nearest
+# register leaf's driver on that driver's input net, so that it is
+# clocked at the depth of the registers around it. Leaves are searched
+# under the memory's old clock net, through tree buffers and not
+# through clock gates.
+proc leaf_drivers_under {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending current]
+    set has_register 0
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^BUF} $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[string match SDF* $master]} {
+        set has_register 1
+      }
+    }
+    if {$has_register} {
+      foreach iterm [$current getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend leaves [$iterm getInst]
+        }
+      }
+    }
+  }
+  return $leaves
+}
+
+set memory_leaf 0
+foreach entry $memory_clocks {
+  lassign $entry iterm old_net
+  lassign [$iterm getAvgXY] - pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach driver [leaf_drivers_under $old_net] {
+    set box [$driver getBBox]
+    set distance [expr {abs([$box xCenter] - $pin_x) + abs([$box yCenter] - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no register leaf under [$old_net getName] for [[$iterm getInst] getName]"
+  }
+  set leaf [odb::dbInst_create $block [$best getMaster] "clock_memory_leaf_$memory_leaf"]
+  set leaf_net [odb::dbNet_create $block "clock_memory_leaf_${memory_leaf}_net"]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm A] connect [[$best findITerm A] getNet]
+  [$leaf findITerm Y] connect $leaf_net
+  $iterm connect $leaf_net
+  $leaf setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $leaf setPlacementStatus PLACED
+  incr memory_leaf
+}
+detailed_placement
+
+# ----------------------------------------------------------------------
+# Constraints with the built tree
+# ----------------------------------------------------------------------
+
+# Port budgets count from the mean register clock arrival once the tree
+# exists, so the constraints are read again, with the shift mode.
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/modes.tcl
+estimate_parasitics -placement
+
+report_tree_table cts
+report_clock_table "cts before repair"
+
+# ----------------------------------------------------------------------
+# Repair at both corners
+# ----------------------------------------------------------------------
+
+# The hold margin covers what extracted wires take from the estimate.
+set hold_margin 10
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_design_figures cts
+report_tree_table cts
+report_clock_table cts
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# ----------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------
+
+write_db  $out_dir/cts.odb
+write_def $out_dir/cts.def

@@ -1,0 +1,119 @@
+# ----------------------------------------------------------------------
+# eco.tcl   Repair round on the routed database
+# ----------------------------------------------------------------------
+
+set ::clock_tree_built 1
+
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/routing_layers.tcl
+source $::env(FLOW_DIR)/reports.tcl
+source $::env(FLOW_DIR)/modes.tcl
+
+set block    [ord::get_db_block]
+set out_dir  $::env(STAGE_DIR)
+
+# ----------------------------------------------------------------------
+# Wires of the routed design
+# ----------------------------------------------------------------------
+
+# Sign-off's own parasitics are used where they are given (ECO_SPEF,
+# pairs of scene and file), else the routed metal is extracted here.
+if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
+  foreach {scene spef} $::env(ECO_SPEF) {
+    read_spef -corner $scene $spef
+  }
+} else {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+}
+report_clock_table "eco before repair"
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+# Every cell that stands now is remembered with its master, so that the
+# cells which the repair adds or resizes can be told apart.
+set standing [dict create]
+foreach inst [$block getInsts] {
+  dict set standing [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+
+set hold_margin 5
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+
+# Unchanged cells are locked while the new and resized ones are
+# legalized, so that only their nets need new wires.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $standing $name] && [dict get $standing $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $changed] cells added or resized, [dict size $touched] nets to route again"
+
+global_route -end_incremental
+
+# ----------------------------------------------------------------------
+# Detailed route and fill
+# ----------------------------------------------------------------------
+
+set_thread_count $::env(FLOW_THREADS)
+detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1
+
+set fill_cells {}
+foreach flavour {L R SL} {
+  foreach fill {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${fill}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_wiring
+
+# ----------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------
+
+write_db  $out_dir/eco.odb
+write_def $out_dir/eco.def
+
+# ----------------------------------------------------------------------
+# Reports on extracted wires
+# ----------------------------------------------------------------------
+
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_design_figures eco
+report_clock_table eco

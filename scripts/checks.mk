@@ -1,0 +1,191 @@
+# ----------------------------------------------------------------------
+# checks.mk   Project checks of targets that sign-off does not measure
+# ----------------------------------------------------------------------
+
+.PHONY: checks checks-fails gray-report gray-report-fails clock-report clock-report-fails \
+        vt-share vt-share-fails utilization utilization-fails \
+        xcheck xcheck-netlist xcheck-fails scan-shift scan-shift-fails
+
+# ----------------------------------------------------------------------
+# Inputs and settings
+# ----------------------------------------------------------------------
+
+# The newest layout of the flow; a stage missing further on is skipped.
+CHECK_LAYOUTS   := $(FLOW_BUILD)/final/final.odb $(FLOW_BUILD)/route/route.odb $(FLOW_BUILD)/cts/cts.odb
+CHECK_DB        ?= $(firstword $(wildcard $(CHECK_LAYOUTS)) $(lastword $(CHECK_LAYOUTS)))
+
+# A routed layout is timed with the parasitics extracted for its hand-off
+# views; any other with wires estimated from its placement.
+HANDOFF_SPEF     = $(foreach corner,slow fast,$(wildcard $(HANDOFF)/$(DESIGN_TOP)_$(corner).spef))
+CHECK_SPEF      ?= $(if $(and $(filter $(FLOW_BUILD)/final/final.odb,$(CHECK_DB)),$(word 2,$(HANDOFF_SPEF))), \
+                     slow=$(abspath $(word 1,$(HANDOFF_SPEF))) fast=$(abspath $(word 2,$(HANDOFF_SPEF))))
+CHECK_REPORTS   := build/reports
+CHECK_CASES     := tests/cases
+
+# Checks run beside the flow, on fewer threads than its stages.
+CHECK_THREADS   := 3
+CHECK_RUN        = $(subst -threads $(FLOW_THREADS),-threads $(CHECK_THREADS),$(LAYOUT_RUN))
+
+# Kit cell models, read in place
+CELL_MODELS      = $(addprefix $(PLATFORM_DIR)/verilog/stdcell/, \
+                     asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+                     asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+                     asap7sc7p5t_SEQ_RVT_TT_220101.v)
+MACRO_MODELS     = $(abspath $(wildcard models/fake*.v))
+
+# ----------------------------------------------------------------------
+# Layout checks
+# ----------------------------------------------------------------------
+
+# $(1) check, $(2) script, $(3) extra environment. The table that the
+# script prints follows its first blank line; a check that stops before
+# its table shows the end of its log.
+define layout_check
+	@mkdir -p $(CHECK_REPORTS)
+	@test -f $(CHECK_DB) || { echo "$(1): no layout at $(CHECK_DB)"; exit 1; }
+	@STAGE_INPUT=$(abspath $(CHECK_DB)) CHECK_SPEF="$(CHECK_SPEF)" $(3) \
+	  $(CHECK_RUN) $(2) > $(CHECK_REPORTS)/$(1).log 2>&1; \
+	  status=$$?; \
+	  awk 'shown; /^$$/ { shown = 1 }' $(CHECK_REPORTS)/$(1).log; \
+	  if [ $$status -ne 0 ]; then tail -3 $(CHECK_REPORTS)/$(1).log; exit 1; fi
+endef
+
+# $(1) check, $(2) script, $(3) case, $(4) verdict line of a failure,
+# $(5) extra environment.
+# Only the script's own verdict counts, after the case has acted, so
+# a layout that can't be read does not pass here.
+define layout_check_fails
+	@mkdir -p $(CHECK_REPORTS)
+	@STAGE_INPUT=$(abspath $(CHECK_DB)) CHECK_EDIT=$(abspath $(CHECK_CASES)/$(3)) $(5) \
+	  $(CHECK_RUN) $(2) > $(CHECK_REPORTS)/$(1)-fails.log 2>&1; \
+	  status=$$?; \
+	  grep -e '^$(basename $(3)):' -e '$(4)' $(CHECK_REPORTS)/$(1)-fails.log; \
+	  if [ $$status -ne 0 ] && grep -q '^$(basename $(3)):' $(CHECK_REPORTS)/$(1)-fails.log \
+	     && grep -q '^$(4)' $(CHECK_REPORTS)/$(1)-fails.log; then \
+	    echo "$(1)-fails: the check failed on $(3) as it must"; \
+	  else \
+	    echo "$(1)-fails: the check did not fail on $(3)"; exit 1; \
+	  fi
+endef
+
+GRAY_TABLE := $(CHECK_REPORTS)/gray_buses.rst
+
+gray-report:
+	$(call layout_check,gray-report,scripts/gray_report.tcl,GRAY_REPORT=$(abspath $(GRAY_TABLE)))
+
+gray-report-fails:
+	$(call layout_check_fails,gray-report,scripts/gray_report.tcl,gray_bit_loaded.tcl,GRAY BUSES FAIL,GRAY_REPORT=$(abspath $(CHECK_REPORTS)/gray_buses_case.rst))
+
+clock-report:
+	$(call layout_check,clock-report,scripts/clock_report.tcl)
+
+clock-report-fails:
+	$(call layout_check_fails,clock-report,scripts/clock_report.tcl,clock_leaf_loaded.tcl,CLOCK TREES FAIL)
+
+vt-share:
+	$(call layout_check,vt-share,scripts/vt_share.tcl)
+
+vt-share-fails:
+	$(call layout_check_fails,vt-share,scripts/vt_share.tcl,slvt_swapped.tcl,VT SHARE FAIL)
+
+utilization:
+	$(call layout_check,utilization,scripts/utilization.tcl)
+
+utilization-fails:
+	$(call layout_check_fails,utilization,scripts/utilization.tcl,extra_macros.tcl,UTILIZATION FAIL)
+
+# ----------------------------------------------------------------------
+# Four-state check after reset
+# ----------------------------------------------------------------------
+
+XCHECK_DIR   := $(CHECK_REPORTS)/xcheck
+XCHECK_BENCH := $(abspath tests/xcheck/ottawa_stk_xcheck.sv)
+XCHECK_TOP   := ottawa_stk_xcheck
+
+# $(1) run name, $(2) file list, $(3) simulator command
+define xcheck_run
+	@mkdir -p $(XCHECK_DIR)
+	@printf '%s\n' $(2) > $(XCHECK_DIR)/$(1).f
+	@cd $(XCHECK_DIR) && $(3) $(XCHECK_TOP) -f $(1).f > $(1).log 2>&1; \
+	  status=$$?; \
+	  sed -n '/^four-state/,$$p' $(1).log | grep -v '^ *Time:'; \
+	  if [ $$status -ne 0 ]; then tail -3 $(1).log; exit 1; fi
+endef
+
+xcheck:
+	$(call xcheck_run,rtl,$(abspath $(RTL_FILES)) $(abspath $(wildcard models/*.v)) $(XCHECK_BENCH),$(SIM_RUN))
+
+xcheck-netlist: $(XCHECK_DIR)/cell_flavours.v
+	@test -f $(SYNTH_NETLIST) || { echo "xcheck-netlist: no netlist at $(SYNTH_NETLIST)"; exit 1; }
+	$(call xcheck_run,netlist,$(CELL_MODELS) $(abspath $<) $(MACRO_MODELS) $(abspath $(SYNTH_NETLIST)) $(XCHECK_BENCH),$(SIM_NETLIST_RUN))
+
+# The case replaces the reset synchronizer with one whose output never
+# asserts, so the registers behind it stay unknown.
+XCHECK_BAD_RTL  = $(patsubst rtl/stk_reset_sync.sv,$(CHECK_CASES)/stk_reset_sync_tied.sv,$(RTL_FILES))
+
+xcheck-fails:
+	@mkdir -p $(XCHECK_DIR)
+	@printf '%s\n' $(abspath $(XCHECK_BAD_RTL)) $(abspath $(wildcard models/*.v)) $(XCHECK_BENCH) > $(XCHECK_DIR)/case.f
+	@cd $(XCHECK_DIR) && $(SIM_RUN) $(XCHECK_TOP) -f case.f > case.log 2>&1; \
+	  status=$$?; \
+	  grep 'XCHECK' case.log; \
+	  if [ $$status -ne 0 ] && grep -q 'XCHECK FAIL' case.log; then \
+	    echo "xcheck-fails: the check failed on stk_reset_sync_tied.sv as it must"; \
+	  else \
+	    echo "xcheck-fails: the check did not fail on stk_reset_sync_tied.sv"; exit 1; \
+	  fi
+
+$(XCHECK_DIR)/cell_flavours.v: tests/scan/cell_flavours.tcl
+	@mkdir -p $(@D)
+	@tclsh $< $@ $(CELL_MODELS) > /dev/null
+
+# ----------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------
+
+SCAN_DIR   := build/scan
+SCAN_DB    ?= $(CHECK_DB)
+SCAN_BENCH := $(abspath tests/scan/scan_tb.sv)
+
+# The netlist is written from the layout at every run, since the flow's
+# netlists carry taps and fillers that have no model.
+# $(1) run name, $(2) case or empty
+define scan_run
+	@mkdir -p $(SCAN_DIR)
+	@test -f $(SCAN_DB) || { echo "scan-shift: no layout at $(SCAN_DB)"; exit 1; }
+	@test -s $(SCAN_CHAINS) || { echo "scan-shift: no chain list at $(SCAN_CHAINS)"; exit 1; }
+	@tclsh tests/scan/cell_flavours.tcl $(SCAN_DIR)/cell_flavours.v $(CELL_MODELS) > /dev/null
+	@SCAN_DB=$(abspath $(SCAN_DB)) SCAN_NETLIST=$(abspath $(SCAN_DIR)/$(1).v) SCAN_EDIT=$(2) \
+	  $(CHECK_RUN) tests/scan/write_netlist.tcl > $(SCAN_DIR)/$(1)_netlist.log 2>&1 \
+	  || { tail -3 $(SCAN_DIR)/$(1)_netlist.log; exit 1; }
+	@printf '%s\n' $(CELL_MODELS) $(abspath $(SCAN_DIR)/cell_flavours.v) $(MACRO_MODELS) \
+	  $(abspath $(SCAN_DIR)/$(1).v) $(SCAN_BENCH) > $(SCAN_DIR)/$(1).f
+	@( cd $(SCAN_DIR) && $(SIM_NETLIST_RUN) scan_tb -f $(1).f \
+	  $$(awk '/^chain/ { printf "+chain%d=%d ", $$2, $$4 }' $(abspath $(SCAN_CHAINS))) > $(1).log 2>&1 )
+endef
+
+scan-shift:
+	$(call scan_run,netlist,) ; \
+	  status=$$?; \
+	  sed -n '/^scan shift/,$$p' $(SCAN_DIR)/netlist.log | grep -v '^ *Time:'; \
+	  if [ $$status -ne 0 ]; then tail -3 $(SCAN_DIR)/netlist.log; exit 1; fi
+
+# The case leaves one chain's first scan input open.
+scan-shift-fails:
+	$(call scan_run,case,$(abspath $(CHECK_CASES)/scan_si_open.tcl)) ; \
+	  status=$$?; \
+	  grep -e 'scan_si_open' $(SCAN_DIR)/case_netlist.log; \
+	  grep -e 'SCAN SHIFT' $(SCAN_DIR)/case.log; \
+	  if [ $$status -ne 0 ] && grep -q 'SCAN SHIFT FAIL' $(SCAN_DIR)/case.log; then \
+	    echo "scan-shift-fails: the check failed on scan_si_open.tcl as it must"; \
+	  else \
+	    echo "scan-shift-fails: the check did not fail on scan_si_open.tcl"; exit 1; \
+	  fi
+
+# ----------------------------------------------------------------------
+# All checks
+# ----------------------------------------------------------------------
+
+checks: gray-report clock-report vt-share utilization xcheck xcheck-netlist scan-shift
+
+checks-fails: gray-report-fails clock-report-fails vt-share-fails utilization-fails xcheck-fails scan-shift-fails
