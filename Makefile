@@ -239,3 +239,11 @@ clean-flow:
 	rm -rf $(FLOW_BUILD)/synth $(addprefix $(FLOW_BUILD)/,$(LAYOUT_STAGES)) $(HANDOFF)
 include tools/equiv.mk
 include scripts/checks.mk
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+.PHONY: ci
+ci:
+	@scripts/ci.sh
