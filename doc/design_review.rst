@@ -8,8 +8,8 @@ Ottawa-STK design review record
 
 The plan was reviewed by engineers who had no part in it, working concrete
 cases through it. The plan was then fixed. A second reading of the plan
-produced the cases S1 to S6, and writing the specification produced S7 to
-S10. The table below gives each failing case, its severity, the fix or the
+produced the cases S1 to S6, writing the specification produced S7 to S10,
+and the protocol model's counterexamples are C1 to C6. The table below gives each failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Sections are those of the
 Ottawa-STK interface specification unless another document is named. Run
 names are those of the testbench.
@@ -58,4 +58,16 @@ names are those of the testbench.
    S9   Epoch 255 plus one reads as no epoch         minor     255 is followed by 1 (9, step 3)                       message model
    S10  A restarting end that sees its peer adopt    serious   leaving restarting on an equal epoch takes priority    run ``restart``; message model
         its epoch chooses again                                over choosing (9, step 2)
+   C1   An end opens while still restarting and the  serious   an end opens only while it shows accept, and a        run ``restart``; message model
+        peer discards its first cell                           receiver takes cells on its own accept (9)
+   C2   A token record overtaken on the other link   serious   a record is taken only from the copy up to the         message model; RTL open, listed
+        moves the sender's freed copy back                     stamped count (8.2); the RTL does not yet apply it     in the README
+   C3   A position record overtaken by 16 cells      serious   records carry all 21 bits (6.1, 8.3); the RTL still    message model; RTL open, listed
+        reads as a gap and skips a waiting cell                compares five bits                                     in the README
+   C4   A cell arriving as its sequence is skipped   serious   the re-check of S2                                     pipeline model variant; run
+        is released as a later cell                                                                                   ``errors``
+   C5   A released cell's read waits behind writes   moderate  release select skips a head whose bank the next        pipeline model
+        until its slot is reused                               cycle's update writes (11)
+   C6   A stale restarting marker leads a restarting serious   every lane's delay outside the block stays below one   message model with the bound
+        end to the epoch the other end runs                    marker interval (9; integration notes)                 (run not finished)
    ==== ============================================ ========= ====================================================== ===============================

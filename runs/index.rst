@@ -1,0 +1,31 @@
+.. ----------------------------------------------------------------------
+.. index.rst   Ottawa-STK table of implementation runs
+.. ----------------------------------------------------------------------
+
+====================
+Ottawa-STK run table
+====================
+
+Every run that decided something is listed below, with its record. Timing is
+core_clk at the slow corner (SS) unless a clock is named, and hold is the
+worst of both modes at the fast corner (FF). Figures before routing use
+parasitics estimated from placement, and all figures through the memories rest
+on their typical-only views, so they are estimates.
+
+.. table:: Runs
+
+   ==== ===================== ============== ========== ============ ========== ========== ===== ============ ====================================
+   Run  Stage reached         Cells          WNS (ps)   TNS (ns)     Hold (ps)  Overflow   DRC   Area (um2)   Record
+   ==== ===================== ============== ========== ============ ========== ========== ===== ============ ====================================
+   R01  synthesis             87,612         -886       n/a          n/a        n/a        n/a   40,016       ``r01_first_synthesis.rst``
+   R02  placement             87,612         -792       -2,994       -5.1       n/a        n/a   40,016       ``r02_placed_timing.rst``
+   R03  placement, repaired   about 115,000  +9.7       0.0          n/a        n/a        n/a   45,274       ``r02_placed_timing.rst``
+   R04  clock tree            120,239        +15.0      0.0          +10.0      n/a        n/a   about 46,600 ``r03_route_trial.rst``
+   R05  global route          120,239        +5.3       0.0          -6.3       96 edges   n/a   about 46,600 ``r03_route_trial.rst``
+   R06  detailed route, trial 120,239        +14.7      0.0          -4.3       accepted   36    about 46,600 ``r03_route_trial.rst``
+   R07  ECO on R06, trial     120,258        +14.4      0.0          +5.4       accepted   36    about 46,600 ``r03_route_trial.rst``
+   ==== ===================== ============== ========== ============ ========== ========== ===== ============ ====================================
+
+Cells are synthesized cells for R01 and R02 and placed instances without
+fill for the later runs. The function sign-off runs are recorded in
+``r04_function_signoff.rst``.
