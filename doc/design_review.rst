@@ -60,10 +60,10 @@ names are those of the testbench.
         its epoch chooses again                                over choosing (9, step 2)
    C1   An end opens while still restarting and the  serious   an end opens only while it shows accept, and a        run ``restart``; message model
         peer discards its first cell                           receiver takes cells on its own accept (9)
-   C2   A token record overtaken on the other link   serious   a record is taken only from the copy up to the         message model; RTL open, listed
-        moves the sender's freed copy back                     stamped count (8.2); the RTL does not yet apply it     in the README
-   C3   A position record overtaken by 16 cells      serious   records carry all 21 bits (6.1, 8.3); the RTL still    message model; RTL open, listed
-        reads as a gap and skips a waiting cell                compares five bits                                     in the README
+   C2   A token record overtaken on the other link   serious   a record is taken only from the copy up to the         message model; run ``restart``
+        moves the sender's freed copy back                     stamped count (8.2)
+   C3   A position record overtaken by 16 cells      serious   records carry all 21 bits (6.1, 8.3)                   message model; run
+        reads as a gap and skips a waiting cell                                                                       ``single_stream``
    C4   A cell arriving as its sequence is skipped   serious   the re-check of S2                                     pipeline model variant; run
         is released as a later cell                                                                                   ``errors``
    C5   A released cell's read waits behind writes   moderate  release select skips a head whose bank the next        pipeline model

@@ -143,9 +143,10 @@ module ottawa_stk #(
   logic [1:0][7:0]     frame_consumed;
   logic [1:0][5:0]     frame_token_stream;
   logic [1:0][4:0]     frame_token_freed;
+  logic [1:0]          frame_accept;
   logic [1:0]          frame_pos_present;
   logic [1:0][5:0]     frame_pos_stream;
-  logic [1:0][4:0]     frame_pos_next;
+  logic [1:0][20:0]    frame_pos_next;
   logic [1:0][575:0]   frame_cell;
   logic [1:0][7:0]     own_consumed;
 
@@ -259,6 +260,7 @@ module ottawa_stk #(
     .frame_consumed     (frame_consumed[0]),
     .frame_token_stream (frame_token_stream[0]),
     .frame_token_freed  (frame_token_freed[0]),
+    .frame_accept       (frame_accept[0]),
     .frame_pos_present  (frame_pos_present[0]),
     .frame_pos_stream   (frame_pos_stream[0]),
     .frame_pos_next     (frame_pos_next[0]),
@@ -290,6 +292,7 @@ module ottawa_stk #(
     .frame_consumed     (frame_consumed[1]),
     .frame_token_stream (frame_token_stream[1]),
     .frame_token_freed  (frame_token_freed[1]),
+    .frame_accept       (frame_accept[1]),
     .frame_pos_present  (frame_pos_present[1]),
     .frame_pos_stream   (frame_pos_stream[1]),
     .frame_pos_next     (frame_pos_next[1]),
@@ -301,11 +304,12 @@ module ottawa_stk #(
   // Link glue
   // ----------------------------------------------------------------------
 
-  // Records are trusted only from a peer in the own epoch that accepts.
+  // Records are trusted only from a frame that accepts, sent by a peer
+  // whose view shows the own epoch and accept.
   for (genvar link = 0; link < 2; link++) begin : g_link
     assign view_current[link] = (view_epoch[link] == epoch) && view_accept[link];
-    assign token_valid[link]  = frame_valid[link] && view_current[link];
-    assign pos_valid[link]    = frame_valid[link] && frame_pos_present[link] && view_current[link];
+    assign token_valid[link]  = frame_valid[link] && frame_accept[link] && view_current[link];
+    assign pos_valid[link]    = frame_valid[link] && frame_accept[link] && frame_pos_present[link] && view_current[link];
     assign cell_valid[link]   = frame_valid[link] && frame_is_cell[link];
     assign in_service[link]   = link_aligned[link] && view_aligned[link] && view_current[link]
                                 && open && !link_fifo_in_reset[link] && !tx_fifo_in_reset[link];

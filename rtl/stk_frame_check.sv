@@ -18,9 +18,10 @@ module stk_frame_check
   output logic [7:0]       frame_consumed,
   output logic [5:0]       frame_token_stream,
   output logic [4:0]       frame_token_freed,
+  output logic             frame_accept,
   output logic             frame_pos_present,
   output logic [5:0]       frame_pos_stream,
-  output logic [4:0]       frame_pos_next,
+  output logic [20:0]      frame_pos_next,
   output logic [575:0]     frame_cell
 );
 
@@ -228,6 +229,7 @@ module stk_frame_check
       frame_consumed     <= '0;
       frame_token_stream <= '0;
       frame_token_freed  <= '0;
+      frame_accept       <= 1'b0;
       frame_pos_present  <= 1'b0;
       frame_pos_stream   <= '0;
       frame_pos_next     <= '0;
@@ -236,9 +238,10 @@ module stk_frame_check
       frame_consumed     <= control[CTL_CONSUMED_LSB +: 8];
       frame_token_stream <= control[CTL_TSTREAM_LSB +: 6];
       frame_token_freed  <= control[CTL_TFREED_LSB +: 5];
+      frame_accept       <= control[CTL_ACCEPT_BIT];
       frame_pos_present  <= kind_idle && second[POS_PRESENT_BIT];
       frame_pos_stream   <= second[POS_STREAM_LSB +: 6];
-      frame_pos_next     <= second[POS_NEXT_LSB +: 5];
+      frame_pos_next     <= second[POS_NEXT_LSB +: SEQUENCE_BITS];
     end
   end
 

@@ -63,7 +63,7 @@ module stk_framer #(
   logic [7:0]   interval_q;
   logic         write_q;
   logic [1:0][63:0] word_q;
-  logic [18:0]  fields_q;
+  logic [19:0]  fields_q;
   logic         cell_start_q;
 
   logic         next_clock;
@@ -230,6 +230,7 @@ module stk_framer #(
   // registered and ready for the next frame. The cell or position record
   // share was formed before. Consumed and the token record are taken in
   // the start cycle and enter the word, and the CRC, one cycle later.
+  // So does the own accept flag in bit 32.
   stk_tx_crc #(.WIDTH(32), .CONTROL(1'b1)) u_cell_own_crc (
     .data ({KIND_CELL, sent_next, 20'h0} ^ CRC32_INIT),
     .crc  (cell_own_crc)
@@ -328,17 +329,17 @@ module stk_framer #(
 
   always_ff @(posedge clk) begin
     word_q   <= word;
-    fields_q <= start ? {own_consumed, tok_stream, tok_freed} : '0;
+    fields_q <= start ? {own_consumed, tok_stream, tok_freed, accept} : '0;
   end
 
   stk_tx_crc #(.WIDTH(32), .CONTROL(1'b1)) u_fields_crc (
-    .data ({12'h0, fields_q, 1'b0}),
+    .data ({12'h0, fields_q}),
     .crc  (fields_crc)
   );
 
   assign held_word     = cell_start_q ? cell_start_word : word_q;
   assign write         = write_q;
-  assign write_data[0] = {held_word[0][63:52], held_word[0][51:33] | fields_q, held_word[0][32:0] ^ {1'b0, fields_crc}};
+  assign write_data[0] = {held_word[0][63:52], held_word[0][51:32] | fields_q, held_word[0][31:0] ^ fields_crc};
   assign write_data[1] = held_word[1];
 
 endmodule

@@ -24,6 +24,7 @@ package stk_pkg;
   localparam int CTL_CONSUMED_LSB = 44;
   localparam int CTL_TSTREAM_LSB  = 38;
   localparam int CTL_TFREED_LSB   = 33;
+  localparam int CTL_ACCEPT_BIT   = 32;
 
   // Position record in w1 of an idle frame
   localparam int POS_PRESENT_BIT = 63;

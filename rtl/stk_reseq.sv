@@ -25,7 +25,7 @@ module stk_reseq
   input  logic [20:0]         check_sequence,
   input  logic [1:0]          pos_valid,
   input  logic [1:0][5:0]     pos_stream,
-  input  logic [1:0][4:0]     pos_next,
+  input  logic [1:0][20:0]    pos_next,
 
   // reorder buffer write
   output logic                write_valid,
@@ -137,9 +137,22 @@ module stk_reseq
   logic          retire_dropped;
 
   // Position records
+  logic                         record_flush;
+  logic [1:0]                   record_read_valid;
+  logic [1:0][NUM_STREAMS-1:0]  record_read_select;
+  logic [1:0][5:0]              record_read_stream;
+  logic [1:0][20:0]             record_read_next;
+  logic [GROUPS-1:0][1:0][15:0] record_group_high;
+  logic [1:0]                   record_compare_valid;
+  logic [1:0][5:0]              record_compare_stream;
+  logic [1:0][4:0]              record_compare_low;
+  logic [1:0][2:0][15:0]        record_compare_high;
+  logic [1:0][15:0]             record_head_high;
+  logic [1:0][2:0]              record_match;
   logic [GROUPS-1:0][1:0]       group_record_valid;
   logic [1:0][NUM_STREAMS-1:0]  record_select;
   logic [GROUPS-1:0][1:0][4:0]  group_record_next;
+  logic [GROUPS-1:0][1:0][2:0]  group_record_match;
 
   // Timers
   logic [3:0]             prescale;
@@ -316,19 +329,82 @@ module stk_reseq
   // Entry update
   // ----------------------------------------------------------------------
 
-  // Position records, decoded to one bit per stream
+  // Position records
+  // A record counts only within 17 of its stream's head over all 21
+  // bits, and a compare of the upper bits in every entry was too slow.
+  // The upper head bits of the record's stream are read instead, as the
+  // window read does, and compared with the record, less none, one and
+  // two. The entry picks one of the three by the borrow of its low bits
+  // and by a wrap of its head in the two cycles since the read. Records
+  // in the pipe at a restart are dropped, since the heads are cleared
+  // behind their read.
+  assign record_flush = restart_clear_next || clear_check;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      group_record_valid <= '0;
+    if (!rst_n || record_flush) begin
+      record_read_valid    <= '0;
+      record_compare_valid <= '0;
+      group_record_valid   <= '0;
     end else begin
-      group_record_valid <= {GROUPS{pos_valid}};
+      record_read_valid    <= pos_valid;
+      record_compare_valid <= record_read_valid;
+      group_record_valid   <= {GROUPS{record_compare_valid}};
+    end
+  end
+
+  // Read
+  always_ff @(posedge clk) begin
+    for (int link = 0; link < 2; link++) begin
+      record_read_select[link] <= NUM_STREAMS'(1) << pos_stream[link][SW-1:0];
+    end
+    record_read_stream <= pos_stream;
+    record_read_next   <= pos_next;
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_record_gather
+    always_ff @(posedge clk) begin
+      for (int link = 0; link < 2; link++) begin
+        logic [15:0] gather;
+        gather = '0;
+        for (int m = 0; m < GROUP; m++) begin
+          if (g * GROUP + m < NUM_STREAMS) begin
+            gather = gather | (record_read_select[link][g*GROUP+m] ? head[g*GROUP+m][20:5] : 16'd0);
+          end
+        end
+        record_group_high[g][link] <= gather;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    record_select[0]  <= NUM_STREAMS'(1) << pos_stream[0][SW-1:0];
-    record_select[1]  <= NUM_STREAMS'(1) << pos_stream[1][SW-1:0];
-    group_record_next <= {GROUPS{pos_next}};
+    record_compare_stream <= record_read_stream;
+    for (int link = 0; link < 2; link++) begin
+      record_compare_low[link]     <= record_read_next[link][4:0];
+      record_compare_high[link][0] <= record_read_next[link][20:5];
+      record_compare_high[link][1] <= record_read_next[link][20:5] - 16'd1;
+      record_compare_high[link][2] <= record_read_next[link][20:5] - 16'd2;
+    end
+  end
+
+  // Compare
+  always_comb begin
+    for (int link = 0; link < 2; link++) begin
+      record_head_high[link] = '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        record_head_high[link] = record_head_high[link] | record_group_high[g][link];
+      end
+      for (int offset = 0; offset < 3; offset++) begin
+        record_match[link][offset] = (record_compare_high[link][offset] == record_head_high[link]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int link = 0; link < 2; link++) begin
+      record_select[link] <= NUM_STREAMS'(1) << record_compare_stream[link][SW-1:0];
+    end
+    group_record_next  <= {GROUPS{record_compare_low}};
+    group_record_match <= {GROUPS{record_match}};
   end
 
   for (genvar s = 0; s < NUM_STREAMS; s++) begin : g_stream
@@ -345,6 +421,7 @@ module stk_reseq
       .arrival_next     (group_at_next[s / GROUP]),
       .record_hit       (group_record_valid[s / GROUP] & {record_select[1][s], record_select[0][s]}),
       .record_next      (group_record_next[s / GROUP]),
+      .record_match     (group_record_match[s / GROUP]),
       .tick             (group_tick[s / GROUP]),
       .timeout          (group_timeout[s / GROUP]),
       .timeout_less     (group_timeout_less[s / GROUP]),

@@ -16,7 +16,7 @@ module stk_rx_core
   input  logic [1:0][575:0] cell_data,
   input  logic [1:0]       pos_valid,
   input  logic [1:0][5:0]  pos_stream,
-  input  logic [1:0][4:0]  pos_next,
+  input  logic [1:0][20:0] pos_next,
   input  logic [7:0]       loss_timeout,
   output logic             cell_out_valid,
   input  logic             cell_out_ready,

@@ -26,9 +26,10 @@ module stk_rx_link #(
   output logic [7:0]       frame_consumed,
   output logic [5:0]       frame_token_stream,
   output logic [4:0]       frame_token_freed,
+  output logic             frame_accept,
   output logic             frame_pos_present,
   output logic [5:0]       frame_pos_stream,
-  output logic [4:0]       frame_pos_next,
+  output logic [20:0]      frame_pos_next,
   output logic [575:0]     frame_cell,
   output logic [7:0]       consumed
 );
@@ -141,6 +142,7 @@ module stk_rx_link #(
     .frame_consumed     (frame_consumed),
     .frame_token_stream (frame_token_stream),
     .frame_token_freed  (frame_token_freed),
+    .frame_accept       (frame_accept),
     .frame_pos_present  (frame_pos_present),
     .frame_pos_stream   (frame_pos_stream),
     .frame_pos_next     (frame_pos_next),

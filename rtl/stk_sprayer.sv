@@ -11,7 +11,7 @@ module stk_sprayer #(
   // stamped cells
   input  logic                   head_valid,
   input  logic [5:0]             head_stream,
-  input  logic [4:0]             head_next,
+  input  logic [20:0]            head_next,
   output logic                   pop,
   input  logic [NUM_STREAMS-1:0] in_flight,
   // links
@@ -37,7 +37,7 @@ module stk_sprayer #(
   logic [1:0][7:0]        consumed_q;
   logic [1:0]             eligible_q;
   logic                   last_q;
-  logic [4:0]             tracker_q [NUM_STREAMS];
+  logic [20:0]            tracker_q [NUM_STREAMS];
 
   logic                   preferred;
   logic                   target;
@@ -54,8 +54,8 @@ module stk_sprayer #(
   logic [INDEX_BITS-1:0]  first_index;
   logic                   record_found_q;
   logic [INDEX_BITS-1:0]  record_index_q;
-  logic [7:0][4:0]        record_group_q;
-  logic [4:0]             record_next;
+  logic [7:0][20:0]       record_group_q;
+  logic [20:0]            record_next;
   logic [63:0]            record;
   logic [63:0]            record_q;
   logic [31:0]            record_crc;
@@ -161,7 +161,7 @@ module stk_sprayer #(
 
   // The tracker is written as the hand-off is made.
   logic [INDEX_BITS-1:0] handed_index_q;
-  logic [4:0]            handed_next_q;
+  logic [20:0]           handed_next_q;
 
   assign head_index = head_stream[INDEX_BITS-1:0];
 
@@ -173,7 +173,7 @@ module stk_sprayer #(
   for (genvar stream = 0; stream < NUM_STREAMS; stream++) begin : g_tracker
     always_ff @(posedge clk) begin
       if (!rst_n || restart_clear)
-        tracker_q[stream] <= 5'd0;
+        tracker_q[stream] <= '0;
       else if (handed_q && handed_index_q == INDEX_BITS'(stream))
         tracker_q[stream] <= handed_next_q;
     end
@@ -237,7 +237,7 @@ module stk_sprayer #(
     record                                = '0;
     record[POS_PRESENT_BIT]               = record_found_q;
     record[POS_STREAM_LSB +: INDEX_BITS]  = record_index_q;
-    record[POS_NEXT_LSB +: 5]             = record_found_q ? record_next : 5'd0;
+    record[POS_NEXT_LSB +: SEQUENCE_BITS] = record_found_q ? record_next : '0;
   end
 
   always_ff @(posedge clk) begin

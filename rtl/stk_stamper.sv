@@ -24,7 +24,7 @@ module stk_stamper #(
   output logic                   head_valid,
   output logic [575:0]           head_cell,
   output logic [31:0]            head_crc,
-  output logic [4:0]             head_next,
+  output logic [20:0]            head_next,
   input  logic                   pop,
   output logic [NUM_STREAMS-1:0] in_flight
 );
@@ -51,33 +51,84 @@ module stk_stamper #(
   logic [1:0][NUM_STREAMS/8-1:0] token_group_q;
   logic [1:0][7:0]  token_member_q;
 
+  logic [1:0]       record_valid_q;
+  index_t [1:0]     record_index_q;
+  logic [1:0][4:0]  record_freed_q;
+  logic [1:0][NUM_STREAMS/8-1:0] record_group_q;
+  logic [1:0][7:0]  record_member_q;
+  logic [1:0][4:0]  record_copy;
+  logic [1:0][4:0]  record_stamped;
+  logic [1:0][4:0]  record_base;
+  logic [1:0]       record_taken;
+
+  logic [4:0] stamped_q [NUM_STREAMS];
+  logic [4:0] freed_q   [NUM_STREAMS];
+
   always_ff @(posedge clk) begin
     if (!rst_n || restart_clear)
-      token_valid_q <= 2'b00;
+      record_valid_q <= 2'b00;
     else
-      token_valid_q <= token_valid;
+      record_valid_q <= token_valid;
   end
 
   // Each record's stream is decoded as a group of eight and a member
   always_ff @(posedge clk) begin
     for (int link = 0; link < 2; link++) begin
-      token_group_q[link]  <= (NUM_STREAMS/8)'(1) << (token_stream[link][INDEX_BITS-1:0] >> 3);
-      token_member_q[link] <= 8'd1 << token_stream[link][2:0];
+      record_group_q[link]  <= (NUM_STREAMS/8)'(1) << (token_stream[link][INDEX_BITS-1:0] >> 3);
+      record_member_q[link] <= 8'd1 << token_stream[link][2:0];
+      record_index_q[link]  <= token_stream[link][INDEX_BITS-1:0];
+    end
+    record_freed_q <= token_freed;
+  end
+
+  // Range check
+  // A record is taken when its count lies from the copy up to the
+  // stamped count, modulo 32. The copy that the token stage writes at
+  // this edge replaces the selected one, so that an older record checked
+  // behind a newer one of the same stream never moves the copy back.
+  always_comb begin
+    for (int link = 0; link < 2; link++) begin
+      record_copy[link]    = '0;
+      record_stamped[link] = '0;
+      for (int stream = 0; stream < NUM_STREAMS; stream++) begin
+        if (record_group_q[link][stream/8] && record_member_q[link][stream%8]) begin
+          record_copy[link]    = record_copy[link]    | freed_q[stream];
+          record_stamped[link] = record_stamped[link] | stamped_q[stream];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int link = 0; link < 2; link++) begin
+      if (token_valid_q[1] && token_index[1] == record_index_q[link])
+        record_base[link] = token_freed_q[1];
+      else if (token_valid_q[0] && token_index[0] == record_index_q[link])
+        record_base[link] = token_freed_q[0];
+      else
+        record_base[link] = record_copy[link];
+      record_taken[link] = 5'(record_freed_q[link] - record_base[link]) <= 5'(record_stamped[link] - record_base[link]);
     end
   end
 
   always_ff @(posedge clk) begin
-    token_index[0] <= token_stream[0][INDEX_BITS-1:0];
-    token_index[1] <= token_stream[1][INDEX_BITS-1:0];
-    token_freed_q  <= token_freed;
+    if (!rst_n || restart_clear)
+      token_valid_q <= 2'b00;
+    else
+      token_valid_q <= record_valid_q & record_taken;
+  end
+
+  always_ff @(posedge clk) begin
+    token_group_q  <= record_group_q;
+    token_member_q <= record_member_q;
+    token_index    <= record_index_q;
+    token_freed_q  <= record_freed_q;
   end
 
   // ----------------------------------------------------------------------
   // Stamped and freed counts per stream
   // ----------------------------------------------------------------------
 
-  logic [4:0] stamped_q [NUM_STREAMS];
-  logic [4:0] freed_q   [NUM_STREAMS];
   logic [4:0] in_count  [NUM_STREAMS];
   logic       admit;
   index_t     a_index;
@@ -226,7 +277,7 @@ module stk_stamper #(
 
   sequence_t            slot_sequence [SLOTS];
   logic [31:0]          slot_crc [SLOTS];
-  logic [4:0]           slot_next [SLOTS];
+  sequence_t            slot_next [SLOTS];
   logic [SLOTS-1:0]     slot_ready_q;
   logic [1:0]           slot_head_q;
   logic [8:0][SLOTS-1:0] head_select_q;
@@ -237,7 +288,7 @@ module stk_stamper #(
   logic                 s3_valid;
   logic [1:0]           s3_slot;
   sequence_t            s3_sequence;
-  logic [4:0]           s3_next;
+  sequence_t            s3_next;
   logic                 s4_valid;
   logic [1:0]           s4_slot;
   logic [31:0]          s4_crc;
@@ -487,7 +538,7 @@ module stk_stamper #(
   end
 
   assign s3_sequence = stamp_sequence;
-  assign s3_next     = stamp_next[4:0];
+  assign s3_next     = stamp_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n || restart_clear)

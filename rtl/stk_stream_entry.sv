@@ -13,6 +13,7 @@ module stk_stream_entry (
   input  logic            arrival_next,
   input  logic [1:0]      record_hit,
   input  logic [1:0][4:0] record_next,
+  input  logic [1:0][2:0] record_match,
   input  logic            tick,
   input  logic [7:0]      timeout,
   input  logic [7:0]      timeout_less,
@@ -28,6 +29,7 @@ module stk_stream_entry (
 
   logic [7:0]  timer;
   logic [4:0]  ahead;
+  logic [1:0]  wrapped;
 
   logic [20:0] head_plus;
   logic [3:0]  slot;
@@ -39,7 +41,10 @@ module stk_stream_entry (
   logic        ready_moved;
   logic        conflict_stay;
   logic        conflict_moved;
+  logic [1:0][5:0] record_difference;
   logic [1:0][4:0] record_distance;
+  logic            head_wrapped;
+  logic [1:0]      record_near;
   logic [1:0][4:0] record_stay;
   logic [1:0][4:0] record_reach;
   logic [4:0]  ahead_stay;
@@ -74,11 +79,18 @@ module stk_stream_entry (
 
   // Furthest position record ahead of the head, kept as a distance so
   // that a skip leaves the rest of a lost tail shown. A record 17 ahead
-  // counts only with a head move in the same cycle.
+  // counts only with a head move in the same cycle. The distance is
+  // taken over five bits. The upper bits were compared two cycles ago,
+  // with the record less none, one and two, and the head has since
+  // wrapped its low bits at most once; a borrow adds one more.
+  assign head_wrapped = |wrapped;
+
   for (genvar link = 0; link < 2; link++) begin : g_record
-    assign record_distance[link] = record_next[link] - head[4:0];
-    assign record_stay[link]     = (record_hit[link] && (record_distance[link] <= 5'd16)) ? record_distance[link] : 5'd0;
-    assign record_reach[link]    = (record_hit[link] && (record_distance[link] <= 5'd17)) ? record_distance[link] : 5'd0;
+    assign record_difference[link] = {1'b0, record_next[link]} - {1'b0, head[4:0]};
+    assign record_distance[link]   = record_difference[link][4:0];
+    assign record_near[link]       = record_match[link][2'(record_difference[link][5]) + 2'(head_wrapped)];
+    assign record_stay[link]       = (record_hit[link] && record_near[link] && (record_distance[link] <= 5'd16)) ? record_distance[link] : 5'd0;
+    assign record_reach[link]      = (record_hit[link] && record_near[link] && (record_distance[link] <= 5'd17)) ? record_distance[link] : 5'd0;
   end
 
   always_comb begin
@@ -119,6 +131,7 @@ module stk_stream_entry (
       bitmap        <= '0;
       timer         <= '0;
       ahead         <= '0;
+      wrapped       <= '0;
       release_ready <= 1'b0;
       skip_ready    <= 1'b0;
       changed       <= 1'b0;
@@ -127,6 +140,7 @@ module stk_stream_entry (
       bitmap        <= bitmap_moved;
       timer         <= '0;
       ahead         <= ahead_moved;
+      wrapped       <= {wrapped[0], head[4:0] == 5'd31};
       release_ready <= ready_moved && !conflict_moved;
       skip_ready    <= 1'b0;
       changed       <= 1'b1;
@@ -134,6 +148,7 @@ module stk_stream_entry (
       bitmap        <= bitmap_stay;
       timer         <= timer + 8'(step);
       ahead         <= ahead_stay;
+      wrapped       <= {wrapped[0], 1'b0};
       release_ready <= ready_stay && !conflict_stay;
       skip_ready    <= skip_stay;
       changed       <= changed && !token_clear;

@@ -51,7 +51,7 @@ module stk_tx #(
   logic                   head_valid;
   logic [575:0]           head_cell;
   logic [31:0]            head_crc;
-  logic [4:0]             head_next;
+  logic [20:0]            head_next;
   logic                   pop;
   logic [NUM_STREAMS-1:0] in_flight;
 
