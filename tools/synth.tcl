@@ -69,7 +69,9 @@ if {[llength $clock_gates] > 0} {
 # Build and write
 # ----------------------------------------------------------------------
 
-synthesize -effort medium
+# The inner stages guide the equivalence check and leave the netlist as
+# it is. The equivalence job adds its own -stages, which wins.
+synthesize -effort medium -stages $out_dir/stages
 
 report_results > $out_dir/synth.results.rpt
 report_cell_usage -flat > $out_dir/synth.cells.rpt
