@@ -77,13 +77,13 @@ synth: $(SYNTH_NETLIST)
 LAYOUT_STAGES := floorplan scan_swap place cts route eco final
 
 floorplan_start  := $(SYNTH_NETLIST)
-floorplan_inputs := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/pdn.tcl
+floorplan_inputs := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/reports.tcl $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/pdn.tcl
 
 scan_swap_start  := $(FLOW_BUILD)/floorplan/floorplan.odb
-scan_swap_inputs := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/scan_swap.tcl
+scan_swap_inputs := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/reports.tcl $(FLOW_SCRIPTS)/scan_swap.tcl
 
 place_start      := $(FLOW_BUILD)/scan_swap/scan_swap.odb
-place_inputs     := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/routing_layers.tcl $(FLOW_SCRIPTS)/place.tcl $(PLACE_AFTER_GLOBAL)
+place_inputs     := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/routing_layers.tcl $(FLOW_SCRIPTS)/reports.tcl $(FLOW_SCRIPTS)/place.tcl $(PLACE_AFTER_GLOBAL)
 
 cts_start        := $(FLOW_BUILD)/place/place.odb
 cts_inputs       := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/routing_layers.tcl $(FLOW_SCRIPTS)/modes.tcl $(FLOW_SCRIPTS)/reports.tcl $(FLOW_SCRIPTS)/cts.tcl
@@ -91,12 +91,12 @@ cts_inputs       := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/routing_layers.tcl
 route_start      := $(FLOW_BUILD)/cts/cts.odb
 route_inputs     := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/routing_layers.tcl $(FLOW_SCRIPTS)/modes.tcl $(FLOW_SCRIPTS)/reports.tcl $(FLOW_SCRIPTS)/route.tcl
 
-# The ECO round works on the routed database; the final stage takes it
-# only when FINAL_FROM names it.
+# The ECO round repairs the routed database and judges its slack; the
+# final stage takes it unless FINAL_FROM names another stage.
 eco_start        := $(FLOW_BUILD)/route/route.odb
 eco_inputs       := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/routing_layers.tcl $(FLOW_SCRIPTS)/modes.tcl $(FLOW_SCRIPTS)/reports.tcl $(FLOW_SCRIPTS)/eco.tcl
 
-FINAL_FROM       ?= route
+FINAL_FROM       ?= eco
 final_start      := $(FLOW_BUILD)/$(FINAL_FROM)/$(FINAL_FROM).odb
 final_inputs     := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/modes.tcl $(FLOW_SCRIPTS)/reports.tcl $(FLOW_SCRIPTS)/final.tcl
 

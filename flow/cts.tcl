@@ -175,3 +175,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_db  $out_dir/cts.odb
 write_def $out_dir/cts.def
+write_netlist $out_dir/cts.v
+
+report_stage_summary cts [mode_slacks]

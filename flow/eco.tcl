@@ -109,6 +109,7 @@ check_wiring
 
 write_db  $out_dir/eco.odb
 write_def $out_dir/eco.def
+write_netlist $out_dir/eco.v
 
 # ----------------------------------------------------------------------
 # Reports on extracted wires
@@ -117,3 +118,23 @@ write_def $out_dir/eco.def
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_design_figures eco
 report_clock_table eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# ----------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------
+
+set violations [count_markers $out_dir/eco_drc.rpt]
+set slacks [mode_slacks]
+judge eco eco:drc [expr {$violations > 0}] "$violations router violations, see $out_dir/eco_drc.rpt"
+dict for {key figures} $slacks {
+  lassign [split $key :] mode check
+  if {[llength $figures] == 2 && [lindex $figures 0] < 0} {
+    judge eco eco:$check:$mode 1 [format "%s slack of mode %s %.1f ps, TNS %.1f ps" $check $mode {*}$figures]
+  }
+}
+report_stage_summary eco $slacks - $violations
+
+if {[llength $::failures] > 0} {
+  error "eco: [join $::failures {; }]"
+}

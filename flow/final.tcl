@@ -35,16 +35,7 @@ if {$unplaced > 0} {
 
 write_db      $out_dir/final.odb
 write_def     $out_dir/final.def
-# Fill, decap and taps carry no logic, so the netlist leaves them out.
-set physical_cells {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
-      lappend physical_cells [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical_cells $out_dir/final.v
+write_netlist $out_dir/final.v
 write_abstract_lef -bloat_occupied_layers $out_dir/$top.lef
 
 # ----------------------------------------------------------------------
@@ -54,3 +45,4 @@ write_abstract_lef -bloat_occupied_layers $out_dir/$top.lef
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_design_figures final
 report_clock_table final
+report_stage_summary final [mode_slacks]

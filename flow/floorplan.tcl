@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/reports.tcl
 
 set block    [ord::get_db_block]
 set dbu      [$block getDbUnitsPerMicron]
@@ -107,6 +108,12 @@ if {[llength $payload] != 16 || [llength $headers] != 4 || [llength $regfiles] !
   error "floorplan: expected 16 + 4 + 6 + 1 macros, found [llength $payload] + [llength $headers] + [llength $regfiles] + [llength $sequence]"
 }
 
+# Stacked macros stand two halos apart. Pins at the corners where two
+# memories touched had no legal access, and the router left spacing
+# faults there.
+set halo       1.08
+set macro_gap  [expr {2 * $halo}]
+
 # Macros are placed exactly, with y moved up (or down) to the nearest
 # place where their M4 pins sit on the block's M4 tracks, so a macro
 # meant to be flush with an edge never leaves the core.
@@ -148,7 +155,7 @@ set ram_height    [microns [[[lindex $payload 0] getMaster] getHeight]]
 set channel       10.0
 set slice_width   [expr {2 * $ram_width + $channel}]
 set wing_width    [expr {2 * $slice_width}]
-set wing_top      [expr {$core_ly + 2 * $ram_height}]
+set wing_top      [expr {$core_ly + 2 * $ram_height + $macro_gap}]
 set spine_lx      [expr {$core_lx + $wing_width}]
 set spine_ux      [expr {$core_ux - $wing_width}]
 
@@ -175,7 +182,7 @@ foreach inst $payload {
   }
   incr index
   set slice_x [expr {[lindex $channel_center $slice] - $channel / 2.0 - $ram_width}]
-  set y [expr {$core_ly + ($bank % 2) * $ram_height}]
+  set y [expr {$core_ly + ($bank % 2) * ($ram_height + $macro_gap)}]
   if {$bank < 2} {
     place_at $inst $slice_x $y MY
   } else {
@@ -190,7 +197,7 @@ foreach inst $payload {
 set header_width  [microns [[[lindex $headers 0] getMaster] getWidth]]
 set header_height [microns [[[lindex $headers 0] getMaster] getHeight]]
 set header_lx     [expr {$center_x - $header_width - $channel / 2.0}]
-set header_ly     [expr {$center_y - $header_height}]
+set header_ly     [expr {$center_y - $header_height - $macro_gap / 2.0}]
 set header_ux     [expr {$center_x + $header_width + $channel / 2.0}]
 
 set index 0
@@ -200,7 +207,7 @@ foreach inst $headers {
     set bank $index
   }
   incr index
-  set y [expr {$header_ly + ($bank % 2) * $header_height}]
+  set y [expr {$header_ly + ($bank % 2) * ($header_height + $macro_gap)}]
   if {$bank < 2} {
     place_at $inst $header_lx $y MY
   } else {
@@ -242,23 +249,26 @@ set counter_x [expr {$header_ux + 14.04}]
 if {$spine_ux - ($counter_x + $file_width) < 14.04} {
   set counter_x [expr {$spine_ux - $file_width}]
 }
-set counter_y [expr {$center_y - $file_height}]
+set counter_y [expr {$center_y - $file_height - $macro_gap / 2.0}]
 foreach inst $counters {
   place_at $inst $counter_x $counter_y R0
-  set counter_y [microns [[$inst getBBox] yMax]]
+  set counter_y [expr {[microns [[$inst getBBox] yMax]] + $macro_gap}]
 }
 
-# Sequence memory in the north band beside the stamper
+# Sequence memory beside the stamper logic that it serves, which the
+# placer puts some 40 um below the north edge. Flush with that edge it
+# stood under the cell_in pin field, where only M6 crossed it and the
+# global route overflowed.
 set sequence_ram  [lindex $sequence 0]
 set sequence_h    [microns [[$sequence_ram getMaster] getHeight]]
-place_at $sequence_ram [expr {$spine_lx + 20.0}] [expr {$core_uy - $sequence_h}] R0 down
+set sequence_drop 40.0
+place_at $sequence_ram [expr {$spine_lx + 20.0}] [expr {$core_uy - $sequence_h - $sequence_drop}] R0 down
 
 # ----------------------------------------------------------------------
 # Keep-outs, taps and blockages
 # ----------------------------------------------------------------------
 
 # Halos keep cells off the macro pins on M4; rows are cut around them.
-set halo      1.08
 set halo_dbu  [expr {int(round($halo * $dbu))}]
 foreach inst [concat $payload $headers $regfiles $sequence] {
   odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
@@ -277,6 +287,21 @@ foreach x $channel_center {
     [expr {int(($x - $channel / 2.0) * $dbu)}] [expr {int($mouth_ly * $dbu)}] \
     [expr {int(($x + $channel / 2.0) * $dbu)}] [expr {int(($mouth_ly + $mouth_depth) * $dbu)}]]
   $blockage setSoft
+}
+
+# Every payload pin net climbs to M5 beside the macro edge that faces
+# the channel, and with cells up to the halo that column overflowed by a
+# track. A strip of one micrometre past the halo's end caps holds wires
+# only.
+set pin_strip  1.0
+set cap_width  [microns [[[ord::get_db] findMaster $tap_master] getWidth]]
+set strip_gap  [expr {$halo + $cap_width + 0.216}]
+foreach x $channel_center {
+  foreach strip_lx [list [expr {$x - $channel / 2.0 + $strip_gap}] [expr {$x + $channel / 2.0 - $strip_gap - $pin_strip}]] {
+    odb::dbBlockage_create $block \
+      [expr {int(round($strip_lx * $dbu))}] [expr {int(round($core_ly * $dbu))}] \
+      [expr {int(round(($strip_lx + $pin_strip) * $dbu))}] [expr {int(round(($wing_top - $halo) * $dbu))}]
+  }
 }
 
 # ----------------------------------------------------------------------
@@ -350,3 +375,6 @@ place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -
 
 write_db  $out_dir/floorplan.odb
 write_def $out_dir/floorplan.def
+write_netlist $out_dir/floorplan.v
+
+report_stage_summary floorplan

@@ -26,9 +26,10 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -of
 # Sparse M7 straps join M6 to the top grid and leave M7 to signals.
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.352 -pitch 21.60 -offset 2.000
 
-# Top grid
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.800 -pitch 21.60 -offset 2.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 0.800 -pitch 21.60 -offset 2.000
+# Top grid. Straps of 1.6 um are wide metal on M8 and M9, which wants
+# 1.0 um to a neighbour along their length; VDD and VSS stand 1.2 apart.
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.200 -pitch 21.60 -offset 2.000
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.200 -pitch 21.60 -offset 2.000
 
 # The kit's V6 and V7 want 45 nm between cuts, and pdngen packs them at
 # 34; the wide M8 to M9 arrays need 0.114 to stay clean in the GDS.

@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/routing_layers.tcl
+source $::env(FLOW_DIR)/reports.tcl
 
 set out_dir $::env(STAGE_DIR)
 
@@ -12,16 +13,20 @@ set out_dir $::env(STAGE_DIR)
 # ----------------------------------------------------------------------
 
 # Cells cover about a third of the free core, so the density target
-# sets how tightly each unit gathers around its macros and pins.
-set place_density 0.60
+# sets how tightly each unit gathers around its macros and pins. At 0.60
+# the transmit path packed the north band under the cell_in pins, and
+# its global route overflowed there.
+set place_density 0.50
 
-global_placement -timing_driven -routability_driven -density $place_density -skip_io
+# The pins are fixed by the floorplan. Letting them float (-skip_io)
+# would also switch off the timing and routability aims of the placer.
+global_placement -timing_driven -routability_driven -density $place_density
 
 # Scripts that work on the first placement, such as scan stitching by
 # location, are named by the make flow and run here.
 foreach script $::env(PLACE_AFTER_GLOBAL) {
   source $script
-  global_placement -incremental -timing_driven -routability_driven -density $place_density -skip_io
+  global_placement -incremental -timing_driven -routability_driven -density $place_density
 }
 
 # ----------------------------------------------------------------------
@@ -70,3 +75,6 @@ dict for {flavour count} $flavour_count {
 
 write_db  $out_dir/place.odb
 write_def $out_dir/place.def
+write_netlist $out_dir/place.v
+
+report_stage_summary place [mode_slacks]

@@ -139,3 +139,150 @@ proc report_design_figures {stage} {
   }
   report_design_area
 }
+
+# ----------------------------------------------------------------------
+# Stage summary
+# ----------------------------------------------------------------------
+
+# Markers in a congestion or router report
+proc count_markers {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set report [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+  return $count
+}
+
+# Worst and total negative slack over a set of scenes, in ps
+proc scene_slack {scenes delay} {
+  set worst ""
+  set total 0.0
+  foreach end [find_timing_paths -scenes $scenes -path_delay $delay -group_path_count 1000000 \
+                 -endpoint_path_count 1 -slack_max 0] {
+    set slack [get_property $end slack]
+    set total [expr {$total + $slack}]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    foreach end [find_timing_paths -scenes $scenes -path_delay $delay -group_path_count 1] {
+      set slack [get_property $end slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  if {$worst eq ""} {
+    return {}
+  }
+  return [list $worst $total]
+}
+
+# Scenes of each loaded mode
+proc mode_scenes {} {
+  set modes [dict create]
+  foreach name [lmap scene [sta::scenes] {$scene name}] {
+    dict lappend modes [expr {[string match shift_* $name] ? "shift" : "func"}] $name
+  }
+  return $modes
+}
+
+# Setup and hold of every loaded mode as a dict of
+# MODE:setup and MODE:hold, each {worst total} in ps
+proc mode_slacks {} {
+  set slacks [dict create]
+  dict for {mode scenes} [mode_scenes] {
+    dict set slacks $mode:setup [scene_slack $scenes max]
+    dict set slacks $mode:hold  [scene_slack $scenes min]
+  }
+  return $slacks
+}
+
+proc format_wns_tns {figures} {
+  if {[llength $figures] != 2} {
+    return "-"
+  }
+  return [format "%.1f/%.1f" {*}$figures]
+}
+
+# One line for the stage: logic cells, utilization of the core by all
+# but fill, WNS/TNS of setup and hold of each mode (ps), global-route
+# overflow and router violations. Figures not known at the stage are
+# given as "-".
+proc report_stage_summary {stage {slacks ""} {overflow "-"} {violations "-"}} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set cells 0
+  set used  0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set type   [$master getType]
+    if {$type eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+    if {![$master isBlock] && $type ne "CORE_WELLTAP"} {
+      incr cells
+    }
+  }
+  set core [$block getCoreArea]
+  set utilization [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
+
+  set timing {}
+  foreach mode {func shift} {
+    if {[dict exists $slacks $mode:setup]} {
+      lappend timing [format "%s setup %s hold %s" $mode \
+        [format_wns_tns [dict get $slacks $mode:setup]] [format_wns_tns [dict get $slacks $mode:hold]]]
+    } else {
+      lappend timing "$mode setup - hold -"
+    }
+  }
+  puts [format "summary %s: cells %d, utilization %.1f%%, %s, overflow %s, drc %s" \
+    $stage $cells $utilization [join $timing ", "] $overflow $violations]
+}
+
+# ----------------------------------------------------------------------
+# Open items
+# ----------------------------------------------------------------------
+
+# A stage fails on overflow, router violations or negative slack unless
+# the item's key stands in the sign-off pending list (rows of KEY and
+# reason): route:overflow, route:drc, eco:drc, eco:setup:MODE or
+# eco:hold:MODE. A missing list holds nothing.
+set ::pending_file [file join [file dirname $::env(FLOW_DIR)] signoff pending]
+set ::failures {}
+
+proc pending_reason {key} {
+  set pending_file $::pending_file
+  if {![file exists $pending_file]} {
+    return ""
+  }
+  set rows [open $pending_file]
+  set lines [split [read $rows] "\n"]
+  close $rows
+  foreach line $lines {
+    if {[regexp {^\s*(\S+)\s*(.*)$} $line -> pattern reason] && ![string match #* $pattern]
+        && [string match $pattern $key]} {
+      return [expr {$reason eq "" ? "listed" : $reason}]
+    }
+  }
+  return ""
+}
+
+# A failure that is listed is reported and passed; the others are
+# gathered and stop the stage once its outputs are written.
+proc judge {stage key failed message} {
+  if {!$failed} {
+    return
+  }
+  set reason [pending_reason $key]
+  if {$reason ne ""} {
+    puts "$stage: $message, pending ($key: $reason)"
+  } else {
+    puts "$stage: $message"
+    lappend ::failures $message
+  }
+}

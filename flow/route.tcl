@@ -17,23 +17,14 @@ set out_dir  $::env(STAGE_DIR)
 # Global route
 # ----------------------------------------------------------------------
 
-# The route is judged here: any overflow stops the stage before the
-# detailed router, with the congestion report and the database kept.
+# The route is judged here: unless it is pending, any overflow stops the
+# stage before the detailed router, with the congestion report and the
+# database kept.
 set congestion_file $out_dir/congestion.rpt
 file delete -force $congestion_file
 
 global_route -guide_file $out_dir/route.guide -congestion_report_file $congestion_file \
   -allow_congestion -verbose
-
-proc count_markers {file} {
-  if {![file exists $file]} {
-    return 0
-  }
-  set report [open $file]
-  set count [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
-  return $count
-}
 
 set overflow [count_markers $congestion_file]
 puts "route: global route overflow on $overflow gcell edges"
@@ -41,8 +32,10 @@ puts "route: global route overflow on $overflow gcell edges"
 estimate_parasitics -global_routing
 report_clock_table "global route"
 
-if {$overflow > 0} {
+judge route route:overflow [expr {$overflow > 0}] "global route overflow on $overflow gcell edges"
+if {[llength $::failures] > 0} {
   write_db $out_dir/global_route.odb
+  report_stage_summary route [mode_slacks] $overflow -
   error "route: global route overflow on $overflow gcell edges, see $congestion_file"
 }
 
@@ -81,7 +74,8 @@ check_placement -verbose
 # Checks
 # ----------------------------------------------------------------------
 
-puts "route: router violations [count_markers $out_dir/route_drc.rpt]"
+set violations [count_markers $out_dir/route_drc.rpt]
+puts "route: router violations $violations"
 check_wiring
 
 # ----------------------------------------------------------------------
@@ -91,6 +85,7 @@ check_wiring
 # Written ahead of extraction, which drops the router's patches.
 write_db  $out_dir/route.odb
 write_def $out_dir/route.def
+write_netlist $out_dir/route.v
 
 # ----------------------------------------------------------------------
 # Reports on extracted wires
@@ -101,3 +96,16 @@ report_design_figures route
 report_tree_table route
 report_clock_table route
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# ----------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------
+
+# Slack is judged after the ECO round, which repairs what routing left.
+set slacks [mode_slacks]
+judge route route:drc [expr {$violations > 0}] "$violations router violations, see $out_dir/route_drc.rpt"
+report_stage_summary route $slacks $overflow $violations
+
+if {[llength $::failures] > 0} {
+  error "route: [join $::failures {; }]"
+}

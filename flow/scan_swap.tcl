@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/reports.tcl
 
 # The constraints were read before the swap and name the old flops, so
 # their exceptions drop out here; every later stage reads them afresh.
@@ -112,3 +113,6 @@ dict for {name count} $by_master {
 
 write_db  $out_dir/scan_swap.odb
 write_def $out_dir/scan_swap.def
+write_netlist $out_dir/scan_swap.v
+
+report_stage_summary scan_swap

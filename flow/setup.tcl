@@ -82,3 +82,20 @@ set_wire_rc -clock -layer M5
 # analysis stops.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# ----------------------------------------------------------------------
+# Netlists
+# ----------------------------------------------------------------------
+
+# Fill, decap and taps carry no logic, so the netlist leaves them out.
+proc write_netlist {file} {
+  set physical_cells {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+        lappend physical_cells [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical_cells $file
+}
