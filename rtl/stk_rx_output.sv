@@ -31,7 +31,6 @@ module stk_rx_output (
   logic              push;
   logic              pop;
   logic              output_load;
-  logic              output_clk;
 
   assign buffered    = (count != 3'd0);
   assign output_free = !cell_out_valid || cell_out_ready;
@@ -107,15 +106,20 @@ module stk_rx_output (
   end
 
   // Output register
-  stk_clock_gate u_output_gate (
-    .clk     (clk),
-    .enable  (output_load),
-    .scan_en (scan_en),
-    .gclk    (output_clk)
-  );
-
+  // Each 64-bit chunk has its own clock gate. One gate for all 576
+  // flops stood high in the tree, and its enable, which waits for
+  // cell_out_ready, missed setup against the gate's early clock.
   for (genvar c = 0; c < CHUNKS; c++) begin : g_chunk
-    always_ff @(posedge output_clk) begin
+    logic chunk_clk;
+
+    stk_clock_gate u_output_gate (
+      .clk     (clk),
+      .enable  (output_load),
+      .scan_en (scan_en),
+      .gclk    (chunk_clk)
+    );
+
+    always_ff @(posedge chunk_clk) begin
       cell_out_data[64*c +: 64] <= ({64{select[c][0]}} & entry[0][64*c +: 64])
                                  | ({64{select[c][1]}} & entry[1][64*c +: 64])
                                  | ({64{select[c][2]}} & entry[2][64*c +: 64])
