@@ -216,11 +216,20 @@ $(PLACE_IMAGE): $(FLOW_BUILD)/place/place.odb $(FLOW_SCRIPTS)/image.tcl
 	  openroad -no_splash -no_init -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/image.tcl > $(@D)/image.log 2>&1 \
 	  || { tail -20 $(@D)/image.log; exit 1; }
 
-image: $(PLACE_IMAGE)
+FINAL_IMAGE := $(FLOW_BUILD)/final/final.png
 
-runs-image: $(PLACE_IMAGE)
+$(FINAL_IMAGE): $(FLOW_BUILD)/final/final.odb $(FLOW_SCRIPTS)/image.tcl
+	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(abspath $(FLOW_BUILD)/final/final.def) \
+	  IMAGE_FILE=$(abspath $@) IMAGE_WIDTH=1600 IMAGE_WIRES=1 \
+	  openroad -no_splash -no_init -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/image.tcl > $(@D)/image.log 2>&1 \
+	  || { tail -20 $(@D)/image.log; exit 1; }
+
+image: $(PLACE_IMAGE) $(FINAL_IMAGE)
+
+runs-image: $(PLACE_IMAGE) $(FINAL_IMAGE)
 	@convert $(PLACE_IMAGE) -resize 640x -colors 32 PNG8:runs/$(DESIGN_TOP)_place.png
-	@ls -l runs/$(DESIGN_TOP)_place.png
+	@convert $(FINAL_IMAGE) -resize 800x -colors 64 PNG8:runs/$(DESIGN_TOP)_final.png
+	@ls -l runs/$(DESIGN_TOP)_place.png runs/$(DESIGN_TOP)_final.png
 
 CHECK_FLOORPLAN := openroad -no_splash -no_init -threads 1 -exit scripts/check_floorplan.tcl
 

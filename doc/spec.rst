@@ -164,10 +164,12 @@ outline is fixed from the first synthesis.
 
 The payload macros (16.72 x 84 um each) stand in two wings flush with the
 south edge, two macros high (168 um). Each 128-bit slice is two columns facing
-a channel of about 10 um, and column A is mirrored so that its pins, which lie
-on the macro's left edge, face the channel. A slice is therefore about
-2 x 16.72 + 10 = 43.4 um wide, and the two wings take about 175 um of the
-width. The channel holds the slice's write data register, bank controls, read
+a channel of 12 um, and column A is mirrored so that its pins, which lie
+on the macro's left edge, face the channel. A slice is therefore
+2 x 16.72 + 12 = 45.4 um wide, and the two wings take about 182 um of the
+width. Where the two macro rows meet, the channel carries the lower row's
+read data and the upper row's write data at once, and at 10 um it was a
+track short there in global routing. The channel holds the slice's write data register, bank controls, read
 capture and four-to-one bank select. Write data enter a channel from the south
 and read data leave it to the north, and the ``cell_out_data`` pins of each
 slice lie above its channel.

@@ -152,7 +152,7 @@ proc place_at {inst x y orientation {snap up}} {
 # Slices 0 and 1 form the west wing, 2 and 3 the east wing.
 set ram_width     [microns [[[lindex $payload 0] getMaster] getWidth]]
 set ram_height    [microns [[[lindex $payload 0] getMaster] getHeight]]
-set channel       10.0
+set channel       12.0
 set slice_width   [expr {2 * $ram_width + $channel}]
 set wing_width    [expr {2 * $slice_width}]
 set wing_top      [expr {$core_ly + 2 * $ram_height + $macro_gap}]
@@ -288,6 +288,15 @@ foreach x $channel_center {
     [expr {int(($x + $channel / 2.0) * $dbu)}] [expr {int(($mouth_ly + $mouth_depth) * $dbu)}]]
   $blockage setSoft
 }
+
+# The cell_in pin field: every pin net turns in the top rows, and cells
+# there left the top gcell row a track short. A soft blockage keeps the
+# placer out of those rows.
+set pin_band 4.0
+set blockage [odb::dbBlockage_create $block \
+  [expr {int(round($spine_lx * $dbu))}] [expr {int(round(($core_uy - $pin_band) * $dbu))}] \
+  [expr {int(round($spine_ux * $dbu))}] [expr {int(round($core_uy * $dbu))}]]
+$blockage setSoft
 
 # Every payload pin net climbs to M5 beside the macro edge that faces
 # the channel, and with cells up to the halo that column overflowed by a

@@ -14,7 +14,8 @@ foreach macro $::env(DESIGN_MACROS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# Placement view: cells and macros without wires or the supply grid.
+# Cells and macros without the supply grid, and the signal and clock
+# wires where IMAGE_WIRES is 1.
 # The picture is drawn inside a hidden GUI session, as save_image needs one.
 set image_script {
   gui::fit
@@ -26,6 +27,10 @@ set image_script {
   gui::set_display_controls "Misc/Detailed view" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
+  if {[info exists ::env(IMAGE_WIRES)] && $::env(IMAGE_WIRES)} {
+    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+  }
   save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)
 }
 gui::show $image_script false

@@ -44,14 +44,26 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Macros
 # ----------------------------------------------------------------------
 
+# The register files and the sequence memory draw their current through
+# a few M4 rails, and with the core's M5 pitch of 5.4 um only one or two
+# straps crossed each: the static drop at their pins reached 5.5%. They
+# get M5 straps of their own at a fifth of that pitch.
+set dense_masters {fakeregfile_64x64 fakeram7_64x21}
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macro_masters [[$inst getMaster] getName]
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] && $master ni $dense_masters} {
+    lappend macro_masters $master
   }
 }
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells [lsort -unique $macro_masters] \
   -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid macros -layers {M4 M5}
+
+define_pdn_grid -name dense_macros -voltage_domains CORE -macro -cells $dense_masters \
+  -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid dense_macros -layer M5 -width 0.120 -spacing 0.072 -pitch 1.08 -offset 0.300
+add_pdn_connect -grid dense_macros -layers {M4 M5}
+add_pdn_connect -grid dense_macros -layers {M5 M6}
 
 pdngen

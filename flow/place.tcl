@@ -20,13 +20,15 @@ set place_density 0.50
 
 # The pins are fixed by the floorplan. Letting them float (-skip_io)
 # would also switch off the timing and routability aims of the placer.
-global_placement -timing_driven -routability_driven -density $place_density
+# Cells swell where routes would fill nine tenths of a gcell edge, since
+# the channels' last edges stayed a track over at the full measure.
+global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 -density $place_density
 
 # Scripts that work on the first placement, such as scan stitching by
 # location, are named by the make flow and run here.
 foreach script $::env(PLACE_AFTER_GLOBAL) {
   source $script
-  global_placement -incremental -timing_driven -routability_driven -density $place_density
+  global_placement -incremental -timing_driven -routability_driven -routability_target_rc_metric 0.9 -density $place_density
 }
 
 # ----------------------------------------------------------------------

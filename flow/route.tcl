@@ -57,6 +57,15 @@ detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
 # Fill
 # ----------------------------------------------------------------------
 
+# The strips beside the macro pins are the only hard placement
+# blockages. They kept logic out up to here, and fill must now cover
+# them, or the n-well between two strips reaches no tap.
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # Every gap in the rows gets decap or filler; the taps stay as placed.
 # Each flavour has its own implant, so a gap is filled in the flavour of
 # its neighbours and all three sets are offered.
