@@ -23,13 +23,18 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
 
-# Sparse M7 straps join M6 to the top grid and leave M7 to signals.
+# Sparse M7 straps join M6 to the top grid and leave M7 to signals; at
+# half the pitch the payload channels lost the track they need.
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.352 -pitch 21.60 -offset 2.000
 
 # Top grid. Straps of 1.6 um are wide metal on M8 and M9, which wants
 # 1.0 um to a neighbour along their length; VDD and VSS stand 1.2 apart.
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.200 -pitch 21.60 -offset 2.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.200 -pitch 21.60 -offset 2.000
+# At a pitch of 21.6 um each M7 strap met M8 once a tile, and the static
+# drop in the south of the spine reached 3.0% at the cells and 4.6% at
+# the lane register files; these layers carry no signals, so their pitch
+# is halved.
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.200 -pitch 10.80 -offset 2.000
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.200 -pitch 10.80 -offset 2.000
 
 # The kit's V6 and V7 want 45 nm between cuts, and pdngen packs them at
 # 34; the wide M8 to M9 arrays need 0.114 to stay clean in the GDS.
