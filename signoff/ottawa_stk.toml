@@ -40,6 +40,20 @@ model = ["models/fakeregfile_64x64.v"]
 name = "fakeram7_64x21"
 
 # ----------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["cell_in_data[520]", "cell_in_data[521]", "cell_in_data[522]", "cell_in_data[523]", "cell_in_data[524]", "cell_in_data[525]", "cell_in_data[526]", "cell_in_data[527]", "cell_in_data[528]", "cell_in_data[529]", "cell_in_data[530]", "cell_in_data[531]", "cell_in_data[532]", "cell_in_data[533]", "cell_in_data[534]", "cell_in_data[535]", "cell_in_data[536]", "cell_in_data[537]", "cell_in_data[538]", "cell_in_data[539]", "cell_in_data[540]"]
+reason = "the sequence field of a transmitted cell (bits 540 to 520) is overwritten by the stamper (interface specification, section 3)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the writable registers hold at most bits 7 to 0, and other written bits are ignored (interface specification, section 10.2)"
+
+# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 
