@@ -253,6 +253,13 @@ include scripts/checks.mk
 # Continuous integration
 # ----------------------------------------------------------------------
 
-.PHONY: ci
+.PHONY: ci signoff
 ci:
 	@scripts/ci.sh
+
+# From a clean build to GDS, then the whole sign-off run and the
+# project's checks
+signoff: clean-flow
+	@$(MAKE) gds
+	@$(MAKE) checks
+	signoff run signoff/ottawa_stk.toml -j 4 --out build/signoff/release

@@ -5,7 +5,7 @@
 
 cd "$(dirname "$0")/.."
 
-flow_target=${CI_FLOW_TARGET:-cts}
+flow_target=${CI_FLOW_TARGET:-gds}
 passed=0
 failed=0
 mkdir -p build/ci
@@ -28,12 +28,18 @@ step() {
 step signoff-function signoff run signoff/ottawa_stk.toml --only lock,design,bench,coverage,mutants -j 8 \
   --out build/signoff/ci_function
 
-# Flow at full size, then its checks
+# Flow at full size through detailed routing and the ECO round, which
+# stop on overflow, router violations or negative slack not pending
 step flow              make $flow_target
 step floorplan-check   make check-floorplan
 step floorplan-fails   make check-floorplan-fails
-step signoff-early     signoff run signoff/ottawa_stk.toml --early build/flow/place/place.def -j 8 \
+
+# Constraints of the routed design: unconstrained endpoints and
+# constraints that match nothing; then macros, supplies and wires
+step signoff-early     signoff run signoff/ottawa_stk.toml --early build/flow/final/final.def -j 8 \
   --out build/signoff/ci_early
+step signoff-layout    signoff run signoff/ottawa_stk.toml --only placement,macros,grid,routing -j 8 \
+  --out build/signoff/ci_layout
 step equivalence       make equiv
 step project-checks    make checks
 # The scan shift case is left out: in a fresh checkout it opened no pin
