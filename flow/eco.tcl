@@ -41,8 +41,10 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Sign-off's extraction read one hold buffer's output 1 ps over the
+# slew limit that this stage's own met, so the repair keeps a margin.
 set hold_margin 5
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 
