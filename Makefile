@@ -248,6 +248,7 @@ clean-flow:
 	rm -rf $(FLOW_BUILD)/synth $(addprefix $(FLOW_BUILD)/,$(LAYOUT_STAGES)) $(HANDOFF)
 include tools/equiv.mk
 include scripts/checks.mk
+include model/model.mk
 
 # ----------------------------------------------------------------------
 # Continuous integration

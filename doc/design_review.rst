@@ -9,7 +9,7 @@ Ottawa-STK design review record
 The plan was reviewed by engineers who had no part in it, working concrete
 cases through it. The plan was then fixed. A second reading of the plan
 produced the cases S1 to S6, writing the specification produced S7 to S10,
-and the protocol model's counterexamples are C1 to C6. The table below gives each failing case, its severity, the fix or the
+and the protocol model's counterexamples are C1 to C8. The table below gives each failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Sections are those of the
 Ottawa-STK interface specification unless another document is named. Run
 names are those of the testbench.
@@ -68,6 +68,11 @@ names are those of the testbench.
         is released as a later cell                                                                                   ``errors``
    C5   A released cell's read waits behind writes   moderate  release select skips a head whose bank the next        pipeline model
         until its slot is reused                               cycle's update writes (11)
-   C6   A stale restarting marker leads a restarting serious   every lane's delay outside the block stays below one   message model with the bound
-        end to the epoch the other end runs                    marker interval (9; integration notes)                 (run not finished)
+   C6   A stale restarting marker leads a restarting serious   every lane's delay outside the block stays below one   message model, runs ``reset1``
+        end to the epoch the other end runs                    marker interval (9; integration notes)                 and ``reset0`` with variants
+   C7   A restarting end that sees its own epoch     serious   leaving restarting on an equal epoch comes before      message model variant
+        chooses again and pairs with a stale view              choosing (9, step 2), as for S10                       ``link_c7``; run ``restart``
+   C8   A core reset with a link failure in the      unknown   none yet: the model's pairing check may be stricter    trial run of the message model;
+        same run takes a cell in a session that                than the specification, and the combination is left    open, listed in the README
+        its sender did not pair with                           out of the passing runs
    ==== ============================================ ========= ====================================================== ===============================

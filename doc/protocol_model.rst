@@ -12,8 +12,9 @@ specification before the resequencer and flow-control RTL is written.
 (sections 6 to 9 of the specification), and ``model/stk_reseq.m`` covers the
 receive pipeline from the window check to the reorder buffer read, one rule
 per core cycle. Both are checked with rumur, whose C output is compiled with
-``cc -O2 -mcx16`` and run on two threads. ``make model`` builds and runs both
-outside CI and fails on any error or on a run longer than five minutes.
+``cc -O2 -mcx16`` and run on two threads. The message model is run in three
+configurations. ``make model`` builds and runs all of them outside CI and
+fails on any error or on a run longer than five minutes.
 
 1. Message model
 ================
@@ -26,11 +27,13 @@ Both ends run the whole restart handshake of section 9 and send markers and
 idle frames on both links, and end 1 returns freed counts in its token
 records. Each link is a bounded FIFO per direction, so words on one link stay
 in order while the two links reorder freely against each other, which stands
-for lane skew. Any word can be lost (a lost frame and a frame dropped by its
-CRC look the same to the receiver), and any frame can be delivered twice.
-Either end can take a core reset at any point. The reset clears the end's
-flops and leaves its sequence memory to the 64 clearing writes, and words
-already on the links survive it. One link can fail for good at any point.
+for lane skew. Any cell frame can be lost (a lost frame and a frame dropped by
+its CRC look the same to the receiver), and any frame can be delivered twice.
+The first marker after a core reset can be lost as it is sent. Depending on
+the configuration, one end takes one core reset once both ends have left
+restarting, or one link fails for good at any point. The reset clears the
+end's flops and leaves its sequence memory to the 64 clearing writes, and the
+words that the end has already put on the links survive it.
 
 The loss timer is a nondeterministic timeout. It can expire at any time after
 a gap is shown, except while the head cell is still on a link, because
@@ -41,27 +44,66 @@ a gap is shown, except while the head cell is still on a link, because
 
 The sizes are the smallest at which two cells are in flight on different
 links and a token, a position record and a marker can each be overtaken. They
-are listed below with the values of the design.
+are listed below for each configuration, with the values of the design.
 
 .. table:: Message model sizes
 
-   ======================= ========= ==========
-   Quantity                Model     Design
-   ======================= ========= ==========
-   window, cells           2         16
-   freed count modulus     4         32
-   sequence modulus        8         2^21
-   sent/consumed modulus   2         256
-   link credit, frames     1         24
-   words in flight a link  1         about 40
-   cells stamped per run   2         unbounded
-   core resets per run     1         any
-   link failures per run   0         any
-   epoch range             0 to 4    0 to 255
-   streams                 1         64
-   ======================= ========= ==========
+   ======================= ========== ============ ============ ==========
+   Quantity                ``run``    ``reset1``   ``reset0``   Design
+   ======================= ========== ============ ============ ==========
+   window, cells           2          2            2            16
+   freed count modulus     4          4            4            32
+   sequence modulus        8          8            8            2^21
+   sent/consumed modulus   2          2            2            256
+   link credit, frames     1          1            1            24
+   words in flight a link  1          1            1            about 40
+   cells stamped per run   2          1            1            unbounded
+   core resets per run     0          1, end 1     1, end 0     any
+   link failures per run   1          0            0            any
+   epoch range             0 to 3     0 to 3       0 to 3       0 to 255
+   streams                 1          1            1            64
+   ======================= ========== ============ ============ ==========
 
-1.3 Properties
+1.3 Configurations
+------------------
+
+Each configuration is one ``make model`` line, made from the model source by
+editing its size constants. What each one covers is given below.
+
+.. table:: Message model configurations
+
+   ============== ==============================================================
+   Run            Covers
+   ============== ==============================================================
+   ``run``        the start from both ends restarting, two cells with their
+                  credit, tokens and position records, and one link failing at
+                  any point, after which the trunk runs on the other link and
+                  an open end holds its cells while no link is in service
+   ``reset1``     a core reset of the receiving end at any point after both
+                  ends have left restarting, with markers, idle frames and a
+                  cell of the old session on the links, the epoch chosen after
+                  it, accept per marker and per frame, and one cell stamped
+                  before or after the reset
+   ``reset0``     the same for a core reset of the sending end
+   ============== ==============================================================
+
+The following cases are left out because larger runs do not end within the
+time limit.
+
+* A reset and a link failure in one run. A trial run of one cell stops on C8
+  (section 3.2) after about 1.6 million states, and C8 is still open.
+* Cells of two sessions in one run. In trial runs with two cells, a reset of
+  end 1 reaches 8.6 million states in 116 s before the liveness pass, and a
+  reset of end 0 reaches 13.6 million, while the liveness pass takes about
+  twice as long as the search. A token
+  or position record of the old session is therefore never checked against a
+  cell of the new one, and the ``FIX_RECORD_ACCEPT`` variant passes at these
+  sizes.
+* Three cells. C2 needs a third cell to overrun the window, and in a trial
+  run the ``run`` configuration with three cells reaches 4.9 million states
+  before the liveness pass. The ``FIX_TOKEN_ORDER`` variant passes at two cells.
+
+1.4 Properties
 --------------
 
 .. table:: Message model properties
@@ -70,29 +112,32 @@ are listed below with the values of the design.
    Property                          Check
    ================================= =========================================================
    data                              a released cell has the head's sequence and was stamped in
-                                     the receiver's epoch
-   ownership                         a cell is released only from its own slot, and a cell of
-                                     the current epoch is never discarded (it was sent before
-                                     the receiver accepted)
+                                     the sender session paired with the receiver's session
+   ownership                         a cell is released only from its own slot, a cell of
+                                     another session is never taken, and a cell of the running
+                                     session is never discarded
    order                             releases follow the head, which moves by one per release
                                      or skip
    window                            cells stamped minus the sender's freed copy never exceeds
                                      the window, and no cell arrives beyond the window
    link credit                       cell frames on a link never exceed the credit
    position records                  no skip of a cell still waiting for a link
-   unexpected words                  a cell frame at the sending end, or a token record
-                                     outside the cells in flight, is an error
-   progress (liveness)               from every state, a state with both ends open and a cell
-                                     just released is reachable
+   unexpected words                  a cell frame at the sending end is an error
+   progress (liveness)               from every state, a state with both ends open and every
+                                     cell released or skipped with its token returned is
+                                     reachable
    ================================= =========================================================
 
+Sessions are told apart by ghost ages, which are never read by the ends.
 Liveness in rumur means that a state satisfying the property is reachable
 from every reachable state. Because a path without loss, reset or link failure
 always exists from any state, this is the check for deadlock under fair loss.
 It does not find a livelock in which the ends could converge but an
-adversarial order of events keeps them apart.
+adversarial order of events keeps them apart. Once a run has finished, nothing
+is left to send, so rumur checks only for states with no rule enabled, and an
+empty rule stands for the idle trunk in a finished run.
 
-1.4 Abstractions and what the model leaves out
+1.5 Abstractions and what the model leaves out
 ----------------------------------------------
 
 The model leaves out the following, each to keep a run under five minutes.
@@ -108,13 +153,52 @@ The model leaves out the following, each to keep a run under five minutes.
   roles exchanged.
 * The sprayer's round-robin pointer is a free choice among the links in
   service.
-* A cell can overtake an idle frame's position record by at most one cell of
-  its stream (section 4.2 of this document).
-* The sizes were cut because larger runs did not end within five minutes.
-  Two resets with two words per link passed 90 million states, and one reset
-  with a link failure and four cells passed 30 million, both without an
-  error. The case of a link failing during a core reset is therefore not in
-  the passing run.
+* The delay of every lane is below one marker interval (section 9 of the
+  specification). A marker therefore never arrives before a word that its
+  sender put on the other link earlier, and the words on their way to an end
+  that takes a core reset arrive before it can qualify a view, so they are
+  dropped at the reset.
+* Position records carry the sequence number modulo 8, which stands for the
+  21 bits of the design. No number of overtaking cells makes them wrap at
+  these sizes.
+
+1.6 State reductions
+--------------------
+
+The rules below merge states that differ only in values no rule reads, or
+remove steps that change nothing. They leave every reachable state of the two
+ends in place.
+
+* A marker that would leave the peer's view as it is, and an idle frame whose
+  counts and records the peer would ignore or already holds, is not sent.
+  Nothing else is on that link direction, so it could only arrive as a no-op.
+* Losing an idle frame or a marker is the same as never sending it, so only
+  cell frames are lost on a link. The first marker after a reset is the
+  exception, because sending it lets the framer go on, and it is lost as it
+  is sent.
+* Values that no rule reads are held at fixed values. These are the accept bit
+  of a cell frame, the records of an idle frame whose accept bit is clear, the
+  link counts once the run's last cell has left the sender, the fence flags
+  while no marker is on the other link, and the sender's old sequence memory
+  until the clear.
+* Once the last cell has left the sender and its tokens are back, no token
+  record can move the sender's copy, so idle frames without a position record
+  are dropped from the links.
+* The clear of the sequence memory is made only after the end leaves
+  restarting, because accept, which alone reads it, needs both. With
+  ``FIX_OPEN_ACCEPT`` off the sender can open while restarting, and the clear
+  can then come at any time.
+* The ghost ages "older" and "none" are one value, since every check treats
+  them alike.
+
+Both models were compared in state dumps, over the states of the two ends
+(flags, epochs, views, counts in use and stream state). With one cell and
+neither reset nor link failure, the model reaches 11.9 million states without
+these rules and 0.41 million with them, and the states of the ends are the
+same 6,525. With one cell and a reset of end 1, the model without the rules
+was stopped after 30 minutes on one thread at 57 million states. Each of the
+37,888 states of the ends that it had reached is among the 38,648 of the
+reduced model, which ends at 1.6 million states.
 
 2. Resequencer model
 ====================
@@ -183,23 +267,30 @@ round trip the pipeline allows.
 3.1 Runs
 --------
 
-Every run below was made with ``make model`` on two threads. The ``link``
-run does not pass yet (C6), so ``make model`` fails. A variant that
-must fail is made by editing the model's switches, and the run fails unless
-it stops on the named assertion, so each check is seen to fail.
+The figures below are from one ``make model`` run on two threads. A variant
+that must fail is made by switching off one rule of its model, and the run
+fails unless it stops on the named assertion, so each check is seen to fail.
+About two thirds of each passing run of the message model, and half of the
+resequencer run, is the liveness pass, which rumur makes on one thread.
 
 .. table:: Run figures
 
-   ============================ ============ =========== ===============================
-   Run                          States       Seconds     Result
-   ============================ ============ =========== ===============================
-   ``link``                     about 30 M   110         C6, cell of the receiver's epoch
-                                                         discarded
-   ``link_as_written``          --           6           C1, cell of the receiver's epoch
-                                                         discarded
-   ``reseq``                    1,230,976    79          no error
-   ``reseq_no_recheck``         --           17          C4, released cell is another cell
-   ============================ ============ =========== ===============================
+   ====================== ============== ============ ======= =====================================
+   Run                    Configuration  States       Seconds Result
+   ====================== ============== ============ ======= =====================================
+   ``link_run``           ``run``        1,441,593    80      no error
+   ``link_c1``            ``run``        --           1       C1, cell of the running session
+                                                              discarded
+   ``link_c3``            ``run``        --           12      C3, skip of a cell not yet handed
+                                                              to a link
+   ``link_c7``            ``run``        --           20      C7, cell of another session taken
+   ``link_reset1``        ``reset1``     1,644,226    66      no error
+   ``link_reset1_c6``     ``reset1``     --           22      C6, cell of another session taken
+   ``link_reset0``        ``reset0``     2,049,440    85      no error
+   ``link_reset0_c6``     ``reset0``     --           31      C6, cell of another session taken
+   ``reseq``              --             1,230,976    80      no error
+   ``reseq_no_recheck``   --             --           5       C4, released cell is another cell
+   ====================== ============== ============ ======= =====================================
 
 3.2 Counterexamples
 -------------------
@@ -214,12 +305,11 @@ passing runs have them all set.
    No.  Trace                                    Rule that removes it
    ==== ======================================== ========================================
    C1   End 1 leaves restarting and shows accept ``FIX_OPEN_ACCEPT`` and
-        on link 0. End 0, still restarting and   ``FIX_LINK_ACCEPT``: an end opens only
-        without its sequence memory cleared,     while it shows accept itself, and accept
-        opens on that view and sends cell 0.     on a link is shown only once that link's
-        End 1 has not yet seen end 0's accept,   view holds the end's epoch. Cells are
-        so it is not open and discards cell 0.   taken on that condition, not on the
-                                                 open flag.
+        on link 0. End 0, still restarting and   ``FIX_CELL_ACCEPT``: an end opens only
+        without its sequence memory cleared,     while it shows accept itself, and a
+        opens on that view and sends cell 0.     receiver takes cells on its own accept,
+        End 1 has not yet seen end 0's accept,   not on its open flag.
+        so it is not open and discards cell 0.
    C2   End 1 sends token records with freed 0   ``FIX_TOKEN_ORDER``: the sender ignores a
         on link 0 and freed 1 on link 1. The     record whose count is not between its
         link 1 record arrives first, and the     copy and its stamped count, modulo 32.
@@ -229,13 +319,13 @@ passing runs have them all set.
         design's sizes the count wraps once a
         record is overtaken by 16 releases, and
         the window is overrun.
-   C3   End 0 sends an idle frame on link 0      Bound the skew (at most 15 cells of a
-        with next 0 while cell 0 waits. Cells 0  stream overtake a position record), or
-        and 1 go over link 1 and are released.   carry the full 21-bit next in w1 and
-        The record then arrives with next 0      show a gap only for 1 to 16 ahead.
-        against head 2, which reads as 2 ahead,
-        and the timer skips cell 2 while it
-        waits for a link.
+   C3   End 0 sends an idle frame on link 0      ``FIX_FULL_POSITION``: the record carries
+        with next 0 while cell 0 waits. Cells 0  the full 21-bit next, and a gap is shown
+        and 1 go over link 1 and are released.   only for 1 to 16 ahead.
+        The record then arrives with next 0
+        against head 2, which reads as 2 ahead
+        modulo 4, and the timer skips cell 2
+        while it waits for a link.
    C4   (resequencer, re-check removed) Cell 1   ``RECHECK``: the entry update checks the
         passes the window check in the cycle     arrival again against the head as moved
         that skips sequence 1. Its entry update  in its own cycle (section 7.3 of the
@@ -248,16 +338,36 @@ passing runs have them all set.
         of a repeated cell 2 in bank 0. Cell 4,  waits. The bound on the sender also
         already admitted, then overwrites slot 0 needs the token round trip to exceed the
         before it is read.                       read latency.
-   C6   Both ends run at epoch 1. End 1 takes a  Open. A non-restarting end that sees the
-        core reset while its accept marker is    peer restarting with its own epoch must
-        on link 1. End 0 opens on that stale     restart itself (step 4), and the ghost
-        marker and sends cell 0. End 1 receives  check of the model must tell sessions
-        end 0's stale restarting marker with     apart rather than epochs.
-        epoch 1 and takes epoch 1 (step 2),
-        the epoch end 0 already runs at. End 0
-        only closes, keeps its counts, and its
-        old-session cells meet a cleared
-        receiver at the same epoch (R3 again).
+   C6   Both ends run at epoch 1, and end 0 has  ``FIX_LANE_DELAY``: the delay of every
+        just taken end 1's accept marker when    lane stays below one marker interval, so
+        end 1 takes a core reset. End 1 then     the words on their way to an end that
+        receives end 0's restarting marker with  resets arrive before it can qualify a
+        epoch 1, sent before the reset, takes    view, and a marker never overtakes a word
+        epoch 1 (step 3) and leaves restarting   sent earlier on the other link (section 9
+        (step 2). End 0 opens on its view from   of the specification).
+        before the reset and sends cell 0 of
+        the old session, which end 1 takes at
+        the same epoch (R3 again). A reset of
+        end 0 gives the same trace with the
+        ends exchanged.
+   C7   (step 3 before step 2) End 0, restarting ``FIX_STEP2_FIRST``: a restarting end
+        at epoch 1, sees end 1 running at epoch  that sees its own epoch leaves restarting
+        1 and takes epoch 2. End 1 sees that     (step 2) before it looks at step 3.
+        restarting marker and takes epoch 2 by
+        step 4, while end 0 goes back to epoch 1
+        on the other link's stale view, leaves
+        restarting and sends cell 0 to a session
+        that was not paired with it.
+   C8   (reset with link failure) End 1 resets   Open. Both sessions are new when the
+        at epoch 1 and its first marker on link  cell is taken and it is released as cell
+        0 is lost. It takes epoch 2 from link 1, 0, so the ghost's pairing by step 2
+        and end 0 follows by step 4. Link 1      looks too strict rather than the ends
+        fails. End 0 restarts (step 4) on its    wrong. With the check on the receiver's
+        view of end 1 from before the reset,     pairing alone, a longer trace of the
+        takes epoch 1 and leaves restarting on   same kind remains.
+        that view. End 1 joins epoch 1, end 0
+        opens and cell 0 is taken by a session
+        that end 0 did not pair with.
    ==== ======================================== ========================================
 
 4. Decisions
@@ -272,25 +382,24 @@ stated.
 * A view with restarting 0 and epoch 0 is the cleared view, and steps 2 to 4
   ignore it.
 * When step 2 and step 3 both apply (the peer shows the end's own epoch, not
-  restarting), step 3 is taken. Otherwise a restarting end can take P + 1
-  again and chase the peer's epoch upwards.
+  restarting), step 2 is taken (C7).
 * Step 4's restart without a reset clears the stream state, sequence numbers,
   freed and in-flight counts as the epoch change does. Without it the flops
   keep the old counts while the sequence memory restarts from 0.
 * A cell stamped in the old epoch and still waiting in the sprayer is
   discarded when the epoch changes.
-* Epoch 255 is followed by epoch 1. The model never exceeds epoch 4.
+* Epoch 255 is followed by epoch 1. The model wraps from epoch 3 to epoch 1.
 * Token and position records are used only from frames whose control bit 32
-  is set, which the sender sets while it shows accept on the link. Without
-  it, idle frames sent just after a core reset carry freed counts of 0 and are
-  used under the peer's old view, before two restarting markers qualify.
+  is set, which the sender sets while it accepts. Without it, idle frames sent
+  just after a core reset carry freed counts of 0 and are used under the
+  peer's old view, before two restarting markers qualify.
 
 4.2 Flow control
 ----------------
 
 * The gap flag is set by a position record and cleared when the head moves.
-* A position record can be overtaken by at most one cell in the model, which
-  stands for the design's bound of 15 (C3).
+* Position records carry the whole sequence number, so a record overtaken by
+  any number of cells never reads as a gap ahead (C3).
 * A write dropped by the re-check still holds its bank for the cycle.
 * The sender's window is taken from its copy of the freed count, which lags
   the receiver by at least one cycle.

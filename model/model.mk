@@ -3,19 +3,20 @@
 # ----------------------------------------------------------------------
 
 MODEL_DIR     := model
-MODEL_BUILD   := build/model
+MODEL_BUILD   ?= build/model
 MODEL_THREADS := 2
 MODEL_TIMEOUT := 300
 RUMUR_FLAGS   := --threads $(MODEL_THREADS) --value-type int16_t
 MODEL_CC      := cc -O2 -mcx16
 
-# model_check name, source, sed edit of the source, expected result
+# model_check name, source, sed edit of the source, expected result,
+# extra rumur options
 # The expected result is pass, or the assertion text the variant must
 # fail with, so every run shows that its checks can fail.
 define model_check
 	@m=$(MODEL_BUILD)/$(1); \
 	sed -E '$(3)' $(MODEL_DIR)/$(2) > $$m.m && \
-	rumur $(RUMUR_FLAGS) --output $$m.c $$m.m > $$m.gen.log 2>&1 && \
+	rumur $(RUMUR_FLAGS) $(5) --output $$m.c $$m.m > $$m.gen.log 2>&1 && \
 	$(MODEL_CC) -o $$m $$m.c -lpthread || { echo "$(1): build failed"; exit 1; }; \
 	start=$$(date +%s); \
 	timeout $(MODEL_TIMEOUT) $$m > $$m.log 2>&1; rc=$$?; \
@@ -36,14 +37,31 @@ define model_check
 	fi
 endef
 
-MODEL_AS_WRITTEN := s/^(  FIX_[A-Z0-9_]+ *: )true;/\1false;/
+# Message model configurations, the run one being the source as it stands
+LINK_RESET1      := s/^(  CELLS +: )[0-9]+;/\11;/;s/^(  RESETS +: )[0-9]+;/\11;/;s/^(  DEATHS +: )[0-9]+;/\10;/
+LINK_RESET0      := $(LINK_RESET1);s/^(  RESET_SIDE +: )[0-9]+;/\10;/
+
+# A finished run has no step left, so the message model checks only for
+# states with no rule enabled and leaves progress to its liveness property.
+LINK_FLAGS       := --deadlock-detection stuck
+
+MODEL_C1         := s/^(  FIX_(OPEN|CELL)_ACCEPT +: )true;/\1false;/
+MODEL_POSITION   := s/^(  FIX_FULL_POSITION +: )true;/\1false;/
+MODEL_LANE       := s/^(  FIX_LANE_DELAY +: )true;/\1false;/
+MODEL_STEP2      := s/^(  FIX_STEP2_FIRST +: )true;/\1false;/
 MODEL_NO_RECHECK := s/^(  RECHECK +: )true;/\1false;/;s/^(  REPEATS +: )true;/\1false;/
 
 .PHONY: model
 model:
 	@command -v rumur > /dev/null || { echo "model: rumur not found"; exit 1; }
 	@mkdir -p $(MODEL_BUILD)
-	$(call model_check,link,stk_link.m,,pass)
-	$(call model_check,link_as_written,stk_link.m,$(MODEL_AS_WRITTEN),epoch discarded)
+	$(call model_check,link_run,stk_link.m,,pass,$(LINK_FLAGS))
+	$(call model_check,link_c1,stk_link.m,$(MODEL_C1),cell of the running session discarded,$(LINK_FLAGS))
+	$(call model_check,link_c3,stk_link.m,$(MODEL_POSITION),skip of a cell not yet handed to a link,$(LINK_FLAGS))
+	$(call model_check,link_c7,stk_link.m,$(MODEL_STEP2),cell of another session taken,$(LINK_FLAGS))
+	$(call model_check,link_reset1,stk_link.m,$(LINK_RESET1),pass,$(LINK_FLAGS))
+	$(call model_check,link_reset1_c6,stk_link.m,$(LINK_RESET1);$(MODEL_LANE),cell of another session taken,$(LINK_FLAGS))
+	$(call model_check,link_reset0,stk_link.m,$(LINK_RESET0),pass,$(LINK_FLAGS))
+	$(call model_check,link_reset0_c6,stk_link.m,$(LINK_RESET0);$(MODEL_LANE),cell of another session taken,$(LINK_FLAGS))
 	$(call model_check,reseq,stk_reseq.m,,pass)
 	$(call model_check,reseq_no_recheck,stk_reseq.m,$(MODEL_NO_RECHECK),released cell is another cell)

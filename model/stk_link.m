@@ -2,7 +2,7 @@
 -- stk_link.m   Trunk message model: links, credit, tokens, restart
 -- ----------------------------------------------------------------------
 
--- Side 0 sends the cells of one stream, end 1 receives them. Both ends run
+-- End 0 sends the cells of one stream, end 1 receives them. Both ends run
 -- the restart handshake and send markers and idle frames on both links.
 
 -- ======================================================================
@@ -11,65 +11,71 @@
 
 const
   W          : 2;      -- receive window in cells
-  SEQ_MOD    : 8;      -- sequence numbers
-  TOK_MOD    : 4;      -- freed counts and position records, 2W
+  SEQ_MOD    : 8;      -- sequence numbers, carried in full
+  TOK_MOD    : 4;      -- freed counts, 2W
   CNT_MOD    : 2;      -- sent and consumed counts
   CREDIT     : 1;      -- link credit in frames
   DEPTH      : 1;      -- words in flight per link, cell direction
   DEPTH_BACK : 1;      -- words in flight per link, token direction
-  SKEW       : 1;      -- cells that may overtake a position record
-  EPOCH_MAX  : 4;
+  EPOCH_MAX  : 3;      -- epoch after EPOCH_MAX is 1
   CELLS      : 2;      -- cells stamped per run
-  RESETS     : 1;      -- core resets per run
-  DEATHS     : 0;      -- links that fail for good
+  RESETS     : 0;      -- core resets per run
+  RESET_SIDE : 1;      -- end that takes the reset
+  DEATHS     : 1;      -- links that fail for good
+  NONE       : 2;      -- ghost age of no session
 
 -- ======================================================================
 -- Rule switches
 -- ======================================================================
 
-  -- records are used only from frames whose control bit 32 shows the
-  -- sender's accept
-  FIX_RECORD_ACCEPT : true;
-
-  -- accept is per link: a marker and a frame show it only once the link's
-  -- view holds the sender's epoch, and cells are taken on that condition
-  -- instead of the open flag
-  FIX_LINK_ACCEPT   : true;
-
-  -- step 3 takes precedence over step 2 when the peer shows the same epoch
-  FIX_STEP3_FIRST   : true;
-
   -- an end opens only while it shows accept itself
   FIX_OPEN_ACCEPT   : true;
 
-  -- the sender ignores a token record that is not between its copy of the
-  -- freed count and its stamped count
+  -- a receiver takes cells on its own accept, not on its open flag
+  FIX_CELL_ACCEPT   : true;
+
+  -- records are used only from frames whose control bit 32 is set
+  FIX_RECORD_ACCEPT : true;
+
+  -- a token record is taken only from the sender's copy up to its
+  -- stamped count
   FIX_TOKEN_ORDER   : true;
 
-  -- restarting without a reset also clears the stream state
-  FIX_RESTART_CLEAR : true;
+  -- position records carry the whole sequence number
+  FIX_FULL_POSITION : true;
+
+  -- step 2 (leave restarting on an equal epoch) goes before step 3
+  FIX_STEP2_FIRST   : true;
+
+  -- lane delay below one marker interval
+  FIX_LANE_DELAY    : true;
 
 -- ======================================================================
 -- Types
 -- ======================================================================
 
 type
-  Side    : 0..1;
+  Side   : 0..1;
   Link   : scalarset(2);
   Seq    : 0..SEQ_MOD-1;
   Tok    : 0..TOK_MOD-1;
   Cnt    : 0..CNT_MOD-1;
   Epoch  : 0..EPOCH_MAX;
+  Age    : 0..2;             -- ghost: 0 running, 1 last, 2 older or none
   Slot   : 0..W-1;
+  Ahead  : 0..W;
   Kind   : enum { MARKER, CELL, IDLE };
 
+  -- age is a ghost: the age of the sender's stream-state session
   View : record
     aligned    : boolean;
     restarting : boolean;
     epoch      : Epoch;
     accept     : boolean;
+    age        : Age;
   end;
 
+  -- from, peer, index and fenced are ghosts, never read by the ends
   Word : record
     kind     : Kind;
     mark     : View;
@@ -78,9 +84,12 @@ type
     token    : Tok;
     ok       : boolean;     -- control bit 32
     seq      : Seq;
-    tag      : Epoch;       -- sender's epoch when stamped, never read by the ends
     present  : boolean;
-    next     : Tok;
+    next     : Seq;
+    from     : Age;         -- session of the sender that stamped it
+    peer     : Age;         -- receiver session that sender was paired with
+    index    : Seq;         -- place of the cell in its sender's session
+    fenced   : boolean;     -- a marker was sent on the other link after it
   end;
 
   Channel : record
@@ -97,11 +106,13 @@ type
     marker_due    : boolean;
   end;
 
+  -- partner is a ghost: the peer session paired with in step 2 or step 4
   Node : record
     epoch      : Epoch;
     restarting : boolean;
     open       : boolean;
     cleared    : boolean;
+    partner    : Age;
     port       : array [Link] of Port;
   end;
 
@@ -110,21 +121,22 @@ type
     stamped : Tok;
     freed   : Tok;
     handed  : Seq;
+    count   : Seq;          -- ghost, cells stamped in this session
     waiting : boolean;
-    wseq    : Seq;
-    wtag    : Epoch;
+    cell    : Word;
   end;
 
   Cell : record
-    full : boolean;
-    seq  : Seq;
-    tag  : Epoch;
+    full  : boolean;
+    seq   : Seq;
+    from  : Age;
+    index : Seq;
   end;
 
   Receiver : record
     head  : Seq;
     slot  : array [Slot] of Cell;
-    gap   : boolean;
+    ahead : Ahead;
     freed : Tok;
   end;
 
@@ -137,7 +149,6 @@ var
   cells    : 0..CELLS;
   resets   : 0..RESETS;
   deaths   : 0..DEATHS;
-  progress : boolean;
 
 -- ======================================================================
 -- Helpers
@@ -145,7 +156,9 @@ var
 
 function next_epoch(e: Epoch): Epoch;
 begin
-  assert e < EPOCH_MAX "epoch beyond the range of the model";
+  if e = EPOCH_MAX then
+    return 1;
+  end;
   return e + 1;
 end;
 
@@ -159,14 +172,6 @@ begin
   return !node[e].restarting & node[e].epoch != 0 & node[e].cleared;
 end;
 
-function link_accept(e: Side; l: Link): boolean;
-begin
-  if FIX_LINK_ACCEPT then
-    return accepting(e) & node[e].port[l].view.epoch = node[e].epoch;
-  end;
-  return accepting(e);
-end;
-
 function view_current(e: Side; l: Link): boolean;
 begin
   return node[e].port[l].view.epoch = node[e].epoch & node[e].port[l].view.accept;
@@ -177,13 +182,33 @@ begin
   return usable(e, l) & node[e].port[l].view.aligned & view_current(e, l) & node[e].open;
 end;
 
+-- some link shows the end's own epoch, which step 2 and step 4 look for
+function own_epoch_shown(e: Side): boolean;
+begin
+  return node[e].epoch != 0
+         & exists l: Link do
+             usable(e, l) & node[e].port[l].view.epoch = node[e].epoch
+           endexists;
+end;
+
+function paired(): boolean;
+begin
+  return node[0].partner = 0 & node[1].partner = 0;
+end;
+
+-- a cell of the sender's running session, stamped while it was paired
+-- with the receiver's running session
+function live(w: Word): boolean;
+begin
+  return paired() & w.from = 0 & w.peer = 0;
+end;
+
 function head_on_link(): boolean;
 begin
   for l: Link do
     for i := 0 to DEPTH-1 do
       if i < chan[l][0].count then
-        if chan[l][0].word[i].kind = CELL & chan[l][0].word[i].seq = rcv.head
-           & chan[l][0].word[i].tag = node[1].epoch then
+        if chan[l][0].word[i].kind = CELL & chan[l][0].word[i].seq = rcv.head then
           return true;
         end;
       end;
@@ -214,24 +239,88 @@ begin
   return chan[l][e].count < DEPTH_BACK;
 end;
 
--- Lane skew is bounded, so a cell can overtake an idle frame only while
--- fewer than SKEW cells were handed to a framer after it.
-function skew_ok(): boolean;
+-- A marker stands for two qualifying marker slots, one interval apart,
+-- so it never arrives before a word its sender put on the other link
+-- earlier.
+function fence_holds(l: Link; s: Side): boolean;
+begin
+  return FIX_LANE_DELAY
+         & exists k: Link do
+             k != l & exists i: 0..DEPTH-1 do
+               i < chan[k][s].count & chan[k][s].word[i].fenced
+             endexists
+           endexists;
+end;
+
+function cells_done(): boolean;
+begin
+  return cells = CELLS & !snd.waiting;
+end;
+
+function tokens_done(): boolean;
+begin
+  return cells_done() & FIX_TOKEN_ORDER & snd.stamped = snd.freed;
+end;
+
+function idle_dead(e: Side; w: Word): boolean;
+begin
+  return w.kind = IDLE & (e = 1 | !w.present) & tokens_done();
+end;
+
+-- The accept bit and the records are left out where the receiver would
+-- not use them.
+function idle_word(e: Side; l: Link): Word;
 var w: Word;
 begin
-  for l: Link do
-    for i := 0 to DEPTH-1 do
-      if i < chan[l][0].count then
-        w := chan[l][0].word[i];
-        if w.kind = IDLE & w.present then
-          if (snd.handed - w.next + TOK_MOD) % TOK_MOD >= SKEW then
-            return false;
-          end;
-        end;
-      end;
+  undefine w;
+  w.kind := IDLE;
+  w.sent := node[e].port[l].sent;
+  w.consumed := node[e].port[l].consumed;
+  w.ok := FIX_RECORD_ACCEPT & accepting(e);
+  w.present := false;
+  if !FIX_RECORD_ACCEPT | w.ok then
+    if e = 1 then
+      w.token := rcv.freed;
+    elsif snd.stamped != snd.freed then
+      w.present := true;
+      w.next := snd.handed;
     end;
   end;
-  return true;
+  if e = 0 & !w.present then
+    w.ok := false;
+  end;
+  return w;
+end;
+
+-- A marker that would leave the peer's view as it is, or an idle frame
+-- that the peer would ignore, changes nothing when it arrives, because
+-- nothing else is on the link. It is not sent, which only removes
+-- stuttering paths.
+function marker_noop(e: Side; l: Link): boolean;
+var v: View;
+begin
+  v := node[1-e].port[l].view;
+  return node[1-e].port[l].rx_aligned
+         & v.aligned = node[e].port[l].rx_aligned
+         & v.restarting = node[e].restarting
+         & v.epoch = node[e].epoch
+         & v.accept = accepting(e)
+         & v.age = 0;
+end;
+
+function idle_noop(e: Side; l: Link; w: Word): boolean;
+begin
+  if !node[1-e].port[l].rx_aligned | idle_dead(e, w) then
+    return true;
+  end;
+  if node[1-e].port[l].consumed != w.sent then
+    return false;
+  end;
+  if e = 0 then
+    return !w.present;
+  end;
+  return FIX_RECORD_ACCEPT & !w.ok
+         & node[0].port[l].peer_consumed = w.consumed;
 end;
 
 procedure clear_view(var v: View);
@@ -240,6 +329,26 @@ begin
   v.restarting := false;
   v.epoch := 0;
   v.accept := false;
+  v.age := NONE;
+end;
+
+-- The fence flags only matter while a marker is on the other link, and a
+-- later marker sets them again, so they are cleared when none is left.
+procedure unfence(l: Link; e: Side);
+begin
+  if !exists i: 0..DEPTH-1 do
+       i < chan[l][e].count & chan[l][e].word[i].kind = MARKER
+     endexists then
+    for k: Link do
+      if k != l then
+        for i := 0 to DEPTH-1 do
+          if i < chan[k][e].count then
+            chan[k][e].word[i].fenced := false;
+          end;
+        end;
+      end;
+    end;
+  end;
 end;
 
 procedure pop(l: Link; e: Side);
@@ -251,12 +360,72 @@ begin
   end;
   chan[l][e].count := chan[l][e].count - 1;
   undefine chan[l][e].word[chan[l][e].count];
+  unfence(l, e);
 end;
 
 procedure push(l: Link; e: Side; w: Word);
 begin
+  if w.kind = MARKER then
+    for k: Link do
+      if k != l then
+        for i := 0 to DEPTH-1 do
+          if i < chan[k][e].count then
+            chan[k][e].word[i].fenced := true;
+          end;
+        end;
+      end;
+    end;
+  end;
   chan[l][e].word[chan[l][e].count] := w;
+  chan[l][e].word[chan[l][e].count].fenced := false;
   chan[l][e].count := chan[l][e].count + 1;
+end;
+
+procedure empty(l: Link; e: Side);
+begin
+  chan[l][e].count := 0;
+  undefine chan[l][e].word;
+  unfence(l, e);
+end;
+
+-- Once the run's last cell has left the sender no credit decision is
+-- made again, so the link counts are dead and held at 0. Once its tokens
+-- are back as well, no token record can move the sender's copy, so idle
+-- frames without a position record are dead and are dropped.
+procedure settle();
+var n: 0..DEPTH;
+begin
+  if cells_done() then
+    for l: Link do
+      for e: Side do
+        node[e].port[l].sent := 0;
+        node[e].port[l].consumed := 0;
+        node[e].port[l].peer_consumed := 0;
+        n := 0;
+        for i := 0 to DEPTH-1 do
+          if i < chan[l][e].count & !idle_dead(e, chan[l][e].word[i]) then
+            chan[l][e].word[n] := chan[l][e].word[i];
+            if chan[l][e].word[n].kind != MARKER then
+              chan[l][e].word[n].sent := 0;
+              chan[l][e].word[n].consumed := 0;
+            end;
+            n := n + 1;
+          end;
+        end;
+        for i := 0 to DEPTH-1 do
+          if i >= n then
+            undefine chan[l][e].word[i];
+          end;
+        end;
+        chan[l][e].count := n;
+      end;
+    end;
+    for l: Link do
+      for e: Side do
+        unfence(l, e);
+      end;
+    end;
+  end;
 end;
 
 procedure clear_stream(e: Side);
@@ -265,18 +434,68 @@ begin
     snd.stamped := 0;
     snd.freed := 0;
     snd.handed := 0;
+    snd.count := 0;
     snd.waiting := false;
-    undefine snd.wseq;
-    undefine snd.wtag;
+    undefine snd.cell;
   else
     rcv.head := 0;
     for s: Slot do
       rcv.slot[s].full := false;
       undefine rcv.slot[s].seq;
-      undefine rcv.slot[s].tag;
+      undefine rcv.slot[s].from;
+      undefine rcv.slot[s].index;
     end;
-    rcv.gap := false;
+    rcv.ahead := 0;
     rcv.freed := 0;
+  end;
+end;
+
+function older(a: Age): Age;
+begin
+  if a < 2 then
+    return a + 1;
+  end;
+  return a;
+end;
+
+-- Every ghost reference to the end's session grows one session older.
+-- Two references match only while both are running or last.
+procedure new_session(e: Side);
+begin
+  for l: Link do
+    for i := 0 to DEPTH-1 do
+      if i < chan[l][e].count & chan[l][e].word[i].kind = MARKER then
+        chan[l][e].word[i].mark.age := older(chan[l][e].word[i].mark.age);
+      end;
+      if i < chan[l][0].count & chan[l][0].word[i].kind = CELL then
+        if e = 0 then
+          chan[l][0].word[i].from := older(chan[l][0].word[i].from);
+        else
+          chan[l][0].word[i].peer := older(chan[l][0].word[i].peer);
+        end;
+      end;
+    end;
+    node[1-e].port[l].view.age := older(node[1-e].port[l].view.age);
+  end;
+  node[1-e].partner := older(node[1-e].partner);
+  if e = 1 & snd.waiting then
+    snd.cell.peer := older(snd.cell.peer);
+  end;
+  if e = 0 then
+    for s: Slot do
+      if rcv.slot[s].full then
+        rcv.slot[s].from := older(rcv.slot[s].from);
+      end;
+    end;
+  end;
+  node[e].partner := NONE;
+  clear_stream(e);
+  settle();
+
+  -- the old sequence memory is dead until the clear, because the sender
+  -- opens only after it
+  if e = 0 & FIX_OPEN_ACCEPT then
+    snd.seqmem := 0;
   end;
 end;
 
@@ -300,18 +519,6 @@ begin
   for l: Link do
     reset_port(node[e].port[l]);
   end;
-  clear_stream(e);
-end;
-
-procedure restart_self(e: Side);
-begin
-  node[e].epoch := 0;
-  node[e].restarting := true;
-  node[e].open := false;
-  node[e].cleared := false;
-  if FIX_RESTART_CLEAR then
-    clear_stream(e);
-  end;
 end;
 
 -- ======================================================================
@@ -331,56 +538,66 @@ begin
   return view_current(e, l) & (!FIX_RECORD_ACCEPT | w.ok);
 end;
 
-function cells_usable(l: Link): boolean;
+function cells_usable(): boolean;
 begin
-  if FIX_LINK_ACCEPT then
-    return accepting(1) & node[1].port[l].view.epoch = node[1].epoch;
+  if FIX_CELL_ACCEPT then
+    return accepting(1);
   end;
   return node[1].open;
 end;
 
-procedure take_cell(l: Link; w: Word);
-var d: 0..SEQ_MOD-1;
+procedure take_cell(w: Word);
+var d: Seq;
 begin
-  if !cells_usable(l) then
-    assert !(w.tag = node[1].epoch & node[1].epoch != 0)
-      "cell of the receiver's epoch discarded";
+  if !cells_usable() then
+    assert !live(w) "cell of the running session discarded";
     return;
   end;
+  assert w.from = node[1].partner & w.from < 2 & w.peer = 0
+    "cell of another session taken";
   d := (w.seq - rcv.head + SEQ_MOD) % SEQ_MOD;
   assert d < W | d >= SEQ_MOD/2 "cell beyond the window";
   if d < W then
     if !rcv.slot[w.seq % W].full then
       rcv.slot[w.seq % W].full := true;
       rcv.slot[w.seq % W].seq := w.seq;
-      rcv.slot[w.seq % W].tag := w.tag;
+      rcv.slot[w.seq % W].from := w.from;
+      rcv.slot[w.seq % W].index := w.index;
     end;
   end;
 end;
 
+procedure take_position(w: Word);
+var d: Seq;
+begin
+  if FIX_FULL_POSITION then
+    d := (w.next - rcv.head + SEQ_MOD) % SEQ_MOD;
+  else
+    d := (w.next % TOK_MOD - rcv.head % TOK_MOD + TOK_MOD) % TOK_MOD;
+  end;
+  if d >= 1 & d <= W & d > rcv.ahead then
+    rcv.ahead := d;
+  end;
+end;
+
 procedure take_frame(e: Side; l: Link; w: Word);
-var d: 0..TOK_MOD-1;
 begin
   node[e].port[l].consumed := w.sent;
   if e = 0 then
     assert w.kind = IDLE "cell frame at the sending end";
     node[0].port[l].peer_consumed := w.consumed;
     if records_usable(0, l, w) then
-      if (w.token - snd.freed + TOK_MOD) % TOK_MOD
-         <= (snd.stamped - snd.freed + TOK_MOD) % TOK_MOD then
+      if !FIX_TOKEN_ORDER
+         | (w.token - snd.freed + TOK_MOD) % TOK_MOD
+           <= (snd.stamped - snd.freed + TOK_MOD) % TOK_MOD then
         snd.freed := w.token;
-      else
-        assert FIX_TOKEN_ORDER "token record outside the cells in flight";
       end;
     end;
   else
     if w.kind = CELL then
-      take_cell(l, w);
+      take_cell(w);
     elsif records_usable(1, l, w) & w.present then
-      d := (w.next - rcv.head + TOK_MOD) % TOK_MOD;
-      if d >= 1 & d <= W then
-        rcv.gap := true;
-      end;
+      take_position(w);
     end;
   end;
 end;
@@ -389,6 +606,7 @@ ruleset l: Link; e: Side; twice: boolean do
   rule "receive"
     !dead[l] & chan[l][1-e].count > 0
     & !(twice & chan[l][1-e].word[0].kind = MARKER)
+    & !(chan[l][1-e].word[0].kind = MARKER & fence_holds(l, 1-e))
   ==>
   var w: Word;
   begin
@@ -400,14 +618,18 @@ ruleset l: Link; e: Side; twice: boolean do
       take_marker(e, l, w.mark);
     elsif node[e].port[l].rx_aligned then
       take_frame(e, l, w);
+      settle();
     end;
   end;
 end;
 
 -- A lost word and one dropped by its check look the same to the receiver.
+-- Only cells are lost on the link. An idle frame or a marker changes
+-- nothing at its sender, so losing it is the same as never sending it,
+-- and only the first marker after a reset is lost, when it is sent.
 ruleset l: Link; e: Side do
   rule "lose"
-    !dead[l] & chan[l][1-e].count > 0
+    !dead[l] & chan[l][1-e].count > 0 & chan[l][1-e].word[0].kind = CELL
   ==>
   begin
     pop(l, 1-e);
@@ -421,6 +643,7 @@ end;
 ruleset l: Link; e: Side do
   rule "send marker"
     !dead[l] & room(l, e)
+    & (node[e].port[l].marker_due | !marker_noop(e, l))
   ==>
   var w: Word;
   begin
@@ -429,53 +652,46 @@ ruleset l: Link; e: Side do
     w.mark.aligned := node[e].port[l].rx_aligned;
     w.mark.restarting := node[e].restarting;
     w.mark.epoch := node[e].epoch;
-    w.mark.accept := link_accept(e, l);
+    w.mark.accept := accepting(e);
+    w.mark.age := 0;
     push(l, e, w);
+    node[e].port[l].marker_due := false;
+  end;
+
+  rule "send marker, lost"
+    !dead[l] & room(l, e) & node[e].port[l].marker_due
+  ==>
+  begin
     node[e].port[l].marker_due := false;
   end;
 
   rule "send idle"
     !dead[l] & room(l, e) & !node[e].port[l].marker_due
+    & !idle_noop(e, l, idle_word(e, l))
   ==>
-  var w: Word;
   begin
-    undefine w;
-    w.kind := IDLE;
-    w.sent := node[e].port[l].sent;
-    w.consumed := node[e].port[l].consumed;
-    w.ok := link_accept(e, l);
-    w.present := false;
-    if e = 1 then
-      w.token := rcv.freed;
-    elsif snd.stamped != snd.freed then
-      w.present := true;
-      w.next := snd.handed % TOK_MOD;
-    end;
-    push(l, e, w);
+    push(l, e, idle_word(e, l));
   end;
 end;
 
 ruleset l: Link do
   rule "send cell"
     !dead[l] & room(l, 0) & !node[0].port[l].marker_due
-    & snd.waiting & in_service(0, l) & skew_ok()
+    & snd.waiting & in_service(0, l)
     & (node[0].port[l].sent - node[0].port[l].peer_consumed + CNT_MOD) % CNT_MOD < CREDIT
   ==>
   var w: Word;
   begin
-    undefine w;
     node[0].port[l].sent := (node[0].port[l].sent + 1) % CNT_MOD;
-    w.kind := CELL;
+    w := snd.cell;
     w.sent := node[0].port[l].sent;
     w.consumed := node[0].port[l].consumed;
-    w.ok := link_accept(0, l);
-    w.seq := snd.wseq;
-    w.tag := snd.wtag;
+    w.ok := false;          -- not read from a cell frame
     push(l, 0, w);
-    snd.handed := (snd.wseq + 1) % SEQ_MOD;
+    snd.handed := (w.seq + 1) % SEQ_MOD;
     snd.waiting := false;
-    undefine snd.wseq;
-    undefine snd.wtag;
+    undefine snd.cell;
+    settle();
   end;
 end;
 
@@ -485,10 +701,15 @@ rule "stamp"
 ==>
 begin
   cells := cells + 1;
-  snd.wseq := snd.seqmem;
-  snd.wtag := node[0].epoch;
+  undefine snd.cell;
+  snd.cell.kind := CELL;
+  snd.cell.seq := snd.seqmem;
+  snd.cell.from := 0;
+  snd.cell.peer := node[0].partner;
+  snd.cell.index := snd.count;
   snd.waiting := true;
   snd.seqmem := (snd.seqmem + 1) % SEQ_MOD;
+  snd.count := (snd.count + 1) % SEQ_MOD;
   snd.stamped := (snd.stamped + 1) % TOK_MOD;
 end;
 
@@ -496,41 +717,38 @@ end;
 -- Release and skip
 -- ======================================================================
 
+procedure move_head();
+begin
+  rcv.head := (rcv.head + 1) % SEQ_MOD;
+  rcv.freed := (rcv.freed + 1) % TOK_MOD;
+  if rcv.ahead > 0 then
+    rcv.ahead := rcv.ahead - 1;
+  end;
+end;
+
 rule "release"
   rcv.slot[rcv.head % W].full
 ==>
 begin
-  assert rcv.slot[rcv.head % W].seq = rcv.head "released cell has another sequence";
-  assert rcv.slot[rcv.head % W].tag = node[1].epoch "released cell of another epoch";
+  assert rcv.slot[rcv.head % W].index = rcv.head "released cell out of place";
   rcv.slot[rcv.head % W].full := false;
   undefine rcv.slot[rcv.head % W].seq;
-  undefine rcv.slot[rcv.head % W].tag;
-  rcv.head := (rcv.head + 1) % SEQ_MOD;
-  rcv.freed := (rcv.freed + 1) % TOK_MOD;
-  rcv.gap := false;
-  progress := true;
+  undefine rcv.slot[rcv.head % W].from;
+  undefine rcv.slot[rcv.head % W].index;
+  move_head();
 end;
 
 -- The loss time exceeds the time a word spends on a link, so the timer
--- can expire only while the head cell is not on a link.
+-- can expire only while no cell with the head's sequence is on a link.
 rule "skip"
   !rcv.slot[rcv.head % W].full
-  & (rcv.gap | exists s: Slot do rcv.slot[s].full endexists)
+  & (rcv.ahead > 0 | exists s: Slot do rcv.slot[s].full endexists)
   & !head_on_link()
 ==>
 begin
-  assert !(snd.waiting & snd.wseq = rcv.head & snd.wtag = node[1].epoch)
-    "skip of a cell still waiting for a link";
-  rcv.head := (rcv.head + 1) % SEQ_MOD;
-  rcv.freed := (rcv.freed + 1) % TOK_MOD;
-  rcv.gap := false;
-end;
-
-rule "observe"
-  progress
-==>
-begin
-  progress := false;
+  assert !(paired() & (rcv.head - snd.handed + SEQ_MOD) % SEQ_MOD < SEQ_MOD/2)
+    "skip of a cell not yet handed to a link";
+  move_head();
 end;
 
 -- ======================================================================
@@ -538,8 +756,12 @@ end;
 -- ======================================================================
 
 ruleset e: Side do
+  -- The clear is only seen once the end leaves restarting, so it is made
+  -- after that. Without FIX_OPEN_ACCEPT the sender can open and stamp
+  -- while it restarts, and then the clear can come at any time.
   rule "clear sequence memory"
     !node[e].cleared
+    & (!node[e].restarting | (e = 0 & !FIX_OPEN_ACCEPT))
   ==>
   begin
     if e = 0 then
@@ -548,12 +770,21 @@ ruleset e: Side do
     node[e].cleared := true;
   end;
 
+  -- Words toward the reset end arrive within one marker interval, before
+  -- it can lock and qualify a view, so they are dropped here.
   rule "core reset"
-    resets < RESETS
+    resets < RESETS & e = RESET_SIDE
+    & !node[0].restarting & !node[1].restarting
   ==>
   begin
     resets := resets + 1;
     reset_node(e);
+    new_session(e);
+    if FIX_LANE_DELAY then
+      for l: Link do
+        empty(l, 1-e);
+      end;
+    end;
   end;
 
   rule "open"
@@ -565,6 +796,9 @@ ruleset e: Side do
     & (exists l: Link do
          usable(e, l) & node[e].port[l].view.aligned & view_current(e, l)
        endexists)
+    & (forall l: Link do
+         usable(e, l) -> !node[e].port[l].view.restarting
+       endforall)
   ==>
   begin
     node[e].open := true;
@@ -572,31 +806,32 @@ ruleset e: Side do
 end;
 
 ruleset e: Side; l: Link do
-  rule "step 2, peer not restarting"
-    node[e].restarting & usable(e, l)
-    & !node[e].port[l].view.restarting & node[e].port[l].view.epoch != 0
-    & node[e].epoch != node[e].port[l].view.epoch + 1
-    & !(FIX_STEP3_FIRST & node[e].epoch = node[e].port[l].view.epoch)
-  ==>
-  begin
-    node[e].epoch := next_epoch(node[e].port[l].view.epoch);
-  end;
-
-  rule "step 2, peer restarting"
-    node[e].restarting & usable(e, l)
-    & node[e].port[l].view.restarting & node[e].epoch != 1
-    & !(FIX_STEP3_FIRST & node[e].epoch != 0 & node[e].epoch = node[e].port[l].view.epoch)
-  ==>
-  begin
-    node[e].epoch := 1;
-  end;
-
-  rule "step 3"
+  rule "step 2, leave restarting"
     node[e].restarting & node[e].epoch != 0 & usable(e, l)
     & node[e].port[l].view.epoch = node[e].epoch
   ==>
   begin
     node[e].restarting := false;
+    node[e].partner := node[e].port[l].view.age;
+  end;
+
+  rule "step 3, peer running"
+    node[e].restarting & usable(e, l)
+    & !node[e].port[l].view.restarting & node[e].port[l].view.epoch != 0
+    & node[e].epoch != next_epoch(node[e].port[l].view.epoch)
+    & !(FIX_STEP2_FIRST & own_epoch_shown(e))
+  ==>
+  begin
+    node[e].epoch := next_epoch(node[e].port[l].view.epoch);
+  end;
+
+  rule "step 3, peer restarting"
+    node[e].restarting & usable(e, l)
+    & node[e].port[l].view.restarting & node[e].epoch != 1
+    & !(FIX_STEP2_FIRST & own_epoch_shown(e))
+  ==>
+  begin
+    node[e].epoch := 1;
   end;
 
   rule "step 4, close"
@@ -611,10 +846,11 @@ ruleset e: Side; l: Link do
     !node[e].restarting & usable(e, l)
     & node[e].port[l].view.restarting
     & node[e].port[l].view.epoch != 0
-    & node[e].port[l].view.epoch = node[e].epoch + 1
+    & node[e].port[l].view.epoch = next_epoch(node[e].epoch)
   ==>
   begin
-    clear_stream(e);
+    new_session(e);
+    node[e].partner := node[e].port[l].view.age;
     node[e].epoch := next_epoch(node[e].epoch);
     node[e].open := false;
     node[e].cleared := false;
@@ -625,11 +861,26 @@ ruleset e: Side; l: Link do
     & node[e].port[l].view.restarting
     & node[e].port[l].view.epoch != 0
     & node[e].port[l].view.epoch != node[e].epoch
-    & node[e].port[l].view.epoch != node[e].epoch + 1
+    & node[e].port[l].view.epoch != next_epoch(node[e].epoch)
+    & !(exists k: Link do
+          k != l & usable(e, k) & node[e].port[k].view.epoch = node[e].epoch
+        endexists)
   ==>
   begin
-    restart_self(e);
+    new_session(e);
+    node[e].epoch := 0;
+    node[e].restarting := true;
+    node[e].open := false;
+    node[e].cleared := false;
   end;
+end;
+
+-- Nothing is left to send once the run's cells and tokens are done and
+-- the views have settled, so this rule stands for the idle trunk.
+rule "run finished"
+  tokens_done()
+==>
+begin
 end;
 
 -- ======================================================================
@@ -644,8 +895,7 @@ ruleset l: Link do
     deaths := deaths + 1;
     dead[l] := true;
     for e: Side do
-      chan[l][e].count := 0;
-      undefine chan[l][e].word;
+      empty(l, e);
       reset_port(node[e].port[l]);
       node[e].port[l].marker_due := false;
     end;
@@ -663,18 +913,19 @@ begin
   undefine rcv;
   for e: Side do
     reset_node(e);
+    node[e].partner := NONE;
+    clear_stream(e);
   end;
+  undefine chan;
   for l: Link do
     dead[l] := false;
     for e: Side do
       chan[l][e].count := 0;
-      undefine chan[l][e].word;
     end;
   end;
   cells := 0;
   resets := 0;
   deaths := 0;
-  progress := false;
 end;
 
 -- ======================================================================
@@ -689,8 +940,8 @@ invariant "link credit"
 invariant "window"
   (snd.stamped - snd.freed + TOK_MOD) % TOK_MOD <= W;
 
--- Once the run's cells are spent, progress is every cell released or
--- skipped and its token returned.
+-- From every state the ends can open again and finish the run's cells,
+-- each released or skipped with its token returned.
 liveness "cells flow"
   node[0].open & node[1].open
-  & (progress | (cells = CELLS & !snd.waiting & snd.stamped = snd.freed));
+  & cells = CELLS & !snd.waiting & snd.stamped = snd.freed;
