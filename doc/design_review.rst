@@ -68,8 +68,8 @@ names are those of the testbench.
         is released as a later cell                                                                                   ``errors``
    C5   A released cell's read waits behind writes   moderate  release select skips a head whose bank the next        pipeline model
         until its slot is reused                               cycle's update writes (11)
-   C6   A stale restarting marker leads a restarting serious   every lane's delay outside the block stays below one   message model, runs ``reset1``
-        end to the epoch the other end runs                    marker interval (9; integration notes)                 and ``reset0`` with variants
+   C6   A stale restarting marker leads a restarting serious   every lane's delay outside the block stays below one   message model configurations
+        end to the epoch the other end runs                    marker interval (9; integration notes)                 ``reset1``, ``reset0``, variants
    C7   A restarting end that sees its own epoch     serious   leaving restarting on an equal epoch comes before      message model variant
         chooses again and pairs with a stale view              choosing (9, step 2), as for S10                       ``link_c7``; run ``restart``
    C8   A core reset with a link failure in the      unknown   none yet: the model's pairing check may be stricter    trial run of the message model;
