@@ -24,8 +24,15 @@ on their typical-only views, so they are estimates.
    R05  global route          120,239        +5.3       0.0          -6.3       96 edges   n/a   about 46,600 ``r03_route_trial.rst``
    R06  detailed route, trial 120,239        +14.7      0.0          -4.3       accepted   36    about 46,600 ``r03_route_trial.rst``
    R07  ECO on R06, trial     120,258        +14.4      0.0          +5.4       accepted   36    about 46,600 ``r03_route_trial.rst``
+   R08  clock tree, protocol  131,952        -108.4     -13.3        +1.0       n/a        n/a   n/a          ``r04_route_closure.rst``
+   R09  global route          131,952        -5.5       0.0          -19.5      32 edges   n/a   n/a          ``r04_route_closure.rst``
+   R10  ECO, first GDS        131,414        +1.7       0.0          +5.4       none       0     n/a          ``r04_route_closure.rst``
+   R11  ECO, 12 um channels   134,127        +14.4      0.0          +5.3       none       0     n/a          ``r04_route_closure.rst``
+   R12  ECO, M8 and M9 pitch  132,525        +1.7       0.0          +5.4       none       0     48,271       ``r04_route_closure.rst``
+   R13  sign-off of R12 with  132,525        +5.5       0.0          +2.1       none       0     n/a          ``r04_route_closure.rst``
+        an ECO slew margin
    ==== ===================== ============== ========== ============ ========== ========== ===== ============ ====================================
 
 Cells are synthesized cells for R01 and R02 and placed instances without
-fill for the later runs. The function sign-off runs are recorded in
-``r04_function_signoff.rst``.
+fill for the later runs. R13 gives sign-off's own slack, and the other runs
+the flow's. Its report excerpt is in ``r04_route_closure.rst``.

@@ -133,11 +133,18 @@ foreach inst $macros {
     lappend wrong_orientation "[$inst getName]:[$inst getOrient]"
   }
   if {$master eq "fakeram_256x128"} {
-    # Flush means no row fits below: the macro may sit a track above the edge.
+    # Flush means no row fits below: the macro may sit a track above the
+    # edge. The upper macro of a column stands on the lower one, its own
+    # halo and the lower one's apart.
     set rise [expr {[[$inst getBBox] yMin] - [$core yMin]}]
     set step [[$inst getMaster] getHeight]
     set row  [[[lindex [$block getRows] 0] getSite] getHeight]
-    if {!(($rise >= 0 && $rise < $row) || ($rise >= $step && $rise < $step + $row))} {
+    set gap  0
+    set halo [$inst getHalo]
+    if {$halo ne "NULL"} {
+      set gap [expr {[$halo yMin] + [$halo yMax]}]
+    }
+    if {!(($rise >= 0 && $rise < $row) || ($rise >= $step + $gap && $rise < $step + $gap + $row))} {
       lappend off_south [$inst getName]
     }
   }
