@@ -172,6 +172,7 @@ scan-shift:
 
 # The case leaves one chain's first scan input open.
 scan-shift-fails:
+	@rm -f $(SCAN_DIR)/case.log $(SCAN_DIR)/case_netlist.log
 	$(call scan_run,case,$(abspath $(CHECK_CASES)/scan_si_open.tcl)) ; \
 	  status=$$?; \
 	  grep -e 'scan_si_open' $(SCAN_DIR)/case_netlist.log; \

@@ -42,8 +42,7 @@ step signoff-layout    signoff run signoff/ottawa_stk.toml --only placement,macr
   --out build/signoff/ci_layout
 step equivalence       make equiv
 step project-checks    make checks
-# The scan shift case is left out: in a fresh checkout it opened no pin
-step project-fails     make gray-report-fails clock-report-fails vt-share-fails utilization-fails xcheck-fails
+step project-fails     make checks-fails
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
