@@ -83,7 +83,7 @@ scan_swap_start  := $(FLOW_BUILD)/floorplan/floorplan.odb
 scan_swap_inputs := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/reports.tcl $(FLOW_SCRIPTS)/scan_swap.tcl
 
 place_start      := $(FLOW_BUILD)/scan_swap/scan_swap.odb
-place_inputs     := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/routing_layers.tcl $(FLOW_SCRIPTS)/reports.tcl $(FLOW_SCRIPTS)/place.tcl $(PLACE_AFTER_GLOBAL)
+place_inputs     := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/routing_layers.tcl $(FLOW_SCRIPTS)/reports.tcl $(FLOW_SCRIPTS)/place.tcl $(patsubst $(CURDIR)/%,%,$(PLACE_AFTER_GLOBAL))
 
 cts_start        := $(FLOW_BUILD)/place/place.odb
 cts_inputs       := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/routing_layers.tcl $(FLOW_SCRIPTS)/modes.tcl $(FLOW_SCRIPTS)/reports.tcl $(FLOW_SCRIPTS)/cts.tcl
