@@ -89,7 +89,7 @@ cts_start        := $(FLOW_BUILD)/place/place.odb
 cts_inputs       := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/routing_layers.tcl $(FLOW_SCRIPTS)/modes.tcl $(FLOW_SCRIPTS)/reports.tcl $(FLOW_SCRIPTS)/cts.tcl
 
 route_start      := $(FLOW_BUILD)/cts/cts.odb
-route_inputs     := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/routing_layers.tcl $(FLOW_SCRIPTS)/modes.tcl $(FLOW_SCRIPTS)/reports.tcl $(FLOW_SCRIPTS)/route.tcl
+route_inputs     := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/routing_layers.tcl $(FLOW_SCRIPTS)/modes.tcl $(FLOW_SCRIPTS)/reports.tcl $(FLOW_SCRIPTS)/pdn_straps.tcl $(FLOW_SCRIPTS)/route.tcl
 
 # The ECO round repairs the routed database and judges its slack; the
 # final stage takes it unless FINAL_FROM names another stage.

@@ -193,8 +193,9 @@ their trees are local. Each tree has a skew of at most 60 ps and an insertion
 delay of at most 380 ps.
 
 The supply grid has followpins on M1 and M2, straps on M5 and M6 that cross
-the macros' M4 rails, and a top grid on M8 and M9, where the block's supply
-pins lie. The static IR drop is held within 3% on each rail. In a hierarchy the
+the macros' M4 rails, sparse M7 straps, and a top grid on M8 and M9, where the
+block's supply pins lie. Each register file and the sequence memory, narrower
+than the M7 pitch, has an M7 pair of its own over its middle. The static IR drop is held within 3% on each rail. In a hierarchy the
 drops of the levels add, so the chip's budget is shared out between the block
 and the levels above it.
 

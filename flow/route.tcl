@@ -13,6 +13,8 @@ source $::env(FLOW_DIR)/modes.tcl
 set block    [ord::get_db_block]
 set out_dir  $::env(STAGE_DIR)
 
+source $::env(FLOW_DIR)/pdn_straps.tcl
+
 # ----------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------
