@@ -9,8 +9,9 @@ Ottawa-STK design review record
 The plan was reviewed by engineers who had no part in it, working concrete
 cases through it. The plan was then fixed. A second reading of the plan
 produced the cases S1 to S6, writing the specification produced S7 to S10,
-and the protocol model's counterexamples are C1 to C8. The table below gives each failing case, its severity, the fix or the
-reason for none, and the test or run that covers it. Sections are those of the
+and the protocol model's counterexamples are C1 to C8. C9 is a weakness that
+the reasoning about C8 found. The table below gives each failing case, its
+severity, the fix or the reason for none, and the test or run that covers it. Sections are those of the
 Ottawa-STK interface specification unless another document is named. Run
 names are those of the testbench.
 
@@ -58,7 +59,7 @@ names are those of the testbench.
    S9   Epoch 255 plus one reads as no epoch         minor     255 is followed by 1 (9, step 3)                       message model
    S10  A restarting end that sees its peer adopt    serious   leaving restarting on an equal epoch takes priority    run ``restart``; message model
         its epoch chooses again                                over choosing (9, step 2)
-   C1   An end opens while still restarting and the  serious   an end opens only while it shows accept, and a        run ``restart``; message model
+   C1   An end opens while still restarting and the  serious   an end opens only while it shows accept, and a         run ``restart``; message model
         peer discards its first cell                           receiver takes cells on its own accept (9)
    C2   A token record overtaken on the other link   serious   a record is taken only from the copy up to the         message model; run ``restart``
         moves the sender's freed copy back                     stamped count (8.2)
@@ -72,7 +73,13 @@ names are those of the testbench.
         end to the epoch the other end runs                    marker interval (9; integration notes)                 ``reset1``, ``reset0``, variants
    C7   A restarting end that sees its own epoch     serious   leaving restarting on an equal epoch comes before      message model variant
         chooses again and pairs with a stale view              choosing (9, step 2), as for S10                       ``link_c7``; run ``restart``
-   C8   A core reset with a link failure in the      unknown   none yet: the model's pairing check may be stricter    trial run of the message model;
-        same run takes a cell in a session that                than the specification, and the combination is left    open, listed in the README
-        its sender did not pair with                           out of the passing runs
+   C8   A core reset with a link failure in the same minor     none in the design: the reset end writes a marker      message model configurations
+        run takes a cell in a session that its                 first on every link (4.3), and the peer replaces its   ``reset1_death``,
+        sender did not pair with                               old view within two marker slots, before the end       ``reset0_death`` and their
+                                                               qualifies a view in four (7.1, 9). The model now       variants
+                                                               keeps that order
+   C9   A view kept past two marker slots, as when   serious   none yet: a locked lane that sees no good marker for   open, listed in the README; the
+        one lane direction stops while the peer                two marker intervals of time could hunt again (7.1)    trace of the ``_c8`` variants
+        stays locked, leaves the ends on different
+        epochs after a core reset and a link failure
    ==== ============================================ ========= ====================================================== ===============================

@@ -12,7 +12,7 @@ specification before the resequencer and flow-control RTL is written.
 (sections 6 to 9 of the specification), and ``model/stk_reseq.m`` covers the
 receive pipeline from the window check to the reorder buffer read, one rule
 per core cycle. Both are checked with rumur, whose C output is compiled with
-``cc -O2 -mcx16`` and run on two threads. The message model is run in three
+``cc -O2 -mcx16`` and run on two threads. The message model is run in five
 configurations. ``make model`` builds and runs all of them outside CI and
 fails on any error or on a run longer than five minutes.
 
@@ -31,7 +31,7 @@ for lane skew. Any cell frame can be lost (a lost frame and a frame dropped by
 its CRC look the same to the receiver), and any frame can be delivered twice.
 The first marker after a core reset can be lost as it is sent. Depending on
 the configuration, one end takes one core reset once both ends have left
-restarting, or one link fails for good at any point. The reset clears the
+restarting, one link fails for good at any point, or both happen in one run. The reset clears the
 end's flops and leaves its sequence memory to the 64 clearing writes, and the
 words that the end has already put on the links survive it.
 
@@ -48,21 +48,21 @@ are listed below for each configuration, with the values of the design.
 
 .. table:: Message model sizes
 
-   ======================= ========== ============ ============ ==========
-   Quantity                ``run``    ``reset1``   ``reset0``   Design
-   ======================= ========== ============ ============ ==========
-   window, cells           2          2            2            16
-   freed count modulus     4          4            4            32
-   sequence modulus        8          8            8            2^21
-   sent/consumed modulus   2          2            2            256
-   link credit, frames     1          1            1            24
-   words in flight a link  1          1            1            about 40
-   cells stamped per run   2          1            1            unbounded
-   core resets per run     0          1, end 1     1, end 0     any
-   link failures per run   1          0            0            any
-   epoch range             0 to 3     0 to 3       0 to 3       0 to 255
-   streams                 1          1            1            64
-   ======================= ========== ============ ============ ==========
+   ======================= ========== ============ ============ ================ ================ ==========
+   Quantity                ``run``    ``reset1``   ``reset0``   ``reset1_death`` ``reset0_death`` Design
+   ======================= ========== ============ ============ ================ ================ ==========
+   window, cells           2          2            2            2                2                16
+   freed count modulus     4          4            4            4                4                32
+   sequence modulus        8          8            8            8                8                2^21
+   sent/consumed modulus   2          2            2            2                2                256
+   link credit, frames     1          1            1            1                1                24
+   words in flight a link  1          1            1            1                1                about 40
+   cells stamped per run   2          1            1            1                1                unbounded
+   core resets per run     0          1, end 1     1, end 0     1, end 1         1, end 0         any
+   link failures per run   1          0            0            1                1                any
+   epoch range             0 to 3     0 to 3       0 to 3       0 to 3           0 to 3           0 to 255
+   streams                 1          1            1            1                1                64
+   ======================= ========== ============ ============ ================ ================ ==========
 
 1.3 Configurations
 ------------------
@@ -72,30 +72,34 @@ editing its size constants. What each one covers is given below.
 
 .. table:: Message model configurations
 
-   ============== ==============================================================
-   Run            Covers
-   ============== ==============================================================
-   ``run``        the start from both ends restarting, two cells with their
-                  credit, tokens and position records, and one link failing at
-                  any point, after which the trunk runs on the other link and
-                  an open end holds its cells while no link is in service
-   ``reset1``     a core reset of the receiving end at any point after both
-                  ends have left restarting, with markers, idle frames and a
-                  cell of the old session on the links, the epoch chosen after
-                  it, accept per marker and per frame, and one cell stamped
-                  before or after the reset
-   ``reset0``     the same for a core reset of the sending end
-   ============== ==============================================================
+   ================== ==============================================================
+   Run                Covers
+   ================== ==============================================================
+   ``run``            the start from both ends restarting, two cells with their
+                      credit, tokens and position records, and one link failing at
+                      any point, after which the trunk runs on the other link and
+                      an open end holds its cells while no link is in service
+   ``reset1``         a core reset of the receiving end at any point after both
+                      ends have left restarting, with markers, idle frames and a
+                      cell of the old session on the links, the epoch chosen after
+                      it, accept per marker and per frame, and one cell stamped
+                      before or after the reset
+   ``reset0``         the same for a core reset of the sending end
+   ``reset1_death``   a core reset of the receiving end and one link failing, each
+                      at any point, with one cell, so that the trunk restarts and
+                      runs on the remaining link while the peer still holds views
+                      from before the reset
+   ``reset0_death``   the same for a core reset of the sending end
+   ================== ==============================================================
 
 The following cases are left out because larger runs do not end within the
 time limit.
 
-* A reset and a link failure in one run. A trial run of one cell stops on C8
-  (section 3.2) after about 1.6 million states, and C8 is still open.
-* Cells of two sessions in one run. In trial runs with two cells, a reset of
-  end 1 reaches 8.6 million states in 116 s before the liveness pass, and a
-  reset of end 0 reaches 13.6 million, while the liveness pass takes about
-  twice as long as the search. A token
+* Cells of two sessions in one run. In trial runs with two cells, made before
+  the ``RESET_MARKERS`` rule of section 1.5, a reset of end 1 reaches 8.6
+  million states in 116 s before the liveness pass, and a reset of end 0
+  reaches 13.6 million, while the liveness pass takes about twice as long as
+  the search. A token
   or position record of the old session is therefore never checked against a
   cell of the new one, and the ``FIX_RECORD_ACCEPT`` variant passes at these
   sizes.
@@ -158,6 +162,16 @@ The model leaves out the following, each to keep a run under five minutes.
   sender put on the other link earlier, and the words on their way to an end
   that takes a core reset arrive before it can qualify a view, so they are
   dropped at the reset.
+* After a core reset the end takes no marker until the peer has taken one of
+  its new markers on every working link (``RESET_MARKERS``). The end writes a
+  marker first on every link when the reset ends, and the peer replaces its
+  old view of the end, or clears it while the link hunts, within two marker
+  slots, while the end needs four slots to lock and qualify a view of its own
+  (section 9 of the specification). Until then the peer can still act on its
+  old view. The hunt itself is not modelled, so the new marker takes the place
+  of the cleared view. Without the rule one link's old view can outlast
+  several handshake steps on the other link, which gives C8. The rule also
+  cuts the ``reset1`` and ``reset0`` runs to about a third of their states.
 * Position records carry the sequence number modulo 8, which stands for the
   21 bits of the design. No number of overtaking cells makes them wrap at
   these sizes.
@@ -198,7 +212,8 @@ these rules and 0.41 million with them, and the states of the ends are the
 same 6,525. With one cell and a reset of end 1, the model without the rules
 was stopped after 30 minutes on one thread at 57 million states. Each of the
 37,888 states of the ends that it had reached is among the 38,648 of the
-reduced model, which ends at 1.6 million states.
+reduced model, which ends at 1.6 million states. Both comparisons were made
+with ``RESET_MARKERS`` off.
 
 2. Resequencer model
 ====================
@@ -267,7 +282,8 @@ round trip the pipeline allows.
 3.1 Runs
 --------
 
-The figures below are from one ``make model`` run on two threads. A variant
+The figures below are from one ``make model`` run on two threads, on a
+machine shared with other jobs, so the seconds vary from run to run. A variant
 that must fail is made by switching off one rule of its model, and the run
 fails unless it stops on the named assertion, so each check is seen to fail.
 About two thirds of each passing run of the message model, and half of the
@@ -275,28 +291,33 @@ resequencer run, is the liveness pass, which rumur makes on one thread.
 
 .. table:: Run figures
 
-   ====================== ============== ============ ======= =====================================
-   Run                    Configuration  States       Seconds Result
-   ====================== ============== ============ ======= =====================================
-   ``link_run``           ``run``        1,441,593    80      no error
-   ``link_c1``            ``run``        --           1       C1, cell of the running session
-                                                              discarded
-   ``link_c3``            ``run``        --           12      C3, skip of a cell not yet handed
-                                                              to a link
-   ``link_c7``            ``run``        --           20      C7, cell of another session taken
-   ``link_reset1``        ``reset1``     1,644,226    66      no error
-   ``link_reset1_c6``     ``reset1``     --           22      C6, cell of another session taken
-   ``link_reset0``        ``reset0``     2,049,440    85      no error
-   ``link_reset0_c6``     ``reset0``     --           31      C6, cell of another session taken
-   ``reseq``              --             1,230,976    80      no error
-   ``reseq_no_recheck``   --             --           5       C4, released cell is another cell
-   ====================== ============== ============ ======= =====================================
+   ========================== ================== ============ ======= =====================================
+   Run                        Configuration      States       Seconds Result
+   ========================== ================== ============ ======= =====================================
+   ``link_run``               ``run``            1,441,593    173     no error
+   ``link_c1``                ``run``            --           2       C1, cell of the running session
+                                                                      discarded
+   ``link_c3``                ``run``            --           26      C3, skip of a cell not yet handed
+                                                                      to a link
+   ``link_c7``                ``run``            --           40      C7, cell of another session taken
+   ``link_reset1``            ``reset1``         571,247      53      no error
+   ``link_reset1_c6``         ``reset1``         --           51      C6, cell of another session taken
+   ``link_reset0``            ``reset0``         670,581      69      no error
+   ``link_reset0_c6``         ``reset0``         --           102     C6, cell of another session taken
+   ``link_reset1_death``      ``reset1_death``   587,401      63      no error
+   ``link_reset1_death_c8``   ``reset1_death``   --           41      C8, cell of another session taken
+   ``link_reset0_death``      ``reset0_death``   689,445      76      no error
+   ``link_reset0_death_c8``   ``reset0_death``   --           45      C8, cell of another session taken
+   ``reseq``                  --                 1,230,976    184     no error
+   ``reseq_no_recheck``       --                 --           9       C4, released cell is another cell
+   ========================== ================== ============ ======= =====================================
 
 3.2 Counterexamples
 -------------------
 
 Each counterexample found is listed with the rule that removes it. The rules
-are switches in the models (``FIX_...``, ``RECHECK``, ``BANK_AWARE``), and the
+are switches in the models (``FIX_...``, ``RESET_MARKERS``, ``RECHECK``,
+``BANK_AWARE``), and the
 passing runs have them all set.
 
 .. table:: Counterexamples
@@ -358,16 +379,26 @@ passing runs have them all set.
         on the other link's stale view, leaves
         restarting and sends cell 0 to a session
         that was not paired with it.
-   C8   (reset with link failure) End 1 resets   Open. Both sessions are new when the
-        at epoch 1 and its first marker on link  cell is taken and it is released as cell
-        0 is lost. It takes epoch 2 from link 1, 0, so the ghost's pairing by step 2
-        and end 0 follows by step 4. Link 1      looks too strict rather than the ends
-        fails. End 0 restarts (step 4) on its    wrong. With the check on the receiver's
-        view of end 1 from before the reset,     pairing alone, a longer trace of the
-        takes epoch 1 and leaves restarting on   same kind remains.
-        that view. End 1 joins epoch 1, end 0
-        opens and cell 0 is taken by a session
-        that end 0 did not pair with.
+   C8   (reset with link failure, model as it    ``RESET_MARKERS``, a model rule, not a
+        was) End 1 leaves restarting at epoch 1  change to the specification. After a
+        and resets before its marker on link 0   core reset the end takes no marker until
+        shows it running, so end 0 keeps the     the peer has taken its new markers on
+        view restarting at epoch 1. End 1 takes  every working link. The peer's old view
+        epoch 2 from link 1 and end 0 follows by is gone within two marker slots and the
+        step 4. Link 1 fails. End 0 restarts     end needs four to qualify a view
+        (step 4) on the link 0 view from before  (section 9), so the old link 0 view
+        the reset, takes epoch 1 and leaves      cannot outlast the handshake on link 1.
+        restarting on it, and end 1 joins epoch  The pairing check stays as it is.
+        1. End 0's first cell is taken by a
+        session that end 0 did not pair with. A
+        reset of end 0 gives the same kind of
+        trace with the ends exchanged, in which
+        end 1 ends at epoch 1 and end 0 at epoch
+        2 and no step applies. With the pairing
+        check removed that run fails its
+        liveness property, and the reset of end
+        1 ends in a skip of a cell still waiting
+        for a link.
    ==== ======================================== ========================================
 
 4. Decisions

@@ -50,6 +50,10 @@ const
   -- lane delay below one marker interval
   FIX_LANE_DELAY    : true;
 
+  -- after a core reset the peer takes the end's new markers on every
+  -- working link before the end qualifies a view of its own
+  RESET_MARKERS     : true;
+
 -- ======================================================================
 -- Types
 -- ======================================================================
@@ -97,6 +101,8 @@ type
     word  : array [0..DEPTH-1] of Word;
   end;
 
+  -- stale is a ghost: the view still shows the peer from before its
+  -- core reset
   Port : record
     rx_aligned    : boolean;
     view          : View;
@@ -104,6 +110,7 @@ type
     consumed      : Cnt;
     peer_consumed : Cnt;
     marker_due    : boolean;
+    stale         : boolean;
   end;
 
   -- partner is a ghost: the peer session paired with in step 2 or step 4
@@ -507,6 +514,7 @@ begin
   p.consumed := 0;
   p.peer_consumed := 0;
   p.marker_due := true;
+  p.stale := false;
 end;
 
 -- A core reset keeps the sequence memory, which the 64 writes clear later.
@@ -531,6 +539,9 @@ procedure take_marker(e: Side; l: Link; m: View);
 begin
   node[e].port[l].rx_aligned := true;
   node[e].port[l].view := m;
+  if m.age = 0 then
+    node[e].port[l].stale := false;
+  end;
 end;
 
 function records_usable(e: Side; l: Link; w: Word): boolean;
@@ -602,11 +613,22 @@ begin
   end;
 end;
 
+-- After a core reset the end writes a marker first on every link, and the
+-- peer replaces or clears its old view of the end within two marker slots,
+-- before the end can lock and qualify a view of its own in four. The end
+-- therefore takes no marker while the peer still shows its session from
+-- before the reset.
+function reset_views_due(e: Side): boolean;
+begin
+  return exists k: Link do node[1-e].port[k].stale endexists;
+end;
+
 ruleset l: Link; e: Side; twice: boolean do
   rule "receive"
     !dead[l] & chan[l][1-e].count > 0
     & !(twice & chan[l][1-e].word[0].kind = MARKER)
     & !(chan[l][1-e].word[0].kind = MARKER & fence_holds(l, 1-e))
+    & !(chan[l][1-e].word[0].kind = MARKER & reset_views_due(e))
   ==>
   var w: Word;
   begin
@@ -778,6 +800,9 @@ ruleset e: Side do
   ==>
   begin
     resets := resets + 1;
+    for l: Link do
+      node[1-e].port[l].stale := FIX_LANE_DELAY & RESET_MARKERS & !dead[l];
+    end;
     reset_node(e);
     new_session(e);
     if FIX_LANE_DELAY then
