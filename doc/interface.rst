@@ -496,27 +496,27 @@ value on ``core_rst_n``. Counters wrap.
 
 .. table:: Register map
 
-   ========== =================== ===== ============ =============================================
-   Address    Name                Access Reset       Content
-   ========== =================== ===== ============ =============================================
-   0x0000     ``ID``              RO    see content  31:16 0x0571, 15:8 0x01, 7:0 ``NUM_STREAMS``
-   0x0004     ``MARKER_INTERVAL`` RW    64           7:0 frames per marker; below 4 acts as 4
-   0x0008     ``LINK_CREDIT``     RW    24           6:0 credit per link in frames
-   0x000C     ``LOSS_TIMEOUT``    RW    64           7:0 loss time in 16-cycle ticks; 0 acts as 1
-   0x0010     ``STATUS``          RO    0            0 link 0 aligned, 1 link 1 aligned,
-                                                     2 link 0 in service, 3 link 1 in service,
-                                                     4 restarting, 5 open, 6 accept,
-                                                     15:8 epoch
-   0x0020     ``CRC_ERRORS0``     RO    0            frames of link 0 dropped by the check
-   0x0024     ``CRC_ERRORS1``     RO    0            frames of link 1 dropped by the check
-   0x0028     ``LATE_DROPS``      RO    0            cells dropped as late or repeated
-   0x002C     ``OVERRUN_DROPS``   RO    0            cells dropped beyond the window
-   0x0030     ``DISCARDS``        RO    0            cell frames discarded while not accepting
-   0x1000+8s  ``DELIVERED[s]``    RO    0            bits 31:0 of stream s's delivered cells
-   0x1004+8s                                         bits 63:32, from the hold register
-   0x2000+8s  ``SKIPPED[s]``      RO    0            bits 31:0 of stream s's skipped cells
-   0x2004+8s                                         bits 63:32, from the hold register
-   ========== =================== ===== ============ =============================================
+   ========== =================== ====== ============ =============================================
+   Address    Name                Access Reset        Content
+   ========== =================== ====== ============ =============================================
+   0x0000     ``ID``              RO     see content  31:16 0x0571, 15:8 0x01, 7:0 ``NUM_STREAMS``
+   0x0004     ``MARKER_INTERVAL`` RW     64           7:0 frames per marker; below 4 acts as 4
+   0x0008     ``LINK_CREDIT``     RW     24           6:0 credit per link in frames
+   0x000C     ``LOSS_TIMEOUT``    RW     64           7:0 loss time in 16-cycle ticks; 0 acts as 1
+   0x0010     ``STATUS``          RO     0            0 link 0 aligned, 1 link 1 aligned,
+                                                      2 link 0 in service, 3 link 1 in service,
+                                                      4 restarting, 5 open, 6 accept,
+                                                      15:8 epoch
+   0x0020     ``CRC_ERRORS0``     RO     0            frames of link 0 dropped by the check
+   0x0024     ``CRC_ERRORS1``     RO     0            frames of link 1 dropped by the check
+   0x0028     ``LATE_DROPS``      RO     0            cells dropped as late or repeated
+   0x002C     ``OVERRUN_DROPS``   RO     0            cells dropped beyond the window
+   0x0030     ``DISCARDS``        RO     0            cell frames discarded while not accepting
+   0x1000+8s  ``DELIVERED[s]``    RO     0            bits 31:0 of stream s's delivered cells
+   0x1004+8s                                          bits 63:32, from the hold register
+   0x2000+8s  ``SKIPPED[s]``      RO     0            bits 31:0 of stream s's skipped cells
+   0x2004+8s                                          bits 63:32, from the hold register
+   ========== =================== ====== ============ =============================================
 
 A read of a low word of ``DELIVERED`` or ``SKIPPED`` returns bits 31:0 and
 loads bits 63:32 of the same counter into a hold register, which a read of any

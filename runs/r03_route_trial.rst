@@ -2,9 +2,9 @@
 .. r03_route_trial.rst   Clock trees, global route overflow, trial route
 .. ----------------------------------------------------------------------
 
-==================================================
+===================================================
 R04 to R07 Clock trees, route overflow, trial route
-==================================================
+===================================================
 
 The clock-tree stage (R04) built six trees with the memory clock pins taken off
 before the tree and hung on copies of the nearest register leaf buffer after
