@@ -2,8 +2,12 @@
 # ottawa_stk.toml   Sign-off configuration of the implemented block
 # ----------------------------------------------------------------------
 
-include = "signoff/ottawa_stk.limits.toml"
-design  = "design.json"
+include  = "signoff/ottawa_stk.limits.toml"
+design   = "design.json"
+
+# The timing audit of the routed block (132,500 cells, both modes) ran
+# past the default time-out of 60 minutes on a loaded machine.
+patience = 3
 
 [files]
 synth = "build/flow/synth/synth.v"
