@@ -31,8 +31,14 @@ on their typical-only views, so they are estimates.
    R12  ECO, M8 and M9 pitch  132,525        +1.7       0.0          +5.4       none       0     48,271       ``r04_route_closure.rst``
    R13  sign-off of R12 with  132,525        +5.5       0.0          +2.1       none       0     n/a          ``r04_route_closure.rst``
         an ECO slew margin
+   R14  sign-off ir on R12    132,525        n/a        n/a          n/a        none       0     48,271       ``r05_supply_and_tests.rst``
+        rebuilt
+   R15  ECO, narrow-macro     132,527        +2.0       0.0          +4.5       none       0     48,271       ``r05_supply_and_tests.rst``
+        M7 pairs
+   R16  sign-off of R15       132,527        +5.5       0.0          +1.7       none       0     n/a          ``r05_supply_and_tests.rst``
+   R17  timing audit of R15   132,527        n/a        n/a          n/a        n/a        n/a   n/a          ``r05_supply_and_tests.rst``
    ==== ===================== ============== ========== ============ ========== ========== ===== ============ ====================================
 
 Cells are synthesized cells for R01 and R02 and placed instances without
-fill for the later runs. R13 gives sign-off's own slack, and the other runs
-the flow's. Its report excerpt is in ``r04_route_closure.rst``.
+fill for the later runs. R13 and R16 give sign-off's own slack, and the other
+runs the flow's. Its report excerpt is in ``r04_route_closure.rst``.
