@@ -36,7 +36,8 @@ on their typical-only views, so they are estimates.
    R15  ECO, narrow-macro     132,527        +2.0       0.0          +4.5       none       0     48,271       ``r05_supply_and_tests.rst``
         M7 pairs
    R16  sign-off of R15       132,527        +5.5       0.0          +1.7       none       0     n/a          ``r05_supply_and_tests.rst``
-   R17  timing audit of R15   132,527        n/a        n/a          n/a        n/a        n/a   n/a          ``r05_supply_and_tests.rst``
+   R17  timing audit of R15,  132,527        n/a        n/a          n/a        n/a        n/a   n/a          ``r05_supply_and_tests.rst``
+        four checks pass
    ==== ===================== ============== ========== ============ ========== ========== ===== ============ ====================================
 
 Cells are synthesized cells for R01 and R02 and placed instances without

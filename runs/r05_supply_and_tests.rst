@@ -133,5 +133,19 @@ The four failed checks share one timing audit of the func mode at SS, which
 was still writing its results when its time-out of 60 minutes ended it. In
 R13 the same audit finished within its time-out. The machine also ran the
 protocol models and a CI run during R16. The configuration now triples every
-time-out (``patience = 3``), and those four checks were run again alone
-(R17).
+time-out (``patience = 3``), and those four checks were run again alone on
+the same layout (R17). All four passed, and the audit took about 68 of the
+run's 93 minutes.
+
+.. code-block:: text
+
+    PASS  exceptions   3 of 3 items passed, 5586 s
+    PASS  clocks       40 of 40 items passed, 5588 s
+    PASS  constrained  19 of 19 items passed, 5589 s
+    PASS  sdc          27 of 27 items passed, 5592 s
+    figures: timed_endpoints=1.3128e+05 exceptions=32 excepted_endpoints=1570 max_delays_ns=3.8
+    SIGNOFF PARTIAL ottawa_stk (not signed off): 4 passed
+
+Every check has therefore passed on the R15 layout, but in two runs. A
+single whole run with the longer time-outs has not been made, so the block
+is not signed off.
