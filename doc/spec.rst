@@ -144,9 +144,14 @@ per cycle.
 ============
 
 The core is sized for 63% utilization at an aspect of 1.6:1, with the long
-edges north and south. The first estimate was 12,000 um2 of cells and
-26,745 um2 of macros, which gives 61,500 um2 of core, about 315 x 197 um. The
-outline is fixed from the first synthesis.
+edges north and south. The first estimate of 12,000 um2 of cells and
+26,745 um2 of macros gave about 315 x 197 um. The outline was fixed at RTL
+freeze from that synthesis, which gave 16,963 um2 of cells and 26,747 um2 of
+macros. At 63% that is 69,381 um2 of core, 333.2 x 208.2 um at 1.6:1, and
+rounded up to whole sites (0.054 um) and rows (0.27 um) it is 6,170 sites by
+772 rows, 333.18 x 208.44 um. A margin of 1.08 um on each side gives a die of
+335.34 x 210.6 um (70,623 um2). The outline stays fixed, so a later netlist
+change moves the utilization and never the outline.
 
 .. code-block:: text
 

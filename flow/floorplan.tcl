@@ -14,11 +14,16 @@ proc microns {value} {
 }
 
 # ----------------------------------------------------------------------
-# Outline from the synthesized area
+# Outline, fixed at RTL freeze
 # ----------------------------------------------------------------------
 
-set utilization  0.63
-set aspect       1.6
+# The die was sized once, from the synthesis at RTL freeze, for 63%
+# utilization at 1.6:1. A netlist change moves utilization and never the
+# outline, so the figures are written out here.
+set die_width    335.34
+set die_height   210.6
+set core_margin  1.08
+
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $site_name]
   if {$site ne "NULL"} {
@@ -27,7 +32,13 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width   [microns [$site getWidth]]
 set row_height   [microns [$site getHeight]]
-set core_margin  1.08
+
+set sites [expr {int(round(($die_width - 2 * $core_margin) / $site_width))}]
+set rows  [expr {int(round(($die_height - 2 * $core_margin) / $row_height))}]
+if {abs($sites * $site_width + 2 * $core_margin - $die_width) > 1e-6 ||
+    abs($rows * $row_height + 2 * $core_margin - $die_height) > 1e-6} {
+  error "floorplan: the outline $die_width x $die_height um is not a whole number of rows and sites"
+}
 
 set cell_area  0.0
 set macro_area 0.0
@@ -40,12 +51,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [expr {sqrt($core_area * $aspect)}]
-set core_height [expr {$core_width / $aspect}]
-set sites       [expr {int(ceil($core_width / $site_width))}]
-set rows        [expr {int(ceil($core_height / $row_height))}]
 
 initialize_floorplan -site $site_name -rows $rows -sites $sites -core_space $core_margin
 source $platform/openRoad/make_tracks.tcl
@@ -61,8 +66,9 @@ set die_uy   [microns [$die yMax]]
 set center_x [expr {($core_lx + $core_ux) / 2.0}]
 set center_y [expr {($core_ly + $core_uy) / 2.0}]
 
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, %d rows of %d sites" \
-  $cell_area $macro_area [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] $rows $sites]
+set start_utilization [expr {100.0 * ($cell_area + $macro_area) / (($core_ux - $core_lx) * ($core_uy - $core_ly))}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, %d rows of %d sites, %.1f%% used" \
+  $cell_area $macro_area [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] $rows $sites $start_utilization]
 
 # ----------------------------------------------------------------------
 # Macros by role
