@@ -210,3 +210,42 @@ and the levels above it.
 The sizing parameter ``NUM_STREAMS`` sets the depth of the stream state table,
 the in-flight counters and the token counters. It is 64 as planned and accepts
 8 to 64. The memories keep the sizes of section 3 whatever its value.
+
+The plan estimated about 85,000 placed cells at ``NUM_STREAMS`` = 64. The
+measured size below replaces that estimate. The first synthesis of the whole
+RTL (run R01) gave 87,612 cells, of which 24,733 are registers. The two
+pipelining rounds for the core cycle raised the synthesized count to 99,414
+(run R03), and the protocol registers for the accept bit, the 21-bit position
+records and the token order rule raised it to 113,362 (run R08). The
+resequencer's shared compare of the upper head bits took part of that back,
+and the synthesis of run R15 gave 109,591 cells. Of these, 27 are macros and
+30,855 are registers.
+
+Placement, the clock trees and timing repair add cells that synthesis does not
+count. The final database of run R15 holds 132,527 placed instances without
+macros, taps, fill and decap, which is 56% over the plan. The table compares
+each kind in the synthesized netlist and the final database of R15.
+
+.. table:: Standard cells of run R15 by kind
+
+   ========================== ============= ========= ==================================================
+   Kind                       Synthesized   Placed    Change
+   ========================== ============= ========= ==================================================
+   logic                      78,630        77,339    timing repair removes or replaces 1,291
+   registers                  30,855        30,855    each swapped for a scan flop
+   clock gates                77            77
+   tie cells                  2             423       tie fan-out repair at placement
+   hold buffers               0             11,468    hold repair at the clock-tree stage and ECO round
+   setup and slew repair      0             9,134     rebuffering, remapped gates, slew buffers
+   port buffers               0             1,756     placement
+   clock tree buffers         0             1,475     clock trees, with 33 memory leaf buffers
+   total                      109,564       132,527
+   ========================== ============= ========= ==================================================
+
+The growth over the plan therefore comes from pipelining and the protocol
+registers in synthesis, and from hold and repair buffers, port buffers and
+clock trees in the layout. Scan adds no instances, but each scan flop is a
+quarter larger than the register it replaces (1.35 um wide against 1.08 um).
+Beside the cells of the table, the final database holds 2,155 taps, 8,708
+row-end cells, 158,525 fill and decap cells and the 27 macros, or 301,942
+instances in all.

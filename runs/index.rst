@@ -14,32 +14,38 @@ on their typical-only views, so they are estimates.
 
 .. table:: Runs
 
-   ==== ===================== ============== ========== ============ ========== ========== ===== ============ ====================================
-   Run  Stage reached         Cells          WNS (ps)   TNS (ns)     Hold (ps)  Overflow   DRC   Area (um2)   Record
-   ==== ===================== ============== ========== ============ ========== ========== ===== ============ ====================================
-   R01  synthesis             87,612         -886       n/a          n/a        n/a        n/a   40,016       ``r01_first_synthesis.rst``
-   R02  placement             87,612         -792       -2,994       -5.1       n/a        n/a   40,016       ``r02_placed_timing.rst``
-   R03  placement, repaired   about 115,000  +9.7       0.0          n/a        n/a        n/a   45,274       ``r02_placed_timing.rst``
-   R04  clock tree            120,239        +15.0      0.0          +10.0      n/a        n/a   about 46,600 ``r03_route_trial.rst``
-   R05  global route          120,239        +5.3       0.0          -6.3       96 edges   n/a   about 46,600 ``r03_route_trial.rst``
-   R06  detailed route, trial 120,239        +14.7      0.0          -4.3       accepted   36    about 46,600 ``r03_route_trial.rst``
-   R07  ECO on R06, trial     120,258        +14.4      0.0          +5.4       accepted   36    about 46,600 ``r03_route_trial.rst``
-   R08  clock tree, protocol  131,952        -108.4     -13.3        +1.0       n/a        n/a   n/a          ``r04_route_closure.rst``
-   R09  global route          131,952        -5.5       0.0          -19.5      32 edges   n/a   n/a          ``r04_route_closure.rst``
-   R10  ECO, first GDS        131,414        +1.7       0.0          +5.4       none       0     n/a          ``r04_route_closure.rst``
-   R11  ECO, 12 um channels   134,127        +14.4      0.0          +5.3       none       0     n/a          ``r04_route_closure.rst``
-   R12  ECO, M8 and M9 pitch  132,525        +1.7       0.0          +5.4       none       0     48,271       ``r04_route_closure.rst``
-   R13  sign-off of R12 with  132,525        +5.5       0.0          +2.1       none       0     n/a          ``r04_route_closure.rst``
+   ==== ===================== ============== ========== ============ ========== ========== ===== ============ ============ ====================================
+   Run  Stage reached         Cells          WNS (ps)   TNS (ns)     Hold (ps)  Overflow   DRC   Area (um2)   Commit       Record
+   ==== ===================== ============== ========== ============ ========== ========== ===== ============ ============ ====================================
+   R01  synthesis             87,612         -886       n/a          n/a        n/a        n/a   40,016       none         ``r01_first_synthesis.rst``
+   R02  placement             87,612         -792       -2,994       -5.1       n/a        n/a   40,016       none         ``r02_placed_timing.rst``
+   R03  placement, repaired   about 115,000  +9.7       0.0          n/a        n/a        n/a   45,274       a1cc6f2 RTL  ``r02_placed_timing.rst``
+   R04  clock tree            120,239        +15.0      0.0          +10.0      n/a        n/a   about 46,600 a1cc6f2 RTL  ``r03_route_trial.rst``
+   R05  global route          120,239        +5.3       0.0          -6.3       96 edges   n/a   about 46,600 a1cc6f2 RTL  ``r03_route_trial.rst``
+   R06  detailed route, trial 120,239        +14.7      0.0          -4.3       accepted   36    about 46,600 a1cc6f2 RTL  ``r03_route_trial.rst``
+   R07  ECO on R06, trial     120,258        +14.4      0.0          +5.4       accepted   36    about 46,600 a1cc6f2 RTL  ``r03_route_trial.rst``
+   R08  clock tree, protocol  131,952        -108.4     -13.3        +1.0       n/a        n/a   n/a          none         ``r04_route_closure.rst``
+   R09  global route          131,952        -5.5       0.0          -19.5      32 edges   n/a   n/a          none         ``r04_route_closure.rst``
+   R10  ECO, first GDS        131,414        +1.7       0.0          +5.4       none       0     n/a          fc9d1d6 flow ``r04_route_closure.rst``
+   R11  ECO, 12 um channels   134,127        +14.4      0.0          +5.3       none       0     n/a          a244b6f      ``r04_route_closure.rst``
+   R12  ECO, M8 and M9 pitch  132,525        +1.7       0.0          +5.4       none       0     48,271       ba81659      ``r04_route_closure.rst``
+   R13  sign-off of R12 with  132,525        +5.5       0.0          +2.1       none       0     n/a          35b0cb3      ``r04_route_closure.rst``
         an ECO slew margin
-   R14  sign-off ir on R12    132,525        n/a        n/a          n/a        none       0     48,271       ``r05_supply_and_tests.rst``
+   R14  sign-off ir on R12    132,525        n/a        n/a          n/a        none       0     48,271       unknown      ``r05_supply_and_tests.rst``
         rebuilt
-   R15  ECO, narrow-macro     132,527        +2.0       0.0          +4.5       none       0     48,271       ``r05_supply_and_tests.rst``
+   R15  ECO, narrow-macro     132,527        +2.0       0.0          +4.5       none       0     48,271       6c50a69      ``r05_supply_and_tests.rst``
         M7 pairs
-   R16  sign-off of R15       132,527        +5.5       0.0          +1.7       none       0     n/a          ``r05_supply_and_tests.rst``
-   R17  timing audit of R15,  132,527        n/a        n/a          n/a        n/a        n/a   n/a          ``r05_supply_and_tests.rst``
+   R16  sign-off of R15       132,527        +5.5       0.0          +1.7       none       0     n/a          55227cf      ``r05_supply_and_tests.rst``
+   R17  timing audit of R15,  132,527        n/a        n/a          n/a        n/a        n/a   n/a          704d324      ``r05_supply_and_tests.rst``
         four checks pass
-   ==== ===================== ============== ========== ============ ========== ========== ===== ============ ====================================
+   ==== ===================== ============== ========== ============ ========== ========== ===== ============ ============ ====================================
 
 Cells are synthesized cells for R01 and R02 and placed instances without
 fill for the later runs. R13 and R16 give sign-off's own slack, and the other
 runs the flow's. Its report excerpt is in ``r04_route_closure.rst``.
+
+The commit column names the commit that a run's figures come from. For R03 to
+R07 only the RTL is known to be that commit's, and for R10 only the flow. No
+commit holds the RTL of R01, R02, R08 and R09, and the commit of the R14
+rebuild was not recorded. Their records were written at commits b635ac6 (R01
+and R02), 5bdd6f6 (R08 and R09) and 4e8ac7f (R14).

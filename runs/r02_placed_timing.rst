@@ -7,8 +7,9 @@ R02 Placed timing of core_clk
 ==============================
 
 The first placement (R02) missed core_clk by 792 ps with 2,994 ns of negative
-slack, while the lane clocks and ``tx_clk`` met. A script that groups the
-failing endpoints by start and end register showed the causes.
+slack, while the lane clocks and ``tx_clk`` met. Its RTL, like that of R01, is
+held by no commit, and this record was written at commit b635ac6. A script
+that groups the failing endpoints by start and end register showed the causes.
 
 .. code-block:: text
 
@@ -27,19 +28,23 @@ a constraint matter and is bounded in the crossing constraints.
 
 .. table:: Placed core_clk slack through the rounds
 
-   ================================= ========== =========== ==============
-   State                             WNS (ps)   TNS (ns)    Cells (synth)
-   ================================= ========== =========== ==============
-   first RTL                         -792       -2,994      87,612
-   first pipelining round            -348       n/a         about 95,000
-   second round, mixed Vt            -368       -137        100,247
-   second round, LVT first           -328       -74         99,414
-   second round, placement repair    +9.7       0.0         99,414
-   ================================= ========== =========== ==============
+   ===================================== ========== =========== ============== ==========
+   State                                 WNS (ps)   TNS (ns)    Cells (synth)  RTL
+   ===================================== ========== =========== ============== ==========
+   first RTL (R02)                       -792       -2,994      87,612         none
+   first pipelining round                -348       n/a         about 95,000   9f3f1f8
+   second round, mixed Vt                -368       -137        100,247        a1cc6f2
+   second round, LVT first               -328       -74         99,414         a1cc6f2
+   second round, placement repair (R03)  +9.7       0.0         99,414         a1cc6f2
+   ===================================== ========== =========== ============== ==========
 
 The last row came from a timing repair after global placement on the LVT-first
 netlist, which sizes all cells together. It raised the placed area from
 41,700 to 45,274 um2 (67% utilization). The clock-tree stage of the flow runs
 the same repair at both corners, and reached +15.0 ps of setup and +10.0 ps of
-hold (R04), so the issue's goal of placed timing within 5% of the period is met
+hold (R04), so the plan's goal of placed timing within 5% of the period is met
 after repair and not before it.
+
+The RTL column gives the commit that holds each round's RTL. The layout flow
+was first committed later (d0acd02), so no commit is known to hold the
+placement scripts of these rounds.

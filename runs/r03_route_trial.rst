@@ -6,6 +6,11 @@
 R04 to R07 Clock trees, route overflow, trial route
 ===================================================
 
+R04 to R07 ran the RTL of commit a1cc6f2, the last RTL change before the
+protocol RTL of R08. The layout flow was first committed in d0acd02, and
+whether these runs used it exactly as committed is not recorded. This record
+was written at commit b635ac6, which holds that RTL and flow.
+
 The clock-tree stage (R04) built six trees with the memory clock pins taken off
 before the tree and hung on copies of the nearest register leaf buffer after
 it. The tree builder gave core_clk 288 to 319 ps of insertion and 30.7 ps of

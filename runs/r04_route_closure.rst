@@ -12,7 +12,9 @@ R08 to R13 Protocol RTL, route closure and first GDS
 The RTL took the control-word accept bit, position records of 21 bits and the
 order rule for token records (R08). The clock-tree stage then missed core_clk
 by 108.4 ps with 13.3 ns of negative slack, and synthesis grew from about
-99,500 to 113,362 cells. Of the 80 worst endpoint groups, 69 ended in the
+99,500 to 113,362 cells. No commit holds the RTL of R08 and R09, since commit
+b0bca41 carries it together with the new compare described below. This record
+was written at commit 5bdd6f6. Of the 80 worst endpoint groups, 69 ended in the
 stream entries' position-record compare.
 
 .. code-block:: text
@@ -95,24 +97,28 @@ edges, so M7 keeps its pitch of 21.6 um.
 
 .. table:: Flow runs
 
-   ==== ============================================ ========== ========= ======== ======== =====
-   Run  Change                                       Overflow   DRC       ECO WNS  ECO hold Cells
-   ==== ============================================ ========== ========= ======== ======== =====
-   R09  protocol RTL, old flow                       32         not run   n/a      n/a      131,952
-   R10  pins fixed, density 0.50, pin strips         0          0         +1.7     +5.4     131,414
-   R11  12 um channels, swelling at 0.9, small       0          0         +14.4    +5.3     134,127
+   ==== ============================================ ========== ========= ======== ======== ======= ============
+   Run  Change                                       Overflow   DRC       ECO WNS  ECO hold Cells   Commit
+   ==== ============================================ ========== ========= ======== ======== ======= ============
+   R09  protocol RTL, old flow                       32         not run   n/a      n/a      131,952 none
+   R10  pins fixed, density 0.50, pin strips         0          0         +1.7     +5.4     131,414 fc9d1d6 flow
+   R11  12 um channels, swelling at 0.9, small       0          0         +14.4    +5.3     134,127 a244b6f
         memories' M5 straps
-   R12  M8 and M9 at 10.8 um                         0          0         +1.7     +5.4     132,525
-   ==== ============================================ ========== ========= ======== ======== =====
+   R12  M8 and M9 at 10.8 um                         0          0         +1.7     +5.4     132,525 ba81659
+   ==== ============================================ ========== ========= ======== ======== ======= ============
 
 Slack is the flow's own, on extracted wires, at SS for setup and FF for hold.
+R10 ran the flow of commit fc9d1d6. Whether its RTL already held the output
+register's chunk clock gates of de016e7, committed at the same time, is not
+recorded.
 
 4. Whole sign-off run
 =====================
 
 The whole sign-off run (R13) read the GDS of R12 after an ECO round with a
 slew margin of 10%, which sign-off's extraction had shown one hold buffer to
-need (0.321 ns against 0.32). Its report, shortened:
+need (0.321 ns against 0.32). Its layout and configuration are those of commit
+35b0cb3. Its report, shortened:
 
 .. code-block:: text
 

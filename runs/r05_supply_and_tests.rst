@@ -11,7 +11,8 @@ R14 to R16 Narrow-macro straps and sign-off
 
 The whole sign-off run R13 failed only its IR check, at the lane register
 file of link 0, lane 1. The run was repeated on the same layout in this
-machine's first rebuild, which gave the same figures (R14).
+machine's first rebuild, which gave the same figures (R14). The commit of that
+rebuild was not recorded, and this record was written at commit 4e8ac7f.
 
 .. code-block:: text
 
@@ -53,8 +54,9 @@ load the M6 straps around them.
 2. Layout R15
 =============
 
-The flow's own figures on R15, from the route and ECO stages and the
-project's checks with the hand-off SPEF of each corner:
+R15 was built from commit 6c50a69. The flow's own figures on R15, from the
+route and ECO stages and the project's checks with the hand-off SPEF of each
+corner:
 
 .. table:: R15 flow figures
 
@@ -107,8 +109,8 @@ All twelve runs pass on the RTL, in 12.9 s together.
 4. Whole sign-off run
 =====================
 
-The whole sign-off run R16 read the GDS of R15 from a clean build of the
-commit that added the new tests. Its report, shortened:
+The whole sign-off run R16 read the GDS of R15 from a clean build of commit
+55227cf, which added the new tests. Its report, shortened:
 
 .. code-block:: text
 
@@ -133,9 +135,9 @@ The four failed checks share one timing audit of the func mode at SS, which
 was still writing its results when its time-out of 60 minutes ended it. In
 R13 the same audit finished within its time-out. The machine also ran the
 protocol models and a CI run during R16. The configuration now triples every
-time-out (``patience = 3``), and those four checks were run again alone on
-the same layout (R17). All four passed, and the audit took about 68 of the
-run's 93 minutes.
+time-out (``patience = 3``, commit 704d324), and those four checks were run
+again alone on the same layout with that configuration (R17). All four
+passed, and the audit took about 68 of the run's 93 minutes.
 
 .. code-block:: text
 

@@ -2,7 +2,7 @@
 # checks.mk   Project checks of targets that sign-off does not measure
 # ----------------------------------------------------------------------
 
-.PHONY: checks checks-fails gray-report gray-report-fails clock-report clock-report-fails \
+.PHONY: checks checks-fails gray-report gray-report-fails gray-table clock-report clock-report-fails \
         vt-share vt-share-fails utilization utilization-fails \
         xcheck xcheck-netlist xcheck-fails scan-shift scan-shift-fails
 
@@ -75,6 +75,30 @@ gray-report:
 
 gray-report-fails:
 	$(call layout_check_fails,gray-report,scripts/gray_report.tcl,gray_bit_loaded.tcl,GRAY BUSES FAIL,GRAY_REPORT=$(abspath $(CHECK_REPORTS)/gray_buses_case.rst))
+
+# The committed table names the run and the commit whose sources built
+# the layout. The stage keys hold the hash of every source file, and each
+# must match that commit's file, so a layout from another commit or from
+# uncommitted changes is refused.
+GRAY_DOC    := doc/gray_buses.rst
+GRAY_RUN    ?=
+GRAY_COMMIT ?= $(shell git rev-parse --short HEAD)
+GRAY_KEYS    = $(wildcard $(addsuffix /inputs.sha256,$(addprefix $(FLOW_BUILD)/,synth $(LAYOUT_STAGES))))
+
+gray-table:
+	@test -n "$(GRAY_RUN)" || { echo "gray-table: no run name, give it as GRAY_RUN=NAME"; exit 1; }
+	@git rev-parse -q --verify "$(GRAY_COMMIT)^{commit}" > /dev/null || { echo "gray-table: no commit $(GRAY_COMMIT)"; exit 1; }
+	@test -n "$(GRAY_KEYS)" || { echo "gray-table: no stage keys under $(FLOW_BUILD)"; exit 1; }
+	@sources=$$(awk 'NF == 2 && $$2 !~ /\.odb$$|synth\.v$$/ { print $$1, $$2 }' $(GRAY_KEYS) | sort -u); \
+	  test -n "$$sources" || { echo "gray-table: the stage keys name no source file"; exit 1; }; \
+	  differing=$$(echo "$$sources" | while read hash file; do \
+	    [ "$$(git show $(GRAY_COMMIT):$$file 2> /dev/null | sha256sum | cut -d' ' -f1)" = "$$hash" ] || echo "$$file"; \
+	  done); \
+	  if [ -n "$$differing" ]; then \
+	    echo "gray-table: the layout was not built from commit $(GRAY_COMMIT), which differs in" $$differing; exit 1; \
+	  fi; \
+	  echo "gray-table: $$(echo "$$sources" | wc -l) source files of the layout match commit $(GRAY_COMMIT)"
+	$(call layout_check,gray-table,scripts/gray_report.tcl,GRAY_REPORT=$(abspath $(GRAY_DOC)) GRAY_TARGET=gray-table GRAY_RUN="$(GRAY_RUN)" GRAY_COMMIT=$(GRAY_COMMIT))
 
 clock-report:
 	$(call layout_check,clock-report,scripts/clock_report.tcl)
