@@ -77,7 +77,7 @@ synth: $(SYNTH_NETLIST)
 LAYOUT_STAGES := floorplan scan_swap place cts route eco final
 
 floorplan_start  := $(SYNTH_NETLIST)
-floorplan_inputs := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/reports.tcl $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/pdn.tcl
+floorplan_inputs := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/reports.tcl $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/m7_reserve.tcl $(FLOW_SCRIPTS)/pdn.tcl
 
 scan_swap_start  := $(FLOW_BUILD)/floorplan/floorplan.odb
 scan_swap_inputs := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/reports.tcl $(FLOW_SCRIPTS)/scan_swap.tcl
@@ -232,16 +232,27 @@ runs-image: $(PLACE_IMAGE) $(FINAL_IMAGE)
 	@ls -l runs/$(DESIGN_TOP)_place.png runs/$(DESIGN_TOP)_final.png
 
 CHECK_FLOORPLAN := openroad -no_splash -no_init -threads 1 -exit scripts/check_floorplan.tcl
+CHECK_M7_TRACKS := python3 scripts/check_m7_tracks.py --def $(FLOW_BUILD)/final/final.def \
+                   --lef $(FLOW_BUILD)/final/$(DESIGN_TOP).lef --tech-lef $(firstword $(PLATFORM_LEF))
 
-check-floorplan: $(FLOW_BUILD)/place/place.odb
+# The placed floorplan, then the M7 tracks of the routed block and its
+# abstract
+check-floorplan: $(FLOW_BUILD)/place/place.odb $(FLOW_BUILD)/final/final.odb
 	@CHECK_DEF=$(FLOW_BUILD)/place/place.def $(CHECK_FLOORPLAN)
+	@$(CHECK_M7_TRACKS)
 
-# The check must fail on a placed design with one pin moved to the west.
-check-floorplan-fails: $(FLOW_BUILD)/place/place.odb
+# The checks must fail on a placed design with one pin moved to the west
+# and on a routed design with one wire in a reserved M7 track.
+check-floorplan-fails: $(FLOW_BUILD)/place/place.odb $(FLOW_BUILD)/final/final.odb
 	@if CHECK_DEF=$(FLOW_BUILD)/place/place.def CHECK_EDIT=tests/cases/pin_on_wrong_edge.tcl $(CHECK_FLOORPLAN); then \
 	  echo "check-floorplan-fails: the check passed a moved pin"; exit 1; \
 	else \
-	  echo "check-floorplan-fails: the check failed as it must"; \
+	  echo "check-floorplan-fails: the check failed on a moved pin as it must"; \
+	fi
+	@if $(CHECK_M7_TRACKS) --extra-routes tests/cases/m7_wire_in_band.txt; then \
+	  echo "check-floorplan-fails: the check passed a wire in a reserved M7 track"; exit 1; \
+	else \
+	  echo "check-floorplan-fails: the check failed on a wire in a reserved M7 track as it must"; \
 	fi
 
 clean-flow:

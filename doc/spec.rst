@@ -185,8 +185,18 @@ each bus with its synchronizer within a few micrometres of its source. The
 header macros sit at mid-height with the resequencer beside them. The stamper
 and framers lie near the north edge.
 
-Signal routing uses M1 to M7, and a third of the M7 tracks is left to the top
-level for the switch core's buses. M8 and M9 carry the supply.
+Signal routing uses M1 to M7, and M8 and M9 carry the supply. A third of the
+M7 tracks belongs to the top level, whose buses to and from the switch core
+cross the block north to south on that vertical layer. Over the payload
+columns the block's own wiring hardly uses M7, while the channels and the
+spine need all of it, so the top level's tracks lie in eight full-height bands,
+one over each payload column. A band spans the column less 2.0 um on its pin
+edge and 0.4 um on its back edge, which leaves the channel's climbing wires and
+the ``cell_out_data`` pin field clear. Each band holds 224 tracks of the
+0.064 um pitch, 1,792 of the 5,240 tracks in all (34.2%). Routing obstructions
+keep the block's signals and supply straps out of the bands, so the core's M7
+straps stand only over the channels and the spine, and the abstract leaves the
+bands open.
 
 6. Clock and power plan
 =======================

@@ -66,6 +66,12 @@ set core_h [um [$core dy]]
 set utilization [expr {100.0 * $used / ($core_w * $core_h)}]
 verdict [expr {$utilization >= 60.0 && $utilization <= 70.0}] utilization [format "%.1f%% (60 to 70)" $utilization]
 
+# The outline was fixed at RTL freeze.
+set die_w [um [$die dx]]
+set die_h [um [$die dy]]
+verdict [expr {abs($die_w - 335.34) < 1e-6 && abs($die_h - 210.6) < 1e-6}] die_outline \
+  [format "%.3f x %.3f um (335.340 x 210.600)" $die_w $die_h]
+
 set aspect [expr {$core_w / $core_h}]
 verdict [expr {abs($aspect - 1.6) <= 0.05}] aspect [format "%.3f wide over high (1.6)" $aspect]
 
@@ -247,13 +253,32 @@ set top_layer none
 regexp -line {^\s*set_routing_layers\s.*-signal\s+M[0-9]+-(M[0-9]+)} $settings -> top_layer
 verdict [expr {$top_layer eq "M7"}] signal_top_layer "$top_layer (M7)"
 
-set m7_adjustment 0.0
-foreach {line layers value} [regexp -all -inline -line {^\s*set_global_routing_layer_adjustment\s+(\S+)\s+([0-9.]+)} $settings] {
-  if {[regexp {^M7$|^M[0-7]-M(7|8|9)$} $layers]} {
-    set m7_adjustment [expr {max($m7_adjustment, $value)}]
+# A third of the M7 tracks lies in bands that obstructions hold for the
+# top level over the whole die height.
+set m7_layer  [[[ord::get_db] getTech] findLayer M7]
+set m7_grid   [$block findTrackGrid $m7_layer]
+set m7_x      [$m7_grid getGridX]
+set m7_half   [expr {[$m7_layer getWidth] / 2}]
+set m7_bands  {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $m7_layer && [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
+    lappend m7_bands [list [$box xMin] [$box xMax]]
   }
 }
-verdict [expr {$m7_adjustment >= 1.0 / 3.0}] m7_kept_free [format "%.2f of M7 (at least 0.33)" $m7_adjustment]
+set m7_reserved 0
+foreach x $m7_x {
+  foreach band $m7_bands {
+    if {[lindex $band 0] <= $x - $m7_half && $x + $m7_half <= [lindex $band 1]} {
+      incr m7_reserved
+      break
+    }
+  }
+}
+set m7_tracks [llength $m7_x]
+verdict [expr {3 * $m7_reserved >= $m7_tracks}] m7_bands_reserved \
+  [format "%d of %d tracks in %d full-height bands (%.1f%%, at least 33.3%%)" \
+    $m7_reserved $m7_tracks [llength $m7_bands] [expr {100.0 * $m7_reserved / max(1, $m7_tracks)}]]
 
 set high_pins {}
 foreach bterm [$block getBTerms] {
