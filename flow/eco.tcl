@@ -41,12 +41,20 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Sign-off's extraction read one hold buffer's output 1 ps over the
-# slew limit that this stage's own met, so the repair keeps a margin.
-set hold_margin 5
+# Sign-off extracts the block with its own tool. Its RC networks on the
+# clock trees put the capture clock of the worst hold path 7.7 ps and its
+# launch 4.2 ps later than this stage's extraction, so sign-off read hold
+# 3.9 ps worse and setup 2.6 ps better. The targets keep sign-off more
+# than 2 ps clear of failing on both, with room for the spread between
+# paths. Repair aims 1 ps past each target, since it stops a little
+# short of its margin. Sign-off's extraction also read one hold buffer's
+# output 1 ps over the slew limit that this stage's own met, so repair
+# keeps a slew margin.
+set setup_target 2
+set hold_target  8
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_timing -setup -setup_margin [expr {$setup_target + 1}]
+repair_timing -hold -hold_margin [expr {$hold_target + 1}] -hold_missed_only
 
 # Unchanged cells are locked while the new and resized ones are
 # legalized, so that only their nets need new wires.
@@ -131,8 +139,10 @@ set slacks [mode_slacks]
 judge eco eco:drc [expr {$violations > 0}] "$violations router violations, see $out_dir/eco_drc.rpt"
 dict for {key figures} $slacks {
   lassign [split $key :] mode check
-  if {[llength $figures] == 2 && [lindex $figures 0] < 0} {
-    judge eco eco:$check:$mode 1 [format "%s slack of mode %s %.1f ps, TNS %.1f ps" $check $mode {*}$figures]
+  set target [expr {$check eq "setup" ? $setup_target : $hold_target}]
+  if {[llength $figures] == 2 && [lindex $figures 0] < $target} {
+    judge eco eco:$check:$mode 1 [format "%s slack of mode %s %.1f ps under the target of %d ps, TNS %.1f ps" \
+      $check $mode [lindex $figures 0] $target [lindex $figures 1]]
   }
 }
 report_stage_summary eco $slacks - $violations
