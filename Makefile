@@ -163,44 +163,63 @@ final: $(FINAL_GDS)
 # ----------------------------------------------------------------------
 
 HANDOFF         := $(FLOW_BUILD)/handoff
+HANDOFF_DB      := $(FLOW_BUILD)/final/final.odb
 HANDOFF_CORNERS := slow fast
-HANDOFF_SDC     := $(addprefix $(HANDOFF)/,func.sdc shift.sdc crossings.sdc)
+HANDOFF_MODES   := func shift
+HANDOFF_SDC     := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(mode)_$(corner).sdc) \
+                     $(HANDOFF)/$(mode)_internal.sdc)
 HANDOFF_VIEWS   := $(addprefix $(HANDOFF)/,$(DESIGN_TOP).gds $(DESIGN_TOP).lef $(DESIGN_TOP).v) \
-                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_TOP)_$(corner).lib) \
+                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_TOP)_$(corner).lib $(HANDOFF)/$(DESIGN_TOP)_$(corner).spef) \
                    $(HANDOFF_SDC)
-
-$(HANDOFF)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	@cp $< $@
 
 $(HANDOFF)/$(DESIGN_TOP).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	@cp $< $@
 
-$(HANDOFF)/$(DESIGN_TOP).lef: $(FLOW_BUILD)/final/final.odb
+# The final stage writes the abstract and the netlist beside its database.
+$(HANDOFF)/$(DESIGN_TOP).lef: $(HANDOFF_DB)
 	@mkdir -p $(@D)
 	@cp $(FLOW_BUILD)/final/$(DESIGN_TOP).lef $@
 
-$(HANDOFF)/$(DESIGN_TOP).v: $(FLOW_BUILD)/final/final.odb
+$(HANDOFF)/$(DESIGN_TOP).v: $(HANDOFF_DB)
 	@mkdir -p $(@D)
 	@cp $(FLOW_BUILD)/final/final.v $@
 
 # The timing views are made from constraints without the driving cell,
 # whose delay would be counted into every arc.
-$(HANDOFF)/views/func.sdc: constraints/func.sdc constraints/crossings.sdc
-	@mkdir -p $(@D)
-	@grep -v set_driving_cell constraints/func.sdc > $@
-	@cp constraints/crossings.sdc $(@D)/crossings.sdc
+HANDOFF_VIEW_SDC := $(addprefix $(HANDOFF)/views/constraints/,func.sdc shift.sdc crossings.sdc)
 
-# One session a corner, which also leaves the corner's SPEF
-$(HANDOFF)/$(DESIGN_TOP)_%.lib: $(FLOW_BUILD)/final/final.odb $(HANDOFF)/views/func.sdc $(FLOW_SCRIPTS)/handoff.tcl
+$(HANDOFF)/views/constraints/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	@grep -v set_driving_cell $< > $@
+
+# One session a corner: its timing view and SPEF, then both modes'
+# constraints as timed there, with the clock arrival that each port
+# budget counts from, and the port arcs of the routed design
+$(HANDOFF)/$(DESIGN_TOP)_%.lib $(HANDOFF)/$(DESIGN_TOP)_%.spef \
+$(HANDOFF)/views/written_func_%.sdc $(HANDOFF)/views/written_shift_%.sdc \
+$(HANDOFF)/views/arrivals_%.txt $(HANDOFF)/views/ports_%.txt: \
+    $(HANDOFF_DB) $(HANDOFF_VIEW_SDC) $(FLOW_SCRIPTS)/handoff.tcl $(FLOW_SCRIPTS)/port_arcs.tcl
 	@echo "handoff: $* view"
-	@cd $(@D) && \
-	  STAGE_INPUT=$(abspath $(FLOW_BUILD)/final/final.odb) HANDOFF_CORNER=$* HANDOFF_DIR=$(abspath $(@D)) \
-	  HANDOFF_SDC=$(abspath $(HANDOFF)/views/func.sdc) \
+	@mkdir -p $(HANDOFF)/views
+	@cd $(HANDOFF) && \
+	  STAGE_INPUT=$(abspath $(HANDOFF_DB)) HANDOFF_CORNER=$* HANDOFF_DIR=$(abspath $(HANDOFF)) \
+	  HANDOFF_SDC=$(abspath $(HANDOFF)/views/constraints/func.sdc) \
+	  HANDOFF_SHIFT_SDC=$(abspath $(HANDOFF)/views/constraints/shift.sdc) \
 	  /usr/bin/time -f "handoff $*: %e s, %M kB" $(LAYOUT_RUN) $(FLOW_DIR)/handoff.tcl > handoff_$*.log 2>&1 \
 	  || { tail -20 handoff_$*.log; exit 1; }
-	@tail -1 $(@D)/handoff_$*.log
+	@tail -1 $(HANDOFF)/handoff_$*.log
+
+# Each mode's constraints stand alone: the block's pins at each corner,
+# with port delays as plain numbers, and the bounds inside the block.
+define handoff_sdc
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)_$(corner).sdc) $(HANDOFF)/$(1)_internal.sdc &: \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/views/written_$(1)_$(corner).sdc $(HANDOFF)/views/arrivals_$(corner).txt) \
+    $(FLOW_SCRIPTS)/handoff_sdc.tcl
+	@tclsh $(FLOW_SCRIPTS)/handoff_sdc.tcl $(1) $(HANDOFF)/views $(HANDOFF) constraints/$(1).sdc $(HANDOFF_DB)
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(mode))))
 
 handoff: $(HANDOFF_VIEWS)
 

@@ -6,68 +6,395 @@
 Ottawa-STK integration notes
 =============================
 
-Ottawa-STK is delivered as one hard block with its GDS, LEF, Liberty views at
-the slow and fast corners, the routed netlist, SPEF and the constraints of
-both modes. The chip instantiates it once per stack trunk. These notes give
-what the level above must provide and what it must leave alone.
+Ottawa-STK is delivered as one hard block with its GDS, an abstract LEF,
+Liberty views at the slow (SS) and fast (FF) corners, the routed netlist with
+its scan chains, SPEF at both corners and stand-alone constraints of the
+functional and shift modes. The chip instantiates it once per stack trunk.
+These notes give what the level above must provide and what it must leave
+alone. The views described here were made from the final database of the
+R15 layout.
 
 1. Placement and edges
 ======================
 
-The block's long edges face north and south. The switch core abuts the north
-edge, which carries both cell buses and ``core_clk``. The PHY lanes and their
-clocks enter at the south edge, and the register port and scan at the west
-edge. The pins of each 128-bit slice of ``cell_out_data`` lie above that
-slice's channel, so the top level's bus to the switch core should keep the
-same order.
+The block measures 335.34 x 210.6 um. Its long edges face north and south. The
+switch core abuts the north edge, which carries both cell buses and
+``core_clk``. The PHY lanes and their clocks enter at the south edge, and the
+register port and scan at the west edge. The pins of each 128-bit slice of
+``cell_out_data`` lie above that slice's channel, so the top level's bus to
+the switch core should keep the same order.
 
-.. table:: Edges
+The pins are listed below by edge, with their layer and the span of their
+centres along the edge in the abstract of the R15 layout.
 
-   ====== ==================================================================
-   Edge   Pins
-   ====== ==================================================================
-   north  ``core_clk``, ``core_rst_n``, ``cell_in_*``, ``cell_out_*``
-   south  ``rx_clkN``, ``rx_rst_nN``, ``laneN_rx_*``, ``tx_clk``, ``tx_rst_n``,
-          ``laneN_tx_*``
-   west   ``reg_*``, ``scan_en``, ``scan_in``, ``scan_out``
-   ====== ==================================================================
+.. table:: Pins by edge
 
-2. Routing and supply
-=====================
+   ====== ====== ============================================= ==================
+   Edge   Layer  Pins                                          Span (um)
+   ====== ====== ============================================= ==================
+   north  M5     ``cell_in_data``, ``cell_in_valid``,          x 91.98 to 243.37
+                 ``cell_in_ready``
+   north  M5     ``cell_out_data``, ``cell_out_valid``,        x 18.06 to 318.06
+                 ``cell_out_ready``
+   north  M5     ``core_clk``, ``core_rst_n``                  x 167.68, 181.84
+   south  M5     ``lane0_rx_*``, ``rx_clk0``, ``rx_rst_n0``    x 94.76 to 128.75
+   south  M5     ``lane0_tx_*``, ``lane1_tx_*``                x 122.51 to 134.99
+   south  M5     ``lane1_rx_*``, ``rx_clk1``, ``rx_rst_n1``    x 154.19 to 165.52
+   south  M5     ``tx_clk``, ``tx_rst_n``                      x 165.80, 165.71
+   south  M5     ``lane2_tx_*``, ``lane2_rx_*``, ``rx_clk2``,  x 169.74 to 182.32
+                 ``rx_rst_n2``
+   south  M5     ``lane3_tx_*``                                x 206.60 to 212.75
+   south  M5     ``lane3_rx_*``, ``rx_clk3``, ``rx_rst_n3``    x 220.81 to 237.13
+   west   M4     ``reg_*``, ``scan_en``, ``scan_in``,          y 173.29 to 208.52
+                 ``scan_out``
+   ====== ====== ============================================= ==================
 
-Signal routing inside the block uses M1 to M7. A third of the M7 tracks over
-the block is free, and the top level may route the switch core's buses to the
-next SerDes there. M8 and M9 carry the supply, and the block's ``VDD`` and
-``VSS`` pins lie on them. The block's static drop is held within 3% of the
-supply on each rail. The drops of the levels add, so the top level's own
-budget must be the chip's limit less that share.
+Of the 1,814 signal pins, 45 inputs reach no cell of the R15 netlist:
+``cell_in_data[540:520]``, whose sequence field the stamper overwrites
+(Ottawa-STK interface specification, section 3), and ``reg_wdata[31:8]``,
+which no register uses. They carry no arc in the timing views and may be tied
+or left driven.
 
-3. Clocks and resets
-====================
-
-The six clocks are asynchronous to each other and need no balancing between
-them. The block's insertion delay is at most 380 ps on each clock, which the
-top level's tree should allow for at the block's clock pins. Every reset input
-is asserted and released asynchronously and must be held for at least 20 ns
-with its clock running. Both ends of a trunk must program the same
-``MARKER_INTERVAL``, and the delay of every lane between the two blocks must
-stay below one marker interval (387 ns at the reset value), which the restart
-handshake relies on.
-
-4. Timing at the boundary
+2. Supply and static drop
 =========================
 
-The cell bus ports are timed for 270 ps of the core cycle outside the block,
-the lane inputs for 540 ps after ``rx_clkN`` and the lane outputs for 540 ps
-before ``tx_clk``. The register port is asynchronous: its inputs must settle
-within 2 ns of one another, and its address, data and ``reg_write`` must be
-stable from 2 ns before ``reg_req`` rises until ``reg_req`` falls.
+The supply pins lie on the block's top grid. Each strap is 1.6 um wide and the
+straps of one rail repeat every 10.8 um, as the table gives for the R15
+abstract.
 
-5. Test
+.. table:: Supply pins
+
+   ====== ====== ============ ======= ==============================================
+   Pin    Layer  Direction    Straps  Position (um)
+   ====== ====== ============ ======= ==============================================
+   VDD    M9     vertical     31      x = 5.08 to 329.08, over y = 1.07 to 209.53
+   VSS    M9     vertical     31      x = 2.28 to 326.28, over y = 1.07 to 209.53
+   VDD    M8     horizontal   19      y = 5.08 to 199.48, over x = 1.08 to 334.26
+   VSS    M8     horizontal   20      y = 2.28 to 207.48, over x = 1.08 to 334.26
+   ====== ====== ============ ======= ==============================================
+
+The block's own static IR drop, measured by the sign-off run R16 on the R15
+layout, is 1.74% of the supply on ``VDD`` and 1.50% on ``VSS``. These are
+estimates, because the memories' currents come from their typical-only views
+(section 11). The drops of the levels add, so the chip's budget for its own
+grid and bumps is the chip's limit less these figures.
+
+3. Routing and reserved M7 tracks
+=================================
+
+Signal routing inside the block uses M1 to M7. A third of the M7 tracks over
+the block is reserved for the top level, which may route the switch core's
+buses to the next SerDes there. The positions follow the closure run.
+
+The abstract of the R15 layout still carries an obstruction over the whole
+block on every layer from M1 to M9, M7 included. The final stage of the
+closure run writes the abstract with the reserved tracks free of obstruction,
+and only such an abstract may be used to route over the block. M8 and M9
+carry the block's supply and are not open to the top level's signals.
+
+4. Clocks
+=========
+
+The six clocks are asynchronous to each other and need no balancing between
+them. For each clock, the chip balances its own registers that talk to the
+block against the block's insertion delay below. The figures are those of the
+clock report on the R15 layout with its extracted parasitics. They count from
+the ideal clock edge at the input of the BUFx4 driver that the constraints
+place at every input pin, and they carry no on-chip derate. Memory clock pins
+count as sinks, so the figures of ``core_clk`` and ``rx_clkN`` are estimates.
+
+.. table:: Clock trees, R15 layout (ps)
+
+   ============ ====== ========= ======== ======== ======== ====== ========
+   Clock        Corner Registers Memory   Earliest Latest   Skew   Estimate
+                                 pins
+   ============ ====== ========= ======== ======== ======== ====== ========
+   ``core_clk`` SS     30,160    29       295.6    347.1    51.5   yes
+   ``core_clk`` FF     30,160    29       177.5    205.3    27.8   yes
+   ``rx_clk0``  SS     97        1        69.8     81.0     11.3   yes
+   ``rx_clk0``  FF     97        1        41.0     47.4     6.4    yes
+   ``rx_clk1``  SS     97        1        64.3     76.9     12.6   yes
+   ``rx_clk1``  FF     97        1        36.9     45.2     8.3    yes
+   ``rx_clk2``  SS     97        1        71.6     82.1     10.5   yes
+   ``rx_clk2``  FF     97        1        41.9     47.5     5.6    yes
+   ``rx_clk3``  SS     97        1        71.3     82.3     10.9   yes
+   ``rx_clk3``  FF     97        1        41.7     47.3     5.7    yes
+   ``tx_clk``   SS     334       0        143.8    147.1    3.3    no
+   ``tx_clk``   FF     334       0        86.7     89.8     3.2    no
+   ============ ====== ========= ======== ======== ======== ====== ========
+
+The latest arrival is the insertion delay. The Ottawa-STK block specification,
+section 6, holds each tree to a skew of 60 ps and an insertion delay of
+380 ps, and every tree of R15 meets both at both corners.
+
+5. Resets
+=========
+
+Every reset input is asserted and released asynchronously, and its clock must
+run while it is asserted. The minimum lengths below are those of the
+Ottawa-STK interface specification, section 2. Inside the block each reset
+reaches the first stage of its own two-stage synchronizer within 2 ns.
+
+.. table:: Reset inputs
+
+   ================= ============== ================
+   Reset             Minimum length Clock
+   ================= ============== ================
+   ``core_rst_n``    20 ns          ``core_clk``
+   ``rx_rst_nN``     20 ns          ``rx_clkN``
+   ``tx_rst_n``      20 ns          ``tx_clk``
+   ================= ============== ================
+
+Both ends of a trunk must program the same ``MARKER_INTERVAL``, and the delay
+of every lane between the two blocks must stay below one marker interval
+(387 ns at the reset value), which the restart handshake relies on.
+
+6. Timing at the boundary
+=========================
+
+The port budgets of the block's constraints are listed below. Each budget
+counts from the mean clock arrival at the block's registers, so the chip
+meets it when its own registers are clocked at that arrival. A -max budget is
+the time outside the block, and every -min budget is 0.
+
+.. table:: Port budgets
+
+   =============================================== ====== ============ ============ ===========
+   Pins                                            Dir    Clock        Functional   Shift
+   =============================================== ====== ============ ============ ===========
+   ``cell_in_valid``, ``cell_in_data``,            in     ``core_clk`` 270 ps       3 ns
+   ``cell_out_ready``
+   ``cell_in_ready``, ``cell_out_valid``,          out    ``core_clk`` 270 ps       3 ns
+   ``cell_out_data``
+   ``laneN_rx_valid``, ``laneN_rx_data``           in     ``rx_clkN``  540 ps       3 ns
+   ``laneN_tx_valid``, ``laneN_tx_data``           out    ``tx_clk``   540 ps       3 ns
+   ``scan_in[k]``, ``scan_out[k]``                 both   chain clock  30% of the   3 ns
+                                                                       period
+   ``reg_req``, ``reg_write``, ``reg_addr``,       in     ``core_clk`` 2 ns inside  3 ns
+   ``reg_wdata``                                          in shift
+   ``reg_ack``, ``reg_rdata``                      out    ``core_clk`` 2 ns         3 ns
+                                                          in shift
+   ``core_rst_n``, ``rx_rst_nN``, ``tx_rst_n``     in     own clock    2 ns inside  3 ns
+                                                          in shift
+   =============================================== ====== ============ ============ ===========
+
+In the functional mode 30% of the period is 203.4 ps on ``core_clk`` and
+361.4 ps on the lane clocks. The register port and the resets have no port
+delay there. Their inputs are bounded inside the block as sections 5 and 7
+give, and they keep no hold relation. In the shift mode all six clocks run at
+100 MHz, and every pin is timed against its domain's clock, the register port
+on ``core_clk`` and each reset on its own clock.
+
+The hand-off constraints give these budgets as plain port delays, counted
+from the clock edge at the block's pin. Each is the budget plus the clock
+arrival at the register that the budget counts from, so the numbers hold at
+one corner, and each mode has a file for each corner. An input takes that
+register's late arrival for -max and its early arrival for -min, and an output
+takes the early arrival for -max and the late one for -min, with the sign
+reversed. The arrivals of the R15 layout, with the constraints' derates and
+without the BUFx4 driver, are these.
+
+.. table:: Clock arrival at the reference registers, R15 layout (ps)
+
+   ============ ========== ========== ========== ==========
+   Clock        SS early   SS late    FF early   FF late
+   ============ ========== ========== ========== ==========
+   ``core_clk`` 273.3      312.7      165.2      192.1
+   ``rx_clk0``  55.5       64.9       34.2       39.5
+   ``rx_clk1``  47.9       56.0       29.4       34.1
+   ``rx_clk2``  50.9       59.8       32.4       37.2
+   ``rx_clk3``  50.9       59.7       31.9       37.2
+   ``tx_clk``   122.8      140.7      76.2       87.0
+   ============ ========== ========== ========== ==========
+
+For example ``cell_in_data`` has an input delay of 582.7 ps (-max) and
+273.3 ps (-min) at SS, and ``cell_out_data`` an output delay of -3.3 ps (-max)
+and -312.7 ps (-min). The functional mode holds ``scan_en`` at 0 and the shift
+mode at 1. The constraints load every output with 3 fF and carry the clock
+uncertainties of 20 ps (setup, ``core_clk``), 30 ps (setup, lane clocks) and
+8 ps (hold).
+
+7. Register port
+================
+
+The register port is a four-phase handshake from a domain asynchronous to
+every clock of the block (Ottawa-STK interface specification, section 10.1).
+The manager holds ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable while
+``reg_req`` is high and for 2 ns before it rises. The block synchronizes
+``reg_req`` into ``core_clk`` and samples the request two core cycles after the
+synchronized request first rises. It loads ``reg_rdata`` four core cycles
+(2.7 ns) before it raises ``reg_ack``. The bounds below keep the block's share
+of these windows. None of them has a hold check.
+
+.. table:: Register port bounds
+
+   ================================= ======================================== =======
+   Path                              End                                      Bound
+   ================================= ======================================== =======
+   ``reg_req``                       first stage of its synchronizer          2 ns
+   ``reg_write``, ``reg_addr``,      registers that sample the access         2 ns
+   ``reg_wdata``
+   any start to ``reg_ack``,         output pin                               2 ns
+   ``reg_rdata``
+   ================================= ======================================== =======
+
+The bounds run from the launching pin without clock latency. The chip must
+therefore deliver the inputs within 2 ns of one another and keep the address,
+data and ``reg_write`` stable from 2 ns before ``reg_req`` rises until
+``reg_req`` falls. ``reg_rdata`` is then settled at the pins before the manager
+can see ``reg_ack``.
+
+8. Test
 =======
 
-The block has 21 scan chains, each with its own ``scan_in`` and ``scan_out``
-pin. Sixteen are clocked by ``core_clk``, one by each lane clock and one by
-``tx_clk``. The ASAP7 scan flop has only an inverted output, so a chain's data
-leave it inverted or not according to its length. Shift runs
-at 100 MHz on all six clocks with ``scan_en`` at 1.
+The block has 21 scan chains, and chain k runs from ``scan_in[k]`` to
+``scan_out[k]``. No chain crosses a clock. The chains of the R15 layout are
+listed below.
+
+.. table:: Scan chains, R15 layout
+
+   ========= ================== ========== ======== =====================================
+   Chains    Clock              Length     Flops    Pins
+   ========= ================== ========== ======== =====================================
+   0 to 15   ``core_clk``       1,883 or   30,133   ``scan_in[15:0]``, ``scan_out[15:0]``
+                                1,884
+   16 to 19  ``rx_clk0`` to     97 each    388      ``scan_in[19:16]``,
+             ``rx_clk3``                            ``scan_out[19:16]``
+   20        ``tx_clk``         334        334      ``scan_in[20]``, ``scan_out[20]``
+   ========= ================== ========== ======== =====================================
+
+Chains 3, 6, 9, 12 and 15 hold 1,884 flops and the other core chains 1,883,
+30,855 flops in all. The ASAP7 scan flop has only an inverted output, so a
+chain's data leave it inverted or not according to its length. Shift runs at
+100 MHz on all six clocks with ``scan_en`` at 1.
+
+9. Hand-off views
+=================
+
+Each view and what it was made from and checked against is given below. The
+check is the loading of section 10 unless another is named.
+
+.. table:: Hand-off views
+
+   ========================== ========================================= ==========================================
+   View                       Made from                                 Checked against
+   ========================== ========================================= ==========================================
+   ``ottawa_stk.gds``         final DEF streamed with the kit's cell    one top cell whose outline is the
+                              layouts; the memories are empty cells     abstract's; sign-off's drc and lvs in R16
+   ``ottawa_stk.lef``         abstract written by the final stage       technology LEF; its pins against both
+                                                                        Liberty views and the GDS outline
+   ``ottawa_stk_slow.lib``,   timing model of the final database, one   its pins against the LEF, an arc on every
+   ``ottawa_stk_fast.lib``    session per corner, functional            connected pin, port arcs against the
+                              constraints without the BUFx4 driver,     routed database (section 10)
+                              extracted wires
+   ``ottawa_stk.v``           netlist of the final stage, with the      linked on the kit's LEF and Liberty and
+                              scan chains and without fill, decap and   read with both SPEF files
+                              taps
+   ``ottawa_stk_slow.spef``,  extraction of the final database with     read on the netlist for each mode and
+   ``ottawa_stk_fast.spef``   the kit's rules, in each corner's session corner
+   ``func_slow.sdc``,         written by the timing sessions from the   read on the timing views and on the
+   ``func_fast.sdc``,         project's constraints, with the port      netlist; none sources a file or needs
+   ``shift_slow.sdc``,        budgets as plain numbers of their corner  the sign-off helper
+   ``shift_fast.sdc``
+   ``func_internal.sdc``,     the same writing, bounds and derates      read on the netlist after the corner's
+   ``shift_internal.sdc``     that name cells or pins inside the block  file
+   ========================== ========================================= ==========================================
+
+ASAP7 has one set of extraction rules, so the two SPEF files hold the same
+wires. Each timing view is written in a timing session of its own, because
+with both corners loaded the fast view takes the slow corner's clock-to-output
+and hides hold at the top. The views are of the functional mode only, and the
+shift mode is timed flat.
+
+The setup and hold arcs of the timing views carry the derates of the block's
+constraints, 5% early and late on cells and wires and 10% on the memories.
+Their clock-to-output arcs come out without it, and on the pins of
+section 10 the routed design's figure is the view's times 1.05 at SS and 0.95
+at FF. A chip that puts its own 5% cell derate on the block's instance
+therefore gets the block's own clock-to-output. The
+views leave out the path exceptions that name an end or a through point, such
+as the register port's output bound and the bounds inside the block, which the
+hand-off constraints carry instead.
+
+The hand-off constraints set no driving cell, and they leave out the
+constraints' own on-chip derates, which the setup and hold arcs of the timing
+views already hold and which the chip sets for itself. When
+the chip times the block flat from its netlist and SPEF, it reads the corner's
+file and then the mode's internal file, whose cell and pin names count from
+the block's top. Both internal files hold the 600 ps bounds of the Gray
+pointers and lane FIFO words, the 1200 ps bounds of the FIFO side resets and
+the memories' 10% derate. The functional one also holds the register port
+and reset bounds of sections 5 and 7.
+
+10. Loading check
+=================
+
+The views were read together once, in a fresh timing session, as the chip
+reads them (the repository's ``handoff-check`` target). The session read the technology LEF, the kit's cell and memory
+LEFs and the block's LEF, the GDS (for its top cell and outline), both Liberty
+views beside the kit's libraries, a chip netlist of one block instance, and
+each mode's file of each corner on the timing views. It then took the block's
+netlist in place of the chip's, read both SPEF files for each mode and corner,
+and each mode's files with the internal ones. Every step read without a
+warning or an error, apart from four notices that the check lists and passes:
+the block's netlist replacing the chip's, the two corners' libraries holding
+the same cells, each SPEF naming the block where the session still names the
+chip, and the kit's FF library lacking four XOR and XNOR arcs of its SS twin,
+which the flow's own stages report too. Both Liberty views hold the LEF's
+1,814 signal pins, and every pin that reaches a cell has its arc at both
+corners. The check failed, as it must, on a slow view with the pin
+``lane2_rx_valid`` taken out.
+
+The port arcs below compare the timing view with the routed database at the
+same corner, on the worst pin of each group. An input's figure is its setup
+or hold time at the block's pin, and an output's its delay from the clock edge
+at the pin, latest at SS and earliest at FF. No path of the table passes
+through a memory.
+
+.. table:: Port arcs, hand-off views of the R15 layout (ps)
+
+   ========================= ================== ======= ============= ===============
+   Check                     Pin                Corner  Timing view   Routed database
+   ========================= ================== ======= ============= ===============
+   setup                     cell_in_data[49]   SS      11.8          11.8
+   setup                     lane0_rx_data[48]  SS      40.8          40.8
+   clock to output           cell_out_data[273] SS      581.2         609.9
+   clock to output           lane0_tx_data[51]  SS      443.1         464.6
+   hold                      cell_in_data[517]  FF      151.5         151.5
+   hold                      lane0_rx_data[48]  FF      19.1          19.1
+   clock to output           cell_out_data[241] FF      255.0         242.3
+   clock to output           lane0_tx_data[44]  FF      171.2         162.7
+   ========================= ================== ======= ============= ===============
+
+Setup and hold agree to the tenth of a picosecond. The clock-to-output
+figures differ by the derate of section 9 (581.2 ps x 1.05 is 610.3 ps, and
+255.0 ps x 0.95 is 242.3 ps). The routed figures come from each corner's own
+session on the final database with its extracted wires and the functional
+constraints without the BUFx4 driver.
+
+The following were not loaded or not checked.
+
+- The GDS's layers and pins, which only sign-off's drc and lvs compare with
+  the layout.
+- A shift-mode timing view, which is not made.
+- The block inside a chip netlist with its SPEF read under the instance. The
+  session timed the block's netlist as the top.
+- The share of the netlist's nets that the SPEF annotates, which was not
+  counted.
+- The slack of the flat netlist, which the check reports without on-chip
+  derates and does not judge.
+- Differences between the timing view and the routed database, which the
+  check prints and does not bound.
+
+11. Estimates
+=============
+
+The kit's memories (``fakeram_256x128``, ``fakeram_256x64``,
+``fakeregfile_64x64`` and ``fakeram7_64x21``) have only a typical Liberty view
+and abstracts without layout, and the constraints derate them by 10% in place
+of 5%. The GDS holds them as empty cells named after their abstracts, the
+block's LEF and SPEF take their outlines and pins from those abstracts, and
+the internal constraints carry their derate. Every figure of a path through a
+memory, the clock figures of ``core_clk`` and ``rx_clkN`` in section 4 and the
+static drop in section 2 rest on them and are estimates. The timing views'
+arcs in section 10 run between pins and registers and do not.

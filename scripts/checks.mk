@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 .PHONY: checks checks-fails gray-report gray-report-fails gray-table clock-report clock-report-fails \
-        vt-share vt-share-fails utilization utilization-fails \
+        vt-share vt-share-fails utilization utilization-fails handoff-check handoff-check-fails \
         xcheck xcheck-netlist xcheck-fails scan-shift scan-shift-fails
 
 # ----------------------------------------------------------------------
@@ -119,6 +119,23 @@ utilization-fails:
 	$(call layout_check_fails,utilization,scripts/utilization.tcl,extra_macros.tcl,UTILIZATION FAIL)
 
 # ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# One fresh session reads the views as the chip does: the abstract, the
+# GDS, both timing views and both modes' constraints on the block as a
+# cell, then the block's netlist and parasitics with its inner bounds.
+HANDOFF_CHECK_DIR := $(CHECK_REPORTS)/handoff
+HANDOFF_CHECK_ENV  = HANDOFF_DIR=$(abspath $(HANDOFF)) FLOW_DIR=$(FLOW_DIR)
+
+handoff-check: handoff
+	$(call layout_check,handoff-check,scripts/handoff_check.tcl,$(HANDOFF_CHECK_ENV) HANDOFF_CHECK_DIR=$(abspath $(HANDOFF_CHECK_DIR)))
+
+# The case takes one pin out of the slow timing view.
+handoff-check-fails: handoff
+	$(call layout_check_fails,handoff-check,scripts/handoff_check.tcl,liberty_pin_removed.tcl,HANDOFF VIEWS FAIL,$(HANDOFF_CHECK_ENV) HANDOFF_CHECK_DIR=$(abspath $(HANDOFF_CHECK_DIR)_case))
+
+# ----------------------------------------------------------------------
 # Four-state check after reset
 # ----------------------------------------------------------------------
 
@@ -211,6 +228,7 @@ scan-shift-fails:
 # All checks
 # ----------------------------------------------------------------------
 
-checks: gray-report clock-report vt-share utilization xcheck xcheck-netlist scan-shift
+checks: gray-report clock-report vt-share utilization xcheck xcheck-netlist scan-shift handoff-check
 
-checks-fails: gray-report-fails clock-report-fails vt-share-fails utilization-fails xcheck-fails scan-shift-fails
+checks-fails: gray-report-fails clock-report-fails vt-share-fails utilization-fails xcheck-fails scan-shift-fails \
+              handoff-check-fails
