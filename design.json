@@ -124,7 +124,8 @@
       "+test=resets_all",
       "+test=reg_reset",
       "+test=restart",
-      "+test=link_down"
+      "+test=link_down",
+      "+test=lane_stall"
     ],
     "timescale": "1ns/1ps"
   },
