@@ -152,6 +152,14 @@ report_clock_table "cts before repair"
 # The hold margin covers what extracted wires take from the estimate.
 set hold_margin 10
 
+# Repair weighs the area of each step against the slack it gains. At
+# its default weight it stopped with the resequencer's entry compare
+# 74 ps short and 16,900 um2 of the rows free, judging further steps not
+# worth their area. Slack matters more here than the free area, so area
+# is weighted at the low end of what the repair suggests for such a
+# block.
+set_opt_config -area_per_period 10
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

@@ -297,11 +297,15 @@ foreach x $channel_center {
 
 # The cell_in pin field: every pin net turns in the top rows, and cells
 # there left the top gcell row a track short. A soft blockage keeps the
-# placer out of those rows.
-set pin_band 4.0
+# placer out of those rows. The nets of the pins at the field's ends turn
+# into the wings, and with cells packed up to the field's west end the
+# top row overflowed by a track on three gcell edges there, so the band
+# reaches past each end of the spine.
+set pin_band  4.0
+set pin_reach 12.0
 set blockage [odb::dbBlockage_create $block \
-  [expr {int(round($spine_lx * $dbu))}] [expr {int(round(($core_uy - $pin_band) * $dbu))}] \
-  [expr {int(round($spine_ux * $dbu))}] [expr {int(round($core_uy * $dbu))}]]
+  [expr {int(round(($spine_lx - $pin_reach) * $dbu))}] [expr {int(round(($core_uy - $pin_band) * $dbu))}] \
+  [expr {int(round(($spine_ux + $pin_reach) * $dbu))}] [expr {int(round($core_uy * $dbu))}]]
 $blockage setSoft
 
 # Every payload pin net climbs to M5 beside the macro edge that faces
