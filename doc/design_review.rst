@@ -10,10 +10,11 @@ The plan was reviewed by engineers who had no part in it, working concrete
 cases through it. The plan was then fixed. A second reading of the plan
 produced the cases S1 to S6, writing the specification produced S7 to S10,
 and the protocol model's counterexamples are C1 to C8. C9 is a weakness that
-the reasoning about C8 found. The table below gives each failing case, its
-severity, the fix or the reason for none, and the test or run that covers it. Sections are those of the
-Ottawa-STK interface specification unless another document is named. Run
-names are those of the testbench.
+the reasoning about C8 found and the model then showed, and C10 is one that
+the reasoning about C9 found. The table below gives each failing case, its
+severity, the fix or the reason for none, and the test or run that covers it.
+Sections are those of the Ottawa-STK interface specification unless another
+document is named. Run names are those of the testbench.
 
 .. table:: Review findings
 
@@ -78,8 +79,17 @@ names are those of the testbench.
         sender did not pair with                               old view within two marker slots, before the end       ``reset0_death`` and their
                                                                qualifies a view in four (7.1, 9). The model now       variants
                                                                keeps that order
-   C9   A view kept past two marker slots, as when   serious   none yet: a locked lane that sees no good marker for   open, listed in the README; the
-        one lane direction stops while the peer                two marker intervals of time could hunt again (7.1)    trace of the ``_c8`` variants
-        stays locked, leaves the ends on different
-        epochs after a core reset and a link failure
+   C9   A view kept past two marker slots, as when   serious   a locked link also hunts once no good marker has       message model configurations
+        one lane direction stops while the peer                passed a slot for 20 x ``MARKER_INTERVAL`` cycles,     ``reset1_stall``,
+        stays locked, leaves the ends on different             868 ns at the reset value (7.1). Its view is cleared,  ``reset0_stall`` and their
+        epochs after a core reset and a link failure           the peer takes the link out of service on aligned 0,   variants; run ``lane_stall``,
+                                                               and while the words stay stopped a view from before a  which fails until the RTL
+                                                               peer's reset is cleared within 1255 ns of it (9)       takes the rule
+   C10  A stop shorter than the lock-loss limit      minor     none yet: a locked link could also hunt once either    open, by reasoning; not in the
+        around a core reset of the peer, whose                 lane delivers no word for a few cycles, so that words  message model (Ottawa-STK
+        words resume with the markers on their                 never resume into an old view (7.1)                    protocol model, section 1.5)
+        slots by chance (one resume in 321), keeps
+        the old view up to 2028 ns after the reset,
+        and a link failure within that time repeats
+        C9
    ==== ============================================ ========= ====================================================== ===============================

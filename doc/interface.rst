@@ -286,10 +286,17 @@ A link aligns its lanes in this sequence:
 4. A locked link hunts again after two consecutive marker slots with no good
    marker on either lane, or after eight consecutive frames that fail their
    CRC or kind.
+5. A locked link also hunts again when neither lane has shown a good marker at
+   a marker slot for 20 x ``MARKER_INTERVAL`` core cycles, counted from the
+   lock or from the last slot with a good marker. At the reset value this is
+   1280 cycles (868 ns), a little over two marker intervals of 387 ns, so
+   item 4 acts first while words arrive, and this rule acts when the words of
+   either lane stop and no marker slot passes. For every allowed interval the
+   limit lies between two and three marker intervals.
 
-A change of ``MARKER_INTERVAL`` takes effect at the next frame boundary. A lane
-that stops while its link is locked leaves the link locked until words
-resume, and the rules above then act.
+A change of ``MARKER_INTERVAL`` takes effect at the next frame boundary. It can
+make a locked link hunt once by item 5, because the markers sent at the old
+spacing may lie further apart than the new limit.
 
 ``MARKER_INTERVAL`` must be equal at both ends of a link. A single bit error in
 a marker or frame never takes the link out of alignment.
@@ -462,6 +469,26 @@ other is down. A link that aligns later carries cells only once its view shows
 the current epoch with accept. Cell frames are sent only while open, and cell
 frames received while the end does not accept are discarded. An end accepts
 before it opens, so the first cells of the peer are kept.
+
+A link whose words stop in one direction hunts at the receiving end by item 5
+of section 7.1. That end's link is then not aligned and its view is cleared
+(section 7.2), so the link counts for none of its restart steps and not for
+opening. The peer sees aligned 0 in that end's markers on the link within two
+marker slots. From then on the link does not count for the peer's opening and
+is out of service there, while the peer's steps 2 to 4 still read the markers
+on it, which stay current because that direction still runs. The link carries
+cells again only after it aligns and its view shows the current epoch with
+accept.
+
+The hunt also bounds how long an end keeps a view from before a core reset of
+the peer when the peer's words toward it stop. The last good marker slot then
+lies at most one lane delay after the reset, so the end hunts within
+868 + 387 = 1255 ns of the reset, unless words resume first and it takes the
+peer's new markers. The first step that the peer takes after the reset shows
+in a view on another link no earlier than four marker intervals (1547 ns)
+after the reset. Without the hunt the old view would last as long as the
+stop, and a failure of the other link could then leave the two ends on
+different epochs with the trunk closed until another reset.
 
 10. Registers
 =============

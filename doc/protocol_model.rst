@@ -12,7 +12,7 @@ specification before the resequencer and flow-control RTL is written.
 (sections 6 to 9 of the specification), and ``model/stk_reseq.m`` covers the
 receive pipeline from the window check to the reorder buffer read, one rule
 per core cycle. Both are checked with rumur, whose C output is compiled with
-``cc -O2 -mcx16`` and run on two threads. The message model is run in five
+``cc -O2 -mcx16`` and run on two threads. The message model is run in seven
 configurations. ``make model`` builds and runs all of them outside CI and
 fails on any error or on a run longer than five minutes.
 
@@ -33,11 +33,18 @@ The first marker after a core reset can be lost as it is sent. Depending on
 the configuration, one end takes one core reset once both ends have left
 restarting, one link fails for good at any point, or both happen in one run. The reset clears the
 end's flops and leaves its sequence memory to the 64 clearing writes, and the
-words that the end has already put on the links survive it.
+words that the end has already put on the links survive it. In the ``_stall``
+configurations one direction of a link can also stop, so that it delivers no
+word while the other direction keeps running. The words on a stopped
+direction and those sent into it are lost, and it can resume at any time.
 
 The loss timer is a nondeterministic timeout. It can expire at any time after
 a gap is shown, except while the head cell is still on a link, because
-``LOSS_TIMEOUT`` is far longer than the time a word spends on a link.
+``LOSS_TIMEOUT`` is far longer than the time a word spends on a link. The loss
+of lock of a stopped direction (``LOCK_LOSS``) is timed in the same way. Its
+receiver can hunt at any time while the direction stays stopped, which clears
+its view, and one that still holds a view from before the peer's core reset
+hunts before the peer takes any marker (section 1.5).
 
 1.2 Sizes
 ---------
@@ -48,21 +55,22 @@ are listed below for each configuration, with the values of the design.
 
 .. table:: Message model sizes
 
-   ======================= ========== ============ ============ ================ ================ ==========
-   Quantity                ``run``    ``reset1``   ``reset0``   ``reset1_death`` ``reset0_death`` Design
-   ======================= ========== ============ ============ ================ ================ ==========
-   window, cells           2          2            2            2                2                16
-   freed count modulus     4          4            4            4                4                32
-   sequence modulus        8          8            8            8                8                2^21
-   sent/consumed modulus   2          2            2            2                2                256
-   link credit, frames     1          1            1            1                1                24
-   words in flight a link  1          1            1            1                1                about 40
-   cells stamped per run   2          1            1            1                1                unbounded
-   core resets per run     0          1, end 1     1, end 0     1, end 1         1, end 0         any
-   link failures per run   1          0            0            1                1                any
-   epoch range             0 to 3     0 to 3       0 to 3       0 to 3           0 to 3           0 to 255
-   streams                 1          1            1            1                1                64
-   ======================= ========== ============ ============ ================ ================ ==========
+   ======================= ========== ============ ============ ================ ================ ================ ================ ==========
+   Quantity                ``run``    ``reset1``   ``reset0``   ``reset1_death`` ``reset0_death`` ``reset1_stall`` ``reset0_stall`` Design
+   ======================= ========== ============ ============ ================ ================ ================ ================ ==========
+   window, cells           2          2            2            2                2                2                2                16
+   freed count modulus     4          4            4            4                4                4                4                32
+   sequence modulus        8          8            8            8                8                8                8                2^21
+   sent/consumed modulus   2          2            2            2                2                2                2                256
+   link credit, frames     1          1            1            1                1                1                1                24
+   words in flight a link  1          1            1            1                1                1                1                about 40
+   cells stamped per run   2          1            1            1                1                1                1                unbounded
+   core resets per run     0          1, end 1     1, end 0     1, end 1         1, end 0         1, end 1         1, end 0         any
+   link failures per run   1          0            0            1                1                1                1                any
+   stopped directions      0          0            0            0                0                1 at a time      1 at a time      any
+   epoch range             0 to 3     0 to 3       0 to 3       0 to 3           0 to 3           0 to 3           0 to 3           0 to 255
+   streams                 1          1            1            1                1                1                1                64
+   ======================= ========== ============ ============ ================ ================ ================ ================ ==========
 
 1.3 Configurations
 ------------------
@@ -90,6 +98,13 @@ editing its size constants. What each one covers is given below.
                       runs on the remaining link while the peer still holds views
                       from before the reset
    ``reset0_death``   the same for a core reset of the sending end
+   ``reset1_stall``   the ``reset1_death`` run in which end 1's words on a link can
+                      stop after the reset, while end 0 still holds its view from
+                      before it, and resume at any time, any number of times, so
+                      that end 0 hunts on that link at any point of the stop and
+                      the trunk goes on with the link running toward end 1 only
+   ``reset0_stall``   the same for a core reset of the sending end, whose words to
+                      end 1 stop
    ================== ==============================================================
 
 The following cases are left out because larger runs do not end within the
@@ -106,6 +121,12 @@ time limit.
 * Three cells. C2 needs a third cell to overrun the window, and in a trial
   run the ``run`` configuration with three cells reaches 4.9 million states
   before the liveness pass. The ``FIX_TOKEN_ORDER`` variant passes at two cells.
+* A stopped direction at any other time. The delays that the model allows on
+  a link already give every view that such a stop can hold, but the hunt that
+  it causes, and the aligned 0 that the peer then sees, are checked only
+  after a core reset. In a trial run in which either direction of either link
+  could stop once at any point, ``reset1_stall`` reached 5.5 million states
+  and its liveness pass had not ended at the time limit.
 
 1.4 Properties
 --------------
@@ -134,8 +155,9 @@ time limit.
 
 Sessions are told apart by ghost ages, which are never read by the ends.
 Liveness in rumur means that a state satisfying the property is reachable
-from every reachable state. Because a path without loss, reset or link failure
-always exists from any state, this is the check for deadlock under fair loss.
+from every reachable state. Because a path without loss, reset or link
+failure, on which a stopped direction resumes, always exists from any state,
+this is the check for deadlock under fair loss.
 It does not find a livelock in which the ends could converge but an
 adversarial order of events keeps them apart. Once a run has finished, nothing
 is left to send, so rumur checks only for states with no rule enabled, and an
@@ -151,8 +173,9 @@ The model leaves out the following, each to keep a run under five minutes.
   marker that is lost is a pair that never qualified. The R2 case (one
   corrupted marker) is therefore not exercised here and is left to the
   testbench.
-* Alignment is gained on the first qualified marker and lost only by a link
-  failure. The hunt after eight bad frames is not modelled.
+* Alignment is gained on the first qualified marker and lost by a link
+  failure or by the loss of lock of a stopped direction. The hunt after eight
+  bad frames is not modelled.
 * Cells flow in one direction. The other direction is the same rules with the
   roles exchanged.
 * The sprayer's round-robin pointer is a free choice among the links in
@@ -172,6 +195,35 @@ The model leaves out the following, each to keep a run under five minutes.
   of the cleared view. Without the rule one link's old view can outlast
   several handshake steps on the other link, which gives C8. The rule also
   cuts the ``reset1`` and ``reset0`` runs to about a third of their states.
+* A stopped direction keeps the peer's old view for as long as it stays
+  stopped, so without ``LOCK_LOSS`` the end does not wait for that link, and
+  with it the end waits for the hunt. In the design the hunt comes at most
+  868 ns after the last good marker slot, and that slot is from before the
+  reset or is the end's first marker after it, which arrives within the lane
+  delay. While the words stay stopped, the old view is therefore gone within
+  1255 ns of the reset. The end takes
+  its first view at its fourth slot, no earlier than three intervals
+  (1160 ns) after the reset, which is before the hunt for a lane delay above
+  292 ns. The first step that it takes on that view shows in a view of the
+  peer no earlier than four intervals (1547 ns) after the reset, so the
+  model's stricter order changes nothing that the peer can see before its
+  hunt.
+* If words resume before the hunt, the end's new markers replace the peer's
+  old view at the next slots, or the peer's link hunts at the second of them.
+  One case is not closed by the hunt and is not modelled (C10 of the design
+  review record). When the markers after the resume fall on their slots by
+  chance, as one resume in 321 does at the reset value, each good slot starts
+  the timer again, and the view takes a new value only once two consecutive
+  slots agree. During the end's restart its markers change at consecutive
+  slots (aligned 1, then its first step), so the old view can stay until
+  three slots after the resume, up to 868 ns plus three intervals (2028 ns)
+  after the reset. That overlaps the first step that the peer sees on the
+  other link by up to 481 ns, and C9 then also needs the other link to fail
+  within that overlap.
+* A direction stops only while its receiver is locked on a view from before
+  the peer's core reset, and one at a time. Its lost words stand for the lost
+  cell frames that the model already has and for idle frames and markers that
+  are not sent (section 1.6).
 * Position records carry the sequence number modulo 8, which stands for the
   21 bits of the design. No number of overtaking cells makes them wrap at
   these sizes.
@@ -282,43 +334,47 @@ round trip the pipeline allows.
 3.1 Runs
 --------
 
-The figures below are from one ``make model`` run on two threads, on a
-machine shared with other jobs, so the seconds vary from run to run. A variant
-that must fail is made by switching off one rule of its model, and the run
-fails unless it stops on the named assertion, so each check is seen to fail.
-About two thirds of each passing run of the message model, and half of the
-resequencer run, is the liveness pass, which rumur makes on one thread.
+The figures below are from one ``make model`` run of this tree on two
+threads, on a machine shared with other jobs, so the seconds vary from run to
+run. A variant that must fail is made by switching off one rule of its model,
+and the run fails unless it stops on the named assertion, so each check is
+seen to fail. About two thirds of each passing run of the message model, and
+half of the resequencer run, is the liveness pass, which rumur makes on one
+thread.
 
 .. table:: Run figures
 
    ========================== ================== ============ ======= =====================================
    Run                        Configuration      States       Seconds Result
    ========================== ================== ============ ======= =====================================
-   ``link_run``               ``run``            1,441,593    173     no error
-   ``link_c1``                ``run``            --           2       C1, cell of the running session
+   ``link_run``               ``run``            1,441,593    217     no error
+   ``link_c1``                ``run``            --           3       C1, cell of the running session
                                                                       discarded
-   ``link_c3``                ``run``            --           26      C3, skip of a cell not yet handed
+   ``link_c3``                ``run``            --           28      C3, skip of a cell not yet handed
                                                                       to a link
-   ``link_c7``                ``run``            --           40      C7, cell of another session taken
-   ``link_reset1``            ``reset1``         571,247      53      no error
-   ``link_reset1_c6``         ``reset1``         --           51      C6, cell of another session taken
-   ``link_reset0``            ``reset0``         670,581      69      no error
-   ``link_reset0_c6``         ``reset0``         --           102     C6, cell of another session taken
-   ``link_reset1_death``      ``reset1_death``   587,401      63      no error
-   ``link_reset1_death_c8``   ``reset1_death``   --           41      C8, cell of another session taken
-   ``link_reset0_death``      ``reset0_death``   689,445      76      no error
-   ``link_reset0_death_c8``   ``reset0_death``   --           45      C8, cell of another session taken
-   ``reseq``                  --                 1,230,976    184     no error
-   ``reseq_no_recheck``       --                 --           9       C4, released cell is another cell
+   ``link_c7``                ``run``            --           51      C7, cell of another session taken
+   ``link_reset1``            ``reset1``         571,247      61      no error
+   ``link_reset1_c6``         ``reset1``         --           104     C6, cell of another session taken
+   ``link_reset0``            ``reset0``         670,581      100     no error
+   ``link_reset0_c6``         ``reset0``         --           157     C6, cell of another session taken
+   ``link_reset1_death``      ``reset1_death``   587,401      75      no error
+   ``link_reset1_death_c8``   ``reset1_death``   --           57      C8, cell of another session taken
+   ``link_reset0_death``      ``reset0_death``   689,445      96      no error
+   ``link_reset0_death_c8``   ``reset0_death``   --           81      C8, cell of another session taken
+   ``link_reset1_stall``      ``reset1_stall``   1,068,933    135     no error
+   ``link_reset1_stall_c9``   ``reset1_stall``   --           42      C9, cell of another session taken
+   ``link_reset0_stall``      ``reset0_stall``   1,192,021    159     no error
+   ``link_reset0_stall_c9``   ``reset0_stall``   --           54      C9, cell of another session taken
+   ``reseq``                  --                 1,230,976    208     no error
+   ``reseq_no_recheck``       --                 --           21      C4, released cell is another cell
    ========================== ================== ============ ======= =====================================
 
 3.2 Counterexamples
 -------------------
 
 Each counterexample found is listed with the rule that removes it. The rules
-are switches in the models (``FIX_...``, ``RESET_MARKERS``, ``RECHECK``,
-``BANK_AWARE``), and the
-passing runs have them all set.
+are switches in the models (``FIX_...``, ``RESET_MARKERS``, ``LOCK_LOSS``,
+``RECHECK``, ``BANK_AWARE``), and the passing runs have them all set.
 
 .. table:: Counterexamples
 
@@ -399,6 +455,31 @@ passing runs have them all set.
         liveness property, and the reset of end
         1 ends in a skip of a cell still waiting
         for a link.
+   C9   (reset with a stopped direction,         ``LOCK_LOSS``: a locked link also hunts
+        ``LOCK_LOSS`` off) Both ends run at      after 20 x ``MARKER_INTERVAL`` cycles
+        epoch 1, and end 0 still shows end 1     without a good marker slot (section 7.1
+        restarting on link 1 when end 1 takes a  of the specification). End 0 clears the
+        core reset. End 1's words on link 1 stop old link 1 view within 1255 ns of the
+        before end 0 takes its new marker there, reset while the words stay stopped,
+        so end 0 keeps that view. End 1 takes    before end 1's new epoch can reach it,
+        epoch 2 from link 0 and end 0 follows by and the model's order of
+        step 4. Link 0 fails. End 0 restarts     ``RESET_MARKERS`` then holds for that
+                                                 link too. A trial run of
+        (step 4) on the old link 1 view, takes   ``reset1_stall`` with the hunt but
+        epoch 1 and leaves restarting on it.     without that order, so that the hunt can
+                                                 come at any time, fails on the same
+                                                 assertion, so the hunt closes C9 only
+                                                 because it is bounded.
+        End 1, still restarting, sees end 0
+        restarting at epoch 1 on link 1 and
+        joins it. The words resume, end 0 opens
+        and its first cell is taken by a session
+        that end 0 did not pair with. A reset of
+        end 0 gives the same trace with the ends
+        exchanged, in which end 1 goes back to
+        epoch 1 on its old view while end 0 runs
+        at epoch 2, and end 1 takes a cell that
+        end 0 sends at epoch 2.
    ==== ======================================== ========================================
 
 4. Decisions
@@ -420,6 +501,10 @@ stated.
 * A cell stamped in the old epoch and still waiting in the sprayer is
   discarded when the epoch changes.
 * Epoch 255 is followed by epoch 1. The model wraps from epoch 3 to epoch 1.
+* A link on which the peer hunts, so that its view shows aligned 0, counts
+  for neither opening nor service, but still counts for steps 2 to 4, since
+  only the end's own alignment decides which links count. The peer's
+  markers on it stay current, and the ``_stall`` configurations pass so.
 * Token and position records are used only from frames whose control bit 32
   is set, which the sender sets while it accepts. Without it, idle frames sent
   just after a core reset carry freed counts of 0 and are used under the

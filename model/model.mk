@@ -42,6 +42,8 @@ LINK_RESET1       := s/^(  CELLS +: )[0-9]+;/\11;/;s/^(  RESETS +: )[0-9]+;/\11;
 LINK_RESET0       := $(LINK_RESET1);s/^(  RESET_SIDE +: )[0-9]+;/\10;/
 LINK_RESET1_DEATH := s/^(  CELLS +: )[0-9]+;/\11;/;s/^(  RESETS +: )[0-9]+;/\11;/;s/^(  DEATHS +: )[0-9]+;/\11;/
 LINK_RESET0_DEATH := $(LINK_RESET1_DEATH);s/^(  RESET_SIDE +: )[0-9]+;/\10;/
+LINK_RESET1_STALL := $(LINK_RESET1_DEATH);s/^(  STALLS +: )[0-9]+;/\11;/
+LINK_RESET0_STALL := $(LINK_RESET1_STALL);s/^(  RESET_SIDE +: )[0-9]+;/\10;/
 
 # A finished run has no step left, so the message model checks only for
 # states with no rule enabled and leaves progress to its liveness property.
@@ -52,6 +54,7 @@ MODEL_POSITION   := s/^(  FIX_FULL_POSITION +: )true;/\1false;/
 MODEL_LANE       := s/^(  FIX_LANE_DELAY +: )true;/\1false;/
 MODEL_STEP2      := s/^(  FIX_STEP2_FIRST +: )true;/\1false;/
 MODEL_MARKERS    := s/^(  RESET_MARKERS +: )true;/\1false;/
+MODEL_LOCK_LOSS  := s/^(  LOCK_LOSS +: )true;/\1false;/
 MODEL_NO_RECHECK := s/^(  RECHECK +: )true;/\1false;/;s/^(  REPEATS +: )true;/\1false;/
 
 .PHONY: model
@@ -70,5 +73,9 @@ model:
 	$(call model_check,link_reset1_death_c8,stk_link.m,$(LINK_RESET1_DEATH);$(MODEL_MARKERS),cell of another session taken,$(LINK_FLAGS))
 	$(call model_check,link_reset0_death,stk_link.m,$(LINK_RESET0_DEATH),pass,$(LINK_FLAGS))
 	$(call model_check,link_reset0_death_c8,stk_link.m,$(LINK_RESET0_DEATH);$(MODEL_MARKERS),cell of another session taken,$(LINK_FLAGS))
+	$(call model_check,link_reset1_stall,stk_link.m,$(LINK_RESET1_STALL),pass,$(LINK_FLAGS))
+	$(call model_check,link_reset1_stall_c9,stk_link.m,$(LINK_RESET1_STALL);$(MODEL_LOCK_LOSS),cell of another session taken,$(LINK_FLAGS))
+	$(call model_check,link_reset0_stall,stk_link.m,$(LINK_RESET0_STALL),pass,$(LINK_FLAGS))
+	$(call model_check,link_reset0_stall_c9,stk_link.m,$(LINK_RESET0_STALL);$(MODEL_LOCK_LOSS),cell of another session taken,$(LINK_FLAGS))
 	$(call model_check,reseq,stk_reseq.m,,pass)
 	$(call model_check,reseq_no_recheck,stk_reseq.m,$(MODEL_NO_RECHECK),released cell is another cell)

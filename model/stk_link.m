@@ -22,6 +22,7 @@ const
   RESETS     : 0;      -- core resets per run
   RESET_SIDE : 1;      -- end that takes the reset
   DEATHS     : 1;      -- links that fail for good
+  STALLS     : 0;      -- link directions stopped at one time
   NONE       : 2;      -- ghost age of no session
 
 -- ======================================================================
@@ -53,6 +54,10 @@ const
   -- after a core reset the peer takes the end's new markers on every
   -- working link before the end qualifies a view of its own
   RESET_MARKERS     : true;
+
+  -- a locked link hunts again after 20 x MARKER_INTERVAL cycles without
+  -- a good marker at a slot
+  LOCK_LOSS         : true;
 
 -- ======================================================================
 -- Types
@@ -153,6 +158,7 @@ var
   rcv      : Receiver;
   chan     : array [Link] of array [Side] of Channel;
   dead     : array [Link] of boolean;
+  stalled  : array [Link] of array [Side] of boolean;
   cells    : 0..CELLS;
   resets   : 0..RESETS;
   deaths   : 0..DEATHS;
@@ -372,6 +378,9 @@ end;
 
 procedure push(l: Link; e: Side; w: Word);
 begin
+  if stalled[l][e] then
+    return;
+  end;
   if w.kind = MARKER then
     for k: Link do
       if k != l then
@@ -617,10 +626,15 @@ end;
 -- peer replaces or clears its old view of the end within two marker slots,
 -- before the end can lock and qualify a view of its own in four. The end
 -- therefore takes no marker while the peer still shows its session from
--- before the reset.
+-- before the reset. A stopped direction keeps that view for as long as it
+-- stays stopped. With LOCK_LOSS its receiver hunts at most 868 ns after
+-- its last good marker slot, before any step of the end after the reset
+-- can reach the peer, so the end waits for that hunt.
 function reset_views_due(e: Side): boolean;
 begin
-  return exists k: Link do node[1-e].port[k].stale endexists;
+  return exists k: Link do
+           node[1-e].port[k].stale & (LOCK_LOSS | !stalled[k][e])
+         endexists;
 end;
 
 ruleset l: Link; e: Side; twice: boolean do
@@ -664,7 +678,7 @@ end;
 
 ruleset l: Link; e: Side do
   rule "send marker"
-    !dead[l] & room(l, e)
+    !dead[l] & !stalled[l][e] & room(l, e)
     & (node[e].port[l].marker_due | !marker_noop(e, l))
   ==>
   var w: Word;
@@ -688,7 +702,7 @@ ruleset l: Link; e: Side do
   end;
 
   rule "send idle"
-    !dead[l] & room(l, e) & !node[e].port[l].marker_due
+    !dead[l] & !stalled[l][e] & room(l, e) & !node[e].port[l].marker_due
     & !idle_noop(e, l, idle_word(e, l))
   ==>
   begin
@@ -923,7 +937,55 @@ ruleset l: Link do
       empty(l, e);
       reset_port(node[e].port[l]);
       node[e].port[l].marker_due := false;
+      stalled[l][e] := false;
     end;
+  end;
+end;
+
+function stalls(): 0..4;
+var n: 0..4;
+begin
+  n := 0;
+  for k: Link do
+    for s: Side do
+      if stalled[k][s] then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+-- A stopped direction loses the words on it and those sent into it, and
+-- its receiver sees no marker slot pass, so it keeps its lock and view
+-- until words resume or LOCK_LOSS makes it hunt. A direction stops only
+-- while its receiver is locked on a view from before the sender's core
+-- reset. At any other time the delays that the model allows on a link
+-- already give every view that a stop could hold.
+ruleset l: Link; e: Side do
+  rule "link direction stops"
+    stalls() < STALLS & !dead[l] & !stalled[l][e]
+    & node[1-e].port[l].rx_aligned & node[1-e].port[l].stale
+  ==>
+  begin
+    stalled[l][e] := true;
+    empty(l, e);
+  end;
+
+  rule "link direction resumes"
+    stalled[l][e]
+  ==>
+  begin
+    stalled[l][e] := false;
+  end;
+
+  rule "lock lost"
+    LOCK_LOSS & stalled[l][1-e] & node[e].port[l].rx_aligned
+  ==>
+  begin
+    node[e].port[l].rx_aligned := false;
+    clear_view(node[e].port[l].view);
+    node[e].port[l].stale := false;
   end;
 end;
 
@@ -946,6 +1008,7 @@ begin
     dead[l] := false;
     for e: Side do
       chan[l][e].count := 0;
+      stalled[l][e] := false;
     end;
   end;
   cells := 0;
