@@ -82,9 +82,9 @@ document is named. Run names are those of the testbench.
    C9   A view kept past two marker slots, as when   serious   a locked link also hunts once no good marker has       message model configurations
         one lane direction stops while the peer                passed a slot for 20 x ``MARKER_INTERVAL`` cycles,     ``reset1_stall``,
         stays locked, leaves the ends on different             868 ns at the reset value (7.1). Its view is cleared,  ``reset0_stall`` and their
-        epochs after a core reset and a link failure           the peer takes the link out of service on aligned 0,   variants; run ``lane_stall``,
-                                                               and while the words stay stopped a view from before a  which fails until the RTL
-                                                               peer's reset is cleared within 1255 ns of it (9)       takes the rule
+        epochs after a core reset and a link failure           the peer takes the link out of service on aligned 0,   variants; run ``lane_stall``
+                                                               and while the words stay stopped a view from before a
+                                                               peer's reset is cleared within 1255 ns of it (9)
    C10  A stop shorter than the lock-loss limit      minor     none yet: a locked link could also hunt once either    open, by reasoning; not in the
         around a core reset of the peer, whose                 lane delivers no word for a few cycles, so that words  message model (Ottawa-STK
         words resume with the markers on their                 never resume into an old view (7.1)                    protocol model, section 1.5)
@@ -93,3 +93,47 @@ document is named. Run names are those of the testbench.
         and a link failure within that time repeats
         C9
    ==== ============================================ ========= ====================================================== ===============================
+
+The lock-loss rule of C9 was then reviewed by an engineer who had no part in
+it, working 17 cases through the specification's sections 2, 6, 7 and 9 and
+the message model, without the RTL or the testbench. The rule closes C9 as
+written for every allowed interval, and bit errors, lane skew, clock tolerance
+and short stops do not make a link hunt in normal operation. The findings
+below remain. L1 repeats C10 with a second resume, and the others predate the
+rule, which inherits them. None has a fix in the design yet.
+
+.. table:: Findings of the lock-loss review
+
+   ==== ============================================ ========= ======================================================
+   Id   Failing case                                 Severity  Fix or reason for none
+   ==== ============================================ ========= ======================================================
+   L1   A stopped direction that resumes with a good moderate  none yet: a slot whose markers on both lanes show
+        marker on its slot by chance and stops again           restarting with epoch 0, unlike the view, could clear
+        restarts the timer but keeps the old view,             the view at once; it needs a model run first. Section
+        so the hunt can come about 2120 ns after the           9 states the 1255 ns bound for stopped words only
+        peer's reset, past the 1547 ns of section 9
+   L2   Section 7.2 does not say that the first view moderate  none yet: state that the first view is taken at the
+        is taken at the fourth marker, not at the              slot after the one at which the link aligns, and add
+        slot where the link aligns. Taken at the               a directed run
+        third, a lane delay difference over 310 ns
+        reopens C9
+   L3   At small values of ``MARKER_INTERVAL`` the   moderate  none yet: give the lane delay bound in ns and derive
+        handshake needs every lane delay under one             the smallest usable interval from it (M of 25 or more
+        interval, 25.3 ns at 4 frames                          for 150 ns)
+   L4   The message model stops a direction only     moderate  none yet: keep a stop at any time as a safety-only
+        while a view is stale after a reset, so                configuration, or model a link failure as both
+        frozen views after an ordinary link failure            directions stopping with lock lost later
+        are not explored
+   L5   A cell can carry two good marker words in    serious   none yet: scramble the frame words between markers,
+        its payload words 8 and 9. A hunt over such            or count a marker slot only when the frame before it
+        traffic can lock on them, and for about 7              passed its check; add a run whose cells carry marker
+        lock positions in 64 it stays falsely                  words
+        aligned with a view taken from the traffic,
+        which can close the trunk until a reset
+   ==== ============================================ ========= ======================================================
+
+The review also found smaller points that are open in the same way: the text
+of 7.1 understates item 5, which acts on any gap longer than the limit; a
+change of ``MARKER_INTERVAL`` makes the links hunt until both ends are written,
+not once; a core reset returns the interval to 64 while the peer may keep
+another value; and the limit assumes a core clock between 1.11 and 1.58 GHz.

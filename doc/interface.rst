@@ -484,7 +484,10 @@ The hunt also bounds how long an end keeps a view from before a core reset of
 the peer when the peer's words toward it stop. The last good marker slot then
 lies at most one lane delay after the reset, so the end hunts within
 868 + 387 = 1255 ns of the reset, unless words resume first and it takes the
-peer's new markers. The first step that the peer takes after the reset shows
+peer's new markers. Words that resume with a good marker on its slot restart
+the limit without replacing the view, so a direction that resumes and stops
+again can hold the view longer (finding L1 of the Ottawa-STK design review
+record). The first step that the peer takes after the reset shows
 in a view on another link no earlier than four marker intervals (1547 ns)
 after the reset. Without the hunt the old view would last as long as the
 stop, and a failure of the other link could then leave the two ends on
