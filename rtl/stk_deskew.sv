@@ -73,6 +73,9 @@ module stk_deskew
   logic             good_before;
   logic             bad_before;
   logic [2:0]       fail_count;
+  logic [12:0]      quiet_count;
+  logic [12:0]      quiet_limit;
+  logic             quiet_out;
   logic             pair_clk;
 
   // ====================================================================
@@ -135,7 +138,8 @@ module stk_deskew
   assign slot_any_good = |check_marker;
   assign frame_pair    = pair_present && !slot_due;
   assign lose          = slot && !slot_any_good && bad_before
-                      || frame_failed && fail_count == 3'd7;
+                      || frame_failed && fail_count == 3'd7
+                      || quiet_out;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -215,6 +219,31 @@ module stk_deskew
       aligned <= 1'b0;
     end else if (slot && slot_any_good && good_before) begin
       aligned <= 1'b1;
+    end
+  end
+
+  // Silence on a locked link
+  // A stopped lane passes no marker slot, so the slot rule above never
+  // acts on it. A locked link that has shown no good marker for 20
+  // times the interval in core cycles, a little over two marker
+  // intervals, hunts again.
+  always_ff @(posedge clk) begin
+    quiet_limit <= (13'(interval_used) << 4) + (13'(interval_used) << 2);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !paired || slot && slot_any_good) begin
+      quiet_count <= '0;
+    end else begin
+      quiet_count <= quiet_count + 13'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !paired) begin
+      quiet_out <= 1'b0;
+    end else begin
+      quiet_out <= quiet_count >= quiet_limit;
     end
   end
 
