@@ -82,15 +82,34 @@ grid and bumps is the chip's limit less these figures.
 3. Routing and reserved M7 tracks
 =================================
 
-Signal routing inside the block uses M1 to M7. A third of the M7 tracks over
-the block is reserved for the top level, which may route the switch core's
-buses to the next SerDes there. The positions follow the closure run.
+Signal routing inside the block uses M1 to M7, and M8 and M9 carry the
+block's supply, so they are not open to the top level's signals. The top
+level's buses between the switch core and the SerDes cross the block north to
+south, and M7 is the block's vertical layer under them. A third of the M7
+tracks is therefore reserved for the top level, in eight bands over the whole
+height of the die, one over each payload memory column, where the block's own
+wiring needs M7 least. The table gives the bands in the block's coordinates,
+from the first reserved track's wire edge to the last one's. M7 tracks lie at
+x = 0.016 + 0.064 k um, and each band holds 224 tracks.
 
-The abstract of the R15 layout still carries an obstruction over the whole
-block on every layer from M1 to M9, M7 included. The final stage of the
-closure run writes the abstract with the reserved tracks free of obstruction,
-and only such an abstract may be used to route over the block. M8 and M9
-carry the block's supply and are not open to the top level's signals.
+.. table:: Reserved M7 bands
+
+   ====== ================== ====== ================== ====== ==================
+   Band   x (um)             Band   x (um)             Band   x (um)
+   ====== ================== ====== ================== ====== ==================
+   1      1.472 to 15.776    4      77.248 to 91.552   7      289.216 to 303.520
+   2      31.808 to 46.112   5      243.776 to 258.080 8      319.552 to 333.856
+   3      46.912 to 61.216   6      274.112 to 288.416
+   ====== ================== ====== ================== ====== ==================
+
+The bands hold 1,792 of the block's 5,240 M7 tracks (34.2%). Routing
+obstructions keep the block's signals and supply straps out of them from the
+floorplan on. On the routed layout of run R22, 2,412 tracks (46.0%) hold no
+shape of the block over the full height, and none of the reserved ones does.
+The abstract covers M7 except for the bands, each widened by one M7 spacing
+(0.032 um) on both sides, so a top-level wire on a band's edge track keeps its
+spacing to the block's nearest wire. The floorplan check measures both the
+routed DEF and the abstract and fails on a block wire in a band.
 
 4. Clocks
 =========
