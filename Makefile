@@ -288,9 +288,12 @@ include model/model.mk
 ci:
 	@scripts/ci.sh
 
-# From a clean build to GDS, then the whole sign-off run and the
-# project's checks
+# From a clean build to GDS, then the project's checks and the whole
+# sign-off run (SIGNOFF_FLAGS=--record writes runs/signoff.csv)
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?=
+
 signoff: clean-flow
 	@$(MAKE) gds
 	@$(MAKE) checks
-	signoff run signoff/ottawa_stk.toml -j 4 --out build/signoff/release
+	signoff run signoff/ottawa_stk.toml -j $(SIGNOFF_JOBS) --out build/signoff/full $(SIGNOFF_FLAGS)
