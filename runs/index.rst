@@ -38,6 +38,13 @@ on their typical-only views, so they are estimates.
    R16  sign-off of R15       132,527        +5.5       0.0          +1.7       none       0     n/a          55227cf      ``r05_supply_and_tests.rst``
    R17  timing audit of R15,  132,527        n/a        n/a          n/a        n/a        n/a   n/a          704d324      ``r05_supply_and_tests.rst``
         four checks pass
+   R18  ECO, M7 bands         135,157        +4.5       0.0          +5.1       none       0     n/a          0527394      ``r07_m7_bands_and_closure.rst``
+   R19  ECO with targets      135,555        +4.5       0.0          +9.0       none       0     n/a          aba11ea      ``r07_m7_bands_and_closure.rst``
+   R20  global route, C9      132,392        n/a        n/a          n/a        3 edges    n/a   n/a          a8da2f0 RTL  ``r07_m7_bands_and_closure.rst``
+        netlist
+   R21  ECO, pin-field band   134,282        -4.1       -0.008       +8.9       none       0     n/a          a8da2f0 RTL  ``r07_m7_bands_and_closure.rst``
+   R22  ECO, repair area      133,900        +3.6       0.0          +8.6       none       0     n/a          a8da2f0      ``r07_m7_bands_and_closure.rst``
+        weight
    ==== ===================== ============== ========== ============ ========== ========== ===== ============ ============ ====================================
 
 Cells are synthesized cells for R01 and R02 and placed instances without
