@@ -33,6 +33,13 @@ CELL_MODELS      = $(addprefix $(PLATFORM_DIR)/verilog/stdcell/, \
                      asap7sc7p5t_SEQ_RVT_TT_220101.v)
 MACRO_MODELS     = $(abspath $(wildcard models/fake*.v))
 
+# LVT and SLVT wrappers of the RVT models, for every netlist simulation
+CELL_FLAVOURS   := $(CHECK_REPORTS)/cell_flavours.v
+
+$(CELL_FLAVOURS): tests/scan/cell_flavours.tcl
+	@mkdir -p $(@D)
+	@tclsh $< $@ $(CELL_MODELS) > /dev/null
+
 # ----------------------------------------------------------------------
 # Layout checks
 # ----------------------------------------------------------------------
@@ -156,7 +163,7 @@ endef
 xcheck:
 	$(call xcheck_run,rtl,$(abspath $(RTL_FILES)) $(abspath $(wildcard models/*.v)) $(XCHECK_BENCH),$(SIM_RUN))
 
-xcheck-netlist: $(XCHECK_DIR)/cell_flavours.v
+xcheck-netlist: $(CELL_FLAVOURS)
 	@test -f $(SYNTH_NETLIST) || { echo "xcheck-netlist: no netlist at $(SYNTH_NETLIST)"; exit 1; }
 	$(call xcheck_run,netlist,$(CELL_MODELS) $(abspath $<) $(MACRO_MODELS) $(abspath $(SYNTH_NETLIST)) $(XCHECK_BENCH),$(SIM_NETLIST_RUN))
 
@@ -176,10 +183,6 @@ xcheck-fails:
 	    echo "xcheck-fails: the check did not fail on stk_reset_sync_tied.sv"; exit 1; \
 	  fi
 
-$(XCHECK_DIR)/cell_flavours.v: tests/scan/cell_flavours.tcl
-	@mkdir -p $(@D)
-	@tclsh $< $@ $(CELL_MODELS) > /dev/null
-
 # ----------------------------------------------------------------------
 # Scan shift
 # ----------------------------------------------------------------------
@@ -188,33 +191,47 @@ SCAN_DIR   := build/scan
 SCAN_DB    ?= $(CHECK_DB)
 SCAN_BENCH := $(abspath tests/scan/scan_tb.sv)
 
-# The netlist is written from the layout at every run, since the flow's
-# netlists carry taps and fillers that have no model.
+# Every stage writes its netlist beside its database, without the taps
+# and fillers that have no model, and the run without a case simulates
+# that netlist. A case edits the database, so its netlist is written
+# from the layout at every run.
+SCAN_RUN_NETLIST = $(or $(wildcard $(SCAN_DB:.odb=.v)),$(SCAN_DIR)/netlist.v)
+
 # $(1) run name, $(2) case or empty
-define scan_run
-	@mkdir -p $(SCAN_DIR)
-	@test -f $(SCAN_DB) || { echo "scan-shift: no layout at $(SCAN_DB)"; exit 1; }
-	@test -s $(SCAN_CHAINS) || { echo "scan-shift: no chain list at $(SCAN_CHAINS)"; exit 1; }
-	@tclsh tests/scan/cell_flavours.tcl $(SCAN_DIR)/cell_flavours.v $(CELL_MODELS) > /dev/null
+define scan_netlist
 	@SCAN_DB=$(abspath $(SCAN_DB)) SCAN_NETLIST=$(abspath $(SCAN_DIR)/$(1).v) SCAN_EDIT=$(2) \
 	  $(CHECK_RUN) tests/scan/write_netlist.tcl > $(SCAN_DIR)/$(1)_netlist.log 2>&1 \
 	  || { tail -3 $(SCAN_DIR)/$(1)_netlist.log; exit 1; }
-	@printf '%s\n' $(CELL_MODELS) $(abspath $(SCAN_DIR)/cell_flavours.v) $(MACRO_MODELS) \
-	  $(abspath $(SCAN_DIR)/$(1).v) $(SCAN_BENCH) > $(SCAN_DIR)/$(1).f
+endef
+
+# $(1) run name, $(2) netlist
+define scan_run
+	@printf '%s\n' $(CELL_MODELS) $(abspath $(CELL_FLAVOURS)) $(MACRO_MODELS) \
+	  $(abspath $(2)) $(SCAN_BENCH) > $(SCAN_DIR)/$(1).f
 	@( cd $(SCAN_DIR) && $(SIM_NETLIST_RUN) scan_tb -f $(1).f \
 	  $$(awk '/^chain/ { printf "+chain%d=%d ", $$2, $$4 }' $(abspath $(SCAN_CHAINS))) > $(1).log 2>&1 )
 endef
 
-scan-shift:
-	$(call scan_run,netlist,) ; \
+define scan_inputs
+	@mkdir -p $(SCAN_DIR)
+	@test -f $(SCAN_DB) || { echo "scan-shift: no layout at $(SCAN_DB)"; exit 1; }
+	@test -s $(SCAN_CHAINS) || { echo "scan-shift: no chain list at $(SCAN_CHAINS)"; exit 1; }
+endef
+
+scan-shift: $(CELL_FLAVOURS)
+	$(scan_inputs)
+	$(if $(filter $(SCAN_DIR)/netlist.v,$(SCAN_RUN_NETLIST)),$(call scan_netlist,netlist,))
+	$(call scan_run,netlist,$(SCAN_RUN_NETLIST)) ; \
 	  status=$$?; \
 	  sed -n '/^scan shift/,$$p' $(SCAN_DIR)/netlist.log | grep -v '^ *Time:'; \
 	  if [ $$status -ne 0 ]; then tail -3 $(SCAN_DIR)/netlist.log; exit 1; fi
 
 # The case leaves one chain's first scan input open.
-scan-shift-fails:
+scan-shift-fails: $(CELL_FLAVOURS)
+	$(scan_inputs)
 	@rm -f $(SCAN_DIR)/case.log $(SCAN_DIR)/case_netlist.log
-	$(call scan_run,case,$(abspath $(CHECK_CASES)/scan_si_open.tcl)) ; \
+	$(call scan_netlist,case,$(abspath $(CHECK_CASES)/scan_si_open.tcl))
+	$(call scan_run,case,$(SCAN_DIR)/case.v) ; \
 	  status=$$?; \
 	  grep -e 'scan_si_open' $(SCAN_DIR)/case_netlist.log; \
 	  grep -e 'SCAN SHIFT' $(SCAN_DIR)/case.log; \

@@ -1,0 +1,204 @@
+.. ----------------------------------------------------------------------
+.. r06_ci_time.rst   Landing run step times and schedule
+.. ----------------------------------------------------------------------
+
+=================================
+CI step times on the R15 layout
+=================================
+
+1. Landing run
+==============
+
+The landing run (``.ci/run``, which calls ``make ci`` and
+``scripts/ci.sh``) has nine steps: the sign-off command's function checks
+(lock, design, bench, coverage and mutants), the flow at full size to GDS,
+the floorplan check and its failing case, the sign-off command's early and
+layout checks, equivalence, and the project's own checks and their failing
+cases. The last landing run took 3,899 s against an aim of 30 minutes and a
+limit of 180 minutes, with every step run after the one before and each
+sign-off run given 8 jobs.
+
+Each step was timed alone on a copy of the R15 build at commit ca77a48,
+without running the flow again, and the times after the change were taken
+with the changes below applied. The machine was shared with other flows and
+the protocol models throughout, at a load average of 3 to 10 on its 15
+cores, so a single time can move by a fifth (the project's checks took 41 s
+alone and 62 s in the script). No timed step used more than 6 threads, so the
+sign-off runs had 6 jobs where the old script gave 8.
+
+The floorplan stage's key had changed since R15, because commit ca77a48 writes
+the outline out. The stage ran again in 6 s and gave a byte-identical
+database, DEF and netlist, so no later stage ran. The GDS was merged again
+(37 s), since the checkout's merge script is newer than the GDS, and the new
+GDS differs from R15's only in its timestamps.
+
+2. Step times
+=============
+
+The table gives each step's time alone, before and after the change. The flow
+was up to date on the copy. From a clean build it takes about 630 s, the sum
+of the R15 stage logs (synthesis 43 s, floorplan to final 553 s, GDS merge
+about 35 s).
+
+.. table:: Step times alone (s)
+
+   ================== ========================== ======== ============================ ============
+   Step               Threads before             Before   Threads after                After
+   ================== ========================== ======== ============================ ============
+   signoff-function   8 jobs (timed with 6)      1,375    4 jobs                       about 1,570
+   flow               6                          37       6                            37
+   floorplan-check    1                          13       1                            13
+   floorplan-fails    1                          13       1                            13
+   signoff-early      8 jobs (timed with 6)      903      4 jobs                       886
+   signoff-layout     8 jobs (timed with 6)      1,309    6 jobs                       1,309
+   equivalence        4                          115      4                            115
+   project-checks     3                          53       3                            41
+   project-fails      3                          40       3                            42
+   total in series                               3,858
+   ================== ========================== ======== ============================ ============
+
+The function run was made once, with 6 jobs, because its mutants take most of
+it. Its checks ended at 58 s (design), 516 s (bench), 525 s (coverage) and
+1,370 s (mutants). The mutated bench took 497 s to build and its runs and
+proofs 391 s. The builds are bound by one compiler process each, so with 4
+jobs only the runs and proofs are expected to slow, to about 590 s, which
+gives the estimate of about 1,570 s.
+
+The early run was timed with three job counts. With 3 jobs it ran its two
+timing audits one after the other.
+
+.. table:: Early run by job count
+
+   ====== ========= ============
+   Jobs   Time (s)  CPU time (s)
+   ====== ========= ============
+   6      903       2,479
+   4      886       2,123
+   3      1,456     2,321
+   ====== ========= ============
+
+The early and layout runs passed as before:
+
+.. code-block:: text
+
+    PASS  placement    2 of 2 items passed, 68 s
+            note: only taps were judged, by the rows and by the 132527 of 132527 cells that lie on one
+    PASS  exceptions   3 of 3 items passed, 880 s
+    PASS  constrained  19 of 19 items passed, 881 s
+    PASS  sdc          27 of 27 items passed, 883 s
+
+    PASS  placement    4 of 4 items passed, 92 s
+    PASS  grid         7 of 7 items passed, 203 s
+    PASS  macros       19 of 19 items passed, 256 s
+    PASS  routing      6 of 6 items passed, 1302 s
+
+3. Repeated work
+================
+
+The largest loss was the order: every step waited for the one before,
+although the function checks read only the sources and the checks of the
+routed design are independent of each other. The table lists the work that
+was found done more than once.
+
+.. table:: Work done more than once
+
+   =========================================================  ===============  ====================================
+   Work                                                       Cost (s)         Action
+   =========================================================  ===============  ====================================
+   every step waits for the one before                        3,858 in series  three steps at once (section 4)
+   routed netlist written again for the scan shift run        2                the stage's own netlist is simulated
+   LVT and SLVT wrapper models written three times            3 each           one make target for all three runs
+   layout loaded again by each layout check and failing case  part of 4 to 20  kept
+   synthesis repeated by equivalence for its stages           46               kept
+   routed DEF read into a database by each sign-off run       38 each          kept, the runs now overlap
+   taps judged by both the early and layout runs              68 and 92        kept
+   =========================================================  ===============  ====================================
+
+Every stage writes its netlist beside its database with the same command,
+without taps and fillers, and the netlist that the scan shift run wrote from
+``final.odb`` was byte-identical to ``final.v``. The run without a case now
+simulates the stage's netlist, so the check simulates the same gates and
+chains as before. The failing case edits the database, and its netlist is
+still written from the layout at every run. The wrapper models are one file,
+made by the same script from the same kit models, and the three runs read it
+in place of three identical copies. Both check steps printed the same lines
+as before. Together the two changes save about 7 s, which is less than the
+spread between repeated timings of those steps.
+
+The layout checks were left as they are. Each failing case must edit a
+freshly loaded design, and the two timing checks could share a session only
+if their scripts changed. Together they take about 80 s of steps that run
+beside the longest one. A clean build has no hand-off views, so these checks
+estimate parasitics from the placement and extract nothing, and a saved SPEF
+would not shorten them. The copy held the R15 hand-off views, so the times
+above include reading their SPEF. Equivalence synthesizes the RTL again to
+keep the inner stages that guide its proof, although the flow's own synthesis
+keeps the same stages. That rerun also shows whether the layout was built
+from the RTL under test, and it runs beside the longest step, so it stays.
+The sign-off runs read the DEF and judge taps in their own way and cannot
+share that work.
+
+4. Schedule
+===========
+
+The script now runs the steps in three groups of threads. The function checks
+start beside the flow. When the flow passes, the layout run starts, and the
+early run and then the five make steps follow on a third group. The make
+steps stay in one sequence, because most of them rewrite the stage keys and
+two make runs at once would race on those files. Every thread count is pinned
+in the script, and together they ask for at most 14 of the 15 cores. If the
+flow fails, the seven steps that read its layout are listed as not run and
+fail. Each step still prints one line with its time, and a failed step the
+last 25 lines of its log.
+
+.. table:: Groups of the landing run
+
+   ========================================== =============== ================= ================
+   Group                                      Threads         Ends, clean (s)   Ends, copy (s)
+   ========================================== =============== ================= ================
+   flow, then signoff-layout                  6, then 6       about 1,940       1,346
+   signoff-function                           4               about 1,570       about 1,570
+   signoff-early, then the make steps         4, then 1 to 4  about 1,780       1,182
+   ========================================== =============== ================= ================
+
+The expected total is therefore about 1,940 s (32 minutes) from a clean build
+and about 1,570 s (26 minutes) when the flow is up to date, against 3,858 s
+for the same steps in series. From a clean build the layout run's router
+checker (about 1,130 s of tiles, one after another on 4 threads) must follow
+the flow, so the 30-minute aim is not met there.
+
+.. table:: Expected total (s)
+
+   ======================= ============= ===============
+   Build                   Before        After
+   ======================= ============= ===============
+   flow up to date         3,858         about 1,570
+   clean build             about 4,450   about 1,940
+   ======================= ============= ===============
+
+5. Not checked
+==============
+
+A whole landing run with the new script was not made, since it needs more
+than 6 cores and a second mutants run. The script ran once on the copy with
+the three sign-off runs replaced by stand-ins that pass at once, which ran the
+flow and the five make steps for real. All passed, and the make steps took
+259 s together. The function run with 4 jobs is an estimate, as is every total
+above.
+
+Commits after ca77a48 added the hand-off views and their check to the
+project's checks, and an M7 track check to the floorplan checks. Their times
+were not taken, because on the R15 copy the current flow would run again. They
+run in the third group, which has about 160 s in hand before it would lengthen
+a clean run. The scan shift runs and the netlist four-state run passed on the
+current Makefile with these changes.
+
+The gray-pointer and clock checks of a landing run time the routed design
+with parasitics estimated from the placement, because they run before the
+hand-off views are made. Their failing cases, in the next make run, read the
+hand-off SPEF, as did the R15 figures of those checks.
+
+The function run reads ``final.def`` into a database as well, although it
+judges only the sources. On a kept build in which only the final stage runs
+again, that read may meet the flow writing the file. A clean build has no
+``final.def`` at that time.
