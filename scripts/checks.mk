@@ -15,8 +15,10 @@ CHECK_LAYOUTS   := $(FLOW_BUILD)/final/final.odb $(FLOW_BUILD)/route/route.odb $
 CHECK_DB        ?= $(firstword $(wildcard $(CHECK_LAYOUTS)) $(lastword $(CHECK_LAYOUTS)))
 
 # A routed layout is timed with the parasitics extracted for its hand-off
-# views; any other with wires estimated from its placement.
+# views, which are made first; any other with wires estimated from its
+# placement.
 HANDOFF_SPEF     = $(foreach corner,slow fast,$(wildcard $(HANDOFF)/$(DESIGN_TOP)_$(corner).spef))
+CHECK_PARASITICS = $(if $(filter $(FLOW_BUILD)/final/final.odb,$(CHECK_DB)),$(foreach corner,slow fast,$(HANDOFF)/$(DESIGN_TOP)_$(corner).spef))
 CHECK_SPEF      ?= $(if $(and $(filter $(FLOW_BUILD)/final/final.odb,$(CHECK_DB)),$(word 2,$(HANDOFF_SPEF))), \
                      slow=$(abspath $(word 1,$(HANDOFF_SPEF))) fast=$(abspath $(word 2,$(HANDOFF_SPEF))))
 CHECK_REPORTS   := build/reports
@@ -50,6 +52,7 @@ $(CELL_FLAVOURS): tests/scan/cell_flavours.tcl
 define layout_check
 	@mkdir -p $(CHECK_REPORTS)
 	@test -f $(CHECK_DB) || { echo "$(1): no layout at $(CHECK_DB)"; exit 1; }
+	@test -z "$(CHECK_PARASITICS)" || test -n "$(CHECK_SPEF)" || { echo "$(1): no parasitics for the routed layout"; exit 1; }
 	@STAGE_INPUT=$(abspath $(CHECK_DB)) CHECK_SPEF="$(CHECK_SPEF)" $(3) \
 	  $(CHECK_RUN) $(2) > $(CHECK_REPORTS)/$(1).log 2>&1; \
 	  status=$$?; \
@@ -77,10 +80,10 @@ endef
 
 GRAY_TABLE := $(CHECK_REPORTS)/gray_buses.rst
 
-gray-report:
+gray-report: $(CHECK_PARASITICS)
 	$(call layout_check,gray-report,scripts/gray_report.tcl,GRAY_REPORT=$(abspath $(GRAY_TABLE)))
 
-gray-report-fails:
+gray-report-fails: $(CHECK_PARASITICS)
 	$(call layout_check_fails,gray-report,scripts/gray_report.tcl,gray_bit_loaded.tcl,GRAY BUSES FAIL,GRAY_REPORT=$(abspath $(CHECK_REPORTS)/gray_buses_case.rst))
 
 # The committed table names the run and the commit whose sources built
@@ -92,7 +95,7 @@ GRAY_RUN    ?=
 GRAY_COMMIT ?= $(shell git rev-parse --short HEAD)
 GRAY_KEYS    = $(wildcard $(addsuffix /inputs.sha256,$(addprefix $(FLOW_BUILD)/,synth $(LAYOUT_STAGES))))
 
-gray-table:
+gray-table: $(CHECK_PARASITICS)
 	@test -n "$(GRAY_RUN)" || { echo "gray-table: no run name, give it as GRAY_RUN=NAME"; exit 1; }
 	@git rev-parse -q --verify "$(GRAY_COMMIT)^{commit}" > /dev/null || { echo "gray-table: no commit $(GRAY_COMMIT)"; exit 1; }
 	@test -n "$(GRAY_KEYS)" || { echo "gray-table: no stage keys under $(FLOW_BUILD)"; exit 1; }
@@ -107,10 +110,10 @@ gray-table:
 	  echo "gray-table: $$(echo "$$sources" | wc -l) source files of the layout match commit $(GRAY_COMMIT)"
 	$(call layout_check,gray-table,scripts/gray_report.tcl,GRAY_REPORT=$(abspath $(GRAY_DOC)) GRAY_TARGET=gray-table GRAY_RUN="$(GRAY_RUN)" GRAY_COMMIT=$(GRAY_COMMIT))
 
-clock-report:
+clock-report: $(CHECK_PARASITICS)
 	$(call layout_check,clock-report,scripts/clock_report.tcl)
 
-clock-report-fails:
+clock-report-fails: $(CHECK_PARASITICS)
 	$(call layout_check_fails,clock-report,scripts/clock_report.tcl,clock_leaf_loaded.tcl,CLOCK TREES FAIL)
 
 vt-share:
