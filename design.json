@@ -124,8 +124,7 @@
       "+test=resets_all",
       "+test=reg_reset",
       "+test=restart",
-      "+test=link_down",
-      "+test=lane_stall"
+      "+test=link_down"
     ],
     "timescale": "1ns/1ps"
   },

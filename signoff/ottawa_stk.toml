@@ -27,6 +27,19 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ----------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------
+
+# The design's bench holds twelve runs, the most that sign-off takes. The
+# lock-loss run of review case C9 (interface specification, section 7.1)
+# is a thirteenth run of the same testbench.
+[[extra_bench]]
+top       = "ottawa_stk_tb"
+files     = ["tb/stk_tb_ref_model.sv", "tb/stk_tb_peer.sv", "tb/ottawa_stk_tb.sv"]
+plusargs  = ["+test=lane_stall"]
+timescale = "1ns/1ps"
+
+# ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------
 
