@@ -41,6 +41,19 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# A memory's clock leaf copies the nearest register leaf's driver. Where
+# that was a BUFx4, the memory's clock pin, some 25 fF, took 88 ps behind
+# it and arrived 45 ps after the registers around it, which put the
+# core_clk tree past its 60 ps skew bound. Those leaves take the tree's
+# own leaf size.
+set leaf_size BUFx12_ASAP7_75t_L
+foreach inst [$block getInsts] {
+  if {[string match clock_memory_leaf_* [$inst getName]] && [regexp {^BUFx[234]_} [[$inst getMaster] getName]]} {
+    puts "eco: [$inst getName] [[$inst getMaster] getName] to $leaf_size"
+    replace_cell [$inst getName] $leaf_size
+  }
+}
+
 # Sign-off extracts the block with its own tool. Its RC networks on the
 # clock trees put the capture clock of the worst hold path 7.7 ps and its
 # launch 4.2 ps later than this stage's extraction, so sign-off read hold
