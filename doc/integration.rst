@@ -12,7 +12,7 @@ its scan chains, SPEF at both corners and stand-alone constraints of the
 functional and shift modes. The chip instantiates it once per stack trunk.
 These notes give what the level above must provide and what it must leave
 alone. The views described here were made from the final database of the
-R15 layout.
+R23 layout.
 
 1. Placement and edges
 ======================
@@ -25,7 +25,7 @@ register port and scan at the west edge. The pins of each 128-bit slice of
 the switch core should keep the same order.
 
 The pins are listed below by edge, with their layer and the span of their
-centres along the edge in the abstract of the R15 layout.
+centres along the edge in the abstract of the R23 layout.
 
 .. table:: Pins by edge
 
@@ -34,22 +34,22 @@ centres along the edge in the abstract of the R15 layout.
    ====== ====== ============================================= ==================
    north  M5     ``cell_in_data``, ``cell_in_valid``,          x 91.98 to 243.37
                  ``cell_in_ready``
-   north  M5     ``cell_out_data``, ``cell_out_valid``,        x 18.06 to 318.06
+   north  M5     ``cell_out_data``, ``cell_out_valid``,        x 18.06 to 318.64
                  ``cell_out_ready``
-   north  M5     ``core_clk``, ``core_rst_n``                  x 167.68, 181.84
-   south  M5     ``lane0_rx_*``, ``rx_clk0``, ``rx_rst_n0``    x 94.76 to 128.75
-   south  M5     ``lane0_tx_*``, ``lane1_tx_*``                x 122.51 to 134.99
-   south  M5     ``lane1_rx_*``, ``rx_clk1``, ``rx_rst_n1``    x 154.19 to 165.52
+   north  M5     ``core_clk``, ``core_rst_n``                  x 167.68, 183.66
+   south  M5     ``lane0_rx_*``, ``rx_clk0``, ``rx_rst_n0``    x 94.09 to 128.75
+   south  M5     ``lane0_tx_*``, ``lane1_tx_*``                x 117.90 to 134.99
+   south  M5     ``lane1_rx_*``, ``rx_clk1``, ``rx_rst_n1``    x 155.72 to 165.23
    south  M5     ``tx_clk``, ``tx_rst_n``                      x 165.80, 165.71
    south  M5     ``lane2_tx_*``, ``lane2_rx_*``, ``rx_clk2``,  x 169.74 to 182.32
                  ``rx_rst_n2``
    south  M5     ``lane3_tx_*``                                x 206.60 to 212.75
-   south  M5     ``lane3_rx_*``, ``rx_clk3``, ``rx_rst_n3``    x 220.81 to 237.13
+   south  M5     ``lane3_rx_*``, ``rx_clk3``, ``rx_rst_n3``    x 220.43 to 237.23
    west   M4     ``reg_*``, ``scan_en``, ``scan_in``,          y 173.29 to 208.52
                  ``scan_out``
    ====== ====== ============================================= ==================
 
-Of the 1,814 signal pins, 45 inputs reach no cell of the R15 netlist:
+Of the 1,814 signal pins, 45 inputs reach no cell of the R23 netlist:
 ``cell_in_data[540:520]``, whose sequence field the stamper overwrites
 (Ottawa-STK interface specification, section 3), and ``reg_wdata[31:8]``,
 which no register uses. They carry no arc in the timing views and may be tied
@@ -59,7 +59,7 @@ or left driven.
 =========================
 
 The supply pins lie on the block's top grid. Each strap is 1.6 um wide and the
-straps of one rail repeat every 10.8 um, as the table gives for the R15
+straps of one rail repeat every 10.8 um, as the table gives for the R23
 abstract.
 
 .. table:: Supply pins
@@ -73,8 +73,8 @@ abstract.
    VSS    M8     horizontal   20      y = 2.28 to 207.48, over x = 1.08 to 334.26
    ====== ====== ============ ======= ==============================================
 
-The block's own static IR drop, measured by the sign-off run R16 on the R15
-layout, is 1.74% of the supply on ``VDD`` and 1.50% on ``VSS``. These are
+The block's own static IR drop, measured by the sign-off run R23 on the R23
+layout, is 2.73% of the supply on ``VDD`` and 2.59% on ``VSS``. These are
 estimates, because the memories' currents come from their typical-only views
 (section 11). The drops of the levels add, so the chip's budget for its own
 grid and bumps is the chip's limit less these figures.
@@ -104,7 +104,7 @@ x = 0.016 + 0.064 k um, and each band holds 224 tracks.
 
 The bands hold 1,792 of the block's 5,240 M7 tracks (34.2%). Routing
 obstructions keep the block's signals and supply straps out of them from the
-floorplan on. On the routed layout of run R22, 2,412 tracks (46.0%) hold no
+floorplan on. On the routed layouts of runs R22 and R23, 2,412 tracks (46.0%) hold no
 shape of the block over the full height, and none of the reserved ones does.
 The abstract covers M7 except for the bands, each widened by one M7 spacing
 (0.032 um) on both sides, so a top-level wire on a band's edge track keeps its
@@ -117,34 +117,34 @@ routed DEF and the abstract and fails on a block wire in a band.
 The six clocks are asynchronous to each other and need no balancing between
 them. For each clock, the chip balances its own registers that talk to the
 block against the block's insertion delay below. The figures are those of the
-clock report on the R15 layout with its extracted parasitics. They count from
+clock report on the R23 layout with its extracted parasitics. They count from
 the ideal clock edge at the input of the BUFx4 driver that the constraints
 place at every input pin, and they carry no on-chip derate. Memory clock pins
 count as sinks, so the figures of ``core_clk`` and ``rx_clkN`` are estimates.
 
-.. table:: Clock trees, R15 layout (ps)
+.. table:: Clock trees, R23 layout (ps)
 
    ============ ====== ========= ======== ======== ======== ====== ========
    Clock        Corner Registers Memory   Earliest Latest   Skew   Estimate
                                  pins
    ============ ====== ========= ======== ======== ======== ====== ========
-   ``core_clk`` SS     30,160    29       295.6    347.1    51.5   yes
-   ``core_clk`` FF     30,160    29       177.5    205.3    27.8   yes
-   ``rx_clk0``  SS     97        1        69.8     81.0     11.3   yes
-   ``rx_clk0``  FF     97        1        41.0     47.4     6.4    yes
-   ``rx_clk1``  SS     97        1        64.3     76.9     12.6   yes
-   ``rx_clk1``  FF     97        1        36.9     45.2     8.3    yes
-   ``rx_clk2``  SS     97        1        71.6     82.1     10.5   yes
-   ``rx_clk2``  FF     97        1        41.9     47.5     5.6    yes
-   ``rx_clk3``  SS     97        1        71.3     82.3     10.9   yes
-   ``rx_clk3``  FF     97        1        41.7     47.3     5.7    yes
-   ``tx_clk``   SS     334       0        143.8    147.1    3.3    no
-   ``tx_clk``   FF     334       0        86.7     89.8     3.2    no
+   ``core_clk`` SS     30,214    29       292.3    336.3    44.1   yes
+   ``core_clk`` FF     30,214    29       165.8    203.1    37.3   yes
+   ``rx_clk0``  SS     97        1        79.9     89.1     9.2    yes
+   ``rx_clk0``  FF     97        1        46.4     50.8     4.4    yes
+   ``rx_clk1``  SS     97        1        74.2     92.0     17.8   yes
+   ``rx_clk1``  FF     97        1        42.9     52.6     9.6    yes
+   ``rx_clk2``  SS     97        1        64.6     76.9     12.3   yes
+   ``rx_clk2``  FF     97        1        37.1     45.3     8.2    yes
+   ``rx_clk3``  SS     97        1        71.4     82.0     10.5   yes
+   ``rx_clk3``  FF     97        1        41.7     46.9     5.2    yes
+   ``tx_clk``   SS     334       0        143.8    146.4    2.6    no
+   ``tx_clk``   FF     334       0        89.6     92.0     2.4    no
    ============ ====== ========= ======== ======== ======== ====== ========
 
 The latest arrival is the insertion delay. The Ottawa-STK block specification,
 section 6, holds each tree to a skew of 60 ps and an insertion delay of
-380 ps, and every tree of R15 meets both at both corners.
+380 ps, and every tree of R23 meets both at both corners.
 
 5. Resets
 =========
@@ -210,25 +210,25 @@ arrival at the register that the budget counts from, so the numbers hold at
 one corner, and each mode has a file for each corner. An input takes that
 register's late arrival for -max and its early arrival for -min, and an output
 takes the early arrival for -max and the late one for -min, with the sign
-reversed. The arrivals of the R15 layout, with the constraints' derates and
+reversed. The arrivals of the R23 layout, with the constraints' derates and
 without the BUFx4 driver, are these.
 
-.. table:: Clock arrival at the reference registers, R15 layout (ps)
+.. table:: Clock arrival at the reference registers, R23 layout (ps)
 
    ============ ========== ========== ========== ==========
    Clock        SS early   SS late    FF early   FF late
    ============ ========== ========== ========== ==========
-   ``core_clk`` 273.3      312.7      165.2      192.1
-   ``rx_clk0``  55.5       64.9       34.2       39.5
-   ``rx_clk1``  47.9       56.0       29.4       34.1
-   ``rx_clk2``  50.9       59.8       32.4       37.2
-   ``rx_clk3``  50.9       59.7       31.9       37.2
-   ``tx_clk``   122.8      140.7      76.2       87.0
+   ``core_clk`` 251.3      291.9      155.0      179.6
+   ``rx_clk0``  57.8       67.2       36.6       42.6
+   ``rx_clk1``  53.3       62.4       33.3       38.6
+   ``rx_clk2``  48.8       57.2       30.1       34.7
+   ``rx_clk3``  50.9       59.7       32.1       37.6
+   ``tx_clk``   123.0      141.8      79.0       90.4
    ============ ========== ========== ========== ==========
 
-For example ``cell_in_data`` has an input delay of 582.7 ps (-max) and
-273.3 ps (-min) at SS, and ``cell_out_data`` an output delay of -3.3 ps (-max)
-and -312.7 ps (-min). The functional mode holds ``scan_en`` at 0 and the shift
+For example ``cell_in_data`` has an input delay of 561.9 ps (-max) and
+251.3 ps (-min) at SS, and ``cell_out_data`` an output delay of 18.7 ps (-max)
+and -291.9 ps (-min). The functional mode holds ``scan_en`` at 0 and the shift
 mode at 1. The constraints load every output with 3 fF and carry the clock
 uncertainties of 20 ps (setup, ``core_clk``), 30 ps (setup, lane clocks) and
 8 ps (hold).
@@ -267,23 +267,23 @@ can see ``reg_ack``.
 =======
 
 The block has 21 scan chains, and chain k runs from ``scan_in[k]`` to
-``scan_out[k]``. No chain crosses a clock. The chains of the R15 layout are
+``scan_out[k]``. No chain crosses a clock. The chains of the R23 layout are
 listed below.
 
-.. table:: Scan chains, R15 layout
+.. table:: Scan chains, R23 layout
 
    ========= ================== ========== ======== =====================================
    Chains    Clock              Length     Flops    Pins
    ========= ================== ========== ======== =====================================
-   0 to 15   ``core_clk``       1,883 or   30,133   ``scan_in[15:0]``, ``scan_out[15:0]``
-                                1,884
+   0 to 15   ``core_clk``       1,886 or   30,187   ``scan_in[15:0]``, ``scan_out[15:0]``
+                                1,887
    16 to 19  ``rx_clk0`` to     97 each    388      ``scan_in[19:16]``,
              ``rx_clk3``                            ``scan_out[19:16]``
    20        ``tx_clk``         334        334      ``scan_in[20]``, ``scan_out[20]``
    ========= ================== ========== ======== =====================================
 
-Chains 3, 6, 9, 12 and 15 hold 1,884 flops and the other core chains 1,883,
-30,855 flops in all. The ASAP7 scan flop has only an inverted output, so a
+Chains 0, 3, 6, 9 and 12 hold 1,886 flops and the other core chains 1,887,
+30,909 flops in all. The ASAP7 scan flop has only an inverted output, so a
 chain's data leave it inverted or not according to its length. Shift runs at
 100 MHz on all six clocks with ``scan_en`` at 1.
 
@@ -299,7 +299,7 @@ check is the loading of section 10 unless another is named.
    View                       Made from                                 Checked against
    ========================== ========================================= ==========================================
    ``ottawa_stk.gds``         final DEF streamed with the kit's cell    one top cell whose outline is the
-                              layouts; the memories are empty cells     abstract's; sign-off's drc and lvs in R16
+                              layouts; the memories are empty cells     abstract's; sign-off's drc and lvs in R23
    ``ottawa_stk.lef``         abstract written by the final stage       technology LEF; its pins against both
                                                                         Liberty views and the GDS outline
    ``ottawa_stk_slow.lib``,   timing model of the final database, one   its pins against the LEF, an arc on every
@@ -348,9 +348,10 @@ and reset bounds of sections 5 and 7.
 10. Loading check
 =================
 
-The views were read together once, in a fresh timing session, as the chip
-reads them (the repository's ``handoff-check`` target). The session read the technology LEF, the kit's cell and memory
-LEFs and the block's LEF, the GDS (for its top cell and outline), both Liberty
+The views of the R23 layout were read together once, in a fresh timing
+session, as the chip reads them (the repository's ``handoff-check`` target).
+The session read the technology LEF, the kit's cell and memory LEFs and the
+block's LEF, the GDS (for its top cell and outline), both Liberty
 views beside the kit's libraries, a chip netlist of one block instance, and
 each mode's file of each corner on the timing views. It then took the block's
 netlist in place of the chip's, read both SPEF files for each mode and corner,
@@ -370,24 +371,24 @@ or hold time at the block's pin, and an output's its delay from the clock edge
 at the pin, latest at SS and earliest at FF. No path of the table passes
 through a memory.
 
-.. table:: Port arcs, hand-off views of the R15 layout (ps)
+.. table:: Port arcs, hand-off views of the R23 layout (ps)
 
    ========================= ================== ======= ============= ===============
    Check                     Pin                Corner  Timing view   Routed database
    ========================= ================== ======= ============= ===============
-   setup                     cell_in_data[49]   SS      11.8          11.8
-   setup                     lane0_rx_data[48]  SS      40.8          40.8
-   clock to output           cell_out_data[273] SS      581.2         609.9
-   clock to output           lane0_tx_data[51]  SS      443.1         464.6
-   hold                      cell_in_data[517]  FF      151.5         151.5
-   hold                      lane0_rx_data[48]  FF      19.1          19.1
-   clock to output           cell_out_data[241] FF      255.0         242.3
-   clock to output           lane0_tx_data[44]  FF      171.2         162.7
+   setup                     cell_in_data[13]   SS      29.8          29.8
+   setup                     lane0_rx_data[19]  SS      41.3          41.3
+   clock to output           cell_out_data[3]   SS      562.4         589.9
+   clock to output           lane0_tx_data[60]  SS      408.5         428.7
+   hold                      cell_in_data[512]  FF      140.7         140.7
+   hold                      lane0_rx_data[25]  FF      20.7          20.7
+   clock to output           cell_out_data[539] FF      248.9         236.5
+   clock to output           lane0_tx_data[57]  FF      164.1         155.9
    ========================= ================== ======= ============= ===============
 
 Setup and hold agree to the tenth of a picosecond. The clock-to-output
-figures differ by the derate of section 9 (581.2 ps x 1.05 is 610.3 ps, and
-255.0 ps x 0.95 is 242.3 ps). The routed figures come from each corner's own
+figures differ by the derate of section 9 (562.4 ps x 1.05 is 590.5 ps, and
+248.9 ps x 0.95 is 236.5 ps). The routed figures come from each corner's own
 session on the final database with its extracted wires and the functional
 constraints without the BUFx4 driver.
 

@@ -45,6 +45,7 @@ on their typical-only views, so they are estimates.
    R21  ECO, pin-field band   134,282        -4.1       -0.008       +8.9       none       0     n/a          a8da2f0 RTL  ``r07_m7_bands_and_closure.rst``
    R22  ECO, repair area      133,900        +3.6       0.0          +8.6       none       0     n/a          a8da2f0      ``r07_m7_bands_and_closure.rst``
         weight
+   R23  whole sign-off, PASS  133,842        +7.9       0.0          +4.8       none       0     n/a          39f2d96      ``r08_whole_signoff.rst``
    ==== ===================== ============== ========== ============ ========== ========== ===== ============ ============ ====================================
 
 Cells are synthesized cells for R01 and R02 and placed instances without

@@ -8,12 +8,16 @@ ottawa_stk,bench_rx_cycles_per_cell,4.449
 ottawa_stk,bench_single_rx_cycles_per_cell,4.444
 ottawa_stk,bench_single_tx_cycles_per_cell,4.451
 ottawa_stk,bench_tx_cycles_per_cell,4.454
-ottawa_stk,cell_area_um2,21207.3
+ottawa_stk,cell_area_um2,21361
 ottawa_stk,core_area_um2,69448
 ottawa_stk,die_area_um2,70622.6
-ottawa_stk,hold_slack_ns,0.001744
+ottawa_stk,excepted_endpoints,1570
+ottawa_stk,exceptions,32
+ottawa_stk,hold_slack_ns,0.004845
+ottawa_stk,max_delays_ns,3.8
 ottawa_stk,period_ns,0.6779
-ottawa_stk,power_mw,236.256
-ottawa_stk,setup_slack_ns,0.005468
-ottawa_stk,synth_cells,109564
-ottawa_stk,wire_length_um,1.13964e+06
+ottawa_stk,power_mw,238.161
+ottawa_stk,setup_slack_ns,0.0079
+ottawa_stk,synth_cells,109707
+ottawa_stk,timed_endpoints,131490
+ottawa_stk,wire_length_um,1.14851e+06
