@@ -12,7 +12,10 @@ its scan chains, SPEF at both corners and stand-alone constraints of the
 functional and shift modes. The chip instantiates it once per stack trunk.
 These notes give what the level above must provide and what it must leave
 alone. The views described here were made from the final database of the
-R23 layout.
+R23 layout. The release run R24 rebuilt that layout from the release commit:
+its routed DEF and every view but the GDS are byte-identical to R23's, and
+the GDS differs only in its time stamps, so each R23 figure below holds for
+release 1.0.
 
 1. Placement and edges
 ======================

@@ -46,11 +46,13 @@ on their typical-only views, so they are estimates.
    R22  ECO, repair area      133,900        +3.6       0.0          +8.6       none       0     n/a          a8da2f0      ``r07_m7_bands_and_closure.rst``
         weight
    R23  whole sign-off, PASS  133,842        +7.9       0.0          +4.8       none       0     n/a          39f2d96      ``r08_whole_signoff.rst``
+   R24  release 1.0, PASS     133,842        +7.9       0.0          +4.8       none       0     n/a          2d59fac      ``r09_release.rst``
    ==== ===================== ============== ========== ============ ========== ========== ===== ============ ============ ====================================
 
 Cells are synthesized cells for R01 and R02 and placed instances without
-fill for the later runs. R13 and R16 give sign-off's own slack, and the other
-runs the flow's. Its report excerpt is in ``r04_route_closure.rst``.
+fill for the later runs. R13, R16, R23 and R24 give sign-off's own slack, and
+the other runs the flow's. The report excerpt of R13 is in
+``r04_route_closure.rst``, and those of R23 and R24 are in their records.
 
 The commit column names the commit that a run's figures come from. For R03 to
 R07 only the RTL is known to be that commit's, and for R10 only the flow. No
