@@ -202,3 +202,35 @@ The function run reads ``final.def`` into a database as well, although it
 judges only the sources. On a kept build in which only the final stage runs
 again, that read may meet the flow writing the file. A clean build has no
 ``final.def`` at that time.
+
+6. Measured landing runs
+========================
+
+Two whole landing runs of ``.ci/run`` were timed on clean checkouts with an
+empty home folder. The step times are those that the script prints.
+
+.. table:: Measured landing runs (s)
+
+   ===================== ============================ ============================
+   Step                  commit 39f2d96, beside R23   commit a7f2d0b, machine idle
+   ===================== ============================ ============================
+   flow                  800                          698
+   signoff-early         828                          931
+   floorplan-check       32                           36
+   floorplan-fails       37                           48
+   equivalence           100                          110
+   signoff-layout        1,111                        1,143
+   project-checks        150                          149
+   project-fails         55                           63
+   signoff-function      2,728                        3,342
+   total                 2,728                        3,345
+   ===================== ============================ ============================
+
+Both passed all 9 steps. The function group sets the total in both, far over
+the estimate of section 4. After that estimate the bench gained the extra run
+``lane_stall``, which the function group runs too; how much of the excess it
+accounts for was not measured. In the run of commit a7f2d0b the
+simulator build took about 19 minutes (its build log at 16:14, its compile
+log at 16:33), the bench runs ended at 17:00, and mutants ended at 3,338 s.
+Why the idle run took 614 s longer than the loaded one was not analysed.
+
