@@ -13,6 +13,12 @@ the same four lanes, puts them back in sequence per stream and hands them to
 the switch core. This document gives everything that can be seen at the ports
 and registers. The block is verified against it.
 
+This issue of the specification describes release 1.1. It differs from
+release 1.0 only in the receive rules of sections 7.1 and 7.2, marked where
+they apply, and in the revision field of the ``ID`` register. The lane word
+formats are those of release 1.0, so ends of the two releases can form a
+trunk (section 7.1).
+
 1. Ports
 ========
 
@@ -280,15 +286,16 @@ A link aligns its lanes in this sequence:
    spacing, whichever is smaller (32 words for M of 13 or more).
 3. The position 5 x ``MARKER_INTERVAL`` words after a marker is the next marker
    slot. The word pairs between slots form frames of five pairs each, which are
-   checked from the lock on. The link is aligned once two consecutive marker
-   slots after the lock hold a good marker on at least one lane, which is at
-   the third marker.
-4. A locked link hunts again after two consecutive marker slots with no good
-   marker on either lane, or after eight consecutive frames that fail their
-   CRC or kind.
-5. A locked link also hunts again when neither lane has shown a good marker at
-   a marker slot for 20 x ``MARKER_INTERVAL`` core cycles, counted from the
-   lock or from the last slot with a good marker. At the reset value this is
+   checked from the lock on. A marker slot is good when at least one lane shows
+   a good marker at it and the frame that ends at the slot, its five pairs
+   before it, passed its check (section 7.3). The link is aligned once two
+   consecutive marker slots after the lock are good, which is at the third
+   marker.
+4. A locked link hunts again after two consecutive marker slots that are not
+   good, or after eight consecutive frames that fail their CRC or kind.
+5. A locked link also hunts again when no marker slot has been good for
+   20 x ``MARKER_INTERVAL`` core cycles, counted from the lock or from the
+   last good slot. At the reset value this is
    1280 cycles (868 ns), a little over two marker intervals of 387 ns, so
    item 4 acts first while words arrive, and this rule acts when the words of
    either lane stop and no marker slot passes. For every allowed interval the
@@ -299,16 +306,65 @@ make a locked link hunt once by item 5, because the markers sent at the old
 spacing may lie further apart than the new limit.
 
 ``MARKER_INTERVAL`` must be equal at both ends of a link. A single bit error in
-a marker or frame never takes the link out of alignment.
+a marker or frame never takes the link out of alignment, because it spoils at
+most one slot.
+
+The condition on the frame before the slot in item 3 is new in release 1.1.
+The payload of a cell is free, so any pair of its words at the same position
+on the two lanes can read as good markers, and a hunt can lock on them. A lock
+on any position other than the sender's marker never aligns. The five pairs
+before each of its slots are then not one of the sender's frames, except
+where the slot falls on the first pair of a frame, whose control word never
+reads as a marker. The frame therefore fails its check, the slot is not good,
+and the link hunts again at the second slot after the lock at the latest.
+While the link is not aligned its markers show aligned 0, so the peer takes
+the link out of service (section 7.2) and sends only idle frames on it, and no
+word of an idle frame reads as a good marker. The next hunt then locks on the
+sender's markers. Cells of the peer that carry marker words can therefore
+never align a hunting link, and never change a locked link's view, which
+takes its fields only at good slots.
+
+A link that starts to hunt while the peer still sends cells on it, and whose
+other direction runs, is aligned again within 7 marker intervals, twice the lane delay and 150 ns of the start
+of the hunt. At the reset value that is 2.86 us plus twice the lane delay. The
+peer's view takes aligned 0 within two intervals and the lane delay, its last
+cell frame on the link arrives within the lane delay and 150 ns after that, a
+lock on that frame ends at the second slot after it, and the hunt that follows
+aligns on the third marker it finds. The link then carries cells again once
+its view and the peer's view of it qualify (section 7.2), within a further two
+marker intervals, twice the lane delay and 150 ns.
+
+One case remains. A frame that spans two of the sender's frames passes its
+check only when its kind field reads as cell or idle and its CRC-32 matches,
+and a lock aligns only when that happens at two consecutive slots. For
+traffic not made for it the chance is about 2^-35 at each slot. A payload made
+to pass must match the CRC-32 over a span that holds the control word, the
+CRC and the header of the next cell frame on the link. It therefore needs that
+frame's sent, consumed and token fields, its accept bit and the next cell's
+sequence number, which the switch core neither sets nor sees. A link that
+aligned so keeps a view taken from the traffic until two consecutive slots
+fail in the same way.
+
+The lane word formats are unchanged from release 1.0, and the rule acts at the
+receiving end only. In a trunk between a release 1.1 end and a release 1.0
+end, the direction toward the 1.1 end is protected, while the 1.0 end can
+still align on cell words and take a view from them (finding L5 of the
+Ottawa-STK design review record).
 
 7.2 Qualified marker view
 -------------------------
 
 For each link the block keeps the peer's qualified view: aligned, restarting,
 epoch and accept. A new value of these four fields is taken only when both
-lanes show it in good markers at two consecutive marker slots. The view is
-cleared (aligned 0, restarting 0, epoch 0, accept 0) while the link is not
-aligned and while any FIFO of the link is in reset.
+lanes show it in good markers at two consecutive good marker slots (section
+7.1, item 3). The view is cleared (aligned 0, restarting 0, epoch 0, accept 0)
+while the link is not aligned and while any FIFO of the link is in reset.
+
+The link aligns at the second good slot after the lock, the third marker, and
+the view is still clear in that cycle. The first value is therefore taken at
+the next good slot, the fourth marker after the lock, when the third and the
+fourth show the same fields on both lanes. A bit error in one of those markers
+or frames delays it by one slot for each slot spoiled.
 
 A link is in service when it is aligned, the view shows aligned 1, the view's
 epoch equals the block's own epoch, the view shows accept 1, the block is open
@@ -460,9 +516,26 @@ reset clears all three.
 The handshake assumes that no marker stays outside the block for longer than a
 link needs to lock and qualify a view after a reset, four marker slots. The
 delay of every lane outside the block must therefore stay below one marker
-interval, 387 ns at the reset value. A stale restarting marker could otherwise
-lead a restarting end to the epoch that the other end already runs with its
-old counts.
+interval, (5 x ``MARKER_INTERVAL`` + 1) x 1204.7 ps. A stale restarting marker
+could otherwise lead a restarting end to the epoch that the other end already
+runs with its old counts. The system's longest lane delay D thus sets the
+smallest usable interval, the least M with (5M + 1) x 1204.7 ps above D.
+
+.. table:: Smallest usable marker interval
+
+   ================ ============================== ==============
+   Lane delay D     Smallest ``MARKER_INTERVAL``   Interval
+   ================ ============================== ==============
+   25 ns            4                              25.3 ns
+   50 ns            9                              55.4 ns
+   100 ns           17                             103.6 ns
+   150 ns           25                             151.8 ns
+   300 ns           50                             302.4 ns
+   385 ns           64 (reset value)               386.7 ns
+   ================ ============================== ==============
+
+Values below the smallest usable one are accepted by the register but leave
+the restart handshake without this bound.
 
 Only aligned links count, so the trunk restarts and runs on one link while the
 other is down. A link that aligns later carries cells only once its view shows
@@ -529,7 +602,7 @@ value on ``core_rst_n``. Counters wrap.
    ========== =================== ====== ============ =============================================
    Address    Name                Access Reset        Content
    ========== =================== ====== ============ =============================================
-   0x0000     ``ID``              RO     see content  31:16 0x0571, 15:8 0x01, 7:0 ``NUM_STREAMS``
+   0x0000     ``ID``              RO     see content  31:16 0x0571, 15:8 revision, 7:0 ``NUM_STREAMS``
    0x0004     ``MARKER_INTERVAL`` RW     64           7:0 frames per marker; below 4 acts as 4
    0x0008     ``LINK_CREDIT``     RW     24           6:0 credit per link in frames
    0x000C     ``LOSS_TIMEOUT``    RW     64           7:0 loss time in 16-cycle ticks; 0 acts as 1
@@ -547,6 +620,9 @@ value on ``core_rst_n``. Counters wrap.
    0x2000+8s  ``SKIPPED[s]``      RO     0            bits 31:0 of stream s's skipped cells
    0x2004+8s                                          bits 63:32, from the hold register
    ========== =================== ====== ============ =============================================
+
+The revision field of ``ID`` reads 0x01 in release 1.0 and 0x02 in release
+1.1.
 
 A read of a low word of ``DELIVERED`` or ``SKIPPED`` returns bits 31:0 and
 loads bits 63:32 of the same counter into a hold register, which a read of any
