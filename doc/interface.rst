@@ -287,10 +287,11 @@ A link aligns its lanes in this sequence:
 3. The position 5 x ``MARKER_INTERVAL`` words after a marker is the next marker
    slot. The word pairs between slots form frames of five pairs each, which are
    checked from the lock on. A marker slot is good when at least one lane shows
-   a good marker at it and, while the link is not yet aligned, the frame that
-   ends at the slot (the five pairs before it) also passed its check (section
-   7.3). The link is aligned once two consecutive marker slots after the lock
-   are good, which is at the third marker.
+   a good marker at it, the frame that ends at the slot (the five pairs before
+   it) passed its check (section 7.3), and the slot's pair was read no more
+   than 4 core cycles after that frame's last pair. The link is aligned once
+   two consecutive marker slots after the lock are good, which is at the third
+   marker.
 4. A locked link hunts again after two consecutive marker slots that are not
    good, or after eight consecutive frames that fail their CRC or kind.
 5. A locked link also hunts again when no marker slot has been good for
@@ -309,23 +310,31 @@ spacing may lie further apart than the new limit.
 a marker or frame never takes the link out of alignment, because it spoils at
 most one slot.
 
-The condition on the frame before the slot in item 3 is new in release 1.1. It
-applies until the link is aligned. An aligned link judges its slots by their
-markers alone, as in release 1.0, so frame errors take it out of alignment no
-more often than before. The payload of a cell is free, so any pair of its
-words at the same position on the two lanes can read as good markers, and a
-hunt can lock on them. A lock on any position other than the sender's marker
-never aligns. The five pairs before each of its slots are then not one of the
-sender's frames, except where the slot falls on the first pair of a frame,
-whose control word never reads as a marker. The frame therefore fails its
-check, the slot is not good, and the link hunts again at the second slot after
-the lock at the latest. While the link is not aligned its markers show aligned
-0, so the peer takes the link out of service (section 7.2) and sends only idle
-frames on it, and no word of an idle frame reads as a good marker. The next
-hunt then locks on the sender's markers. Cells of the peer that carry marker
-words can therefore never align a hunting link. Nor can they change the view,
-which is clear while the link is not aligned and takes its fields only at
-marker slots of an alignment gained on the sender's markers.
+The conditions on the frame before the slot in item 3 are new in release 1.1.
+The payload of a cell is free, so any pair of its words at the same position
+on the two lanes can read as good markers, and a hunt can lock on them. A lock
+on any position other than the sender's marker never aligns. The five pairs
+before each of its slots are then not one of the sender's frames, except
+where the slot falls on the first pair of a frame, whose control word never
+reads as a marker. The frame therefore fails its check, the slot is not good,
+and the link hunts again at the second slot after the lock at the latest.
+While the link is not aligned its markers show aligned 0, so the peer takes
+the link out of service (section 7.2) and sends only idle frames on it, and no
+word of an idle frame reads as a good marker. The next hunt then locks on the
+sender's markers. A stop that drops the words just before a slot would shift
+the slot onto a later pair of the next frame, past a frame that passed. While
+the lanes run, pairs are read one or two core cycles apart, so such a stop
+shows as a pause before the slot, and the slot is not good either. Cells of
+the peer that carry marker words can therefore never align a hunting link,
+and never change a locked link's view, which takes its fields only at good
+slots.
+
+A single bit error spoils at most one slot. Two slots in a row can now also be
+spoiled by errors in the last frames of two consecutive intervals, or by such
+an error and both markers of the next slot, so an aligned link can hunt on
+two bit errors where release 1.0 needed four. At a bit error rate of 10^-12
+on each lane and the reset value of ``MARKER_INTERVAL``, errors in the last
+frames of two consecutive intervals come about once in 30,000 years.
 
 A link that starts to hunt while the peer still sends cells on it, and whose
 other direction runs, is aligned again within 7 marker intervals, twice the
@@ -338,7 +347,7 @@ The link then carries cells again once its view and the peer's view of it
 qualify (section 7.2), within a further two marker intervals, twice the lane
 delay and 150 ns.
 
-One case remains. A frame that spans two of the sender's frames passes its
+Two cases remain. A frame that spans two of the sender's frames passes its
 check only when its kind field reads as cell or idle and its CRC-32 matches,
 and a lock aligns only when that happens at two consecutive slots. For
 traffic not made for it the chance is about 2^-35 at each slot. A payload made
@@ -346,10 +355,14 @@ to pass must match the CRC-32 over a span that holds the control word, the
 CRC and the header of the next cell frame on the link. It therefore needs that
 frame's sent, consumed and token fields, its accept bit and the next cell's
 sequence number, which the switch core neither sets nor sees. A link that
-aligned so is judged by its markers from then on, as every aligned link is.
-It can then keep a view taken from the traffic for as long as the traffic
-holds marker words at its slots and fewer than eight consecutive frames
-fail, and it hunts again by item 4 or 5 once the traffic stops.
+aligned so hunts again at the second following slot whose frame fails. The
+second case is a lane that drops words without a pause, which a lane that
+runs never does. A drop of whole pairs on both lanes just before a slot can
+shift the slot onto cell words that read as markers, past a frame that
+passed, and then counts as good. A link that is locked but not yet aligned
+can then align for two slots, until the frames before the shifted slots
+fail, and a view from the traffic needs such a drop before each of two
+consecutive slots.
 
 The lane word formats are unchanged from release 1.0, and the rule acts at the
 receiving end only. In a trunk between a release 1.1 end and a release 1.0
@@ -370,7 +383,7 @@ The link aligns at the second good slot after the lock, the third marker, and
 the view is still clear in that cycle. The first value is therefore taken at
 the next good slot, the fourth marker after the lock, when the third and the
 fourth show the same fields on both lanes. A bit error in one of those markers
-delays it by one slot.
+or in the frames before them delays it by one slot for each slot spoiled.
 
 A link is in service when it is aligned, the view shows aligned 1, the view's
 epoch equals the block's own epoch, the view shows accept 1, the block is open

@@ -6,12 +6,14 @@
 Ottawa-STK protocol model
 =====================================
 
-Two Murphi models check the rules of the Ottawa-STK interface
-specification before the resequencer and flow-control RTL is written.
-``model/stk_link.m`` covers the messages between the two ends of a trunk
-(sections 6 to 9 of the specification), and ``model/stk_reseq.m`` covers the
-receive pipeline from the window check to the reorder buffer read, one rule
-per core cycle. Both are checked with rumur, whose C output is compiled with
+Three Murphi models check the rules of the Ottawa-STK interface
+specification. ``model/stk_link.m`` covers the messages between the two ends
+of a trunk (sections 6 to 9 of the specification), and ``model/stk_reseq.m``
+covers the receive pipeline from the window check to the reorder buffer
+read, one rule per core cycle. Both were written before the resequencer and
+flow-control RTL. ``model/stk_lock.m`` covers the lock and marker slots of
+one link direction at word-pair level for release 1.1 (section 5). All are
+checked with rumur, whose C output is compiled with
 ``cc -O2 -mcx16`` and run on two threads. The message model is run in seven
 configurations. ``make model`` builds and runs all of them outside CI and
 fails on any error or on a run longer than five minutes.
@@ -519,3 +521,284 @@ stated.
 * A write dropped by the re-check still holds its bank for the cycle.
 * The sender's window is taken from its copy of the freed count, which lags
   the receiver by at least one cycle.
+
+5. Lock model
+=============
+
+``model/stk_lock.m`` checks the release 1.1 receive rule of sections 7.1,
+7.2 and 9 of the specification against cells whose payload words read as
+good markers (finding L5 of the Ottawa-STK design review record), and
+against stops of the words at any time (finding L4). It covers one
+direction of one link at word-pair level, and of the reverse direction only
+the receiver's aligned bit on its way back to the sender. It was written
+from the specification alone. ``make model-lock`` builds and runs its seven
+configurations in ``build/model_lock``, and ``make model`` runs them first.
+
+5.1 Structure
+-------------
+
+One rule is one word-pair time on the lanes. The parts are the following.
+
+* Sender. The lanes carry a marker pair at phase 0 and then M frames of five
+  pairs, repeated. Pair 0 of a frame (w0 and w1, the control word and the
+  header or position record) never reads as a marker, and neither does any
+  pair of an idle frame. Each payload pair of a cell frame (w2 and w3, w4 and
+  w5, w6 and w7, w8 and w9) holds good marker words on both lanes, or, with
+  ``TRAFFIC_ALL`` off, holds them or not as the traffic chooses pair by pair.
+  The frame kind is chosen at pair 0 of each frame.
+* Peer. The sender is the peer of the receiver. It sends a cell frame only
+  while the receiver's aligned bit may still show 1 in its view: while the
+  receiver is aligned, and for up to ``CELL_DELAY`` pair times after its
+  aligned bit falls, which is two marker intervals and a lane delay for the
+  view to take aligned 0, and a lane delay and the 150 ns of section 7.1 for
+  the last cell frame to arrive. A cell frame can begin to arrive at any pair
+  time within that window, and cell frames may start again as soon as the
+  receiver aligns.
+* Receiver. Both lanes are in step, and a pair reads as markers on both lanes
+  or on neither. A hunting receiver locks at the first pair that reads as
+  markers. From the lock on, the next slot is P pairs later, the pairs
+  between slots form M frames of five, and each frame is checked. A frame
+  passes exactly when its five pairs are one of the sender's frames, with no
+  gap in the words between them. A slot is good when its pair reads as
+  markers and, in release 1.1, the frame before it passed (``FIX_GOOD_SLOT``)
+  and the words did not stop between that frame and the slot
+  (``FIX_PAUSE``). The receiver aligns at the second consecutive good slot, hunts
+  again after two consecutive slots that are not good, after
+  ``FRAME_LIMIT`` consecutive failed frames, or by item 5 when no slot has
+  been good for ``LOSS_LIMIT`` pair times, and takes its view at two
+  consecutive good slots while aligned. The view's value is recorded only by
+  its source, the sender's markers or the traffic.
+* Events. The receiving side restarts at any time, so that a locked receiver
+  hunts. The words stop at any time and resume at any phase, with a cell or
+  an idle frame in progress, and time passes for the peer while they are
+  stopped. By default the receiver hunts when the words stop, which stands
+  for a stop long enough for item 5. With ``STOP_ANY`` (finding L4) a stop
+  leaves the receiver locked, aligned and with its view until the resume or
+  until item 5, which can then act at any time of the stop. A resume in the
+  middle of a frame fails that frame.
+
+The run starts with the receiver hunting at every phase while the peer
+still sends cells, as just after an aligned link starts to hunt.
+
+5.2 Sizes
+---------
+
+The interval of four frames keeps every kind of lock that the design has: a
+lock on w2 to w7 ends by the failed-frame rule before its first slot, a lock
+on w8 and w9 of the first frames of an interval passes that rule and is
+ended by the slots (release 1.1) or aligns (release 1.0), a lock on w8 and
+w9 of a later frame ends by the failed-frame rule, and a lock on the
+sender's marker aligns. The sizes are listed below with the values of the
+design, times in pair times of 1204.7 ps.
+
+.. table:: Lock model sizes
+
+   ================================= ============================ ==============================
+   Quantity                          Model                        Design
+   ================================= ============================ ==============================
+   frames per marker interval, M     4                            64 at reset, 4 to 255
+   pairs per interval, P = 5M + 1    21                           321
+   payload pairs per cell frame      4                            4
+   failed frames that end a lock     3 (``FRAME_LIMIT``)          8
+   w8/w9 locks that pass that rule   frames 0 and 1 of 4          frames 0 to 6 of 64
+   lane delay D                      20 (0.95 interval)           below one interval, 385 ns at
+                                                                  the reset value (section 9)
+   transmit time F of section 7.1    8 (0.38 interval)            150 ns (0.39 interval at the
+                                                                  reset value)
+   cell window after aligned falls   90 = 2P + 2D + F             2 intervals + 2D + 150 ns
+   item 5 limit                      45 (2.14 intervals)          1280 core cycles, 868 ns (2.24
+                                                                  intervals at the reset value)
+   recovery bound                    195 = 7P + 2D + F            7 intervals + 2D + 150 ns
+   lanes                             one pair, in step            two, up to 32 words of skew
+   marker fields                     source only                  aligned, restarting, epoch,
+                                                                  accept
+   ================================= ============================ ==============================
+
+The item 5 limit is 20 x 4 core cycles at the core clock that section 7.1
+implies (1280 cycles in 868 ns), and lies between two and three intervals
+as in the design. The failed-frame limit is scaled so that it stays below
+the frames of one interval, as 8 is below 64.
+
+5.3 Configurations
+------------------
+
+Each configuration is one ``make model-lock`` line, made from the model
+source by editing its switches. What each one covers is given below.
+
+.. table:: Lock model configurations
+
+   ==================== ==================================================================
+   Run                  Covers
+   ==================== ==================================================================
+   ``lock_l5``          the 1.1 rule, marker words in every payload pair of every cell
+                        frame, hunts at every phase from restarts and stops, so that a
+                        lock is reached at every position
+   ``lock_l5_10``       the same with the 1.0 rule, which must fail on the alignment
+                        property
+   ``lock_any``         the 1.1 rule with the traffic choosing each payload pair
+   ``lock_any_tight``   ``lock_any`` with the recovery bound two pair times shorter, which
+                        must fail on the recovery property, so the bound is seen to bind
+   ``lock_l4``          ``lock_any`` with a stop at any time that leaves the receiver as
+                        it is (L4)
+   ``lock_l4_no_pause`` ``lock_l4`` without ``FIX_PAUSE``, which must fail on the
+                        alignment property (section 5.6)
+   ``lock_l4_view``     ``lock_l4_no_pause`` without the alignment property, which must
+                        fail on the view property (section 5.6)
+   ==================== ==================================================================
+
+5.4 Properties
+--------------
+
+The properties below are checked in every configuration, except the
+alignment property in ``lock_l4_view``.
+
+.. table:: Lock model properties
+
+   =============================== =========================================================
+   Property                        Check
+   =============================== =========================================================
+   alignment                       an aligned receiver reads its slots at the sender's
+                                   markers, except after words that stopped, until its next
+                                   good slot (``aligned away from the sender's marker``)
+   view                            the view never holds a value that two slots on traffic
+                                   showed (``view taken from traffic``); a value shown by
+                                   the sender's marker and by traffic at the other slot is
+                                   the sender's value
+   recovery                        with the words running, the receiver is aligned within
+                                   7P + 2D + F pair times of the start of a hunt
+                                   (``recovery bound exceeded``)
+   lock positions (cover)          a lock on the sender's marker, on each payload pair, and
+                                   on w8 and w9 of the first and of the last frame of an
+                                   interval are reached; an unreached one fails the run
+   recovery (liveness)             from every state, a state that is aligned on the
+                                   sender's markers with the words running is reachable
+   =============================== =========================================================
+
+The recovery counter starts when an aligned receiver hunts, when the
+receiving side restarts and when the words resume, and is cleared when the
+receiver aligns. It runs only while the words run, and hunts that follow a
+false lock do not restart it.
+
+5.5 Runs
+--------
+
+The figures below are from one ``make model-lock`` run of this tree on two
+threads, with rumur 2025.02.02, on a machine shared with other jobs.
+
+.. table:: Lock model run figures
+
+   ==================== ============ ======= =============================================
+   Run                  States       Seconds Result
+   ==================== ============ ======= =============================================
+   ``lock_l5``          637,338      11      no error
+   ``lock_l5_10``       --           0       aligned away from the sender's marker
+   ``lock_any``         1,574,816    92      no error
+   ``lock_any_tight``   --           9       recovery bound exceeded
+   ``lock_l4``          4,991,430    91      no error
+   ``lock_l4_no_pause`` --           6       aligned away from the sender's marker
+   ``lock_l4_view``     --           17      view taken from traffic
+   ==================== ============ ======= =============================================
+
+The longest recovery found is 194 pair times, 7P + 2D + F - 1, with traffic
+that chooses its payload pairs, and 168 pair times with marker words in
+every payload pair, where the adversary has fewer choices. In the first, the
+receiver hunts at pair time 0, a chain of false locks keeps it locked
+whenever the sender's marker passes, the peer's last cell frame begins at
+pair time 90, its w8 and w9 hold marker words and the receiver locks on them
+at 94, hunts at their second slot at 136, locks on the sender's marker at
+152 and aligns at 194. At the design's sizes the same case is 7 intervals +
+2D + 150 ns less one pair time (1.2 ns), so the figure of section 7.1 holds
+with one pair time to spare, on the reading that the peer's last cell frame
+begins to arrive within 2 intervals + 2D + 150 ns of the start of the hunt.
+If that time is for the end of the frame, four more pair times are spare.
+
+5.6 Counterexamples
+-------------------
+
+Each counterexample found is listed with the rule that removes it.
+
+.. table:: Lock model counterexamples
+
+   ===================== ======================================== ========================================
+   Run                   Trace                                    Rule that removes it
+   ===================== ======================================== ========================================
+   ``lock_l5_10``        (L5, release 1.0) The receiver hunts at  ``FIX_GOOD_SLOT``, the release 1.1 rule:
+                         w8 and w9 of frame 0 of a cell frame     the frame before each slot of that lock
+                         and locks on their marker words. Frames  spans the sender's marker and fails, so
+                         1 to 3 pass and only the frame across    the slots are not good and the receiver
+                         the sender's marker fails, one of four,  hunts at the second.
+                         below the limit. Frame 0 of the next two
+                         intervals is again a cell frame with
+                         marker words at w8 and w9, so both slots
+                         are good and the receiver aligns on the
+                         traffic, 42 pair times after the lock.
+   ``lock_l4_no_pause``  (stop at any time, shortest trace) The   ``FIX_PAUSE``, part of the release 1.1
+                         receiver locks on the sender's marker,   rule (``lock_l4``): the stop lies between
+                         and its first slot is good. The words    the frame and the slot, so the slot is
+                         stop just after the last frame before    not good. A hunt at every stop
+                         the second slot, and resume two pairs    (``lock_l5``) would remove it too if it
+                         later in the sender's stream, at w2 and  acted on a gap of two pair times (about
+                         w3 of a cell frame whose payload holds   3.6 core cycles).
+                         whose payload holds marker words. The
+                         receiver reads them as its second slot.
+                         The frame before it, as the receiver
+                         counts, passed before the stop, so the
+                         slot is good and the link aligns on the
+                         cell's words. The slots after it fail,
+                         and the link hunts again within two
+                         intervals.
+   ``lock_l4_view``      The same stop, and two more. The second  as for ``lock_l4_no_pause``.
+                         resumes at pair 0 of a frame just as the
+                         receiver begins a frame, so that its
+                         next two frames pass, and the third
+                         again falls just before a slot and
+                         resumes at marker words of a cell. Two
+                         consecutive slots then lie on traffic,
+                         and an aligned receiver takes its view
+                         from them.
+   ===================== ======================================== ========================================
+
+The ``lock_l4_no_pause`` and ``lock_l4_view`` traces were first found with
+the rule of the frame before the slot alone. They showed that a stop which
+drops words just before a slot can move the slot onto cell words past a
+frame that passed, which led to the pause condition of item 3 of section
+7.1. In the design a pause of more than 4 core cycles spoils the slot, which
+every drop of two pairs or more gives, while a drop of the marker pair alone
+moves the slot onto a control word, which never reads as a marker. A lane
+that drops words without a pause is not modelled, and section 7.1 gives its
+bound.
+
+5.7 What the model leaves out
+-----------------------------
+
+The model leaves out the following.
+
+* Lane skew and the per-lane hunt of section 7.1, item 2, with its limit H.
+  A payload word that reads as a good marker on one lane only can make the
+  lanes hold at different positions. The pairs are then mixed from two
+  places in the sender's stream, and under the 1.1 rule their frames fail
+  their check as the frames of any false lock do, but this is not checked.
+* The frame check is exact: a frame passes only when its five pairs are one
+  of the sender's frames, with no CRC-32 coincidence. The residual case of
+  section 7.1, a frame across two of the sender's frames that passes its
+  CRC-32 by chance (about 2^-35 a slot) or by a payload made for it, is not
+  in the model. Kinds other than cell and idle are not modelled.
+* The marker fields. The view records only where its value came from, and
+  the qualification of section 7.2, which takes a value only when both lanes
+  show the same fields at two slots, is taken to give the traffic's value
+  only when both slots lie on traffic.
+* The peer's view, its service decision, epochs, accept and credit. They
+  are a window of ``CELL_DELAY`` pair times after the receiver's aligned bit
+  falls, in which cells may come, and cells may come at once when it rises.
+  The other direction of the link is taken to run.
+* Bit errors, and changes of ``MARKER_INTERVAL``.
+* A stop loses whole pairs on both lanes at once, and the phase at which the
+  words resume is not tied to the length of the stop. In ``lock_l4`` item 5
+  acts at any time of a stop rather than at its limit, which covers every
+  stop length. While the words run it is exact and never acts first,
+  because the second slot that is not good comes at most 2P = 42 pair
+  times after the lock or the last good slot, before its limit of 45.
+* A hunt that item 4 starts at a slot begins with the pair after that slot,
+  so the slot's own pair is never taken as the next lock.
+* A restart of a receiver that is already hunting, which would change only
+  the recovery counter.

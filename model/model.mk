@@ -79,3 +79,30 @@ model:
 	$(call model_check,link_reset0_stall_c9,stk_link.m,$(LINK_RESET0_STALL);$(MODEL_LOCK_LOSS),cell of another session taken,$(LINK_FLAGS))
 	$(call model_check,reseq,stk_reseq.m,,pass)
 	$(call model_check,reseq_no_recheck,stk_reseq.m,$(MODEL_NO_RECHECK),released cell is another cell)
+
+# Lock model configurations (Ottawa-STK protocol model, section 5), built
+# in their own folder. The run one is the source as it stands: the 1.1
+# rule, marker words in every payload pair of a cell frame, hunts and
+# stops at any time.
+MODEL_LOCK_BUILD := build/model_lock
+LOCK_NO_PAUSE    := s/^(  FIX_PAUSE +: )true;/\1false;/
+LOCK_10          := s/^(  FIX_GOOD_SLOT +: )true;/\1false;/;$(LOCK_NO_PAUSE)
+LOCK_ANY         := s/^(  TRAFFIC_ALL +: )true;/\1false;/
+LOCK_STOP        := $(LOCK_ANY);s/^(  STOP_ANY +: )false;/\1true;/
+LOCK_STOP_PAUSE  := $(LOCK_STOP);$(LOCK_NO_PAUSE)
+LOCK_STOP_VIEW   := $(LOCK_STOP_PAUSE);s/^(  CHECK_ALIGNED +: )true;/\1false;/
+LOCK_TIGHT       := $(LOCK_ANY);s/^(  BOUND_CUT +: )0;/\12;/
+
+.PHONY: model-lock
+model: model-lock
+model-lock: MODEL_BUILD = $(MODEL_LOCK_BUILD)
+model-lock:
+	@command -v rumur > /dev/null || { echo "model-lock: rumur not found"; exit 1; }
+	@mkdir -p $(MODEL_BUILD)
+	$(call model_check,lock_l5,stk_lock.m,,pass)
+	$(call model_check,lock_l5_10,stk_lock.m,$(LOCK_10),aligned away from the sender's marker)
+	$(call model_check,lock_any,stk_lock.m,$(LOCK_ANY),pass)
+	$(call model_check,lock_any_tight,stk_lock.m,$(LOCK_TIGHT),recovery bound exceeded)
+	$(call model_check,lock_l4,stk_lock.m,$(LOCK_STOP),pass)
+	$(call model_check,lock_l4_no_pause,stk_lock.m,$(LOCK_STOP_PAUSE),aligned away from the sender's marker)
+	$(call model_check,lock_l4_view,stk_lock.m,$(LOCK_STOP_VIEW),view taken from traffic)
