@@ -379,6 +379,15 @@ lanes show it in good markers at two consecutive good marker slots (section
 7.1, item 3). The view is cleared (aligned 0, restarting 0, epoch 0, accept 0)
 while the link is not aligned and while any FIFO of the link is in reset.
 
+The view is also cleared at once at a good slot where both lanes show the
+same fields with restarting 1 and epoch 0 and the view does not hold exactly
+those fields. An end shows restarting with epoch 0 only from a reset, or from
+step 4 of section 9, until it chooses an epoch, so such a marker means that
+the view describes an end that has gone. The new value is then taken by the
+rule above at the next agreeing slot, and the link does not count in between.
+This rule is new in release 1.1 (findings C10 and L1 of the Ottawa-STK design
+review record).
+
 The link aligns at the second good slot after the lock, the third marker, and
 the view is still clear in that cycle. The first value is therefore taken at
 the next good slot, the fourth marker after the lock, when the third and the
@@ -575,11 +584,13 @@ accept.
 The hunt also bounds how long an end keeps a view from before a core reset of
 the peer when the peer's words toward it stop. The last good marker slot then
 lies at most one lane delay after the reset, so the end hunts within
-868 + 387 = 1255 ns of the reset, unless words resume first and it takes the
-peer's new markers. Words that resume with a good marker on its slot restart
-the limit without replacing the view, so a direction that resumes and stops
-again can hold the view longer (finding L1 of the Ottawa-STK design review
-record). The first step that the peer takes after the reset shows
+868 + 387 = 1255 ns of the reset, unless words resume first. Words that
+resume off the old slots make the link hunt by item 4 of section 7.1, and
+words that resume with the peer's new markers on the old slots clear the view
+at the first good slot (section 7.2), since those markers show restarting with
+epoch 0 until the peer chooses an epoch, which needs at least three intervals
+after its reset. A bit error in a marker at that slot moves the clear to the
+next slot. The first step that the peer takes after the reset shows
 in a view on another link no earlier than four marker intervals (1547 ns)
 after the reset. Without the hunt the old view would last as long as the
 stop, and a failure of the other link could then leave the two ends on

@@ -38,7 +38,8 @@ end's flops and leaves its sequence memory to the 64 clearing writes, and the
 words that the end has already put on the links survive it. In the ``_stall``
 configurations one direction of a link can also stop, so that it delivers no
 word while the other direction keeps running. The words on a stopped
-direction and those sent into it are lost, and it can resume at any time.
+direction and those sent into it are lost, and it can resume at any time,
+off the old marker slots or on them (section 1.5).
 
 The loss timer is a nondeterministic timeout. It can expire at any time after
 a gap is shown, except while the head cell is still on a link, because
@@ -46,7 +47,8 @@ a gap is shown, except while the head cell is still on a link, because
 of lock of a stopped direction (``LOCK_LOSS``) is timed in the same way. Its
 receiver can hunt at any time while the direction stays stopped, which clears
 its view, and one that still holds a view from before the peer's core reset
-hunts before the peer takes any marker (section 1.5).
+hunts before the peer takes any marker, unless its words resumed on their
+slots in between (section 1.5).
 
 1.2 Sizes
 ---------
@@ -102,12 +104,19 @@ editing its size constants. What each one covers is given below.
    ``reset0_death``   the same for a core reset of the sending end
    ``reset1_stall``   the ``reset1_death`` run in which end 1's words on a link can
                       stop after the reset, while end 0 still holds its view from
-                      before it, and resume at any time, any number of times, so
-                      that end 0 hunts on that link at any point of the stop and
-                      the trunk goes on with the link running toward end 1 only
+                      before it or the view that a resume on the marker slots
+                      left, and resume at any time, off or on those slots, any
+                      number of times, so that end 0 hunts on that link at any
+                      point of the stop and the trunk goes on with the link
+                      running toward end 1 only
    ``reset0_stall``   the same for a core reset of the sending end, whose words to
                       end 1 stop
    ================== ==============================================================
+
+Both ``_stall`` configurations are also run with ``FIX_CLEAR_VIEW`` off, which
+is the view rule of release 1.0. These runs,
+``link_reset1_stall_c10`` and ``link_reset0_stall_c10``, must fail on the
+assertion that a cell of another session is taken.
 
 The following cases are left out because larger runs do not end within the
 time limit.
@@ -210,22 +219,72 @@ The model leaves out the following, each to keep a run under five minutes.
   peer no earlier than four intervals (1547 ns) after the reset, so the
   model's stricter order changes nothing that the peer can see before its
   hunt.
-* If words resume before the hunt, the end's new markers replace the peer's
-  old view at the next slots, or the peer's link hunts at the second of them.
-  One case is not closed by the hunt and is not modelled (C10 of the design
-  review record). When the markers after the resume fall on their slots by
-  chance, as one resume in 321 does at the reset value, each good slot starts
-  the timer again, and the view takes a new value only once two consecutive
-  slots agree. During the end's restart its markers change at consecutive
-  slots (aligned 1, then its first step), so the old view can stay until
-  three slots after the resume, up to 868 ns plus three intervals (2028 ns)
-  after the reset. That overlaps the first step that the peer sees on the
-  other link by up to 481 ns, and C9 then also needs the other link to fail
-  within that overlap.
+* Words that resume before the hunt can land off the old marker slots. The
+  peer's link then hunts by item 4 or 5 of section 7.1 of the specification
+  within the bound above, and the plain resume with the end's wait covers
+  that case. The words can
+  also land on the old slots by chance, as one resume in 321 does at the
+  reset value, which is a step of its own (``link direction resumes on its
+  slots``). Each good slot then starts the lock-loss timer again, so the hunt
+  no longer bounds the old view, and the end no longer waits for that link.
+  Under the view rule of release 1.0, the view takes a new value
+  only once two consecutive slots agree, and during the end's restart its
+  markers change at consecutive slots (aligned 1, then its first step). The
+  old view can therefore stay until three slots after the resume, up to
+  868 ns plus three intervals (2028 ns) after the reset, which overlaps the
+  first step that the peer sees on the other link by up to 481 ns (C10 of the
+  design review record). The model keeps it until the peer takes a later
+  marker of the end, at any time, which covers that overlap and more. The
+  direction can also stop again while the peer holds the view that the resume
+  left, and the peer then hunts at any point of the second stop, which stands
+  for the later hunt of L1 (about 2120 ns after the reset). With
+  ``FIX_CLEAR_VIEW`` off, both ``_stall`` configurations fail on the trace of
+  C9 (section 3.2), in which the resume on the slots takes the place of the
+  stop without the hunt.
+* ``FIX_CLEAR_VIEW`` is the release 1.1 rule of section 7.2 of the
+  specification. At a marker slot where both lanes show good, equal markers
+  with restarting 1 and epoch 0, and the view does not hold exactly those
+  fields, the view is cleared at once (aligned 0, restarting 0, epoch 0,
+  accept 0), so the link is not counted. The new value is then taken by the
+  usual rule at the next agreeing slot. An end shows restarting 1 with epoch 0
+  only from its reset, or from the restart of step 4, until it chooses an
+  epoch.
+* With the rule, a marker word with restarting 1 and epoch 0 whose fields
+  differ from the view of a locked link arrives in two steps, one for each of
+  the two slots that it stands for. The first (``receive, clear view``)
+  clears the view and leaves the marker on the link, and the second
+  (``receive``) takes its value. Any other event can come between them,
+  including a stop, a hunt or a failure of the link and steps of either end.
+  The first slot is not held back by the fence of the lane delay, which holds
+  only for the second, one interval after the marker was sent. A marker whose
+  fields the view already holds, or that reaches a link that is not locked,
+  is taken in one step as before. The rule acts in every configuration, at
+  the restarts of the start, of a core reset and of step 4.
+* With the rule, the first slot after a resume on the old slots clears the
+  old view, in the same step as the resume. Any earlier good slot of the
+  end's new markers would have cleared it too, unless the view already held
+  their fields, so the last good slot before the stop arrived at most one
+  lane delay after the reset and the resume comes less than 868 ns after
+  that slot. The marker at the resume was therefore sent less than 868 ns
+  after the reset, before the end can choose an epoch (1160 ns), and shows
+  restarting 1 with epoch 0. The old view is thus gone within 1255 ns of the
+  reset in every case, before the end's first step can show at 1547 ns, and a
+  second stop can hold only the cleared view. In the model the end takes no
+  marker while the peer holds a stale view on a link whose words have not
+  resumed on their slots, so at the resume it still shows aligned 0,
+  restarting 1 and epoch 0. An old view that
+  holds exactly those fields is kept, because it already shows the end as it
+  is, and the end no longer waits for it.
+* The clear at a resume on the slots needs good markers on both lanes at the
+  first slot. A bit error in either of them moves the clear to the next slot,
+  whose marker can already show the end's epoch when the resume came late in
+  the 868 ns, and the old view then stays as under the release 1.0 rule.
+  Like R2, this case is left to the testbench.
 * A direction stops only while its receiver is locked on a view from before
-  the peer's core reset, and one at a time. Its lost words stand for the lost
-  cell frames that the model already has and for idle frames and markers that
-  are not sent (section 1.6).
+  the peer's core reset, or again after its words resumed on their slots and
+  before the receiver takes a new marker, and one at a time. Its lost words
+  stand for the lost cell frames that the model already has and for idle
+  frames and markers that are not sent (section 1.6).
 * Position records carry the sequence number modulo 8, which stands for the
   21 bits of the design. No number of overtaking cells makes them wrap at
   these sizes.
@@ -336,9 +395,10 @@ round trip the pipeline allows.
 3.1 Runs
 --------
 
-The figures below are from one ``make model`` run of this tree on two
-threads, on a machine shared with other jobs, so the seconds vary from run to
-run. A variant that must fail is made by switching off one rule of its model,
+The figures below are from one ``make model`` run of this tree, two runs at a
+time on two threads each, on a machine shared with other jobs, so the seconds
+vary from run to run. The resequencer figures are from the run before release
+1.1, since that model has not changed. A variant that must fail is made by switching off one rule of its model,
 and the run fails unless it stops on the named assertion, so each check is
 seen to fail. About two thirds of each passing run of the message model, and
 half of the resequencer run, is the liveness pass, which rumur makes on one
@@ -349,24 +409,26 @@ thread.
    ========================== ================== ============ ======= =====================================
    Run                        Configuration      States       Seconds Result
    ========================== ================== ============ ======= =====================================
-   ``link_run``               ``run``            1,441,593    217     no error
-   ``link_c1``                ``run``            --           3       C1, cell of the running session
+   ``link_run``               ``run``            1,448,287    150     no error
+   ``link_c1``                ``run``            --           2       C1, cell of the running session
                                                                       discarded
-   ``link_c3``                ``run``            --           28      C3, skip of a cell not yet handed
+   ``link_c3``                ``run``            --           22      C3, skip of a cell not yet handed
                                                                       to a link
-   ``link_c7``                ``run``            --           51      C7, cell of another session taken
-   ``link_reset1``            ``reset1``         571,247      61      no error
-   ``link_reset1_c6``         ``reset1``         --           104     C6, cell of another session taken
-   ``link_reset0``            ``reset0``         670,581      100     no error
-   ``link_reset0_c6``         ``reset0``         --           157     C6, cell of another session taken
-   ``link_reset1_death``      ``reset1_death``   587,401      75      no error
-   ``link_reset1_death_c8``   ``reset1_death``   --           57      C8, cell of another session taken
-   ``link_reset0_death``      ``reset0_death``   689,445      96      no error
-   ``link_reset0_death_c8``   ``reset0_death``   --           81      C8, cell of another session taken
-   ``link_reset1_stall``      ``reset1_stall``   1,068,933    135     no error
-   ``link_reset1_stall_c9``   ``reset1_stall``   --           42      C9, cell of another session taken
-   ``link_reset0_stall``      ``reset0_stall``   1,192,021    159     no error
-   ``link_reset0_stall_c9``   ``reset0_stall``   --           54      C9, cell of another session taken
+   ``link_c7``                ``run``            --           40      C7, cell of another session taken
+   ``link_reset1``            ``reset1``         595,857      47      no error
+   ``link_reset1_c6``         ``reset1``         --           78      C6, cell of another session taken
+   ``link_reset0``            ``reset0``         695,022      60      no error
+   ``link_reset0_c6``         ``reset0``         --           92      C6, cell of another session taken
+   ``link_reset1_death``      ``reset1_death``   612,680      51      no error
+   ``link_reset1_death_c8``   ``reset1_death``   --           46      C8, cell of another session taken
+   ``link_reset0_death``      ``reset0_death``   714,586      67      no error
+   ``link_reset0_death_c8``   ``reset0_death``   --           51      C8, cell of another session taken
+   ``link_reset1_stall``      ``reset1_stall``   1,801,436    148     no error
+   ``link_reset1_stall_c9``   ``reset1_stall``   --           69      C9, cell of another session taken
+   ``link_reset0_stall``      ``reset0_stall``   2,078,139    184     no error
+   ``link_reset0_stall_c9``   ``reset0_stall``   --           83      C9, cell of another session taken
+   ``link_reset1_stall_c10``  ``reset1_stall``   --           91      C10, cell of another session taken
+   ``link_reset0_stall_c10``  ``reset0_stall``   --           96      C10, cell of another session taken
    ``reseq``                  --                 1,230,976    208     no error
    ``reseq_no_recheck``       --                 --           21      C4, released cell is another cell
    ========================== ================== ============ ======= =====================================
@@ -482,6 +544,23 @@ are switches in the models (``FIX_...``, ``RESET_MARKERS``, ``LOCK_LOSS``,
         epoch 1 on its old view while end 0 runs
         at epoch 2, and end 1 takes a cell that
         end 0 sends at epoch 2.
+   C10  (reset with a resume on the old slots,   ``FIX_CLEAR_VIEW``: the first good slot
+        ``FIX_CLEAR_VIEW`` off) Both ends run at with both lanes showing restarting 1 and
+        epoch 1, and end 0's link 0 view still   epoch 0, unlike the view, clears it at
+        shows end 1 restarting at epoch 1 when   once (section 7.2 of the
+        end 1 takes a core reset. End 0 takes    specification), so the resume on the old
+        end 1's new marker on link 1. End 1's    slots clears the link 0 view within
+        words on link 0 stop and resume on their 1255 ns of the reset.
+        old slots, so end 0 keeps the old view.
+        End 1 takes epoch 2 from link 1 and end
+        0 follows by step 4. Link 1 fails. End 0
+        restarts (step 4) on the old link 0
+        view, takes epoch 1 and leaves
+        restarting on it, end 1 joins epoch 1,
+        and end 0's first cell is taken by a
+        session that it did not pair with. A
+        reset of end 0 gives the same trace
+        with the ends exchanged.
    ==== ======================================== ========================================
 
 4. Decisions

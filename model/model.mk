@@ -57,6 +57,22 @@ MODEL_MARKERS    := s/^(  RESET_MARKERS +: )true;/\1false;/
 MODEL_LOCK_LOSS  := s/^(  LOCK_LOSS +: )true;/\1false;/
 MODEL_NO_RECHECK := s/^(  RECHECK +: )true;/\1false;/;s/^(  REPEATS +: )true;/\1false;/
 
+# ----------------------------------------------------------------------
+# View clear on restarting markers
+# ----------------------------------------------------------------------
+
+# The _stall runs with FIX_CLEAR_VIEW off, in which words that resume on
+# their marker slots leave the receiver on its view from before the reset.
+MODEL_CLEAR := s/^(  FIX_CLEAR_VIEW +: )true;/\1false;/
+
+.PHONY: model-clear
+model: model-clear
+model-clear:
+	@command -v rumur > /dev/null || { echo "model-clear: rumur not found"; exit 1; }
+	@mkdir -p $(MODEL_BUILD)
+	$(call model_check,link_reset1_stall_c10,stk_link.m,$(LINK_RESET1_STALL);$(MODEL_CLEAR),cell of another session taken,$(LINK_FLAGS))
+	$(call model_check,link_reset0_stall_c10,stk_link.m,$(LINK_RESET0_STALL);$(MODEL_CLEAR),cell of another session taken,$(LINK_FLAGS))
+
 .PHONY: model
 model:
 	@command -v rumur > /dev/null || { echo "model: rumur not found"; exit 1; }

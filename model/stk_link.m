@@ -59,6 +59,10 @@ const
   -- a good marker at a slot
   LOCK_LOSS         : true;
 
+  -- a good slot of restarting markers with epoch 0 clears a view that
+  -- shows other fields
+  FIX_CLEAR_VIEW    : true;
+
 -- ======================================================================
 -- Types
 -- ======================================================================
@@ -106,8 +110,9 @@ type
     word  : array [0..DEPTH-1] of Word;
   end;
 
-  -- stale is a ghost: the view still shows the peer from before its
-  -- core reset
+  -- stale and resumed are ghosts: the view still shows the peer from
+  -- before its core reset, and the peer's words resumed on their marker
+  -- slots after that reset, so the hunt no longer bounds that view
   Port : record
     rx_aligned    : boolean;
     view          : View;
@@ -116,6 +121,7 @@ type
     peer_consumed : Cnt;
     marker_due    : boolean;
     stale         : boolean;
+    resumed       : boolean;
   end;
 
   -- partner is a ghost: the peer session paired with in step 2 or step 4
@@ -303,6 +309,17 @@ begin
     w.ok := false;
   end;
   return w;
+end;
+
+function marker_view(e: Side; l: Link): View;
+var m: View;
+begin
+  m.aligned := node[e].port[l].rx_aligned;
+  m.restarting := node[e].restarting;
+  m.epoch := node[e].epoch;
+  m.accept := accepting(e);
+  m.age := 0;
+  return m;
 end;
 
 -- A marker that would leave the peer's view as it is, or an idle frame
@@ -524,6 +541,7 @@ begin
   p.peer_consumed := 0;
   p.marker_due := true;
   p.stale := false;
+  p.resumed := false;
 end;
 
 -- A core reset keeps the sequence memory, which the 64 writes clear later.
@@ -550,7 +568,37 @@ begin
   node[e].port[l].view := m;
   if m.age = 0 then
     node[e].port[l].stale := false;
+    node[e].port[l].resumed := false;
   end;
+end;
+
+function same_fields(a: View; b: View): boolean;
+begin
+  return a.aligned = b.aligned & a.restarting = b.restarting
+         & a.epoch = b.epoch & a.accept = b.accept;
+end;
+
+function view_clear(v: View): boolean;
+begin
+  return !v.aligned & !v.restarting & v.epoch = 0 & !v.accept;
+end;
+
+-- With FIX_CLEAR_VIEW a marker with restarting 1 and epoch 0 that differs
+-- from the view is taken in two steps. The first of its two slots clears
+-- the view and the second takes the new value, and any event can come
+-- between them.
+function clear_due(e: Side; l: Link; m: View): boolean;
+begin
+  return FIX_CLEAR_VIEW & m.restarting & m.epoch = 0
+         & node[e].port[l].rx_aligned
+         & !view_clear(node[e].port[l].view)
+         & !same_fields(node[e].port[l].view, m);
+end;
+
+procedure clear_slot(e: Side; l: Link);
+begin
+  clear_view(node[e].port[l].view);
+  node[e].port[l].stale := false;
 end;
 
 function records_usable(e: Side; l: Link; w: Word): boolean;
@@ -629,11 +677,13 @@ end;
 -- before the reset. A stopped direction keeps that view for as long as it
 -- stays stopped. With LOCK_LOSS its receiver hunts at most 868 ns after
 -- its last good marker slot, before any step of the end after the reset
--- can reach the peer, so the end waits for that hunt.
+-- can reach the peer, so the end waits for that hunt. Words that resume
+-- on their slots restart the timer, and the end then waits no longer.
 function reset_views_due(e: Side): boolean;
 begin
   return exists k: Link do
-           node[1-e].port[k].stale & (LOCK_LOSS | !stalled[k][e])
+           node[1-e].port[k].stale & !node[1-e].port[k].resumed
+           & (LOCK_LOSS | !stalled[k][e])
          endexists;
 end;
 
@@ -643,6 +693,8 @@ ruleset l: Link; e: Side; twice: boolean do
     & !(twice & chan[l][1-e].word[0].kind = MARKER)
     & !(chan[l][1-e].word[0].kind = MARKER & fence_holds(l, 1-e))
     & !(chan[l][1-e].word[0].kind = MARKER & reset_views_due(e))
+    & !(chan[l][1-e].word[0].kind = MARKER
+        & clear_due(e, l, chan[l][1-e].word[0].mark))
   ==>
   var w: Word;
   begin
@@ -656,6 +708,20 @@ ruleset l: Link; e: Side; twice: boolean do
       take_frame(e, l, w);
       settle();
     end;
+  end;
+end;
+
+-- The marker stays on the link for its second slot. The first slot can
+-- come before the words sent earlier on the other link, so the fence does
+-- not hold it back.
+ruleset l: Link; e: Side do
+  rule "receive, clear view"
+    !dead[l] & chan[l][1-e].count > 0
+    & chan[l][1-e].word[0].kind = MARKER
+    & clear_due(e, l, chan[l][1-e].word[0].mark)
+  ==>
+  begin
+    clear_slot(e, l);
   end;
 end;
 
@@ -685,11 +751,7 @@ ruleset l: Link; e: Side do
   begin
     undefine w;
     w.kind := MARKER;
-    w.mark.aligned := node[e].port[l].rx_aligned;
-    w.mark.restarting := node[e].restarting;
-    w.mark.epoch := node[e].epoch;
-    w.mark.accept := accepting(e);
-    w.mark.age := 0;
+    w.mark := marker_view(e, l);
     push(l, e, w);
     node[e].port[l].marker_due := false;
   end;
@@ -816,6 +878,7 @@ ruleset e: Side do
     resets := resets + 1;
     for l: Link do
       node[1-e].port[l].stale := FIX_LANE_DELAY & RESET_MARKERS & !dead[l];
+      node[1-e].port[l].resumed := false;
     end;
     reset_node(e);
     new_session(e);
@@ -960,12 +1023,14 @@ end;
 -- its receiver sees no marker slot pass, so it keeps its lock and view
 -- until words resume or LOCK_LOSS makes it hunt. A direction stops only
 -- while its receiver is locked on a view from before the sender's core
--- reset. At any other time the delays that the model allows on a link
--- already give every view that a stop could hold.
+-- reset, or again after it resumed on its slots. At any other time the
+-- delays that the model allows on a link already give every view that a
+-- stop could hold.
 ruleset l: Link; e: Side do
   rule "link direction stops"
     stalls() < STALLS & !dead[l] & !stalled[l][e]
-    & node[1-e].port[l].rx_aligned & node[1-e].port[l].stale
+    & node[1-e].port[l].rx_aligned
+    & (node[1-e].port[l].stale | node[1-e].port[l].resumed)
   ==>
   begin
     stalled[l][e] := true;
@@ -979,6 +1044,23 @@ ruleset l: Link; e: Side do
     stalled[l][e] := false;
   end;
 
+  -- Words that resume on the old marker slots restart the lock-loss timer,
+  -- so the end can take steps while the peer keeps its old view until a
+  -- later take or a second stop and hunt. The resume comes less than
+  -- 868 ns after the last good slot, before the end can choose an epoch,
+  -- so its first slot shows restarting with epoch 0 and FIX_CLEAR_VIEW
+  -- clears the view there.
+  rule "link direction resumes on its slots"
+    stalled[l][e] & node[1-e].port[l].stale & !node[1-e].port[l].resumed
+  ==>
+  begin
+    stalled[l][e] := false;
+    node[1-e].port[l].resumed := true;
+    if clear_due(1-e, l, marker_view(e, l)) then
+      clear_slot(1-e, l);
+    end;
+  end;
+
   rule "lock lost"
     LOCK_LOSS & stalled[l][1-e] & node[e].port[l].rx_aligned
   ==>
@@ -986,6 +1068,7 @@ ruleset l: Link; e: Side do
     node[e].port[l].rx_aligned := false;
     clear_view(node[e].port[l].view);
     node[e].port[l].stale := false;
+    node[e].port[l].resumed := false;
   end;
 end;
 
