@@ -137,3 +137,116 @@ of 7.1 understates item 5, which acts on any gap longer than the limit; a
 change of ``MARKER_INTERVAL`` makes the links hunt until both ends are written,
 not once; a core reset returns the interval to 64 while the peer may keep
 another value; and the limit assumes a core clock between 1.11 and 1.58 GHz.
+
+Release 1.1 answers these findings with new receive rules (the interface
+specification, sections 7.1, 7.2 and 9), checked in the lock model and the
+message model (the Ottawa-STK protocol model, sections 1 and 5) before the
+RTL was changed. The table below gives the state of each finding at release
+1.1. Run names are those of the testbench and of the models.
+
+.. table:: Lock-loss findings at release 1.1
+
+   ==== ========= ====================================================== ===============================
+   Id   State     Fix                                                    Cover
+   ==== ========= ====================================================== ===============================
+   L5   closed    a marker slot counts only when the frame that ends at  lock model ``lock_l5``,
+                  it passed its check, its pair follows that frame       ``lock_any`` (and
+                  without a pause and the first lane holds no control    ``lock_l5_10`` failing on the
+                  word there (7.1, item 3); a lock on cell words never   1.0 rule); run
+                  aligns, and the link is aligned again within 7         ``marker_payload``
+                  intervals, twice the lane delay and 150 ns; the
+                  residual cases are stated in 7.1
+   L4   closed    a stop at any time is a lock model configuration; it   lock model ``lock_l4`` (and
+        for the   showed that a drop of words just before a slot could   ``lock_l4_no_pause``,
+        lock      align on cell words, which the pause condition of 7.1, ``lock_l4_view`` failing
+        rules     item 3 removes; a stop at any time in the message      without the pause condition)
+                  model is still left out (R11-5)
+   L1   closed    a good slot at which both lanes show the peer          message model ``reset1_stall``,
+                  restarting with an epoch other than that of a view     ``reset0_stall`` (and their
+                  with an epoch clears the view at once (7.2), so a      ``_c10`` variants failing
+                  resumed direction never holds the old view             without the rule)
+   C10  closed    the same rule; the old view is gone within three       as for L1
+                  intervals and one lane delay of the peer's reset (9)
+   L2   closed    7.2 states that the first view is taken at the fourth  run ``marker_payload``
+                  marker after the lock, and the delay that each spoiled
+                  slot adds
+   L3   closed    9 gives the lane delay bound in ns, with the 15 ns of  text only
+                  the two blocks' own path, and a table of the smallest
+                  usable interval for a given delay
+   ==== ========= ====================================================== ===============================
+
+The release 1.1 rules were then reviewed by an engineer who had no part in
+them, working the findings above and new cases through the specification and
+the two models, without the RTL or the testbench. The review ran the lock
+model and, by hand, the message model with the candidate view rule on and
+off and in two other forms. It found the following, and the rules and text
+were changed before the RTL as the table gives.
+
+.. table:: Findings of the release 1.1 review
+
+   ====== ============================================ ========= ====================================================== ===============================
+   Id     Failing case                                 Severity  Fix                                                    Cover
+   ====== ============================================ ========= ====================================================== ===============================
+   R11-1  The view clear, as first proposed, also      moderate  only a view that holds an epoch (not 0) is cleared     message model ``_stall`` and
+          acted on a clear view, so the first view               (7.2)                                                  ``_death`` runs
+          after alignment could wait or, read
+          literally, never be taken
+   R11-2  The clear was argued from markers with epoch moderate  a restarting marker with any epoch other than the      message model ``_stall`` runs;
+          0, but the first good slot after a resume              view's clears it, and the bound is three intervals and the late transmit reset is
+          can carry the peer's chosen epoch when its             one lane delay of the reset (7.2, 9)                   reasoned, not modelled
+          transmit reset ended late, and the bound was
+          given as 1255 ns
+   R11-3  The lane delay bound left out the path       moderate  15 ns of the blocks' own path is added, and the table  text only
+          inside the two blocks                                  is derived from D + 15 ns (9)
+   R11-4  The pause condition needs a lane that passes moderate  stated at the ports (4.4), in 7.1 with the core clock  run ``marker_payload``; the
+          words without valid-low cycles, which                  that it needs (above 1.383 GHz), and in the            ``skew`` run's pauses
+          release 1.0 did not                                    integration notes
+   R11-5  The message model stops a direction only     moderate  none in release 1.1: the lock model checks a stop at   open
+          around a peer's core reset                             any time for the lock rules, and a message model run
+                                                                 with such stops did not end within the time limit
+   R11-6  With the first form of the clear, a peer     minor     removed by the R11-1 form                              reasoning
+          that turns aligned while restarting at epoch
+          0 clears one link's view while the other may
+          hold an old one
+   R11-7  A header on the second lane can read as a    minor     a slot at which the first lane holds a control word    reasoning; the lock model keeps
+          marker at a slot that falls on a frame's               never counts (7.1, item 3)                             pair 0 free of markers
+          first pair after a drop of one pair
+   R11-8  Against a release 1.0 peer that aligned on   minor     stated in 7.1                                          text only
+          this block's cells, the recovery bound grows
+   R11-9  "Two consecutive good slots" and the delay   minor     "with no slot between them", and delays of one and two text only
+          of a spoiled slot were unclear                         slots (7.1, 7.2)
+   R11-10 The 150 ns of the recovery bound had no      minor     its parts are given, and the last cell frame "begins   lock model ``lock_any_tight``
+          stated basis                                           to arrive" (7.1)
+   R11-11 A change of ``MARKER_INTERVAL`` does not say minor     none in release 1.1                                    open
+          which slot uses the new value, and the links
+          hunt until both ends are written
+   R11-12 Counting and delivery during a lock, a lane  minor     stated in 7.1 and 7.2                                  text only
+          reset and the treatment of a clear view were
+          not stated
+   R11-13 The lock model's failed-frame limit is       minor     none: the review's runs with the limit of 8 passed     open
+          scaled to 3, not the design's 8                        (458,000 to 9.4 million states) but are not among the
+                                                                 model's configurations
+   ====== ============================================ ========= ====================================================== ===============================
+
+Writing the release 1.1 testbench from the specification found one more
+case, given below with its fix.
+
+.. table:: Finding of the release 1.1 testbench
+
+   ====== ============================================ ========= ====================================================== ===============================
+   Id     Failing case                                 Severity  Fix                                                    Cover
+   ====== ============================================ ========= ====================================================== ===============================
+   T1     One lane holds on the sender's marker and    moderate  until the link is aligned a slot counts only with good run ``marker_payload``, lane-
+          the other on a cell word up to 15 words                markers on both lanes (7.1, item 3)                    slip cases
+          before its own marker. On idle frames whose
+          second-lane words repeat, the frames pass
+          and every slot shows one good marker, so the
+          link aligns falsely, hunts again after cells
+          fail, and recovers past the 7.1 bound
+   ====== ============================================ ========= ====================================================== ===============================
+
+The smaller points of the first lock-loss review are settled as follows. The
+text of item 5 of 7.1 is unchanged. A change of ``MARKER_INTERVAL`` and the
+core reset's return of the interval to 64 remain as stated (R11-11), and the
+limit still assumes a core clock between 1.11 and 1.58 GHz, with the pause
+condition needing more than 1.383 GHz.

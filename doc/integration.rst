@@ -168,12 +168,14 @@ reaches the first stage of its own two-stage synchronizer within 2 ns.
    ================= ============== ================
 
 Both ends of a trunk must program the same ``MARKER_INTERVAL``, and the delay
-of every lane between the two blocks must stay below one marker interval
-(387 ns at the reset value), which the restart handshake relies on. The
+of every lane between the two blocks must stay 15 ns below one marker interval
+(below 371 ns at the reset value), which the restart handshake relies on. The
 interface specification, section 9, gives the smallest usable interval for a
-given lane delay (25 frames for 150 ns). A release 1.1 block can face a
-release 1.0 block across a trunk, with the limits given in section 7.1 of the
-same specification.
+given lane delay (28 frames for 150 ns). The lane must pass words on without
+valid-low cycles while it runs, since two or more such cycles just before a
+marker spoil its slot (same specification, section 4.4). A release 1.1 block
+can face a release 1.0 block across a trunk, with the limits given in section
+7.1 of the same specification.
 
 6. Timing at the boundary
 =========================

@@ -180,7 +180,10 @@ Each lane has an eight-word FIFO written in ``core_clk`` and read in
 ``tx_clk``. ``laneN_tx_valid`` and ``laneN_tx_data`` are registers in
 ``tx_clk``. A word is sent in each ``tx_clk`` cycle in which the FIFO holds
 one, so in normal operation ``laneN_tx_valid`` stays high. The peer takes a
-word in every ``rx_clk`` cycle with valid high.
+word in every ``rx_clk`` cycle with valid high. The lane between the two
+blocks must pass the words on in the same way, without valid-low cycles while
+it runs: two or more valid-low or missing cycles just before a marker spoil
+that marker's slot at the receiver (section 7.1, item 3).
 
 5. Lane and frame timing
 ========================
@@ -287,11 +290,13 @@ A link aligns its lanes in this sequence:
 3. The position 5 x ``MARKER_INTERVAL`` words after a marker is the next marker
    slot. The word pairs between slots form frames of five pairs each, which are
    checked from the lock on. A marker slot is good when at least one lane shows
-   a good marker at it, the frame that ends at the slot (the five pairs before
-   it) passed its check (section 7.3), and the slot's pair was read no more
-   than 4 core cycles after that frame's last pair. The link is aligned once
-   two consecutive marker slots after the lock are good, which is at the third
-   marker.
+   a good marker at it (both lanes while the link is not yet aligned), the
+   first lane's word there is not a control word (kind 4'h5 or 4'hA in bits
+   63:60), the frame that ends at the slot (the five pairs before it) passed
+   its check (section 7.3), and the slot's pair was read no more than 4 core
+   cycles after that frame's last pair. The link
+   is aligned once two consecutive marker slots after the lock, with no slot
+   between them, are good, which is at the third marker.
 4. A locked link hunts again after two consecutive marker slots that are not
    good, or after eight consecutive frames that fail their CRC or kind.
 5. A locked link also hunts again when no marker slot has been good for
@@ -306,6 +311,11 @@ A change of ``MARKER_INTERVAL`` takes effect at the next frame boundary. It can
 make a locked link hunt once by item 5, because the markers sent at the old
 spacing may lie further apart than the new limit.
 
+Frames that a lock checks are counted and used as at any time: a frame that
+fails is counted in ``CRC_ERRORS`` of its link, also during a false lock, and
+the cell of a frame that passes is delivered. A reset of one lane of a link
+empties its elastic buffer and makes the link hunt.
+
 ``MARKER_INTERVAL`` must be equal at both ends of a link. A single bit error in
 a marker or frame never takes the link out of alignment, because it spoils at
 most one slot.
@@ -314,20 +324,28 @@ The conditions on the frame before the slot in item 3 are new in release 1.1.
 The payload of a cell is free, so any pair of its words at the same position
 on the two lanes can read as good markers, and a hunt can lock on them. A lock
 on any position other than the sender's marker never aligns. The five pairs
-before each of its slots are then not one of the sender's frames, except
-where the slot falls on the first pair of a frame, whose control word never
-reads as a marker. The frame therefore fails its check, the slot is not good,
-and the link hunts again at the second slot after the lock at the latest.
-While the link is not aligned its markers show aligned 0, so the peer takes
-the link out of service (section 7.2) and sends only idle frames on it, and no
-word of an idle frame reads as a good marker. The next hunt then locks on the
-sender's markers. A stop that drops the words just before a slot would shift
-the slot onto a later pair of the next frame, past a frame that passed. While
-the lanes run, pairs are read one or two core cycles apart, so such a stop
-shows as a pause before the slot, and the slot is not good either. Cells of
-the peer that carry marker words can therefore never align a hunting link,
-and never change a locked link's view, which takes its fields only at good
-slots.
+before each of its slots are then not one of the sender's frames, except where
+the slot falls on the first pair of a frame, whose control word never reads as
+a marker. The frame therefore fails its check, the slot is not good, and the
+link hunts again at the second slot after the lock at the latest. A lock in
+which one lane holds on the sender's marker and the other on a cell word can
+pass frames whose words on the second lane repeat, as idle frames with equal
+position records do, but its slots show a marker on one lane only, which does
+not count before the link is aligned. While the link is not aligned its
+markers show aligned 0, so the peer takes the link out of service (section
+7.2) and sends only idle frames on it, and no word of an idle frame reads as a
+good marker. The next hunt then locks on the sender's markers. A stop that
+drops the words just before a slot would shift the slot onto a later pair of
+the next frame, past a frame that passed. While the lanes run, pairs are read
+one or two core cycles apart, a gap of one lane word gives three or four, and
+a gap of two words or more gives five or more, so such a stop shows as a pause
+before the slot, and the slot is not good either. A drop of the marker pair
+alone moves the slot onto the first pair of a frame, where the first lane's
+control word keeps the slot from counting even when the header on the second
+lane reads as a marker. The pause condition holds for a core clock above 1.383
+GHz, at which three lane words still take more than 4 core cycles. Cells of
+the peer that carry marker words can therefore never align a hunting link, and
+never change a locked link's view, which takes its fields only at good slots.
 
 A single bit error spoils at most one slot. Two slots in a row can now also be
 spoiled by errors in the last frames of two consecutive intervals, or by such
@@ -340,12 +358,17 @@ A link that starts to hunt while the peer still sends cells on it, and whose
 other direction runs, is aligned again within 7 marker intervals, twice the
 lane delay and 150 ns of the start of the hunt. At the reset value that is
 2.86 us plus twice the lane delay. The peer's view takes aligned 0 within two
-intervals and the lane delay, its last cell frame on the link arrives within
-the lane delay and 150 ns after that, a lock on that frame ends at the second
-slot after it, and the hunt that follows aligns on the third marker it finds.
-The link then carries cells again once its view and the peer's view of it
-qualify (section 7.2), within a further two marker intervals, twice the lane
-delay and 150 ns.
+intervals and the lane delay, its last cell frame on the link begins to arrive
+within the lane delay and 150 ns after that, a lock on that frame ends at the
+second slot after it, and the hunt that follows aligns on the third marker it
+finds. The 150 ns covers the peer's receive buffer and view (up to 32 words of
+skew and a few core cycles, 45 ns), its framer's held cell and frame in
+progress and its lane FIFO (18 words, 22 ns), and this block's elastic buffer
+(up to 32 words, 39 ns), with margin. Against a release 1.0 peer that has
+itself aligned on cells of this block, the bound grows by the time that peer
+takes to hunt again. The link then carries cells again once its view and the
+peer's view of it qualify (section 7.2), within a further two marker
+intervals, twice the lane delay and 150 ns.
 
 Two cases remain. A frame that spans two of the sender's frames passes its
 check only when its kind field reads as cell or idle and its CRC-32 matches,
@@ -379,20 +402,23 @@ lanes show it in good markers at two consecutive good marker slots (section
 7.1, item 3). The view is cleared (aligned 0, restarting 0, epoch 0, accept 0)
 while the link is not aligned and while any FIFO of the link is in reset.
 
-The view is also cleared at once at a good slot where both lanes show the
-same fields with restarting 1 and epoch 0 and the view does not hold exactly
-those fields. An end shows restarting with epoch 0 only from a reset, or from
-step 4 of section 9, until it chooses an epoch, so such a marker means that
-the view describes an end that has gone. The new value is then taken by the
-rule above at the next agreeing slot, and the link does not count in between.
-This rule is new in release 1.1 (findings C10 and L1 of the Ottawa-STK design
-review record).
+A view that holds an epoch (not 0) is also cleared at once at a good slot
+where both lanes show the same fields with restarting 1 and an epoch other
+than the view's. The peer then has restarted since the view was taken, so the
+view describes an end that has gone. The new value is taken by the rule above
+at the next agreeing slot, and the link does not count in between, since
+steps 2 to 4 and opening in section 9 ignore a clear view. A clear view, and
+one with epoch 0, is never cleared this way, so the first value after
+alignment is taken as before. This rule is new in release 1.1 (findings C10
+and L1 of the Ottawa-STK design review record).
 
 The link aligns at the second good slot after the lock, the third marker, and
 the view is still clear in that cycle. The first value is therefore taken at
 the next good slot, the fourth marker after the lock, when the third and the
-fourth show the same fields on both lanes. A bit error in one of those markers
-or in the frames before them delays it by one slot for each slot spoiled.
+fourth show the same fields on both lanes. A bit error that spoils the second
+marker's slot delays it by one slot, and one that spoils the third's or the
+fourth's delays it by two, since the value must then stand at two later
+slots.
 
 A link is in service when it is aligned, the view shows aligned 1, the view's
 epoch equals the block's own epoch, the view shows accept 1, the block is open
@@ -541,25 +567,31 @@ reset clears all three.
    open end stays open while its links are down, and its cells then wait in
    the sprayer.
 
-The handshake assumes that no marker stays outside the block for longer than a
-link needs to lock and qualify a view after a reset, four marker slots. The
-delay of every lane outside the block must therefore stay below one marker
-interval, (5 x ``MARKER_INTERVAL`` + 1) x 1204.7 ps. A stale restarting marker
-could otherwise lead a restarting end to the epoch that the other end already
-runs with its old counts. The system's longest lane delay D thus sets the
-smallest usable interval, the least M with (5M + 1) x 1204.7 ps above D.
+The handshake assumes that a marker never overtakes a word that its sender
+put on the other link earlier, and that no marker stays on its way for longer
+than a link needs to lock and qualify a view after a reset. Both hold when the
+whole path of every lane, from one block's framer to the other's deskew,
+takes less than one marker interval, (5 x ``MARKER_INTERVAL`` + 1) x
+1204.7 ps, since a marker is written once per interval. Inside the two blocks
+the path takes at most 15 ns: up to 8 words (9.6 ns) in the transmit lane
+FIFO, and the receive synchronizer and deskew read, a few core cycles. A
+stale restarting marker could otherwise lead a restarting end to the epoch
+that the other end already runs with its old counts. The system's longest
+lane delay D outside the blocks thus sets the smallest usable interval, the
+least M with (5M + 1) x 1204.7 ps above D + 15 ns.
 
 .. table:: Smallest usable marker interval
 
    ================ ============================== ==============
    Lane delay D     Smallest ``MARKER_INTERVAL``   Interval
    ================ ============================== ==============
-   25 ns            4                              25.3 ns
-   50 ns            9                              55.4 ns
-   100 ns           17                             103.6 ns
-   150 ns           25                             151.8 ns
-   300 ns           50                             302.4 ns
-   385 ns           64 (reset value)               386.7 ns
+   10 ns            4                              25.3 ns
+   25 ns            7                              43.4 ns
+   50 ns            11                             67.5 ns
+   100 ns           19                             115.7 ns
+   150 ns           28                             169.9 ns
+   300 ns           53                             320.5 ns
+   370 ns           64 (reset value)               386.7 ns
    ================ ============================== ==============
 
 Values below the smallest usable one are accepted by the register but leave
@@ -583,18 +615,20 @@ accept.
 
 The hunt also bounds how long an end keeps a view from before a core reset of
 the peer when the peer's words toward it stop. The last good marker slot then
-lies at most one lane delay after the reset, so the end hunts within
-868 + 387 = 1255 ns of the reset, unless words resume first. Words that
-resume off the old slots make the link hunt by item 4 of section 7.1, and
-words that resume with the peer's new markers on the old slots clear the view
-at the first good slot (section 7.2), since those markers show restarting with
-epoch 0 until the peer chooses an epoch, which needs at least three intervals
-after its reset. A bit error in a marker at that slot moves the clear to the
-next slot. The first step that the peer takes after the reset shows
-in a view on another link no earlier than four marker intervals (1547 ns)
-after the reset. Without the hunt the old view would last as long as the
-stop, and a failure of the other link could then leave the two ends on
-different epochs with the trunk closed until another reset.
+lies at most one lane delay after the reset, so the end hunts within 868 + 387
+= 1255 ns of the reset, unless words resume first. Words that resume off the
+old slots make the link hunt by item 4 of section 7.1. Words that resume with
+the peer's new markers on the old slots clear the view at their first good
+slot (section 7.2), since those markers show the peer restarting with an epoch
+other than the old view's. The first slot after the resume follows a pause and
+is not good, so the clear comes at the second, within three marker intervals
+and one lane delay of the reset (1547 ns at the reset value with the largest
+lane delay), and a bit error at that slot moves it to the next one. The first
+step that the peer takes after the reset shows in a view on another link no
+earlier than four marker intervals (1547 ns) after the reset. Without the hunt
+the old view would last as long as the stop, and a failure of the other link
+could then leave the two ends on different epochs with the trunk closed until
+another reset.
 
 10. Registers
 =============

@@ -242,44 +242,36 @@ The model leaves out the following, each to keep a run under five minutes.
   C9 (section 3.2), in which the resume on the slots takes the place of the
   stop without the hunt.
 * ``FIX_CLEAR_VIEW`` is the release 1.1 rule of section 7.2 of the
-  specification. At a marker slot where both lanes show good, equal markers
-  with restarting 1 and epoch 0, and the view does not hold exactly those
-  fields, the view is cleared at once (aligned 0, restarting 0, epoch 0,
+  specification. At a good marker slot where both lanes show equal markers
+  with restarting 1 and an epoch other than the view's, a view that holds an
+  epoch (not 0) is cleared at once (aligned 0, restarting 0, epoch 0,
   accept 0), so the link is not counted. The new value is then taken by the
-  usual rule at the next agreeing slot. An end shows restarting 1 with epoch 0
-  only from its reset, or from the restart of step 4, until it chooses an
-  epoch.
-* With the rule, a marker word with restarting 1 and epoch 0 whose fields
-  differ from the view of a locked link arrives in two steps, one for each of
+  usual rule at the next agreeing slot. An end shows restarting 1 from its
+  reset, or from the restart of step 4, until it leaves restarting, and its
+  epoch then differs from that of a view taken before the restart, except
+  where it chose that same epoch again.
+* With the rule, a restarting marker word whose epoch differs from that of a
+  view with an epoch on a locked link arrives in two steps, one for each of
   the two slots that it stands for. The first (``receive, clear view``)
   clears the view and leaves the marker on the link, and the second
   (``receive``) takes its value. Any other event can come between them,
   including a stop, a hunt or a failure of the link and steps of either end.
   The first slot is not held back by the fence of the lane delay, which holds
-  only for the second, one interval after the marker was sent. A marker whose
-  fields the view already holds, or that reaches a link that is not locked,
-  is taken in one step as before. The rule acts in every configuration, at
-  the restarts of the start, of a core reset and of step 4.
+  only for the second, one interval after the marker was sent. Any other
+  marker is taken in one step as before. The rule acts in every
+  configuration, at the restarts of the start, of a core reset and of step 4.
 * With the rule, the first slot after a resume on the old slots clears the
-  old view, in the same step as the resume. Any earlier good slot of the
-  end's new markers would have cleared it too, unless the view already held
-  their fields, so the last good slot before the stop arrived at most one
-  lane delay after the reset and the resume comes less than 868 ns after
-  that slot. The marker at the resume was therefore sent less than 868 ns
-  after the reset, before the end can choose an epoch (1160 ns), and shows
-  restarting 1 with epoch 0. The old view is thus gone within 1255 ns of the
-  reset in every case, before the end's first step can show at 1547 ns, and a
-  second stop can hold only the cleared view. In the model the end takes no
-  marker while the peer holds a stale view on a link whose words have not
-  resumed on their slots, so at the resume it still shows aligned 0,
-  restarting 1 and epoch 0. An old view that
-  holds exactly those fields is kept, because it already shows the end as it
-  is, and the end no longer waits for it.
-* The clear at a resume on the slots needs good markers on both lanes at the
-  first slot. A bit error in either of them moves the clear to the next slot,
-  whose marker can already show the end's epoch when the resume came late in
-  the 868 ns, and the old view then stays as under the release 1.0 rule.
-  Like R2, this case is left to the testbench.
+  old view, in the same step as the resume. In the design that slot follows
+  a pause and is not good, so the clear comes one slot later, within three
+  intervals and one lane delay of the reset, before the end's first step can
+  show at four intervals (1547 ns). A second stop can hold only the cleared
+  view. An earlier form of the rule, which cleared only on epoch 0, relied on
+  the end not having chosen an epoch by the first good slot, which a late end
+  of its transmit reset can break (R11-2 of the design review record).
+* The clear at a resume on the slots needs good markers on both lanes at its
+  slot. A bit error in either of them moves the clear to the next slot, which
+  still clears the view while the end shows restarting. Like R2, this case is
+  left to the testbench.
 * A direction stops only while its receiver is locked on a view from before
   the peer's core reset, or again after its words resumed on their slots and
   before the receiver takes a new marker, and one at a time. Its lost words
@@ -546,11 +538,11 @@ are switches in the models (``FIX_...``, ``RESET_MARKERS``, ``LOCK_LOSS``,
         end 0 sends at epoch 2.
    C10  (reset with a resume on the old slots,   ``FIX_CLEAR_VIEW``: the first good slot
         ``FIX_CLEAR_VIEW`` off) Both ends run at with both lanes showing restarting 1 and
-        epoch 1, and end 0's link 0 view still   epoch 0, unlike the view, clears it at
-        shows end 1 restarting at epoch 1 when   once (section 7.2 of the
+        epoch 1, and end 0's link 0 view still   an epoch other than the view's clears it
+        shows end 1 restarting at epoch 1 when   at once (section 7.2 of the
         end 1 takes a core reset. End 0 takes    specification), so the resume on the old
         end 1's new marker on link 1. End 1's    slots clears the link 0 view within
-        words on link 0 stop and resume on their 1255 ns of the reset.
+        words on link 0 stop and resume on their three intervals and a lane delay.
         old slots, so end 0 keeps the old view.
         End 1 takes epoch 2 from link 1 and end
         0 follows by step 4. Link 1 fails. End 0

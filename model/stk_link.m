@@ -59,8 +59,8 @@ const
   -- a good marker at a slot
   LOCK_LOSS         : true;
 
-  -- a good slot of restarting markers with epoch 0 clears a view that
-  -- shows other fields
+  -- a good slot of restarting markers with an epoch other than the
+  -- view's clears a view that holds an epoch
   FIX_CLEAR_VIEW    : true;
 
 -- ======================================================================
@@ -572,27 +572,16 @@ begin
   end;
 end;
 
-function same_fields(a: View; b: View): boolean;
-begin
-  return a.aligned = b.aligned & a.restarting = b.restarting
-         & a.epoch = b.epoch & a.accept = b.accept;
-end;
-
-function view_clear(v: View): boolean;
-begin
-  return !v.aligned & !v.restarting & v.epoch = 0 & !v.accept;
-end;
-
--- With FIX_CLEAR_VIEW a marker with restarting 1 and epoch 0 that differs
--- from the view is taken in two steps. The first of its two slots clears
--- the view and the second takes the new value, and any event can come
--- between them.
+-- With FIX_CLEAR_VIEW a restarting marker whose epoch differs from that of
+-- a view with an epoch is taken in two steps. The first of its two slots
+-- clears the view and the second takes the new value, and any event can
+-- come between them.
 function clear_due(e: Side; l: Link; m: View): boolean;
 begin
-  return FIX_CLEAR_VIEW & m.restarting & m.epoch = 0
+  return FIX_CLEAR_VIEW & m.restarting
          & node[e].port[l].rx_aligned
-         & !view_clear(node[e].port[l].view)
-         & !same_fields(node[e].port[l].view, m);
+         & node[e].port[l].view.epoch != 0
+         & m.epoch != node[e].port[l].view.epoch;
 end;
 
 procedure clear_slot(e: Side; l: Link);
@@ -1047,8 +1036,8 @@ ruleset l: Link; e: Side do
   -- Words that resume on the old marker slots restart the lock-loss timer,
   -- so the end can take steps while the peer keeps its old view until a
   -- later take or a second stop and hunt. The resume comes less than
-  -- 868 ns after the last good slot, before the end can choose an epoch,
-  -- so its first slot shows restarting with epoch 0 and FIX_CLEAR_VIEW
+  -- 868 ns after the last good slot, and its first good slot shows the end
+  -- restarting with an epoch other than the old view's, so FIX_CLEAR_VIEW
   -- clears the view there.
   rule "link direction resumes on its slots"
     stalled[l][e] & node[1-e].port[l].stale & !node[1-e].port[l].resumed
