@@ -620,15 +620,16 @@ lies at most one lane delay after the reset, so the end hunts within 868 + 387
 old slots make the link hunt by item 4 of section 7.1. Words that resume with
 the peer's new markers on the old slots clear the view at their first good
 slot (section 7.2), since those markers show the peer restarting with an epoch
-other than the old view's. The first slot after the resume follows a pause and
-is not good, so the clear comes at the second, within three marker intervals
-and one lane delay of the reset (1547 ns at the reset value with the largest
-lane delay), and a bit error at that slot moves it to the next one. The first
-step that the peer takes after the reset shows in a view on another link no
-earlier than four marker intervals (1547 ns) after the reset. Without the hunt
-the old view would last as long as the stop, and a failure of the other link
-could then leave the two ends on different epochs with the trunk closed until
-another reset.
+other than the old view's. The clear comes at the first good slot after the
+resume, which is the second slot at the latest, since only a slot right after
+the stop follows a pause, so within three marker intervals and one lane delay
+of the reset (1547 ns at the reset value with the largest lane delay), and a
+bit error at that slot moves it to the next one. The first step that the peer
+takes after the reset shows in a view on another link no earlier than four
+marker intervals (1547 ns) after the reset. Without the hunt the old view
+would last as long as the stop, and a failure of the other link could then
+leave the two ends on different epochs with the trunk closed until another
+reset.
 
 10. Registers
 =============

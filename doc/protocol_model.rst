@@ -261,9 +261,9 @@ The model leaves out the following, each to keep a run under five minutes.
   marker is taken in one step as before. The rule acts in every
   configuration, at the restarts of the start, of a core reset and of step 4.
 * With the rule, the first slot after a resume on the old slots clears the
-  old view, in the same step as the resume. In the design that slot follows
-  a pause and is not good, so the clear comes one slot later, within three
-  intervals and one lane delay of the reset, before the end's first step can
+  old view, in the same step as the resume. In the design a slot right after
+  the stop follows a pause and is not good, so the clear can come one slot
+  later, within three intervals and one lane delay of the reset, before the end's first step can
   show at four intervals (1547 ns). A second stop can hold only the cleared
   view. An earlier form of the rule, which cleared only on epoch 0, relied on
   the end not having chosen an epoch by the first good slot, which a late end
