@@ -387,42 +387,41 @@ round trip the pipeline allows.
 3.1 Runs
 --------
 
-The figures below are from one ``make model`` run of this tree, two runs at a
-time on two threads each, on a machine shared with other jobs, so the seconds
-vary from run to run. The resequencer figures are from the run before release
-1.1, since that model has not changed. A variant that must fail is made by switching off one rule of its model,
-and the run fails unless it stops on the named assertion, so each check is
-seen to fail. About two thirds of each passing run of the message model, and
-half of the resequencer run, is the liveness pass, which rumur makes on one
-thread.
+The figures below are from one ``make model`` run of this tree on two threads,
+on a machine shared with other jobs, so the seconds vary from run to run. The
+lock model's figures of that run are in section 5.5. A variant that must fail
+is made by switching off one rule of its model, and the run fails unless it
+stops on the named assertion, so each check is seen to fail. About two thirds
+of each passing run of the message model, and half of the resequencer run, is
+the liveness pass, which rumur makes on one thread.
 
 .. table:: Run figures
 
    ========================== ================== ============ ======= =====================================
    Run                        Configuration      States       Seconds Result
    ========================== ================== ============ ======= =====================================
-   ``link_run``               ``run``            1,448,287    150     no error
-   ``link_c1``                ``run``            --           2       C1, cell of the running session
+   ``link_run``               ``run``            1,441,593    160     no error
+   ``link_c1``                ``run``            --           1       C1, cell of the running session
                                                                       discarded
-   ``link_c3``                ``run``            --           22      C3, skip of a cell not yet handed
+   ``link_c3``                ``run``            --           23      C3, skip of a cell not yet handed
                                                                       to a link
-   ``link_c7``                ``run``            --           40      C7, cell of another session taken
-   ``link_reset1``            ``reset1``         595,857      47      no error
-   ``link_reset1_c6``         ``reset1``         --           78      C6, cell of another session taken
-   ``link_reset0``            ``reset0``         695,022      60      no error
-   ``link_reset0_c6``         ``reset0``         --           92      C6, cell of another session taken
-   ``link_reset1_death``      ``reset1_death``   612,680      51      no error
-   ``link_reset1_death_c8``   ``reset1_death``   --           46      C8, cell of another session taken
-   ``link_reset0_death``      ``reset0_death``   714,586      67      no error
-   ``link_reset0_death_c8``   ``reset0_death``   --           51      C8, cell of another session taken
-   ``link_reset1_stall``      ``reset1_stall``   1,801,436    148     no error
-   ``link_reset1_stall_c9``   ``reset1_stall``   --           69      C9, cell of another session taken
-   ``link_reset0_stall``      ``reset0_stall``   2,078,139    184     no error
-   ``link_reset0_stall_c9``   ``reset0_stall``   --           83      C9, cell of another session taken
-   ``link_reset1_stall_c10``  ``reset1_stall``   --           91      C10, cell of another session taken
-   ``link_reset0_stall_c10``  ``reset0_stall``   --           96      C10, cell of another session taken
-   ``reseq``                  --                 1,230,976    208     no error
-   ``reseq_no_recheck``       --                 --           21      C4, released cell is another cell
+   ``link_c7``                ``run``            --           38      C7, cell of another session taken
+   ``link_reset1``            ``reset1``         581,844      48      no error
+   ``link_reset1_c6``         ``reset1``         --           68      C6, cell of another session taken
+   ``link_reset0``            ``reset0``         683,271      59      no error
+   ``link_reset0_c6``         ``reset0``         --           108     C6, cell of another session taken
+   ``link_reset1_death``      ``reset1_death``   598,335      55      no error
+   ``link_reset1_death_c8``   ``reset1_death``   --           50      C8, cell of another session taken
+   ``link_reset0_death``      ``reset0_death``   702,527      68      no error
+   ``link_reset0_death_c8``   ``reset0_death``   --           54      C8, cell of another session taken
+   ``link_reset1_stall``      ``reset1_stall``   1,771,596    158     no error
+   ``link_reset1_stall_c9``   ``reset1_stall``   --           57      C9, cell of another session taken
+   ``link_reset0_stall``      ``reset0_stall``   2,151,911    189     no error
+   ``link_reset0_stall_c9``   ``reset0_stall``   --           69      C9, cell of another session taken
+   ``link_reset1_stall_c10``  ``reset1_stall``   --           95      C10, cell of another session taken
+   ``link_reset0_stall_c10``  ``reset0_stall``   --           88      C10, cell of another session taken
+   ``reseq``                  --                 1,230,976    134     no error
+   ``reseq_no_recheck``       --                 --           4       C4, released cell is another cell
    ========================== ================== ============ ======= =====================================
 
 3.2 Counterexamples
@@ -761,13 +760,13 @@ threads, with rumur 2025.02.02, on a machine shared with other jobs.
    ==================== ============ ======= =============================================
    Run                  States       Seconds Result
    ==================== ============ ======= =============================================
-   ``lock_l5``          637,338      11      no error
+   ``lock_l5``          637,338      26      no error
    ``lock_l5_10``       --           0       aligned away from the sender's marker
-   ``lock_any``         1,574,816    92      no error
+   ``lock_any``         1,574,816    18      no error
    ``lock_any_tight``   --           9       recovery bound exceeded
-   ``lock_l4``          4,991,430    91      no error
-   ``lock_l4_no_pause`` --           6       aligned away from the sender's marker
-   ``lock_l4_view``     --           17      view taken from traffic
+   ``lock_l4``          4,991,430    66      no error
+   ``lock_l4_no_pause`` --           7       aligned away from the sender's marker
+   ``lock_l4_view``     --           20      view taken from traffic
    ==================== ============ ======= =============================================
 
 The longest recovery found is 194 pair times, 7P + 2D + F - 1, with traffic
