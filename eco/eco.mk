@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------
 
 .PHONY: eco-series eco-sources eco-synth eco-cones eco-layout eco-final eco-gds eco-check-m7 eco-check-m7-fails \
-        eco-equiv eco-checks eco-signoff-part eco-clean eco-signoff
+        eco-equiv eco-checks eco-signoff-part eco-clean eco-signoff eco-image
 
 # ----------------------------------------------------------------------
 # Release and folders
@@ -187,6 +187,29 @@ $(ECO_GDS): $(ECO_BUILD)/gds/inputs.sha256
 	@tail -2 $(ECO_BUILD)/gds/gds.log
 
 eco-gds: $(ECO_GDS)
+
+# ----------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------
+
+# The README's picture of the ECO's layout, and the cells and wires that
+# differ from the release 1.0 picture drawn in red
+ECO_IMAGE := $(ECO_BUILD)/final/final.png
+
+$(ECO_IMAGE): $(ECO_FINAL_DB) $(FLOW_SCRIPTS)/image.tcl
+	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(abspath $(ECO_BUILD)/final/final.def) \
+	  IMAGE_FILE=$(abspath $@) IMAGE_WIDTH=1600 IMAGE_WIRES=1 \
+	  openroad -no_splash -no_init -threads $(ECO_THREADS) -exit $(FLOW_DIR)/image.tcl > $(@D)/image.log 2>&1 \
+	  || { tail -20 $(@D)/image.log; exit 1; }
+
+eco-image: $(ECO_IMAGE) $(FINAL_IMAGE)
+	@convert $(ECO_IMAGE) -resize 800x -colors 64 PNG8:runs/$(DESIGN_TOP)_final.png
+	@convert $(FINAL_IMAGE) -resize 800x -colors 64 PNG8:$(ECO_BUILD)/final/release_1_0.png
+	@compare -metric AE $(ECO_BUILD)/final/release_1_0.png runs/$(DESIGN_TOP)_final.png \
+	  PNG8:runs/$(DESIGN_TOP)_eco_changes.png 2> $(ECO_BUILD)/final/image_changes.txt; \
+	  test $$? -le 1 || { cat $(ECO_BUILD)/final/image_changes.txt; exit 1; }
+	@echo "eco-image: $$(cat $(ECO_BUILD)/final/image_changes.txt) pixels differ from release 1.0"
+	@ls -l runs/$(DESIGN_TOP)_final.png runs/$(DESIGN_TOP)_eco_changes.png
 
 # ----------------------------------------------------------------------
 # Checks
