@@ -11,11 +11,13 @@ Liberty views at the slow (SS) and fast (FF) corners, the routed netlist with
 its scan chains, SPEF at both corners and stand-alone constraints of the
 functional and shift modes. The chip instantiates it once per stack trunk.
 These notes give what the level above must provide and what it must leave
-alone. The views described here were made from the final database of the
-R23 layout. The release run R24 rebuilt that layout from the release commit:
-its routed DEF and every view but the GDS are byte-identical to R23's, and
-the GDS differs only in its time stamps, so each R23 figure below holds for
-release 1.0.
+alone. The views described here were made from the final database of release
+1.1, the ECO that run R25 built on the release 1.0 layout of R23 and R24. The
+ECO leaves the outline, the pins and their order, the supply grid above M7 and
+every cell that stayed where it was, so the pin, grid and M7 figures below are
+those of R23 and hold for both releases. The timing figures were measured
+again on the release 1.1 layout, and release 1.0's are in the same sections of
+the notes at commit 2d59fac.
 
 1. Placement and edges
 ======================
@@ -52,11 +54,11 @@ centres along the edge in the abstract of the R23 layout.
                  ``scan_out``
    ====== ====== ============================================= ==================
 
-Of the 1,814 signal pins, 45 inputs reach no cell of the R23 netlist:
-``cell_in_data[540:520]``, whose sequence field the stamper overwrites
-(Ottawa-STK interface specification, section 3), and ``reg_wdata[31:8]``,
-which no register uses. They carry no arc in the timing views and may be tied
-or left driven.
+Of the 1,814 signal pins, 45 inputs reach no cell of the netlist of either
+release: ``cell_in_data[540:520]``, whose sequence field the stamper
+overwrites (Ottawa-STK interface specification, section 3), and
+``reg_wdata[31:8]``, which no register uses. They carry no arc in the timing
+views and may be tied or left driven.
 
 2. Supply and static drop
 =========================
@@ -76,11 +78,12 @@ abstract.
    VSS    M8     horizontal   20      y = 2.28 to 207.48, over x = 1.08 to 334.26
    ====== ====== ============ ======= ==============================================
 
-The block's own static IR drop, measured by the sign-off run R23 on the R23
-layout, is 2.73% of the supply on ``VDD`` and 2.59% on ``VSS``. These are
-estimates, because the memories' currents come from their typical-only views
-(section 11). The drops of the levels add, so the chip's budget for its own
-grid and bumps is the chip's limit less these figures.
+The block's own static IR drop, measured by the sign-off run R25 on the
+release 1.1 layout, is 2.73% of the supply on ``VDD`` and 2.59% on ``VSS``, as
+on release 1.0. These are estimates, because the memories' currents come from
+their typical-only views (section 11). The drops of the levels add, so the
+chip's budget for its own grid and bumps is the chip's limit less these
+figures.
 
 3. Routing and reserved M7 tracks
 =================================
@@ -107,12 +110,13 @@ x = 0.016 + 0.064 k um, and each band holds 224 tracks.
 
 The bands hold 1,792 of the block's 5,240 M7 tracks (34.2%). Routing
 obstructions keep the block's signals and supply straps out of them from the
-floorplan on. On the routed layouts of runs R22 and R23, 2,412 tracks (46.0%) hold no
-shape of the block over the full height, and none of the reserved ones does.
-The abstract covers M7 except for the bands, each widened by one M7 spacing
-(0.032 um) on both sides, so a top-level wire on a band's edge track keeps its
-spacing to the block's nearest wire. The floorplan check measures both the
-routed DEF and the abstract and fails on a block wire in a band.
+floorplan on. On the routed layouts of runs R22, R23 and R25 (release 1.1),
+2,412 tracks (46.0%) hold no shape of the block over the full height, and none
+of the reserved ones does. The abstract covers M7 except for the bands, each
+widened by one M7 spacing (0.032 um) on both sides, so a top-level wire on a
+band's edge track keeps its spacing to the block's nearest wire. The floorplan
+check measures both the routed DEF and the abstract and fails on a block wire
+in a band.
 
 4. Clocks
 =========
@@ -120,25 +124,26 @@ routed DEF and the abstract and fails on a block wire in a band.
 The six clocks are asynchronous to each other and need no balancing between
 them. For each clock, the chip balances its own registers that talk to the
 block against the block's insertion delay below. The figures are those of the
-clock report on the R23 layout with its extracted parasitics. They count from
-the ideal clock edge at the input of the BUFx4 driver that the constraints
-place at every input pin, and they carry no on-chip derate. Memory clock pins
-count as sinks, so the figures of ``core_clk`` and ``rx_clkN`` are estimates.
+clock report on the release 1.1 layout with its extracted parasitics. They
+count from the ideal clock edge at the input of the BUFx4 driver that the
+constraints place at every input pin, and they carry no on-chip derate. Memory
+clock pins count as sinks, so the figures of ``core_clk`` and ``rx_clkN`` are
+estimates.
 
-.. table:: Clock trees, R23 layout (ps)
+.. table:: Clock trees, release 1.1 layout (ps)
 
    ============ ====== ========= ======== ======== ======== ====== ========
    Clock        Corner Registers Memory   Earliest Latest   Skew   Estimate
                                  pins
    ============ ====== ========= ======== ======== ======== ====== ========
-   ``core_clk`` SS     30,214    29       292.3    336.3    44.1   yes
-   ``core_clk`` FF     30,214    29       165.8    203.1    37.3   yes
+   ``core_clk`` SS     30,278    29       292.3    336.4    44.1   yes
+   ``core_clk`` FF     30,278    29       165.8    203.1    37.3   yes
    ``rx_clk0``  SS     97        1        79.9     89.1     9.2    yes
    ``rx_clk0``  FF     97        1        46.4     50.8     4.4    yes
    ``rx_clk1``  SS     97        1        74.2     92.0     17.8   yes
    ``rx_clk1``  FF     97        1        42.9     52.6     9.6    yes
-   ``rx_clk2``  SS     97        1        64.6     76.9     12.3   yes
-   ``rx_clk2``  FF     97        1        37.1     45.3     8.2    yes
+   ``rx_clk2``  SS     97        1        64.5     76.8     12.3   yes
+   ``rx_clk2``  FF     97        1        37.0     45.2     8.2    yes
    ``rx_clk3``  SS     97        1        71.4     82.0     10.5   yes
    ``rx_clk3``  FF     97        1        41.7     46.9     5.2    yes
    ``tx_clk``   SS     334       0        143.8    146.4    2.6    no
@@ -146,8 +151,10 @@ count as sinks, so the figures of ``core_clk`` and ``rx_clkN`` are estimates.
    ============ ====== ========= ======== ======== ======== ====== ========
 
 The latest arrival is the insertion delay. The Ottawa-STK block specification,
-section 6, holds each tree to a skew of 60 ps and an insertion delay of
-380 ps, and every tree of R23 meets both at both corners.
+section 6, holds each tree to a skew of 60 ps and an insertion delay of 380
+ps, and every tree meets both at both corners. The ECO's 64 new registers are
+clocked from the leaves of their neighbours, and the figures moved by 0.1 ps
+at most from those of release 1.0.
 
 5. Resets
 =========
@@ -213,34 +220,35 @@ give, and they keep no hold relation. In the shift mode all six clocks run at
 100 MHz, and every pin is timed against its domain's clock, the register port
 on ``core_clk`` and each reset on its own clock.
 
-The hand-off constraints give these budgets as plain port delays, counted
-from the clock edge at the block's pin. Each is the budget plus the clock
-arrival at the register that the budget counts from, so the numbers hold at
-one corner, and each mode has a file for each corner. An input takes that
+The hand-off constraints give these budgets as plain port delays, counted from
+the clock edge at the block's pin. Each is the budget plus the clock arrival
+at the register that the budget counts from, so the numbers hold at one
+corner, and each mode has a file for each corner. An input takes that
 register's late arrival for -max and its early arrival for -min, and an output
 takes the early arrival for -max and the late one for -min, with the sign
-reversed. The arrivals of the R23 layout, with the constraints' derates and
-without the BUFx4 driver, are these.
+reversed. The arrivals of the release 1.1 layout, with the constraints'
+derates and without the BUFx4 driver, are these.
 
-.. table:: Clock arrival at the reference registers, R23 layout (ps)
+.. table:: Clock arrival at the reference registers, release 1.1 layout (ps)
 
    ============ ========== ========== ========== ==========
    Clock        SS early   SS late    FF early   FF late
    ============ ========== ========== ========== ==========
-   ``core_clk`` 251.3      291.9      155.0      179.6
+   ``core_clk`` 250.9      292.4      154.5      180.1
    ``rx_clk0``  57.8       67.2       36.6       42.6
    ``rx_clk1``  53.3       62.4       33.3       38.6
-   ``rx_clk2``  48.8       57.2       30.1       34.7
+   ``rx_clk2``  48.7       57.1       30.1       34.7
    ``rx_clk3``  50.9       59.7       32.1       37.6
    ``tx_clk``   123.0      141.8      79.0       90.4
    ============ ========== ========== ========== ==========
 
-For example ``cell_in_data`` has an input delay of 561.9 ps (-max) and
-251.3 ps (-min) at SS, and ``cell_out_data`` an output delay of 18.7 ps (-max)
-and -291.9 ps (-min). The functional mode holds ``scan_en`` at 0 and the shift
-mode at 1. The constraints load every output with 3 fF and carry the clock
-uncertainties of 20 ps (setup, ``core_clk``), 30 ps (setup, lane clocks) and
-8 ps (hold).
+For example ``cell_in_data`` has an input delay of 562.4 ps (-max) and 250.9
+ps (-min) at SS, and ``cell_out_data`` an output delay of 19.1 ps (-max) and
+-292.4 ps (-min). Against release 1.0 the ``core_clk`` budgets moved by 0.5 ps
+at most, and those of the lane clocks by less than 0.1 ps. The functional mode
+holds ``scan_en`` at 0 and the shift mode at 1. The constraints load every
+output with 3 fF and carry the clock uncertainties of 20 ps (setup,
+``core_clk``), 30 ps (setup, lane clocks) and 8 ps (hold).
 
 7. Register port
 ================
@@ -277,7 +285,9 @@ can see ``reg_ack``.
 
 The block has 21 scan chains, and chain k runs from ``scan_in[k]`` to
 ``scan_out[k]``. No chain crosses a clock. The chains of the R23 layout are
-listed below.
+listed below. The release 1.1 ECO leaves them as they are: its 64 new
+registers (in the deskew and marker view of each link) are plain flops outside
+the chains.
 
 .. table:: Scan chains, R23 layout
 
@@ -308,7 +318,7 @@ check is the loading of section 10 unless another is named.
    View                       Made from                                 Checked against
    ========================== ========================================= ==========================================
    ``ottawa_stk.gds``         final DEF streamed with the kit's cell    one top cell whose outline is the
-                              layouts; the memories are empty cells     abstract's; sign-off's drc and lvs in R23
+                              layouts; the memories are empty cells     abstract's; sign-off's drc and lvs in R25
    ``ottawa_stk.lef``         abstract written by the final stage       technology LEF; its pins against both
                                                                         Liberty views and the GDS outline
    ``ottawa_stk_slow.lib``,   timing model of the final database, one   its pins against the LEF, an arc on every
@@ -357,22 +367,21 @@ and reset bounds of sections 5 and 7.
 10. Loading check
 =================
 
-The views of the R23 layout were read together once, in a fresh timing
+The views of the release 1.1 layout were read together once, in a fresh timing
 session, as the chip reads them (the repository's ``handoff-check`` target).
 The session read the technology LEF, the kit's cell and memory LEFs and the
-block's LEF, the GDS (for its top cell and outline), both Liberty
-views beside the kit's libraries, a chip netlist of one block instance, and
-each mode's file of each corner on the timing views. It then took the block's
-netlist in place of the chip's, read both SPEF files for each mode and corner,
-and each mode's files with the internal ones. Every step read without a
-warning or an error, apart from four notices that the check lists and passes:
-the block's netlist replacing the chip's, the two corners' libraries holding
-the same cells, each SPEF naming the block where the session still names the
-chip, and the kit's FF library lacking four XOR and XNOR arcs of its SS twin,
-which the flow's own stages report too. Both Liberty views hold the LEF's
-1,814 signal pins, and every pin that reaches a cell has its arc at both
-corners. The check failed, as it must, on a slow view with the pin
-``lane2_rx_valid`` taken out.
+block's LEF, the GDS (for its top cell and outline), both Liberty views beside
+the kit's libraries, a chip netlist of one block instance, and each mode's
+file of each corner on the timing views. It then took the block's netlist in
+place of the chip's, read both SPEF files for each mode and corner, and each
+mode's files with the internal ones. Every step read without a warning or an
+error, apart from four notices that the check lists and passes: the block's
+netlist replacing the chip's, the two corners' libraries holding the same
+cells, each SPEF naming the block where the session still names the chip, and
+the kit's FF library lacking four XOR and XNOR arcs of its SS twin, which the
+flow's own stages report too. Both Liberty views hold the LEF's 1,814 signal
+pins, and every pin that reaches a cell has its arc at both corners. The check
+failed, as it must, on a slow view with the pin ``lane2_rx_valid`` taken out.
 
 The port arcs below compare the timing view with the routed database at the
 same corner, on the worst pin of each group. An input's figure is its setup
@@ -380,26 +389,26 @@ or hold time at the block's pin, and an output's its delay from the clock edge
 at the pin, latest at SS and earliest at FF. No path of the table passes
 through a memory.
 
-.. table:: Port arcs, hand-off views of the R23 layout (ps)
+.. table:: Port arcs, hand-off views of the release 1.1 layout (ps)
 
    ========================= ================== ======= ============= ===============
    Check                     Pin                Corner  Timing view   Routed database
    ========================= ================== ======= ============= ===============
    setup                     cell_in_data[13]   SS      29.8          29.8
    setup                     lane0_rx_data[19]  SS      41.3          41.3
-   clock to output           cell_out_data[3]   SS      562.4         589.9
+   clock to output           cell_out_data[279] SS      564.3         591.9
    clock to output           lane0_tx_data[60]  SS      408.5         428.7
    hold                      cell_in_data[512]  FF      140.7         140.7
    hold                      lane0_rx_data[25]  FF      20.7          20.7
-   clock to output           cell_out_data[539] FF      248.9         236.5
+   clock to output           cell_out_data[235] FF      244.6         232.5
    clock to output           lane0_tx_data[57]  FF      164.1         155.9
    ========================= ================== ======= ============= ===============
 
-Setup and hold agree to the tenth of a picosecond. The clock-to-output
-figures differ by the derate of section 9 (562.4 ps x 1.05 is 590.5 ps, and
-248.9 ps x 0.95 is 236.5 ps). The routed figures come from each corner's own
-session on the final database with its extracted wires and the functional
-constraints without the BUFx4 driver.
+Setup and hold agree to the tenth of a picosecond. The clock-to-output figures
+differ by the derate of section 9 (564.3 ps x 1.05 is 592.5 ps, and 244.6 ps x
+0.95 is 232.4 ps). The routed figures come from each corner's own session on
+the final database with its extracted wires and the functional constraints
+without the BUFx4 driver.
 
 The following were not loaded or not checked.
 

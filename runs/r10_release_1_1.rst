@@ -1,0 +1,173 @@
+.. ----------------------------------------------------------------------
+.. r10_release_1_1.rst   Release 1.1 ECO and its sign-off runs
+.. ----------------------------------------------------------------------
+
+=====================================
+R25 and R26 Release 1.1 ECO sign-off
+=====================================
+
+1. Change
+=========
+
+Release 1.1 closes finding L5 of the Ottawa-STK design review record, a
+false lock on cell payload words that read as markers, together with L1 to
+L4, C10, the findings of the release 1.1 review (R11-1 to R11-13) and T1.
+The rules are in sections 7.1, 7.2 and 9 of the interface specification and
+were checked in the lock and message models before the RTL changed. The RTL
+change is three patches in ``eco/``: the deskew's good-slot rule, the view
+clear and the ID revision. The testbench patch adds the run
+``marker_payload``, folds a lock-loss and a view-clear phase into the run
+``restart`` and keeps the errors run's injected errors from spoiling two
+slots in a row by chance. The release 1.0 sources and scripts are unchanged.
+
+The ECO stage (``eco/eco.tcl``) works on the routed release 1.0 database.
+The patched copy was synthesized with the release script, and the cones
+of 82 changed register inputs (aligned, good_before, bad_before, paired,
+quiet_count and the view registers of both links, and bits 8 and 9 of the
+register read data) and of 64 new registers were copied into the database,
+558 gates in all. The 246 gates that then drove nothing were swept. Only
+the new cells were placed, with every other cell locked, and only the
+touched nets were routed again. A timing round then repaired the patch to
+the release's ECO targets of +2 ps setup and +8 ps hold in the flow. The
+new registers are plain flops outside the scan chains.
+
+.. table:: Flow slack of the ECO stage, core_clk (ps)
+
+   ============================ ========== ==========
+   Point                        Setup SS   Hold FF
+   ============================ ========== ==========
+   patch at global route        -90.0      -5.8
+   after detailed route         -77.3      +1.7
+   after the timing round       +3.6       +9.1
+   ============================ ========== ==========
+
+The worst path before the round ended at ``u_rx_link1.u_view.view[10]``, a
+register whose input the patch rebuilt. The round's setup repair resized 25
+gates and its hold repair added 14 buffers.
+
+2. Runs
+=======
+
+R25 is ``make eco-signoff SIGNOFF_JOBS=12`` in a clean checkout of commit
+``c28c9dd`` with an empty home folder, on an otherwise idle machine. It
+cleaned both builds, built release 1.0 from synthesis to GDS, the ECO to its
+GDS, ran the project's checks, the M7 check and the equivalence checker on
+the ECO's layout, and then ``signoff run signoff/ottawa_stk_eco.toml``. It
+took 4,188 s, of which the sign-off command took 3,490 s.
+
+Its release 1.0 DEF and synthesized netlist are byte-identical to those
+built in the working tree from commit ``85e32ec`` at the start of the work
+(DEF sha256 ``55452819``), and its ECO DEF is byte-identical to the one that
+the working tree built (sha256 ``87f15a5a``), so the stages repeat exactly.
+
+Every check passed but ``record``, which had no row for the configuration
+``ottawa_stk_eco`` in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+    PASS  frozen       10 of 10 items passed, 425 s
+    PASS  slack        36 of 36 items passed, 717 s
+    PASS  rtl          7 of 7 items passed, 1341 s
+    PASS  bench        20 of 20 items passed, 1831 s
+    PASS  mutants      2 of 2 items passed, 2352 s
+    PASS  ir           2 of 2 items passed, 2378 s
+    PASS  sdc          27 of 27 items passed, 3490 s
+    PASS  goals        9 of 9 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for ottawa_stk_eco: run once with --record, and commit it
+    SIGNOFF FAIL ottawa_stk_eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+R26 is the same run with ``SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` on commit
+``0ec9b53``, which adds the picture and CI's ECO steps to ``c28c9dd``. It
+writes the configuration's row of ``runs/signoff.csv`` beside release 1.0's.
+
+3. Figures
+==========
+
+The figures below are R25's, beside those of the release run R24.
+
+.. table:: Release 1.1 (R25) against release 1.0 (R24)
+
+   ============================== ===================== ====================== ======================
+   Figure                         Bound                 R24, release 1.0       R25, release 1.1
+   ============================== ===================== ====================== ======================
+   setup, hold slack              0 ps, 0 ps            +7.9 ps, +4.8 ps       +7.9 ps, +4.9 ps
+   static IR drop VDD, VSS        3%, 3%                2.73%, 2.59%           2.73%, 2.59%
+   power                          none                  238.2 mW               238.0 mW
+   core_clk skew, insertion SS    60 ps, 380 ps         44.1 ps, 336.3 ps      44.1 ps, 336.4 ps
+   core_clk skew, insertion FF    60 ps, 380 ps         37.3 ps, 203.1 ps      37.3 ps, 203.1 ps
+   lane clocks worst, SS then FF  60 ps, 380 ps         17.8 ps, 92.0 ps; 9.6  17.8 ps, 92.0 ps; 9.6
+                                                        ps, 52.6 ps            ps, 52.6 ps
+   tx_clk, SS then FF             60 ps, 380 ps         2.6 ps, 146.4 ps; 2.4  2.6 ps, 146.4 ps; 2.4
+                                                        ps, 92.0 ps            ps, 92.0 ps
+   Gray worst, spread at SS       600 ps, 100 ps        201.8 ps, 30.2 ps      201.8 ps, 30.2 ps
+   Gray worst, spread at FF       600 ps, 100 ps        92.5 ps, 13.0 ps       92.5 ps, 13.0 ps
+   SLVT share of cells            28%                   6.6%                   6.6%
+   utilization at the end         none                  69.7%                  69.8%
+   free M7 tracks, reserved       a third reserved      46.0%, 34.2%           46.0%, 34.2%
+   bench tx, rx, drain            4.5, 4.5, 1.05        4.454, 4.449, 1.001    4.454, 4.454, 1.001
+   mutants, design's own bench    85% all, 70% control  93.3%, 95.0%           93.3%, 95.0%
+   line, branch coverage          90% each              99.4%, 98.8%           99.4%, 98.8%
+   synthesized cells              none                  109,734                110,028
+   placed cells                   none                  133,842                134,232
+   ============================== ===================== ====================== ======================
+
+The Gray figures are the project's Gray-bus report on the ECO's layout in
+R25, which gave all sixteen buses as in the table of ``doc/``, to the tenth
+of a picosecond. The table in ``doc/`` was not regenerated, because its
+generator ties it to a layout whose every source is a committed file, and
+the ECO's sources are a patched copy. The receive figure of the bench moved
+because the testbench's far end changed, not the design's path.
+
+The ECO's own targets are goals on the figures of the frozen check, and all
+five were met.
+
+.. table:: ECO targets
+
+   ================== ======= ========
+   Figure             Goal    R25
+   ================== ======= ========
+   cells_added        700     636
+   cells_removed      300     246
+   cells_resized      50      5
+   cells_moved        0       0
+   nets_rerouted      2000    1,259
+   ================== ======= ========
+
+The frozen check found no change of ports, pins, pin order, outline or
+supply grid above M7 (V7, M8, V8 and M9), and no moved cell, with the 246
+swept gates listed as exceptions. The project's M7 check on the ECO's DEF
+and abstract found 46.0% of the tracks free and no shape in a reserved track.
+
+The release draw of mutants left survivors 8 and 109, as at release 1.0.
+Survivor 3 of release 1.0, the deskew quiet flag of link 0 held low, is now
+caught by the design's own bench, through the lock-loss phase of the run
+``restart``.
+
+4. Equivalence
+==============
+
+Sign-off's equiv check proved the final netlist equal to the resynthesized
+patched RTL. Its rtl check proved every output, clock, reset and macro input
+and 30,603 of 30,973 register next states, and left 370 of 97,208 compare
+points on 64 random runs of 20,000 cycles, which found no difference (364 of
+97,016 at release 1.0). The open points are the CRC-32 terms of both frame
+checks, the stamper's and the sprayer's CRC shares and the marker CRC-8 of
+the deskew: wide XOR trees that synthesis rebuilds, in modules that the ECO
+did not change. Register names were already kept through synthesis, so the
+note's suggestion does not apply. The equivalence checker of the flow
+(``make eco-equiv``) proved the whole ECO netlist equal to the patched RTL
+with a checked certificate, these points included.
+
+5. Not run or open
+==================
+
+* The ``--release`` run of the ECO's configuration was not made, so release
+  1.1 is not yet tagged.
+* ``make signoff`` of release 1.0 was not run again on the final commit. Its
+  sources, scripts and configuration are unchanged since R24, and R25 rebuilt
+  its layout byte for byte, but its sign-off command was not rerun.
+* The hand-off views were rebuilt from the ECO's database by the project's
+  checks in R25 and read together by its loading check. The LEF is
+  byte-identical to release 1.0's, and the port budgets moved by 0.5 ps at
+  most.
