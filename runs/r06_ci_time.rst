@@ -206,25 +206,29 @@ again, that read may meet the flow writing the file. A clean build has no
 6. Measured landing runs
 ========================
 
-Two whole landing runs of ``.ci/run`` were timed on clean checkouts with an
+Three whole landing runs of ``.ci/run`` were timed on clean checkouts with an
 empty home folder. The step times are those that the script prints.
 
 .. table:: Measured landing runs (s)
 
-   ===================== ============================ ============================
-   Step                  commit 39f2d96, beside R23   commit a7f2d0b, machine idle
-   ===================== ============================ ============================
-   flow                  800                          698
-   signoff-early         828                          931
-   floorplan-check       32                           36
-   floorplan-fails       37                           48
-   equivalence           100                          110
-   signoff-layout        1,111                        1,143
-   project-checks        150                          149
-   project-fails         55                           63
-   signoff-function      2,728                        3,342
-   total                 2,728                        3,345
-   ===================== ============================ ============================
+   ===================== ============================ ============================ ============================
+   Step                  commit 39f2d96, beside R23   commit a7f2d0b, machine idle commit 0ec9b53, beside R26
+   ===================== ============================ ============================ ============================
+   flow                  800                          698                          381
+   signoff-early         828                          931                          523
+   floorplan-check       32                           36                           19
+   floorplan-fails       37                           48                           18
+   equivalence           100                          110                          54
+   signoff-layout        1,111                        1,143                        681
+   project-checks        150                          149                          81
+   project-fails         55                           63                           40
+   eco-layout            not a step                   not a step                   185
+   eco-m7                not a step                   not a step                   17
+   eco-equivalence       not a step                   not a step                   59
+   signoff-eco-function  not a step                   not a step                   361
+   signoff-function      2,728                        3,342                        1,456
+   total                 2,728                        3,345                        1,457
+   ===================== ============================ ============================ ============================
 
 Both passed all 9 steps. The function group sets the total in both, far over
 the estimate of section 4. After that estimate the bench gained the extra run
@@ -234,3 +238,12 @@ simulator build took about 19 minutes (its build log at 16:14, its compile
 log at 16:33), the bench runs ended at 17:00, and mutants ended at 3,338 s.
 Why the idle run took 614 s longer than the loaded one was not analysed.
 
+The run of commit ``0ec9b53`` holds the steps of release 1.1: the bench of
+the ECO's configuration on its patched sources, and after the flow the ECO
+stage, its M7 check and its equivalence. It passed all 13 steps in 1,457 s,
+within the 30-minute aim, on a newer machine and beside the first part of
+the sign-off run R26 (8 jobs). Its simulator build wrote its log ten seconds
+after it started, where the earlier runs' took about 19 minutes, and its
+function group took 1,456 s against 3,342 s. The cause of that difference,
+the machine or a build cache outside the checkout, was not analysed, so the
+time may not hold on another machine.
