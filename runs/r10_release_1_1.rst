@@ -78,8 +78,20 @@ Every check passed but ``record``, which had no row for the configuration
     SIGNOFF FAIL ottawa_stk_eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
 
 R26 is the same run with ``SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` on commit
-``0ec9b53``, which adds the picture and CI's ECO steps to ``c28c9dd``. It
-writes the configuration's row of ``runs/signoff.csv`` beside release 1.0's.
+``0ec9b53``, which adds the picture and CI's ECO steps to ``c28c9dd``. It ran
+beside a CI run for its first 24 minutes and took 5,101 s, of which the
+sign-off command took 4,330 s. Its ECO DEF is byte-identical to R25's, and it
+ended in SIGNOFF PASS, with every figure as in R25. It wrote the 22 figures
+of the configuration ``ottawa_stk_eco`` into ``runs/signoff.csv`` beside
+release 1.0's, which it left as they were.
+
+.. code-block:: text
+
+    PASS  mutants      2 of 2 items passed, 3356 s
+    PASS  sdc          27 of 27 items passed, 4330 s
+    PASS  goals        9 of 9 items passed, 0 s
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ottawa_stk_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 3. Figures
 ==========
