@@ -245,6 +245,25 @@ case, given below with its fix.
           fail, and recovers past the 7.1 bound
    ====== ============================================ ========= ====================================================== ===============================
 
+Reading the restart unit of the RTL against section 9 of the specification,
+after the release 1.1 runs, found one more case. It is a difference between
+the text and the RTL of release 1.0, not a change of release 1.1.
+
+.. table:: Finding of the restart unit read against the specification
+
+   ====== ============================================ ========= ====================================================== ===============================
+   Id     Failing case                                 Severity  Fix                                                    Cover
+   ====== ============================================ ========= ====================================================== ===============================
+   D1     Section 9 let a link whose view shows        minor     none in the RTL; section 9 states both rules and that  message model runs _bw and _bw1
+          aligned 0 count for restart steps 2 to 4,              this block uses the stricter one, and the message      (make model-restart), each
+          while the restart unit of the RTL, since               model gains a switch for it (BOTH_WAYS_ENDS), run at   configuration that passes, with
+          release 1.0, counts a link only when its               both ends and at one end against the text's rule       the C9 variant still failing
+          view also shows aligned 1. The message model
+          checked only the text's rule, and the
+          testbench's far end follows the text, so the
+          block's own rule had not been checked
+   ====== ============================================ ========= ====================================================== ===============================
+
 The smaller points of the first lock-loss review are settled as follows. The
 text of item 5 of 7.1 is unchanged. A change of ``MARKER_INTERVAL`` and the
 core reset's return of the interval to 64 remain as stated (R11-11), and the

@@ -598,20 +598,28 @@ Values below the smallest usable one are accepted by the register but leave
 the restart handshake without this bound.
 
 Only aligned links count, so the trunk restarts and runs on one link while the
-other is down. A link that aligns later carries cells only once its view shows
-the current epoch with accept. Cell frames are sent only while open, and cell
-frames received while the end does not accept are discarded. An end accepts
-before it opens, so the first cells of the peer are kept.
+other is down. For steps 2 to 4 a link counts while the end is aligned on it.
+An end may also require that the link's view shows aligned 1, and this block's
+restart unit does so: a link that runs in one direction only then counts at
+neither end. The two rules work together, one at each end or the same at both
+(Ottawa-STK protocol model, section 3). The restart unit has kept this rule
+since release 1.0, and the text states it from release 1.1 (finding D1 of the
+Ottawa-STK design review record). A link that aligns later carries cells only
+once its view shows the current epoch with accept. Cell frames are sent only
+while open, and cell frames received while the end does not accept are
+discarded. An end accepts before it opens, so the first cells of the peer are
+kept.
 
 A link whose words stop in one direction hunts at the receiving end by item 5
 of section 7.1. That end's link is then not aligned and its view is cleared
 (section 7.2), so the link counts for none of its restart steps and not for
 opening. The peer sees aligned 0 in that end's markers on the link within two
 marker slots. From then on the link does not count for the peer's opening and
-is out of service there, while the peer's steps 2 to 4 still read the markers
-on it, which stay current because that direction still runs. The link carries
-cells again only after it aligns and its view shows the current epoch with
-accept.
+is out of service there. A peer that counts a link by its own alignment alone
+still reads the markers on it for its steps 2 to 4, since they stay current
+while that direction runs; this block's restart unit no longer counts it. The
+link carries cells again only after it aligns and its view shows the current
+epoch with accept.
 
 The hunt also bounds how long an end keeps a view from before a core reset of
 the peer when the peer's words toward it stop. The last good marker slot then

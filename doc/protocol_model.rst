@@ -118,6 +118,14 @@ is the view rule of release 1.0. These runs,
 ``link_reset1_stall_c10`` and ``link_reset0_stall_c10``, must fail on the
 assertion that a cell of another session is taken.
 
+Each configuration above is also run with ``BOTH_WAYS_ENDS`` at 2 and at 1
+(``make model-restart``). At 2 both ends count a link for restart steps 2 to 4
+only while its view shows aligned 1, which is the rule of the block's restart
+unit. At 1 end 1 alone does, so a trunk of this block and an end that counts a
+link by its own alignment is checked too, with the reset at either end. These
+runs carry the suffixes ``_bw`` and ``_bw1``, and with each setting the C9
+variant of ``reset1_stall`` must still fail.
+
 The following cases are left out because larger runs do not end within the
 time limit.
 
@@ -397,32 +405,48 @@ the liveness pass, which rumur makes on one thread.
 
 .. table:: Run figures
 
-   ========================== ================== ============ ======= =====================================
-   Run                        Configuration      States       Seconds Result
-   ========================== ================== ============ ======= =====================================
-   ``link_run``               ``run``            1,441,593    160     no error
-   ``link_c1``                ``run``            --           1       C1, cell of the running session
-                                                                      discarded
-   ``link_c3``                ``run``            --           23      C3, skip of a cell not yet handed
-                                                                      to a link
-   ``link_c7``                ``run``            --           38      C7, cell of another session taken
-   ``link_reset1``            ``reset1``         581,844      48      no error
-   ``link_reset1_c6``         ``reset1``         --           68      C6, cell of another session taken
-   ``link_reset0``            ``reset0``         683,271      59      no error
-   ``link_reset0_c6``         ``reset0``         --           108     C6, cell of another session taken
-   ``link_reset1_death``      ``reset1_death``   598,335      55      no error
-   ``link_reset1_death_c8``   ``reset1_death``   --           50      C8, cell of another session taken
-   ``link_reset0_death``      ``reset0_death``   702,527      68      no error
-   ``link_reset0_death_c8``   ``reset0_death``   --           54      C8, cell of another session taken
-   ``link_reset1_stall``      ``reset1_stall``   1,771,596    158     no error
-   ``link_reset1_stall_c9``   ``reset1_stall``   --           57      C9, cell of another session taken
-   ``link_reset0_stall``      ``reset0_stall``   2,151,911    189     no error
-   ``link_reset0_stall_c9``   ``reset0_stall``   --           69      C9, cell of another session taken
-   ``link_reset1_stall_c10``  ``reset1_stall``   --           95      C10, cell of another session taken
-   ``link_reset0_stall_c10``  ``reset0_stall``   --           88      C10, cell of another session taken
-   ``reseq``                  --                 1,230,976    134     no error
-   ``reseq_no_recheck``       --                 --           4       C4, released cell is another cell
-   ========================== ================== ============ ======= =====================================
+   ============================== ================== ============ ======= =====================================
+   Run                            Configuration      States       Seconds Result
+   ============================== ================== ============ ======= =====================================
+   ``link_run``                   ``run``            1,441,593    153     no error
+   ``link_c1``                    ``run``            --           2       C1, cell of the running session
+                                                                          discarded
+   ``link_c3``                    ``run``            --           23      C3, skip of a cell not yet handed to
+                                                                          a link
+   ``link_c7``                    ``run``            --           37      C7, cell of another session taken
+   ``link_reset1``                ``reset1``         581,844      50      no error
+   ``link_reset1_c6``             ``reset1``         --           63      C6, cell of another session taken
+   ``link_reset0``                ``reset0``         683,271      62      no error
+   ``link_reset0_c6``             ``reset0``         --           74      C6, cell of another session taken
+   ``link_reset1_death``          ``reset1_death``   598,335      56      no error
+   ``link_reset1_death_c8``       ``reset1_death``   --           50      C8, cell of another session taken
+   ``link_reset0_death``          ``reset0_death``   702,527      70      no error
+   ``link_reset0_death_c8``       ``reset0_death``   --           51      C8, cell of another session taken
+   ``link_reset1_stall``          ``reset1_stall``   1,771,596    153     no error
+   ``link_reset1_stall_c9``       ``reset1_stall``   --           59      C9, cell of another session taken
+   ``link_reset0_stall``          ``reset0_stall``   2,151,911    188     no error
+   ``link_reset0_stall_c9``       ``reset0_stall``   --           67      C9, cell of another session taken
+   ``link_reset1_stall_c10``      ``reset1_stall``   --           96      C10, cell of another session taken
+   ``link_reset0_stall_c10``      ``reset0_stall``   --           91      C10, cell of another session taken
+   ``link_run_bw``                ``run``            930,917      100     no error
+   ``link_reset1_bw``             ``reset1``         309,790      25      no error
+   ``link_reset0_bw``             ``reset0``         377,484      36      no error
+   ``link_reset1_death_bw``       ``reset1_death``   326,025      29      no error
+   ``link_reset0_death_bw``       ``reset0_death``   396,468      40      no error
+   ``link_reset1_stall_bw``       ``reset1_stall``   1,192,364    100     no error
+   ``link_reset0_stall_bw``       ``reset0_stall``   1,439,696    128     no error
+   ``link_reset1_stall_c9_bw``    ``reset1_stall``   --           29      C9, cell of another session taken
+   ``link_run_bw1``               ``run``            971,027      101     no error
+   ``link_reset1_bw1``            ``reset1``         380,942      33      no error
+   ``link_reset0_bw1``            ``reset0``         429,775      38      no error
+   ``link_reset1_death_bw1``      ``reset1_death``   397,177      34      no error
+   ``link_reset0_death_bw1``      ``reset0_death``   449,031      43      no error
+   ``link_reset1_stall_bw1``      ``reset1_stall``   1,458,935    121     no error
+   ``link_reset0_stall_bw1``      ``reset0_stall``   1,533,989    133     no error
+   ``link_reset1_stall_c9_bw1``   ``reset1_stall``   --           41      C9, cell of another session taken
+   ``reseq``                      --                 1,230,976    128     no error
+   ``reseq_no_recheck``           --                 --           8       C4, released cell is another cell
+   ============================== ================== ============ ======= =====================================
 
 3.2 Counterexamples
 -------------------
@@ -574,9 +598,11 @@ stated.
   discarded when the epoch changes.
 * Epoch 255 is followed by epoch 1. The model wraps from epoch 3 to epoch 1.
 * A link on which the peer hunts, so that its view shows aligned 0, counts
-  for neither opening nor service, but still counts for steps 2 to 4, since
-  only the end's own alignment decides which links count. The peer's
-  markers on it stay current, and the ``_stall`` configurations pass so.
+  for neither opening nor service. With ``BOTH_WAYS_ENDS`` at 0 it still
+  counts for steps 2 to 4, since only the end's own alignment decides which
+  links count, and the peer's markers on it stay current; the ``_stall``
+  configurations pass so. The block's restart unit does not count it, and the
+  ``_bw`` and ``_bw1`` runs check that rule (section 9 of the specification).
 * Token and position records are used only from frames whose control bit 32
   is set, which the sender sets while it accepts. Without it, idle frames sent
   just after a core reset carry freed counts of 0 and are used under the
@@ -752,7 +778,7 @@ false lock do not restart it.
 5.5 Runs
 --------
 
-The figures below are from one ``make model-lock`` run of this tree on two
+The figures below are from the ``make model`` run of section 3.1, on two
 threads, with rumur 2025.02.02, on a machine shared with other jobs.
 
 .. table:: Lock model run figures
@@ -760,13 +786,13 @@ threads, with rumur 2025.02.02, on a machine shared with other jobs.
    ==================== ============ ======= =============================================
    Run                  States       Seconds Result
    ==================== ============ ======= =============================================
-   ``lock_l5``          637,338      26      no error
-   ``lock_l5_10``       --           0       aligned away from the sender's marker
-   ``lock_any``         1,574,816    18      no error
-   ``lock_any_tight``   --           9       recovery bound exceeded
-   ``lock_l4``          4,991,430    66      no error
-   ``lock_l4_no_pause`` --           7       aligned away from the sender's marker
-   ``lock_l4_view``     --           20      view taken from traffic
+   ``lock_l5``          637,338      14      no error
+   ``lock_l5_10``       --           1       aligned away from the sender's marker
+   ``lock_any``         1,574,816    57      no error
+   ``lock_any_tight``   --           7       recovery bound exceeded
+   ``lock_l4``          4,991,430    71      no error
+   ``lock_l4_no_pause`` --           6       aligned away from the sender's marker
+   ``lock_l4_view``     --           18      view taken from traffic
    ==================== ============ ======= =============================================
 
 The longest recovery found is 194 pair times, 7P + 2D + F - 1, with traffic

@@ -96,6 +96,42 @@ model:
 	$(call model_check,reseq,stk_reseq.m,,pass)
 	$(call model_check,reseq_no_recheck,stk_reseq.m,$(MODEL_NO_RECHECK),released cell is another cell)
 
+# ----------------------------------------------------------------------
+# Restart steps on links aligned both ways
+# ----------------------------------------------------------------------
+
+# The restart unit of the RTL counts a link for steps 2 to 4 only while
+# its view shows aligned 1; section 9 of the specification counts every
+# link that the end itself is aligned on. These runs check the RTL's rule
+# at both ends (_bw) and at end 1 alone (_bw1), against an end with the
+# specification's rule, in each configuration that passes, and the C9
+# variant must still fail. They are built in their own folder.
+MODEL_BW  := s/^(  BOTH_WAYS_ENDS +: )[0-9]+;/\12;/
+MODEL_BW1 := s/^(  BOTH_WAYS_ENDS +: )[0-9]+;/\11;/
+
+.PHONY: model-restart
+model: model-restart
+model-restart: MODEL_BUILD = build/model_restart
+model-restart:
+	@command -v rumur > /dev/null || { echo "model-restart: rumur not found"; exit 1; }
+	@mkdir -p $(MODEL_BUILD)
+	$(call model_check,link_run_bw,stk_link.m,$(MODEL_BW),pass,$(LINK_FLAGS))
+	$(call model_check,link_reset1_bw,stk_link.m,$(LINK_RESET1);$(MODEL_BW),pass,$(LINK_FLAGS))
+	$(call model_check,link_reset0_bw,stk_link.m,$(LINK_RESET0);$(MODEL_BW),pass,$(LINK_FLAGS))
+	$(call model_check,link_reset1_death_bw,stk_link.m,$(LINK_RESET1_DEATH);$(MODEL_BW),pass,$(LINK_FLAGS))
+	$(call model_check,link_reset0_death_bw,stk_link.m,$(LINK_RESET0_DEATH);$(MODEL_BW),pass,$(LINK_FLAGS))
+	$(call model_check,link_reset1_stall_bw,stk_link.m,$(LINK_RESET1_STALL);$(MODEL_BW),pass,$(LINK_FLAGS))
+	$(call model_check,link_reset0_stall_bw,stk_link.m,$(LINK_RESET0_STALL);$(MODEL_BW),pass,$(LINK_FLAGS))
+	$(call model_check,link_reset1_stall_c9_bw,stk_link.m,$(LINK_RESET1_STALL);$(MODEL_LOCK_LOSS);$(MODEL_BW),cell of another session taken,$(LINK_FLAGS))
+	$(call model_check,link_run_bw1,stk_link.m,$(MODEL_BW1),pass,$(LINK_FLAGS))
+	$(call model_check,link_reset1_bw1,stk_link.m,$(LINK_RESET1);$(MODEL_BW1),pass,$(LINK_FLAGS))
+	$(call model_check,link_reset0_bw1,stk_link.m,$(LINK_RESET0);$(MODEL_BW1),pass,$(LINK_FLAGS))
+	$(call model_check,link_reset1_death_bw1,stk_link.m,$(LINK_RESET1_DEATH);$(MODEL_BW1),pass,$(LINK_FLAGS))
+	$(call model_check,link_reset0_death_bw1,stk_link.m,$(LINK_RESET0_DEATH);$(MODEL_BW1),pass,$(LINK_FLAGS))
+	$(call model_check,link_reset1_stall_bw1,stk_link.m,$(LINK_RESET1_STALL);$(MODEL_BW1),pass,$(LINK_FLAGS))
+	$(call model_check,link_reset0_stall_bw1,stk_link.m,$(LINK_RESET0_STALL);$(MODEL_BW1),pass,$(LINK_FLAGS))
+	$(call model_check,link_reset1_stall_c9_bw1,stk_link.m,$(LINK_RESET1_STALL);$(MODEL_LOCK_LOSS);$(MODEL_BW1),cell of another session taken,$(LINK_FLAGS))
+
 # Lock model configurations (Ottawa-STK protocol model, section 5), built
 # in their own folder. The run one is the source as it stands: the 1.1
 # rule, marker words in every payload pair of a cell frame, hunts and

@@ -63,6 +63,12 @@ const
   -- view's clears a view that holds an epoch
   FIX_CLEAR_VIEW    : true;
 
+  -- ends whose restart steps 2 to 4 count a link only while its view
+  -- also shows aligned 1, as the restart unit of the RTL does: 0 none,
+  -- 1 end 1 alone (a mixed trunk), 2 both; at the others the end's own
+  -- alignment alone decides, as section 9 of the specification says
+  BOTH_WAYS_ENDS    : 0;
+
 -- ======================================================================
 -- Types
 -- ======================================================================
@@ -201,12 +207,20 @@ begin
   return usable(e, l) & node[e].port[l].view.aligned & view_current(e, l) & node[e].open;
 end;
 
+-- a link that the restart steps 2 to 4 read
+function counted(e: Side; l: Link): boolean;
+begin
+  return usable(e, l)
+         & (node[e].port[l].view.aligned
+            | BOTH_WAYS_ENDS = 0 | (BOTH_WAYS_ENDS = 1 & e = 0));
+end;
+
 -- some link shows the end's own epoch, which step 2 and step 4 look for
 function own_epoch_shown(e: Side): boolean;
 begin
   return node[e].epoch != 0
          & exists l: Link do
-             usable(e, l) & node[e].port[l].view.epoch = node[e].epoch
+             counted(e, l) & node[e].port[l].view.epoch = node[e].epoch
            endexists;
 end;
 
@@ -898,7 +912,7 @@ end;
 
 ruleset e: Side; l: Link do
   rule "step 2, leave restarting"
-    node[e].restarting & node[e].epoch != 0 & usable(e, l)
+    node[e].restarting & node[e].epoch != 0 & counted(e, l)
     & node[e].port[l].view.epoch = node[e].epoch
   ==>
   begin
@@ -907,7 +921,7 @@ ruleset e: Side; l: Link do
   end;
 
   rule "step 3, peer running"
-    node[e].restarting & usable(e, l)
+    node[e].restarting & counted(e, l)
     & !node[e].port[l].view.restarting & node[e].port[l].view.epoch != 0
     & node[e].epoch != next_epoch(node[e].port[l].view.epoch)
     & !(FIX_STEP2_FIRST & own_epoch_shown(e))
@@ -917,7 +931,7 @@ ruleset e: Side; l: Link do
   end;
 
   rule "step 3, peer restarting"
-    node[e].restarting & usable(e, l)
+    node[e].restarting & counted(e, l)
     & node[e].port[l].view.restarting & node[e].epoch != 1
     & !(FIX_STEP2_FIRST & own_epoch_shown(e))
   ==>
@@ -934,7 +948,7 @@ ruleset e: Side; l: Link do
   end;
 
   rule "step 4, take epoch"
-    !node[e].restarting & usable(e, l)
+    !node[e].restarting & counted(e, l)
     & node[e].port[l].view.restarting
     & node[e].port[l].view.epoch != 0
     & node[e].port[l].view.epoch = next_epoch(node[e].epoch)
@@ -948,13 +962,13 @@ ruleset e: Side; l: Link do
   end;
 
   rule "step 4, restart"
-    !node[e].restarting & usable(e, l)
+    !node[e].restarting & counted(e, l)
     & node[e].port[l].view.restarting
     & node[e].port[l].view.epoch != 0
     & node[e].port[l].view.epoch != node[e].epoch
     & node[e].port[l].view.epoch != next_epoch(node[e].epoch)
     & !(exists k: Link do
-          k != l & usable(e, k) & node[e].port[k].view.epoch = node[e].epoch
+          k != l & counted(e, k) & node[e].port[k].view.epoch = node[e].epoch
         endexists)
   ==>
   begin
