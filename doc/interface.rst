@@ -602,13 +602,13 @@ other is down. For steps 2 to 4 a link counts while the end is aligned on it.
 An end may also require that the link's view shows aligned 1, and this block's
 restart unit does so: a link that runs in one direction only then counts at
 neither end. The two rules work together, one at each end or the same at both
-(Ottawa-STK protocol model, section 3). The restart unit has kept this rule
-since release 1.0, and the text states it from release 1.1 (finding D1 of the
-Ottawa-STK design review record). A link that aligns later carries cells only
-once its view shows the current epoch with accept. Cell frames are sent only
-while open, and cell frames received while the end does not accept are
-discarded. An end accepts before it opens, so the first cells of the peer are
-kept.
+(Ottawa-STK protocol model, sections 1.3 and 3). The restart unit has kept
+this rule since release 1.0, and the text states it from release 1.1 (finding
+D1 of the Ottawa-STK design review record). A link that aligns later carries
+cells only once its view shows the current epoch with accept. Cell frames are
+sent only while open, and cell frames received while the end does not accept
+are discarded. An end accepts before it opens, so the first cells of the peer
+are kept.
 
 A link whose words stop in one direction hunts at the receiving end by item 5
 of section 7.1. That end's link is then not aligned and its view is cleared
