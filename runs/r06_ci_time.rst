@@ -206,37 +206,38 @@ again, that read may meet the flow writing the file. A clean build has no
 6. Measured landing runs
 ========================
 
-Three whole landing runs of ``.ci/run`` were timed on clean checkouts with an
+Four whole landing runs of ``.ci/run`` were timed on clean checkouts with an
 empty home folder. The step times are those that the script prints.
 
 .. table:: Measured landing runs (s)
 
-   ===================== ============================ ============================ ============================
-   Step                  commit 39f2d96, beside R23   commit a7f2d0b, machine idle commit 0ec9b53, beside R26
-   ===================== ============================ ============================ ============================
-   flow                  800                          698                          381
-   signoff-early         828                          931                          523
-   floorplan-check       32                           36                           19
-   floorplan-fails       37                           48                           18
-   equivalence           100                          110                          54
-   signoff-layout        1,111                        1,143                        681
-   project-checks        150                          149                          81
-   project-fails         55                           63                           40
-   eco-layout            not a step                   not a step                   185
-   eco-m7                not a step                   not a step                   17
-   eco-equivalence       not a step                   not a step                   59
-   signoff-eco-function  not a step                   not a step                   361
-   signoff-function      2,728                        3,342                        1,456
-   total                 2,728                        3,345                        1,457
-   ===================== ============================ ============================ ============================
+   ===================== ============================ ============================ ============================ ============================
+   Step                  commit 39f2d96, beside R23   commit a7f2d0b, machine idle commit 0ec9b53, beside R26   commit b3e3fbe, machine idle
+   ===================== ============================ ============================ ============================ ============================
+   flow                  800                          698                          381                          330
+   signoff-early         828                          931                          523                          500
+   floorplan-check       32                           36                           19                           22
+   floorplan-fails       37                           48                           18                           27
+   equivalence           100                          110                          54                           62
+   signoff-layout        1,111                        1,143                        681                          676
+   project-checks        150                          149                          81                           104
+   project-fails         55                           63                           40                           46
+   eco-layout            not a step                   not a step                   185                          176
+   eco-m7                not a step                   not a step                   17                           16
+   eco-equivalence       not a step                   not a step                   59                           58
+   signoff-eco-function  not a step                   not a step                   361                          322
+   signoff-function      2,728                        3,342                        1,456                        1,483
+   total                 2,728                        3,345                        1,457                        1,483
+   ===================== ============================ ============================ ============================ ============================
 
-Both passed all 9 steps. The function group sets the total in both, far over
-the estimate of section 4. After that estimate the bench gained the extra run
-``lane_stall``, which the function group runs too; how much of the excess it
-accounts for was not measured. In the run of commit a7f2d0b the
-simulator build took about 19 minutes (its build log at 16:14, its compile
-log at 16:33), the bench runs ended at 17:00, and mutants ended at 3,338 s.
-Why the idle run took 614 s longer than the loaded one was not analysed.
+The runs of commits ``39f2d96`` and ``a7f2d0b`` passed all 9 steps. The
+function group sets the total in both, far over the estimate of section 4.
+After that estimate the bench gained the extra run ``lane_stall``, which the
+function group runs too; how much of the excess it accounts for was not
+measured. In the run of commit a7f2d0b the simulator build took about 19
+minutes (its build log at 16:14, its compile log at 16:33), the bench runs
+ended at 17:00, and mutants ended at 3,338 s. Why the idle run took 614 s
+longer than the loaded one was not analysed.
 
 The run of commit ``0ec9b53`` holds the steps of release 1.1: the bench of
 the ECO's configuration on its patched sources, and after the flow the ECO
@@ -247,3 +248,6 @@ after it started, where the earlier runs' took about 19 minutes, and its
 function group took 1,456 s against 3,342 s. The cause of that difference,
 the machine or a build cache outside the checkout, was not analysed, so the
 time may not hold on another machine.
+
+The run of commit ``b3e3fbe``, which adds only run records to ``0ec9b53``,
+was made alone on the machine and passed all 13 steps in 1,483 s.
