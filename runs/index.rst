@@ -51,10 +51,16 @@ on their typical-only views, so they are estimates.
         all but record
    R26  release 1.1 ECO,      134,232        +7.9       0.0          +4.9       none       0     n/a          0ec9b53      ``r10_release_1_1.rst``
         PASS, recorded
+   R27  release 1.1 ECO,      134,232        +7.9       0.0          +4.9       none       0     n/a          b3e3fbe      ``r10_release_1_1.rst``
+        release bars, PASS
+   R28  release 1.0 again,    133,842        +7.9       0.0          +4.8       none       0     n/a          b3e3fbe      ``r10_release_1_1.rst``
+        PASS
+   R29  release 1.1, release  134,232        +7.9       0.0          +4.9       none       0     n/a          9359bea      ``r10_release_1_1.rst``
+        bars, PASS, tagged
    ==== ===================== ============== ========== ============ ========== ========== ===== ============ ============ ====================================
 
 Cells are synthesized cells for R01 and R02 and placed instances without
-fill for the later runs. R13, R16 and R23 to R26 give sign-off's own slack, and
+fill for the later runs. R13, R16 and R23 to R29 give sign-off's own slack, and
 the other runs the flow's. The report excerpt of R13 is in
 ``r04_route_closure.rst``, and those of R23 and R24 are in their records.
 

@@ -2,9 +2,9 @@
 .. r10_release_1_1.rst   Release 1.1 ECO and its sign-off runs
 .. ----------------------------------------------------------------------
 
-=====================================
-R25 and R26 Release 1.1 ECO sign-off
-=====================================
+===========================================
+R25 to R29 Release 1.1 ECO sign-off
+===========================================
 
 1. Change
 =========
@@ -93,6 +93,73 @@ release 1.0's, which it left as they were.
     N/A   record       22 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS ottawa_stk_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+R27 is the release run: ``make eco-signoff SIGNOFF_JOBS=12
+SIGNOFF_FLAGS=--release`` in a clean checkout of commit ``b3e3fbe``, which
+adds only run records to ``0ec9b53``, with an empty home folder and alone on
+the machine. A first attempt beside a rerun of ``make signoff`` of release
+1.0 was ended by the machine's out-of-memory killer, which stopped the ECO's
+sign-off process at 15 GB, so the two sign-off runs were then made one at a
+time. R27 took 3,436 s, ended in SIGNOFF PASS under the release bars with
+nothing open, and gave every figure of R25 again (setup +7.9 ps, hold +4.9 ps,
+IR drop 2.73%, power 238.0 mW, 93.3% and 95.0% of mutants).
+
+.. code-block:: text
+
+    PASS  frozen       10 of 10 items passed, 453 s
+            note: placement: frozen.except allows 246 changes
+    PASS  bench        20 of 20 items passed, 974 s
+    PASS  mutants      2 of 2 items passed, 1970 s
+            note: survivor 5 (all): build/release_1_1/src/rtl/stk_stamper.sv:196: bit 3 of
+            'stamped_q[stream] & {5{in_member[0][stream%8]}}' inverted in 'group_stamped[stream/8] | ...'
+            note: survivor 8 (all): build/release_1_1/src/rtl/stk_reseq.sv:529: u_rx_core.u_reseq.group_hold[0] stuck at 0
+            note: survivor 109 (control): build/release_1_1/src/rtl/stk_frame_check.sv:236: ...check_pending inverted ...
+    PASS  sdc          27 of 27 items passed, 2806 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS ottawa_stk_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release draw counts only the design's own bench, so R27 lists survivor 5
+as well, which R25 and R26 showed as caught by the extra run
+``marker_payload``. Their own-bench figures (93.3%) already counted it as a
+survivor, so the figure did not move. Section 3 gives the case.
+
+R28 is ``make signoff SIGNOFF_JOBS=8`` of release 1.0 in a clean checkout of
+the same commit ``b3e3fbe``, alone on the machine. It took 3,762 s and ended
+in SIGNOFF PASS with every figure of R24 (setup +7.9 ps, hold +4.8 ps, power
+238.2 mW, 96.7% of mutants with the extra benches, 93.3% by the design's own
+bench). The commits after ``b3e3fbe`` change the text of section 9 of the
+interface specification, the message model and its documents, and the ECO's
+testbench patch, and no RTL, testbench, script or constraint of release 1.0.
+
+.. code-block:: text
+
+    PASS  mutants      2 of 2 items passed, 2512 s
+    PASS  sdc          27 of 27 items passed, 3332 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS ottawa_stk: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+R29 is the release run again, on commit ``9359bea``, whose testbench holds
+every stream at its window in the run ``single_stream`` (section 3).
+It was made as R27, from a clean checkout with an empty home folder and
+alone on the machine, took 3,495 s and ended in SIGNOFF PASS under the release
+bars with nothing open. Its release 1.0 DEF (sha256 ``55452819``) and ECO DEF
+(``87f15a5a``) are byte-identical to those of R25 and R27, and every figure
+but the mutants is as in R27. Survivor 5 is caught by the run
+``single_stream``, so the design's own bench catches 96.7% of the full draw
+(95.0% of the control draw). Release 1.1 is tagged ``release-1.1`` at commit
+``9359bea``.
+
+.. code-block:: text
+
+    PASS  gatesim      24 of 24 items passed, 1678 s
+    PASS  mutants      2 of 2 items passed, 2072 s
+            note: survivor 8 (all): build/release_1_1/src/rtl/stk_reseq.sv:529: u_rx_core.u_reseq.group_hold[0] stuck at 0
+            note: survivor 109 (control): build/release_1_1/src/rtl/stk_frame_check.sv:236: ...check_pending inverted ...
+    PASS  sdc          27 of 27 items passed, 2930 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS ottawa_stk_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 3. Figures
 ==========
 
@@ -151,10 +218,29 @@ supply grid above M7 (V7, M8, V8 and M9), and no moved cell, with the 246
 swept gates listed as exceptions. The project's M7 check on the ECO's DEF
 and abstract found 46.0% of the tracks free and no shape in a reserved track.
 
-The release draw of mutants left survivors 8 and 109, as at release 1.0.
-Survivor 3 of release 1.0, the deskew quiet flag of link 0 held low, is now
-caught by the design's own bench, through the lock-loss phase of the run
-``restart``.
+By the design's own bench, the release 1.1 draw of mutants left survivors 5,
+8 and 109. Survivors 8 and 109 are the cases of release 1.0. Survivor 5 is new
+to the 1.1 draw: bit 3 of stream 51's term in the stamper's select of the
+stamped count, inverted. That count is read only when a freed record of the
+stream arrives while a cell of it waits at its window, and only the run
+``single_stream`` holds a stream there, one chosen at random. The extra run
+``marker_payload`` catches it. Survivor 3 of release 1.0, the deskew quiet
+flag of link 0 held low, is now caught by the design's own bench, through the
+lock-loss phase of the run ``restart``.
+
+Commit ``9359bea`` gives survivor 5 a better test. The run ``single_stream``
+now holds every stream in turn at its window, with a far end that frees one
+cell every 200 lane cycles, until a token record that frees no cell has
+reached a waiting cell at each stamped count modulo 32, and each stream must
+reach exactly 16 cells beyond its tokens. On the patched RTL the run passed
+for seeds 1, 2 and 3. With the mutant written into a copy of the RTL by hand
+it failed for seeds 1 and 2, first on streams 48 to 50, which the mutant
+admits late, and then with ``stream 51 sequence 32 stamped with only 16
+freed``. The run now lasts 528 us of simulated time and about 20 s in the
+sign-off simulator, and the twelve runs together took 26 s in a bench-only
+sign-off run, against 9 s before. In the release run R29 the design's own
+bench caught survivor 5 in the run ``single_stream`` and left survivors 8
+and 109.
 
 4. Equivalence
 ==============
@@ -174,12 +260,14 @@ with a checked certificate, these points included.
 5. Not run or open
 ==================
 
-* The ``--release`` run of the ECO's configuration was not made, so release
-  1.1 is not yet tagged.
-* ``make signoff`` of release 1.0 was not run again on the final commit. Its
-  sources, scripts and configuration are unchanged since R24, and R25 rebuilt
-  its layout byte for byte, but its sign-off command was not rerun.
 * The hand-off views were rebuilt from the ECO's database by the project's
   checks in R25 and read together by its loading check. The LEF is
   byte-identical to release 1.0's, and the port budgets moved by 0.5 ps at
   most.
+* The Gray-bus table in ``doc/`` was not regenerated from the ECO's layout,
+  whose report gives the same figures (section 3).
+* Survivors 8 and 109 remain, as at release 1.0.
+* The new run phase was checked against survivor 5 written into the RTL by
+  hand and in R29's draw; the specification bounds admission at the window
+  from above only, so a block that admits late is caught by this phase and by
+  the throughput bounds, not by a stated rule.
