@@ -206,29 +206,29 @@ again, that read may meet the flow writing the file. A clean build has no
 6. Measured landing runs
 ========================
 
-Four whole landing runs of ``.ci/run`` were timed on clean checkouts with an
+Five whole landing runs of ``.ci/run`` were timed on clean checkouts with an
 empty home folder. The step times are those that the script prints.
 
 .. table:: Measured landing runs (s)
 
-   ===================== ============================ ============================ ============================ ============================
-   Step                  commit 39f2d96, beside R23   commit a7f2d0b, machine idle commit 0ec9b53, beside R26   commit b3e3fbe, machine idle
-   ===================== ============================ ============================ ============================ ============================
-   flow                  800                          698                          381                          330
-   signoff-early         828                          931                          523                          500
-   floorplan-check       32                           36                           19                           22
-   floorplan-fails       37                           48                           18                           27
-   equivalence           100                          110                          54                           62
-   signoff-layout        1,111                        1,143                        681                          676
-   project-checks        150                          149                          81                           104
-   project-fails         55                           63                           40                           46
-   eco-layout            not a step                   not a step                   185                          176
-   eco-m7                not a step                   not a step                   17                           16
-   eco-equivalence       not a step                   not a step                   59                           58
-   signoff-eco-function  not a step                   not a step                   361                          322
-   signoff-function      2,728                        3,342                        1,456                        1,483
-   total                 2,728                        3,345                        1,457                        1,483
-   ===================== ============================ ============================ ============================ ============================
+   ===================== ============================ ============================ ============================ ============================ ============================
+   Step                  commit 39f2d96, beside R23   commit a7f2d0b, machine idle commit 0ec9b53, beside R26   commit b3e3fbe, machine idle commit 6827775, machine idle
+   ===================== ============================ ============================ ============================ ============================ ============================
+   flow                  800                          698                          381                          330                          279
+   signoff-early         828                          931                          523                          500                          380
+   floorplan-check       32                           36                           19                           22                           18
+   floorplan-fails       37                           48                           18                           27                           19
+   equivalence           100                          110                          54                           62                           43
+   signoff-layout        1,111                        1,143                        681                          676                          510
+   project-checks        150                          149                          81                           104                          66
+   project-fails         55                           63                           40                           46                           27
+   eco-layout            not a step                   not a step                   185                          176                          111
+   eco-m7                not a step                   not a step                   17                           16                           12
+   eco-equivalence       not a step                   not a step                   59                           58                           43
+   signoff-eco-function  not a step                   not a step                   361                          322                          281
+   signoff-function      2,728                        3,342                        1,456                        1,483                        1,133
+   total                 2,728                        3,345                        1,457                        1,483                        1,133
+   ===================== ============================ ============================ ============================ ============================ ============================
 
 The runs of commits ``39f2d96`` and ``a7f2d0b`` passed all 9 steps. The
 function group sets the total in both, far over the estimate of section 4.
@@ -251,3 +251,8 @@ time may not hold on another machine.
 
 The run of commit ``b3e3fbe``, which adds only run records to ``0ec9b53``,
 was made alone on the machine and passed all 13 steps in 1,483 s.
+
+The run of commit ``6827775`` holds the testbench whose run ``single_stream``
+holds every stream at its window. It was made alone on the machine and passed
+all 13 steps in 1,133 s. Why it took 350 s less than the run of ``b3e3fbe``
+on the same machine was not analysed.
