@@ -95,13 +95,14 @@ release 1.0's, which it left as they were.
 
 R27 is the release run: ``make eco-signoff SIGNOFF_JOBS=12
 SIGNOFF_FLAGS=--release`` in a clean checkout of commit ``b3e3fbe``, which
-adds only run records to ``0ec9b53``, with an empty home folder and alone on
-the machine. A first attempt beside a rerun of ``make signoff`` of release
-1.0 was ended by the machine's out-of-memory killer, which stopped the ECO's
-sign-off process at 15 GB, so the two sign-off runs were then made one at a
-time. R27 took 3,436 s, ended in SIGNOFF PASS under the release bars with
-nothing open, and gave every figure of R25 again (setup +7.9 ps, hold +4.9 ps,
-IR drop 2.73%, power 238.0 mW, 93.3% and 95.0% of mutants).
+adds only run records to ``0ec9b53``, with an empty home folder, beside a run
+of the protocol models on two threads. A first attempt beside a rerun of
+``make signoff`` of release 1.0 was ended by the machine's out-of-memory
+killer, which stopped the ECO's sign-off process at 15 GB, so the two sign-off
+runs were then made one at a time. R27 took 3,436 s, ended in SIGNOFF PASS
+under the release bars with nothing open, and gave every figure of R25 again
+(setup +7.9 ps, hold +4.9 ps, IR drop 2.73%, power 238.0 mW, 93.3% and 95.0%
+of mutants).
 
 .. code-block:: text
 
@@ -124,8 +125,9 @@ as well, which R25 and R26 showed as caught by the extra run
 survivor, so the figure did not move. Section 3 gives the case.
 
 R28 is ``make signoff SIGNOFF_JOBS=8`` of release 1.0 in a clean checkout of
-the same commit ``b3e3fbe``, alone on the machine. It took 3,762 s and ended
-in SIGNOFF PASS with every figure of R24 (setup +7.9 ps, hold +4.8 ps, power
+the same commit ``b3e3fbe``, beside the end of the protocol model run and
+short testbench runs of up to four threads. It took 3,762 s and ended in
+SIGNOFF PASS with every figure of R24 (setup +7.9 ps, hold +4.8 ps, power
 238.2 mW, 96.7% of mutants with the extra benches, 93.3% by the design's own
 bench). The commits after ``b3e3fbe`` change the text of section 9 of the
 interface specification, the message model and its documents, and the ECO's
@@ -139,8 +141,8 @@ testbench patch, and no RTL, testbench, script or constraint of release 1.0.
     SIGNOFF PASS ottawa_stk: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 R29 is the release run again, on commit ``9359bea``, whose testbench holds
-every stream at its window in the run ``single_stream`` (section 3).
-It was made as R27, from a clean checkout with an empty home folder and
+every stream at its window in the run ``single_stream`` (section 3). It was
+made with R27's command, from a clean checkout with an empty home folder,
 alone on the machine, took 3,495 s and ended in SIGNOFF PASS under the release
 bars with nothing open. Its release 1.0 DEF (sha256 ``55452819``) and ECO DEF
 (``87f15a5a``) are byte-identical to those of R25 and R27, and every figure
