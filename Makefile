@@ -279,7 +279,6 @@ clean-flow:
 include tools/equiv.mk
 include scripts/checks.mk
 include model/model.mk
-include eco/eco.mk
 
 # ----------------------------------------------------------------------
 # Continuous integration

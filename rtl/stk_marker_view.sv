@@ -16,6 +16,7 @@ module stk_marker_view (
 );
 
   logic        match;
+  logic        fresh;
   logic        last_match;
   logic [10:0] last_fields;
   logic [10:0] view;
@@ -37,12 +38,20 @@ module stk_marker_view (
     end
   end
 
+  // A peer that shows restarting with an epoch other than the view's has
+  // restarted since the view was taken, so a view with an epoch is dropped
+  // at the first such slot and not kept until the new value stands at a
+  // second one.
+  assign fresh = match && slot_fields[0][9] && view[8:1] != 8'd0 && slot_fields[0][8:1] != view[8:1];
+
   // A value is taken when it stands at two slots in a row
   always_ff @(posedge clk) begin
     if (!rst_n || !aligned) begin
       view <= '0;
     end else if (slot_valid && match && last_match && slot_fields[0] == last_fields) begin
       view <= slot_fields[0];
+    end else if (slot_valid && fresh) begin
+      view <= '0;
     end
   end
 

@@ -56,7 +56,7 @@ on their typical-only views, so they are estimates.
    R28  release 1.0 again,    133,842        +7.9       0.0          +4.8       none       0     n/a          b3e3fbe      ``r10_release_1_1.rst``
         PASS
    R29  release 1.1, release  134,232        +7.9       0.0          +4.9       none       0     n/a          9359bea      ``r10_release_1_1.rst``
-        bars, PASS, tagged
+        bars, PASS
    ==== ===================== ============== ========== ============ ========== ========== ===== ============ ============ ====================================
 
 Cells are synthesized cells for R01 and R02 and placed instances without

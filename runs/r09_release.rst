@@ -119,3 +119,54 @@ pixel-identical to the committed ones, which stay.
   views and are estimates.
 * The drc deck ran on 150 of the die's 748 windows, drawn by the command;
   69,030 markers in 13 rules that stock blocks break too were not judged.
+
+5. Release 1.0 in brief
+=======================
+
+Release 1.0 is commit ``2d59fac``. Run R24 built it from a clean checkout with
+an empty home folder: the layout from synthesis to GDS, the project's checks
+with the hand-off views, and ``signoff run signoff/ottawa_stk.toml --release``.
+It took 7,805 s and ended in SIGNOFF PASS: 29 checks passed, and frozen,
+antenna, rebuilt, levels and faults had nothing to judge. Its record check
+found all 22 figures of ``runs/signoff.csv``, written by the whole sign-off
+run R23 at commit ``39f2d96``, within 2%.
+
+The release commit differs from ``39f2d96`` only in records, documents,
+pictures and ``runs/signoff.csv``, and R24 rebuilt the R23 block: the
+synthesized netlist, the routed DEF and every hand-off view but the GDS are
+byte-identical, and the GDS differs only in its time stamps. This table sets
+R24's figures beside their bounds and beside R23, whose figures the record
+holds.
+
+.. table:: Release run R24 against its bounds and R23
+
+   ============================== ===================== ===================== =====================
+   Figure                         Bound                 R23                   R24
+   ============================== ===================== ===================== =====================
+   setup, hold slack              0 ps, 0 ps            +7.9 ps, +4.8 ps      +7.9 ps, +4.8 ps
+   static IR drop VDD, VSS        3%, 3%                2.73%, 2.59%          2.73%, 2.59%
+   power                          none                  238.2 mW              238.2 mW
+   core_clk skew at SS, FF        60 ps                 44.1 ps, 37.3 ps      44.1 ps, 37.3 ps
+   Gray worst, spread at SS       600 ps, 100 ps        201.8 ps, 30.2 ps     201.8 ps, 30.2 ps
+   Gray worst, spread at FF       600 ps, 100 ps        92.5 ps, 13.0 ps      92.5 ps, 13.0 ps
+   SLVT share of cells            28%                   6.6%                  6.6%
+   bench tx, rx, drain            4.5, 4.5, 1.05        4.454, 4.449, 1.001   4.454, 4.449, 1.001
+   mutants caught, all            85%                   96.7% (extra bench)   93.3% (own bench)
+   verdict                        SIGNOFF PASS          SIGNOFF PASS          SIGNOFF PASS, release
+   ============================== ===================== ===================== =====================
+
+The Gray-bus table in ``doc/`` was generated again from the R24 layout. The
+hand-off views are built by ``make handoff`` from the release database.
+
+6. RTL freeze
+=============
+
+The RTL was frozen at commit ``de016e7`` on a die of 335.34 x 210.6 um with a
+core of 69,448 um2, and the outline stays fixed at that size. One change
+followed, for review case C9 (commit ``a8da2f0``): a locked link that shows no
+good marker for 20 x ``MARKER_INTERVAL`` core cycles hunts again. A later RTL
+change needs a reason from a report, a review or a failing test, given in its
+commit. The changes of release 1.1 were therefore patches in ``eco/``, made
+as an ECO on the release 1.0 layout, and up to commit ``f869141`` the files in
+``rtl/`` stayed those of release 1.0. Release 1.1 was folded into ``rtl/`` and
+``tb/`` after that commit, as the base of a new implementation.

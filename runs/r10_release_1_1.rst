@@ -148,8 +148,7 @@ bars with nothing open. Its release 1.0 DEF (sha256 ``55452819``) and ECO DEF
 (``87f15a5a``) are byte-identical to those of R25 and R27, and every figure
 but the mutants is as in R27. Survivor 5 is caught by the run
 ``single_stream``, so the design's own bench catches 96.7% of the full draw
-(95.0% of the control draw). Release 1.1 is tagged ``release-1.1`` at commit
-``9359bea``.
+(95.0% of the control draw). Release 1.1 is commit ``9359bea``.
 
 .. code-block:: text
 
@@ -273,3 +272,71 @@ with a checked certificate, these points included.
   hand and in R29's draw; the specification bounds admission at the window
   from above only, so a block that admits late is caught by this phase and by
   the throughput bounds, not by a stated rule.
+
+6. Release 1.1 in brief
+=======================
+
+Release 1.1 changes the receive rules of the link, as sections 7.1, 7.2 and 9
+of the interface specification give them, to close finding L5 of the review
+record: a cell whose payload words read as good markers could make a hunting
+link align on traffic, take a view from it and close the trunk until a reset.
+A marker slot now counts only when the frame that ends at it passed its check,
+its pair follows that frame without a pause, the first lane holds no control
+word there, and, until the link aligns, both lanes show a marker. A lock on
+cell words therefore never aligns, and the link is aligned again within 7
+marker intervals, twice the lane delay and 150 ns. A restarting marker with
+another epoch clears an old view at once (C10, L1). The lane word formats are
+unchanged, so a 1.1 end works with a 1.0 peer, and the direction toward the
+1.1 end is protected. The ID register reads revision 0x02. The lock model and
+the message model check the rules, and a review of them, without the RTL,
+found R11-1 to R11-13, which were settled in the rules before the RTL
+(``doc/design_review.rst``). Reading the restart unit against section 9
+afterwards found that it counts a link for restart steps 2 to 4 only while its
+view also shows aligned 1, as it has since release 1.0, where the text had
+counted every link the end is aligned on (D1). Section 9 now states both
+rules, and the message model checks the unit's rule at both ends and against a
+peer with the other rule (``make model-restart``).
+
+Release 1.1 is a functional ECO on the routed release 1.0 database. At
+commit ``9359bea`` the release 1.0 RTL, scripts and ``make signoff`` are unchanged and rebuild
+release 1.0. The RTL and testbench changes are patches in ``eco/``, each
+naming its findings, and ``make eco-signoff`` builds release 1.0, applies the
+patches to a copy, resynthesizes it, copies the cones of the 82 changed
+register inputs and 64 new registers into the routed database, sweeps the dead
+gates, places and routes only the patch, repairs its timing to the release 1.0
+ECO targets (+2 ps setup, +8 ps hold in the flow), and runs the checks and
+``signoff run signoff/ottawa_stk_eco.toml``. That configuration includes the
+same locked limits, freezes the ports, pins, pin order, outline, the supply
+grid above M7 and the place of every cell that stays, and holds the ECO's own
+goals. ``eco/README.rst`` describes the ECO, and ``runs/r10_release_1_1.rst``
+records R25 to R29. The release run R29 is the first with the testbench of
+commit ``9359bea``, in which the run ``single_stream`` holds every stream at
+its window, so the design's own bench catches mutant 5 of the release 1.1
+draw, which R27 had left.
+
+.. table:: Release 1.1 (R29) beside release 1.0 (R24)
+
+   ============================== ===================== ====================== ======================
+   Figure                         Bound                 R24, release 1.0       R29, release 1.1
+   ============================== ===================== ====================== ======================
+   setup, hold slack              0 ps, 0 ps            +7.9 ps, +4.8 ps       +7.9 ps, +4.9 ps
+   static IR drop VDD, VSS        3%, 3%                2.73%, 2.59%           2.73%, 2.59%
+   power                          none                  238.2 mW               238.0 mW
+   core_clk skew at SS, FF        60 ps                 44.1 ps, 37.3 ps       44.1 ps, 37.3 ps
+   Gray worst, spread at SS       600 ps, 100 ps        201.8 ps, 30.2 ps      201.8 ps, 30.2 ps
+   Gray worst, spread at FF       600 ps, 100 ps        92.5 ps, 13.0 ps       92.5 ps, 13.0 ps
+   SLVT share of cells            28%                   6.6%                   6.6%
+   bench tx, rx, drain            4.5, 4.5, 1.05        4.454, 4.449, 1.001    4.454, 4.454, 1.001
+   mutants, design's own bench    85% all, 70% control  93.3%, 95.0%           96.7%, 95.0%
+   synthesized, placed cells      none                  109,734, 133,842       110,028, 134,232
+   verdict                        SIGNOFF PASS          SIGNOFF PASS, release  SIGNOFF PASS, release
+   ============================== ===================== ====================== ======================
+
+The hand-off views and the integration notes were rebuilt from the release 1.1
+database. The LEF is byte-identical to release 1.0's, and the port budgets
+moved by 0.5 ps at most. The Gray-bus report on the release 1.1 layout gave
+every bus as in the table of ``doc/``, which was generated from R24. ``make
+signoff`` of release 1.0 was run again as R28 on commit ``b3e3fbe`` and ended
+in SIGNOFF PASS with R24's figures. The later commits change no RTL,
+testbench, script or constraint of release 1.0, and R29 rebuilt its layout
+byte for byte, but R28 was not repeated on the final commit.

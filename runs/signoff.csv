@@ -21,25 +21,3 @@ ottawa_stk,setup_slack_ns,0.0079
 ottawa_stk,synth_cells,109707
 ottawa_stk,timed_endpoints,131490
 ottawa_stk,wire_length_um,1.14851e+06
-ottawa_stk_eco,bench_cells_after_phase_restart,215
-ottawa_stk_eco,bench_drain_cycles_per_cell,1.001
-ottawa_stk_eco,bench_latency_checked,59
-ottawa_stk_eco,bench_latency_worst_ns,13.391
-ottawa_stk_eco,bench_overtaking_cells,20
-ottawa_stk_eco,bench_rx_cycles_per_cell,4.454
-ottawa_stk_eco,bench_single_rx_cycles_per_cell,4.444
-ottawa_stk_eco,bench_single_tx_cycles_per_cell,4.458
-ottawa_stk_eco,bench_tx_cycles_per_cell,4.454
-ottawa_stk_eco,cell_area_um2,21403.4
-ottawa_stk_eco,core_area_um2,69448
-ottawa_stk_eco,die_area_um2,70622.6
-ottawa_stk_eco,excepted_endpoints,1570
-ottawa_stk_eco,exceptions,32
-ottawa_stk_eco,hold_slack_ns,0.004932
-ottawa_stk_eco,max_delays_ns,3.8
-ottawa_stk_eco,period_ns,0.6779
-ottawa_stk_eco,power_mw,238.038
-ottawa_stk_eco,setup_slack_ns,0.007896
-ottawa_stk_eco,synth_cells,110028
-ottawa_stk_eco,timed_endpoints,131618
-ottawa_stk_eco,wire_length_um,1.15126e+06

@@ -10,10 +10,8 @@ mkdir -p build/ci
 rm -f build/ci/*.status
 
 # Thread budget
-# At most four steps run at once, and their thread counts are pinned so
-# that together they ask for no more than 14 of the machine's 15 cores,
-# except while the ECO stage (6 threads, pinned like the flow's so that
-# its layout repeats) overlaps the layout checks, which makes 16.
+# At most three steps run at once, and their thread counts are pinned so
+# that together they ask for no more than 14 of the machine's 15 cores.
 # A loaded machine then slows the steps without pushing the sign-off
 # tools past their time-outs. The early run takes as long with 4 jobs
 # as with 6, but 1.6 times as long with 3, as its two audits then run in
@@ -23,7 +21,6 @@ export EQUIV_THREADS=4
 function_jobs=4
 layout_jobs=6
 early_jobs=4
-eco_jobs=2
 
 # A step prints its line when it ends, with the end of its log if it
 # failed. The lock keeps apart the lines of steps that end together.
@@ -60,18 +57,11 @@ not_run() {
 step signoff-function signoff run signoff/ottawa_stk.toml --only lock,design,bench,coverage,mutants \
   -j $function_jobs --out build/signoff/ci_function &
 
-# Release 1.1: the patched copy of the sources and its bench
-eco_function() {
-  make eco-sources &&
-  signoff run signoff/ottawa_stk_eco.toml --only lock,design,bench -j $eco_jobs --out build/signoff/ci_eco_function
-}
-step signoff-eco-function eco_function &
-
 # ----------------------------------------------------------------------
 # Flow
 # ----------------------------------------------------------------------
 
-# Full size through detailed routing and the ECO round, which stop on
+# Full size through detailed routing and the repair round, which stop on
 # overflow, router violations or negative slack not pending
 step flow make $flow_target
 
@@ -79,8 +69,7 @@ step flow make $flow_target
 # Checks of the routed design
 # ----------------------------------------------------------------------
 
-layout_steps="signoff-layout signoff-early floorplan-check floorplan-fails equivalence project-checks project-fails
-              eco-layout eco-m7 eco-equivalence"
+layout_steps="signoff-layout signoff-early floorplan-check floorplan-fails equivalence project-checks project-fails"
 
 if [ "$(cat build/ci/flow.status)" = PASS ]; then
   # Macros, supplies and wires
@@ -98,12 +87,6 @@ if [ "$(cat build/ci/flow.status)" = PASS ]; then
   step equivalence     make equiv
   step project-checks  make checks
   step project-fails   make checks-fails
-
-  # Release 1.1: the ECO on the routed block, its M7 bands and its
-  # equivalence with the patched RTL
-  step eco-layout      make eco-gds
-  step eco-m7          make eco-check-m7
-  step eco-equivalence make eco-equiv
 else
   for name in $layout_steps; do
     not_run $name "the flow failed"
@@ -119,7 +102,7 @@ wait
 # A step that left no verdict, such as one that was killed, fails too.
 passed=0
 failed=0
-for name in signoff-function signoff-eco-function flow $layout_steps; do
+for name in signoff-function flow $layout_steps; do
   if [ "$(cat build/ci/$name.status 2>/dev/null)" = PASS ]; then
     passed=$((passed + 1))
   else

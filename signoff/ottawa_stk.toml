@@ -31,12 +31,13 @@ sdc  = ["constraints/shift.sdc"]
 # ----------------------------------------------------------------------
 
 # The design's bench holds twelve runs, the most that sign-off takes. The
-# lock-loss run of review case C9 (interface specification, section 7.1)
-# is a thirteenth run of the same testbench.
+# lock-loss run of review case C9 and the marker-payload run of finding L5
+# (interface specification, section 7.1) are further runs of the same
+# testbench.
 [[extra_bench]]
 top       = "ottawa_stk_tb"
 files     = ["tb/stk_tb_ref_model.sv", "tb/stk_tb_peer.sv", "tb/ottawa_stk_tb.sv"]
-plusargs  = ["+test=lane_stall"]
+plusargs  = ["+test=lane_stall", "+test=marker_payload"]
 timescale = "1ns/1ps"
 
 # ----------------------------------------------------------------------
