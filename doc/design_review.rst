@@ -269,3 +269,101 @@ text of item 5 of 7.1 is unchanged. A change of ``MARKER_INTERVAL`` and the
 core reset's return of the interval to 64 remain as stated (R11-11), and the
 limit still assumes a core clock between 1.11 and 1.58 GHz, with the pause
 condition needing more than 1.383 GHz.
+
+The release draws of mutants in the sign-off runs R24 and R29 left two
+survivors that the design's own bench does not catch. Each was worked through
+the RTL and the specification to find whether an input that the specification
+allows makes it visible at the ports or registers. The table gives the result,
+and sections 1 and 2 of this record give the arguments.
+
+.. table:: Survivors of the mutant draws
+
+   ====== ============================================ ========= ====================================================== ================================
+   Id     Failing case                                 Severity  Fix                                                    Cover
+   ====== ============================================ ========= ====================================================== ================================
+   M8     Survivor 8, the release hold of a group      none      none needed: the hold ends 64 core cycles (43 ns)      reasoning only, with no run or
+          (``group_hold[0]`` of the resequencer)                 after a core reset ends, and no cell or position       proof. The nearest check is run
+          stuck at 0. It shows only if a stream of               record reaches a stream entry before then, because     ``resets``, which counts cells
+          group 0 asks for a release or skip while               both need a view, and the first view comes at least    released just after core resets
+          the stream counters clear after a core                 63 lane words (75.9 ns) after the reset (2, 7.2, 7.3
+          reset                                                  and 9, and section 1 of this record)
+   M109   Survivor 109, the link-1 consumed count      none      none needed: the mutant is equivalent for every input. no test can catch it. The frame
+          outside its stage. The frame check of link             The fields read with ``frame_valid`` are the checked   check's part is proved and the
+          1 loads the fields of a checked frame in               frame's, since only a last pair passes the stage from  rest is argued. The
+          every cycle but its check. It shows only if            the mutant's last load to the check, and every user    nearest check is the far end's
+          a field is used without ``frame_valid``                of the fields qualifies them with ``frame_valid``      credit check, with the consumed
+                                                                 (section 2 of this record)                             count held back in runs ``skew``
+                                                                                                                        and ``outready``
+   ====== ============================================ ========= ====================================================== ================================
+
+1. Survivor 8
+=============
+
+The resequencer holds every release and skip request while the stream
+counters clear after a core reset. The hold (``group_hold``) is registered
+from the counters' busy flag (``schedule_hold``). It is set at the first edge
+of the core reset and ends 64 core cycles after the reset ends, 43 ns at 1.475
+GHz. The mutant holds nothing in group 0, streams 0 to 7, so it differs from
+the design only if one of these streams shows ``release_ready`` or
+``skip_ready`` while the hold is set.
+
+In the first cycle of the reset the stream entries still hold their old
+state, because they take the reset a cycle late (``group_rst_n``). A request
+in that cycle can be granted, but the event (``event_valid``), the grant hold,
+the output credits and the rotation pointers take the reset at the end of the
+same cycle, and the grant has no effect. From the next cycle on the entries
+are clear. An entry sets ``release_ready`` only from a stored arrival, and
+``skip_ready`` only from its loss timer, which runs only while a stored later
+cell or a position record shows a gap (7.4). Cells reach the window check
+only while the block accepts (``accept_next``), and position records are used
+only while the link's view shows the block's own epoch and accept 1
+(``view_current``), as section 7.3 gives. After a core reset the block accepts
+only once it has left restarting, and that needs a view with an epoch on a
+link (9, steps 1, 2, 3 and 5). The first cell or record thus needs a view.
+
+The core reset empties the elastic buffers, and words that arrive during it
+are discarded (2). The first view is taken at the fourth marker after the lock
+(7.2), and marker slots are 5 x ``MARKER_INTERVAL`` + 1 words apart on a lane,
+with values below 4 acting as 4 (4.3, 10.2). The four markers therefore span
+at least 63 lane words after the reset, 75.9 ns at the lane rate of section 5.
+That is 32 ns more than the hold lasts, and the margin holds for any core
+clock above 0.85 GHz. No request of any group can come while the hold is set,
+and the mutant cannot be seen at the ports or registers.
+
+This argument rests on reading the RTL and the specification, and no run or
+formal proof has checked it. No input that the specification allows makes a
+cell arrive inside the hold, so no run can catch the mutant. The nearest check
+is the run ``resets``, which checks that cells released just after core resets
+are counted.
+
+2. Survivor 109
+===============
+
+Each frame check loads the fields of a checked frame (kind, consumed count,
+token record, accept bit and position record) at the end of the cycle in
+which ``check_pending`` is high, and they are used in the next cycle together
+with ``frame_valid``. The mutant, in link 1, loads them at the end of every
+cycle in which ``check_pending`` is low instead.
+
+``check_pending`` is high in the cycle after the input stage holds a frame's
+last pair (``stage_slot[4]``). The fields are taken from the frame's first
+pair (``frame[0]``) and the kind decoded from it, and both change only after a
+stage cycle that holds a first pair. ``pair_slot`` is one-hot, since the
+deskew forms it from a pair count of 0 to 4, and two last pairs never follow
+each other. The mutant's last load before a check comes at the end of the
+cycle in which the stage holds the last pair. That cycle stores no first pair,
+so the mutant holds the values that the design loads at the check, and the
+fields agree in every cycle with ``frame_valid`` high. In other cycles they
+differ, but every user qualifies them with ``frame_valid``: the sprayer's copy
+of the consumed count (loaded on ``peer_consumed_valid``), the stamper's token
+records (``token_valid``), the resequencer's position records (``pos_valid``)
+and the arrival merge's cells (``cell_valid``). The frame's cell and its sent
+count come from other registers. The mutant is therefore equivalent for every
+input sequence, allowed or not, and no test can catch it.
+
+The first part, that the fields agree whenever ``frame_valid`` is high, was
+proved for the frame check alone by a k-induction run, with its clock gates
+taken as enables and ``pair_slot`` assumed one-hot. The same run fails
+without the one-hot assumption. That run is not among the project's checks,
+and its files are not kept in the repository. The qualification of every use
+with ``frame_valid`` rests on reading the RTL.

@@ -142,6 +142,14 @@ waits at the head of the input and stops the bus, so a stream at its limit
 holds back the cells behind it. Cells leave the stamper in the order they were
 taken.
 
+The window is also used in full. While the trunk is open, a cell waiting at
+the head of the input whose stream has fewer than 16 cells in flight is
+admitted, as long as the stages behind the input have room. This holds for
+every stream and at every value of the stamped count modulo 32. The admission
+can come some cycles after the token record that lowered the count, and no
+bound is set on that delay. A stream whose cells are offered without a break
+and whose peer frees them slowly therefore reaches exactly 16 cells in flight.
+
 4.2 Sprayer and links
 ---------------------
 
