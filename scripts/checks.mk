@@ -4,7 +4,7 @@
 
 .PHONY: checks checks-fails gray-report gray-report-fails gray-table clock-report clock-report-fails \
         vt-share vt-share-fails utilization utilization-fails handoff-check handoff-check-fails \
-        xcheck xcheck-netlist xcheck-fails scan-shift scan-shift-fails
+        xcheck xcheck-netlist xcheck-fails scan-shift scan-shift-fails power-breakdown power-breakdown-fails
 
 # ----------------------------------------------------------------------
 # Inputs and settings
@@ -242,6 +242,62 @@ scan-shift-fails: $(CELL_FLAVOURS)
 	    echo "scan-shift-fails: the check failed on scan_si_open.tcl as it must"; \
 	  else \
 	    echo "scan-shift-fails: the check did not fail on scan_si_open.tcl"; exit 1; \
+	  fi
+
+# ----------------------------------------------------------------------
+# Power breakdown
+# ----------------------------------------------------------------------
+
+# The parts of the sign-off power figure come from the workload activity
+# and the typical parasitics of the last whole sign-off run, so this runs
+# after one. Scan shift and the leakage at the slow and fast corners use
+# the same layout.
+POWER_SIGNOFF := build/signoff/full
+POWER_DIR     := $(CHECK_REPORTS)/power
+POWER_INPUTS   = $(FLOW_BUILD)/final/final.odb $(POWER_SIGNOFF)/activity/activity.tcl $(POWER_SIGNOFF)/parasitics/TT.spef
+
+# $(1) run name, $(2) corner, $(3) mode, $(4) case or empty
+define power_run
+	@mkdir -p $(POWER_DIR)
+	@STAGE_INPUT=$(abspath $(FLOW_BUILD)/final/final.odb) POWER_CORNER=$(2) POWER_MODE=$(3) \
+	  POWER_SDC=$(abspath constraints/$(3).sdc) POWER_SPEF=$(abspath $(POWER_SIGNOFF)/parasitics/TT.spef) \
+	  POWER_ACTIVITY=$(abspath $(POWER_SIGNOFF)/activity/activity.tcl) POWER_LIMITS=$(abspath signoff/ottawa_stk.limits.toml) \
+	  POWER_OUT=$(abspath $(POWER_DIR)/$(1).tsv) CHECK_EDIT=$(4) \
+	  $(CHECK_RUN) scripts/power_breakdown.tcl > $(POWER_DIR)/$(1).log 2>&1; \
+	  status=$$?; \
+	  sed -n '/^power by part/,$$p' $(POWER_DIR)/$(1).log; \
+	  if [ $$status -ne 0 ]; then tail -3 $(POWER_DIR)/$(1).log; exit 1; fi
+endef
+
+define power_inputs
+	@for file in $(POWER_INPUTS); do \
+	  test -s $$file || { echo "power-breakdown: no $$file, which a whole sign-off run leaves"; exit 1; }; \
+	done
+endef
+
+power-breakdown:
+	$(power_inputs)
+	$(call power_run,func_TT,TT,func,)
+	$(call power_run,shift_TT,TT,shift,)
+	$(call power_run,func_SS,SS,func,)
+	$(call power_run,func_FF,FF,func,)
+
+# The case clocks one register from a floating net.
+power-breakdown-fails:
+	$(power_inputs)
+	@mkdir -p $(POWER_DIR)
+	@STAGE_INPUT=$(abspath $(FLOW_BUILD)/final/final.odb) POWER_CORNER=TT POWER_MODE=func \
+	  POWER_SDC=$(abspath constraints/func.sdc) POWER_SPEF=$(abspath $(POWER_SIGNOFF)/parasitics/TT.spef) \
+	  POWER_ACTIVITY=$(abspath $(POWER_SIGNOFF)/activity/activity.tcl) POWER_LIMITS=$(abspath signoff/ottawa_stk.limits.toml) \
+	  POWER_OUT=$(abspath $(POWER_DIR)/case.tsv) CHECK_EDIT=$(abspath $(CHECK_CASES)/power_clock_cut.tcl) \
+	  $(CHECK_RUN) scripts/power_breakdown.tcl > $(POWER_DIR)/case.log 2>&1; \
+	  status=$$?; \
+	  grep -e '^power_clock_cut:' -e 'POWER BREAKDOWN' $(POWER_DIR)/case.log; \
+	  if [ $$status -ne 0 ] && grep -q '^power_clock_cut:' $(POWER_DIR)/case.log \
+	     && grep -q '^POWER BREAKDOWN FAIL' $(POWER_DIR)/case.log; then \
+	    echo "power-breakdown-fails: the check failed on power_clock_cut.tcl as it must"; \
+	  else \
+	    echo "power-breakdown-fails: the check did not fail on power_clock_cut.tcl"; exit 1; \
 	  fi
 
 # ----------------------------------------------------------------------
