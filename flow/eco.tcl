@@ -31,14 +31,82 @@ report_clock_table "eco before repair"
 # Repair
 # ----------------------------------------------------------------------
 
-# Every cell that stands now is remembered with its master, so that the
-# cells which the repair adds or resizes can be told apart.
-set standing [dict create]
-foreach inst [$block getInsts] {
-  dict set standing [$inst getName] [[$inst getMaster] getName]
+# Every cell that stands before a round is remembered with its master,
+# so that the cells which the round adds or resizes can be told apart.
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Sign-off extracts the block with its own tool. Its RC networks on the
+# clock trees put the capture clock of the worst hold path 7.7 ps and its
+# launch 4.2 ps later than this stage's extraction, so sign-off read hold
+# 3.9 ps worse and setup 2.6 ps better. The targets keep sign-off more
+# than 2 ps clear of failing on both, with room for the spread between
+# paths. Repair aims 1 ps past each target, since it stops a little
+# short of its margin. Sign-off's extraction also read one hold buffer's
+# output 1 ps over the slew limit that this stage's own met, so repair
+# keeps a slew margin.
+set setup_target 2
+set hold_target  8
+
+proc repair_cells {} {
+  global setup_target hold_target
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin [expr {$setup_target + 1}]
+  repair_timing -hold -hold_margin [expr {$hold_target + 1}] -hold_missed_only
+}
+
+# Unchanged cells are locked while the new and resized ones are
+# legalized, so that only their nets need new wires.
+proc route_changes {round standing} {
+  global out_dir
+  set block [ord::get_db_block]
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $standing $name] && [dict get $standing $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set touched [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: round $round, [llength $changed] cells added or resized, [dict size $touched] nets to route again"
+
+  global_route -end_incremental
+  set_thread_count $::env(FLOW_THREADS)
+  detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1
 }
 
 remove_fillers
+set standing [cell_masters]
 global_route -start_incremental
 
 # A memory's clock leaf copies the nearest register leaf's driver. Where
@@ -54,66 +122,32 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Sign-off extracts the block with its own tool. Its RC networks on the
-# clock trees put the capture clock of the worst hold path 7.7 ps and its
-# launch 4.2 ps later than this stage's extraction, so sign-off read hold
-# 3.9 ps worse and setup 2.6 ps better. The targets keep sign-off more
-# than 2 ps clear of failing on both, with room for the spread between
-# paths. Repair aims 1 ps past each target, since it stops a little
-# short of its margin. Sign-off's extraction also read one hold buffer's
-# output 1 ps over the slew limit that this stage's own met, so repair
-# keeps a slew margin.
-set setup_target 2
-set hold_target  8
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin [expr {$setup_target + 1}]
-repair_timing -hold -hold_margin [expr {$hold_target + 1}] -hold_missed_only
+repair_cells
+route_changes 1 $standing
 
-# Unchanged cells are locked while the new and resized ones are
-# legalized, so that only their nets need new wires.
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $standing $name] && [dict get $standing $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend changed $inst
+# Detailed routing moved hold by several ps on the first build of the
+# folded release 1.1 sources, so a second round repairs on the extracted
+# detailed wires when the first one ends under a target.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set short 0
+dict for {key figures} [mode_slacks] {
+  lassign [split $key :] mode check
+  set target [expr {$check eq "setup" ? $setup_target : $hold_target}]
+  if {[llength $figures] == 2 && [lindex $figures 0] < $target} {
+    set short 1
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+if {$short} {
+  report_clock_table "eco after round 1"
+  set standing [cell_masters]
+  global_route -start_incremental
+  repair_cells
+  route_changes 2 $standing
 }
-
-set touched [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [llength $changed] cells added or resized, [dict size $touched] nets to route again"
-
-global_route -end_incremental
 
 # ----------------------------------------------------------------------
-# Detailed route and fill
+# Fill
 # ----------------------------------------------------------------------
-
-set_thread_count $::env(FLOW_THREADS)
-detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1
 
 set fill_cells {}
 foreach flavour {L R SL} {
