@@ -77,7 +77,8 @@ synth: $(SYNTH_NETLIST)
 LAYOUT_STAGES := floorplan scan_swap place cts route eco final
 
 floorplan_start  := $(SYNTH_NETLIST)
-floorplan_inputs := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/reports.tcl $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/m7_reserve.tcl $(FLOW_SCRIPTS)/pdn.tcl
+floorplan_inputs := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/reports.tcl $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/abstract.txt \
+                    $(FLOW_SCRIPTS)/m7_reserve.tcl $(FLOW_SCRIPTS)/pdn.tcl
 
 scan_swap_start  := $(FLOW_BUILD)/floorplan/floorplan.odb
 scan_swap_inputs := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/reports.tcl $(FLOW_SCRIPTS)/scan_swap.tcl
@@ -155,8 +156,15 @@ $(FINAL_GDS): $(FLOW_BUILD)/final/final.odb $(FLOW_SCRIPTS)/gds.py
 	  -r $(FLOW_SCRIPTS)/gds.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 	@tail -1 $(@D)/gds.log
 
-gds: $(FINAL_GDS)
-final: $(FINAL_GDS)
+# The abstract's outline, pins and M7 obstructions as a table, which
+# sign-off compares with the committed one of release 1.1
+FINAL_ABSTRACT := $(FLOW_BUILD)/final/abstract.txt
+
+$(FINAL_ABSTRACT): $(FLOW_BUILD)/final/final.odb scripts/abstract_pins.py
+	@python3 scripts/abstract_pins.py $(FLOW_BUILD)/final/$(DESIGN_TOP).lef $@
+
+gds: $(FINAL_GDS) $(FINAL_ABSTRACT)
+final: $(FINAL_GDS) $(FINAL_ABSTRACT)
 
 # ----------------------------------------------------------------------
 # Hand-off views

@@ -331,63 +331,40 @@ source $::env(FLOW_DIR)/m7_reserve.tcl
 source $::env(FLOW_DIR)/pdn.tcl
 
 # ----------------------------------------------------------------------
-# Pins by edge
+# Pins
 # ----------------------------------------------------------------------
 
-proc bus {name width} {
-  set bits {}
-  for {set bit 0} {$bit < $width} {incr bit} {
-    lappend bits "$name\[$bit\]"
+# Every signal pin stands where the abstract of release 1.1 has it, so
+# the abstract that the chip holds keeps its pins and their order. That
+# release placed them in edge regions that follow the data flow: each
+# payload slice's output bits above its channel, the transmit bus and
+# the output header over the spine, each lane's pins on the south beside
+# its elastic buffer with tx_clk at the centre, and the register port
+# and scan on the west above the wing. The table was written from its
+# abstract by scripts/abstract_pins.py.
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    incr signal_pins
   }
-  return $bits
 }
 
-proc bus_range {name low high} {
-  set bits {}
-  for {set bit $low} {$bit <= $high} {incr bit} {
-    lappend bits "$name\[$bit\]"
+set table [open $::env(FLOW_DIR)/abstract.txt]
+set placed 0
+while {[gets $table line] >= 0} {
+  if {[lindex $line 0] ne "pin" || [lindex $line 3] in {POWER GROUND}} {
+    continue
   }
-  return $bits
+  lassign $line - name - - layer x_low y_low x_high y_high
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {($x_low + $x_high) / 2.0}] [expr {($y_low + $y_high) / 2.0}]] \
+    -pin_size [list [expr {$x_high - $x_low}] [expr {$y_high - $y_low}]] -force_to_die_boundary
+  incr placed
 }
-
-proc edge_span {edge low high} {
-  return [format "%s:%.3f-%.3f" $edge $low $high]
+close $table
+if {$placed != $signal_pins} {
+  error "floorplan: the abstract's table places $placed pins of $signal_pins"
 }
-
-set pin_pitch   [expr {2 * 0.048}]
-
-# North: each payload slice's output bits above its channel
-foreach slice {0 1 2 3} {
-  set x [lindex $channel_center $slice]
-  set half [expr {max($channel, 128 * $pin_pitch) / 2.0 + 1.0}]
-  set_io_pin_constraint -region [edge_span top [expr {$x - $half}] [expr {$x + $half}]] \
-    -pin_names [bus_range cell_out_data [expr {128 * $slice}] [expr {128 * $slice + 127}]]
-}
-
-# North centre: transmit bus, output header and handshakes
-set_io_pin_constraint -region [edge_span top $spine_lx $spine_ux] -pin_names [concat \
-  cell_in_valid cell_in_ready [bus cell_in_data 576] \
-  cell_out_valid cell_out_ready [bus_range cell_out_data 512 575] core_rst_n]
-place_pin -pin_name core_clk -layer M5 -location [list $center_x $die_uy] -force_to_die_boundary
-
-# South: lanes 0 and 1, transmit clock, lanes 2 and 3
-set tx_width   4.0
-set lane_width [expr {($spine_ux - $spine_lx - $tx_width) / 4.0}]
-foreach lane {0 1 2 3} {
-  set low [expr {$spine_lx + $lane * $lane_width + ($lane >= 2 ? $tx_width : 0.0)}]
-  set_io_pin_constraint -region [edge_span bottom $low [expr {$low + $lane_width}]] -pin_names [concat \
-    rx_clk$lane rx_rst_n$lane lane${lane}_rx_valid [bus lane${lane}_rx_data 64] \
-    lane${lane}_tx_valid [bus lane${lane}_tx_data 64]]
-}
-set_io_pin_constraint -region [edge_span bottom [expr {$center_x - $tx_width / 2.0}] [expr {$center_x + $tx_width / 2.0}]] \
-  -pin_names {tx_clk tx_rst_n}
-
-# West, in the north band above the wing: register port and scan
-set_io_pin_constraint -region [edge_span left [expr {$wing_top + 2.0}] $core_uy] -pin_names [concat \
-  reg_req reg_write [bus reg_addr 16] [bus reg_wdata 32] reg_ack [bus reg_rdata 32] \
-  scan_en [bus scan_in 21] [bus scan_out 21]]
-
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
 
 # ----------------------------------------------------------------------
 # Save

@@ -15,6 +15,16 @@ def   = "build/flow/final/final.def"
 gds   = "build/flow/final/ottawa_stk.gds"
 
 # ----------------------------------------------------------------------
+# Abstract of release 1.1
+# ----------------------------------------------------------------------
+
+# The chip holds the abstract of release 1.1, so the outline, every pin
+# and the M7 openings must stay as they are there.
+[[rebuilt]]
+committed = "flow/abstract.txt"
+built     = "build/flow/final/abstract.txt"
+
+# ----------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------
 
