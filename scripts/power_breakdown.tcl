@@ -102,6 +102,7 @@ proc is_register {master} {
 }
 
 set clock_of [dict create]
+set clock_of_pin [dict create]
 set sink_gated [dict create]
 set clock_nets [dict create]
 set clock_names {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 tx_clk}
@@ -121,6 +122,7 @@ foreach clock $clock_names {
       set master [[$inst getMaster] getName]
       if {[is_register $master] || [[$inst getMaster] isBlock]} {
         dict set clock_of $name $clock
+        dict set clock_of_pin "$name/[[$iterm getMTerm] getName]" $clock
         dict set sink_gated $name $gated
         continue
       }
@@ -271,13 +273,31 @@ foreach cell $cells {
 }
 set_power_activity -pins $data_pins -activity 0 -duty 0
 
+# A register file has a clock pin on each port, with equal energy for
+# each edge in its view, so the two share its clock power by their rates.
 set units [dict create]
 foreach cell $memories {
   set name [string map {\\ {}} [get_full_name $cell]]
   lassign [sta::instance_power $cell $scene] internal
-  set clock [dict get $clock_of $name]
-  add parts "$clock: memory clock pins" $internal
-  add parts "memories, Liberty" [expr {-$internal}]
+  set clock_pins [get_pins -of_objects $cell -filter "is_clock == 1"]
+  set rates {}
+  set all_rates 0.0
+  foreach pin $clock_pins {
+    set rate [lindex [get_property $pin activity] 0]
+    lappend rates $rate
+    set all_rates [expr {$all_rates + $rate}]
+  }
+  foreach pin $clock_pins rate $rates {
+    set pin_name [get_property $pin lib_pin_name]
+    if {![dict exists $clock_of_pin $name/$pin_name]} {
+      puts "POWER BREAKDOWN FAIL: no clock reaches $name/$pin_name"
+      exit 1
+    }
+    set share [expr {$all_rates > 0 ? $internal * $rate / $all_rates : 0.0}]
+    set clock [dict get $clock_of_pin $name/$pin_name]
+    add parts "$clock: memory clock pins" $share
+    add parts "memories, Liberty" [expr {-$share}]
+  }
 }
 dict for {name figures} $register_power {
   lassign $figures cell internal switching leakage
