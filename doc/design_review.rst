@@ -367,3 +367,55 @@ taken as enables and ``pair_slot`` assumed one-hot. The same run fails
 without the one-hot assumption. That run is not among the project's checks,
 and its files are not kept in the repository. The qualification of every use
 with ``frame_valid`` rests on reading the RTL.
+
+Reading the survivors against the RTL also found one weakness, given below.
+
+.. table:: Weakness found with the survivors
+
+   ====== ============================================ ========= ====================================================== ===============================
+   Id     Failing case                                 Severity  Fix                                                    Cover
+   ====== ============================================ ========= ====================================================== ===============================
+   W1     Two token records of one stream checked on   minor     none: it only delays admission, never admits past the  reasoning only; no run
+          both links in one cycle: the stamper takes             window, and a later record of the stream always comes,
+          link 1's record even when it is the older,             since the rotation covers every stream
+          so its copy of the freed count can lag the
+          rule of 8.2 until the stream's next record
+   ====== ============================================ ========= ====================================================== ===============================
+
+Release 1.2 gates each memory's clock with its access enable. The change was
+read before layout by a reviewer who had no part in it, against this
+specification, the block specification's memory and clock plan and the RTL
+around each memory, with runs of the change from synthesis to GDS on copies
+of the sources. The findings and their fixes are below. Function, reset and
+start-up, scan shift, the crossings of the elastic buffers and the enable
+timing were worked through and found sound, and the bench, the four-state
+checks, the scan-shift check and the equivalence check passed on those runs.
+
+.. table:: Findings of the release 1.2 clock gate review
+
+   ====== ============================================ ========= ====================================================== ===============================
+   Id     Failing case                                 Severity  Fix                                                    Cover
+   ====== ============================================ ========= ====================================================== ===============================
+   R12-1  The floorplan finds each register file's     serious   the search passes the memory's own clock gate to its   the flow's floorplan stage,
+          write clock by the port on its clock net,              clock input                                            which stops when a lane buffer
+          which is now the gate's output, so no lane                                                                    is missing
+          buffer is found and the stage stops
+   R12-2  With ICGx4 gates as their leaves (56 ps at   moderate  the gates are ICGx8DC (35 ps, against 43 ps for the    the project's clock report
+          SS) the memories are the latest sinks of               register leaves' BUFx12)                               and sign-off's clocks check
+          ``core_clk`` and its skew rises from 42.9
+          to 51.0 ps of the 60 ps bound
+   R12-3  The elastic buffers' write gates save        minor     the elastic buffers keep a free write clock; only      power breakdown
+          0.03 mW, as the write enable is high on                their reads and the other memories are gated
+          99.7% of the lane cycles, and raise the
+          lane clocks' skew from 15 to 31 ps
+   R12-4  A memory that is not enabled holds its read  minor     none: every reader takes read data exactly in the      reasoning; the bench runs
+          data in simulation where its model gave X,             cycle after an enabled access
+          so a reader a cycle late would no longer
+          show in the bench
+   R12-5  The plan said that the memory clock pins are minor     the memory and clock plan describe the gates           text only
+          joined to the register tree
+   R12-6  A memory whose gate drives more than one     minor     the clock tree stage stops with the pin count of the   the flow's clock tree stage
+          pin, or a buffer between gate and memory,              net; no such gate is in the design
+          stops the clock tree stage without naming
+          the gate
+   ====== ============================================ ========= ====================================================== ===============================

@@ -90,6 +90,13 @@ Every macro is reached through a wrapper module, one for each macro kind.
                                                                              destination
    ====================== ===================== ===== ====================== ======================
 
+Each wrapper gates its macro's clock with the access enable, and a register
+file its read clock with the read enable, because the macros' views take the
+same clock power on every edge whether the macro is enabled or not (section
+6). The stream counters gate their write clock too. The elastic buffers keep a
+free write clock, since they write on nearly every lane cycle. The gates are
+open in scan shift, and a memory that is not enabled holds its read data.
+
 The macros have typical-only Liberty views. Timing through them carries a 10%
 derate, and every figure that rests on them is an estimate. The register
 file's shipped simulation model has the wrong ports, so the project keeps its
@@ -202,7 +209,9 @@ bands open.
 =======================
 
 ``core_clk`` enters at the north centre and is built as a balanced tree over
-the whole core, with the SRAM clock pins joined to the register tree. Each
+the whole core. Each memory's clock gate, or for an ungated memory clock a
+leaf buffer, is joined to the register tree beside the memory at the depth of
+the register leaves around it. Each
 ``rx_clkN`` enters beside its lane pins and ``tx_clk`` at the south centre, and
 their trees are local. Each tree has a skew of at most 60 ps and an insertion
 delay of at most 380 ps.
@@ -213,6 +222,72 @@ block's supply pins lie. Each register file and the sequence memory, narrower
 than the M7 pitch, has an M7 pair of its own over its middle. The static IR drop is held within 3% on each rail. In a hierarchy the
 drops of the levels add, so the chip's budget is shared out between the block
 and the levels above it.
+
+Power is measured at the typical corner on the sign-off workload, as the
+sign-off command gives it, and split by ``make power-breakdown``. The baseline
+of release 1.2 is the release 1.1 function built afresh with the release
+scripts (run R30). It takes 239.4 mW, split as the table shows.
+
+.. table:: Power of the baseline by part, run R30, TT
+
+   ================================== ======== ======
+   Part                               mW       Share
+   ================================== ======== ======
+   memory clock pins on ``core_clk``  115.1    48.1%
+   memory clock pins on lane clocks   8.9      3.7%
+   memories' fixed figures            59.0     24.6%
+   memories' other Liberty power      3.9      1.6%
+   register clock pins                23.8     10.0%
+   clock buffers and gates            4.5      1.9%
+   clock wires                        3.4      1.4%
+   clock sink pin load                6.1      2.6%
+   registers' data pins and outputs   7.7      3.2%
+   logic and buffers                  6.9      2.9%
+   total                              239.4    100%
+   ================================== ======== ======
+
+The memories' views charge 1.345 pJ for each clock edge, 3.97 mW for a clock
+pin at ``core_clk``, whether the macro is enabled or not, while the workload
+enables each payload and header bank on 3.6 to 4.1% of the core cycles. The
+memory clock pins are therefore the main part that a change of the design can
+recover. Release 1.2 aims at 214.2 mW or less on the same workload, and at a
+static drop of at most 2.5% on each rail. The measures below were weighed
+against the breakdown, and each names the report lines that it rests on.
+
+.. table:: Power measures of release 1.2
+
+   ==== ============================= ============================================= ============== ==========
+   No.  Measure                       Report lines of run R30                       Expected       Taken
+   ==== ============================= ============================================= ============== ==========
+   P1   gate each memory clock by     core_clk memory clock pins 115.1 mW; enable   about 100 mW   yes
+        its access enable             duty 3.6 to 4.1% (payload, header), 15.6%
+                                      (sequence), 0.05 to 8.5% (counters), 56%
+                                      (elastic buffer reads)
+   P2   gate the resequencer's        5,435 registers, 8.9 mW of clock pins, 99.7%  up to 8 mW     no
+        per-stream state              of their cycles without a change
+   P3   gate the sprayer, stamper and 1,887, 4,595 and 183 registers, 2.8, 3.0 and  up to 5 mW     no
+        register block registers      0.3 mW of clock pins, 96.6 to 100% idle
+   P4   coarser clock tree leaves     core_clk buffers and gates 4.2 mW, wires 3.3  under 2 mW     no
+                                      mW, sink load 5.9 mW
+   P5   size and Vt recovery by slack cell leakage 0.33 mW at TT, 2.21 mW at SS,    under 0.3 mW   if needed
+        after routing                 of which SLVT 1.78 mW                         at TT
+   P6   supply grid within the M7     drop of R30 on each rail; the memories'       drop follows   no
+        reservation                   current falls with P1                         the current
+   ==== ============================= ============================================= ============== ==========
+
+P1 is taken alone, since it meets the power target by a wide margin and
+changes no logic. The elastic buffers' lane-side write clocks stay free,
+since the write enable is high on 99.7% of the lane cycles and a gate there
+would save 0.03 mW. Each memory's gate stands in for the leaf buffer that an
+ungated memory has on the register tree, beside its clock pin, so the memory
+is still clocked at the depth of the registers around it.
+P2 and P3 would put a clock gate's enable into the one-cycle loop of the
+window update and into the stamper's admission, where the enable's setup at
+the gate comes out of the cycle, for a saving that the target does not need.
+P4 would spend skew for little, since the sink load and the wires follow the
+registers. P5 is held back for the leakage at SS, which must stay under the
+baseline's 5.69 mW (2.21 mW of cells and 3.48 mW of the memories' typical
+views). P6 is left, since the drop follows the current that P1 removes.
 
 7. Size
 =======

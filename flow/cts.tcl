@@ -14,9 +14,29 @@ set out_dir  $::env(STAGE_DIR)
 # ----------------------------------------------------------------------
 
 # The tree builder would put the memories on a macro tree of their own,
-# clocked well ahead of the registers. Their clock pins are taken off
-# before the tree and joined to leaf nets of the register tree after.
+# clocked well ahead of the registers. Their clocks are taken off before
+# the tree and joined to leaf nets of the register tree after. A memory
+# whose clock pin is the only load of its own clock gate is taken off at
+# the gate's clock input, and the gate then stands in for its leaf
+# buffer.
+proc memory_gate {net} {
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$driver ne "" && $loads == 1 && [string match ICG* [[$driver getMaster] getName]]} {
+    return $driver
+  }
+  return ""
+}
+
 set memory_clocks {}
+set memory_gates 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -24,13 +44,22 @@ foreach inst [$block getInsts] {
   foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock==1"] {
     set iterm [$inst findITerm [get_property $pin lib_pin_name]]
     set net [$iterm getNet]
-    if {$net ne "NULL"} {
-      lappend memory_clocks [list $iterm $net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set gate [memory_gate $net]
+    if {$gate ne ""} {
+      set gate_clock [$gate findITerm CLK]
+      lappend memory_clocks [list $gate_clock [$gate_clock getNet] $iterm $gate]
+      $gate_clock disconnect
+      incr memory_gates
+    } else {
+      lappend memory_clocks [list $iterm $net $iterm ""]
       $iterm disconnect
     }
   }
 }
-puts "cts: [llength $memory_clocks] memory clock pins taken off"
+puts "cts: [llength $memory_clocks] memory clocks taken off, $memory_gates of them at their clock gate"
 
 # ----------------------------------------------------------------------
 # Trees
@@ -66,11 +95,11 @@ foreach clock $report_clocks {
 # Memory clock pins onto the register tree
 # ----------------------------------------------------------------------
 
-# Each memory gets a leaf buffer of its own, a copy of the nearest
-# register leaf's driver on that driver's input net, so that it is
-# clocked at the depth of the registers around it. Leaves are searched
-# under the memory's old clock net, through tree buffers and not
-# through clock gates.
+# Each memory clock gets a leaf of its own on the input net of the
+# nearest register leaf's driver, so that it is clocked at the depth of
+# the registers around it. An ungated clock pin gets a copy of that
+# driver. Leaves are searched under the memory's old clock net, through
+# tree buffers and not through clock gates.
 proc leaf_drivers_under {net} {
   set leaves {}
   set pending [list $net]
@@ -103,10 +132,15 @@ proc leaf_drivers_under {net} {
   return $leaves
 }
 
+# A memory's own clock gate is its leaf, beside the memory's clock pin.
+# ICGx8DC delays the memory's pin by 35 ps at SS, against 43 ps for the
+# BUFx12 leaves of the registers. ICGx4, at 56 ps, left the memories
+# the latest sinks of core_clk, and 51 ps of its 60 ps skew bound.
 set memory_leaf 0
+set leaf_gate ICGx8DC_ASAP7_75t_L
 foreach entry $memory_clocks {
-  lassign $entry iterm old_net
-  lassign [$iterm getAvgXY] - pin_x pin_y
+  lassign $entry iterm old_net pin gate
+  lassign [$pin getAvgXY] - pin_x pin_y
   set best ""
   set best_distance 0
   foreach driver [leaf_drivers_under $old_net] {
@@ -118,7 +152,15 @@ foreach entry $memory_clocks {
     }
   }
   if {$best eq ""} {
-    error "cts: no register leaf under [$old_net getName] for [[$iterm getInst] getName]"
+    error "cts: no register leaf under [$old_net getName] for [[$pin getInst] getName], whose clock net has [llength [$old_net getITerms]] pins"
+  }
+  if {$gate ne ""} {
+    $gate swapMaster [[ord::get_db] findMaster $leaf_gate]
+    $iterm connect [[$best findITerm A] getNet]
+    $gate setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $gate setPlacementStatus PLACED
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
+    continue
   }
   set leaf [odb::dbInst_create $block [$best getMaster] "clock_memory_leaf_$memory_leaf"]
   set leaf_net [odb::dbNet_create $block "clock_memory_leaf_${memory_leaf}_net"]
@@ -162,7 +204,9 @@ set_opt_config -area_per_period 10
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 
 detailed_placement
 check_placement -verbose

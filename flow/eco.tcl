@@ -54,10 +54,12 @@ set setup_target 2
 set hold_target  8
 
 proc repair_cells {} {
-  global setup_target hold_target
+  global setup_target hold_target hold_cells
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin [expr {$setup_target + 1}]
+  unset_dont_use $hold_cells
   repair_timing -hold -hold_margin [expr {$hold_target + 1}] -hold_missed_only
+  set_dont_use $hold_cells
 }
 
 # Unchanged cells are locked while the new and resized ones are

@@ -93,11 +93,18 @@ proc macros_of {master_name} {
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
-# The clock port behind a macro pin, read through the net's top-level terms.
+# The clock port behind a macro pin, read through the net's top-level
+# terms, past the memory's own clock gate where it has one.
 proc clock_port_of {inst pin} {
   set net [[$inst findITerm $pin] getNet]
   if {$net eq "NULL"} {
     return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set net [[[$iterm getInst] findITerm CLK] getNet]
+      break
+    }
   }
   foreach bterm [$net getBTerms] {
     return [$bterm getName]

@@ -100,7 +100,10 @@ module stk_elastic_buffer (
   // Storage
   // ====================================================================
 
-  stk_regfile_64x64 u_buffer (
+  stk_regfile_64x64 #(
+    .WRITE_GATE (1'b0)
+  ) u_buffer (
+    .scan_en       (scan_en),
     .write_clk     (rx_clk),
     .write         (write),
     .write_address (write_binary[5:0]),

@@ -48,6 +48,7 @@ module stk_rob_header (
 
     stk_ram_256x64 u_ram (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (bank_write[b] || bank_read[b]),
       .write      (bank_write[b]),
       .address    (bank_write[b] ? write_row : read_row),

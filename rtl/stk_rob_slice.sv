@@ -48,6 +48,7 @@ module stk_rob_slice (
 
     stk_ram_256x128 u_ram (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (bank_write[b] || bank_read[b]),
       .write      (bank_write[b]),
       .address    (bank_write[b] ? write_row : read_row),

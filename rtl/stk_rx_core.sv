@@ -169,6 +169,7 @@ module stk_rx_core
   stk_stream_counters u_counters (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .event_valid    (event_valid),
     .event_skip     (event_skip),
     .event_stream   (event_stream),

@@ -706,6 +706,7 @@ module stk_stamper #(
 
   stk_ram_64x21 u_sequence_ram (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (memory_enable),
     .write      (memory_write),
     .address    (memory_address),

@@ -5,6 +5,7 @@
 module stk_stream_counters (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        event_valid,
   input  logic        event_skip,
   input  logic [5:0]  event_stream,
@@ -115,6 +116,7 @@ module stk_stream_counters (
 
   for (genvar k = 0; k < 2; k++) begin : g_kind
     stk_regfile_64x64 u_counts (
+      .scan_en       (scan_en),
       .write_clk     (clk),
       .write         (write[k]),
       .write_address (write_address),
