@@ -256,10 +256,14 @@ POWER_SIGNOFF := build/signoff/full
 POWER_DIR     := $(CHECK_REPORTS)/power
 POWER_INPUTS   = $(FLOW_BUILD)/final/final.odb $(POWER_SIGNOFF)/activity/activity.tcl $(POWER_SIGNOFF)/parasitics/TT.spef
 
-# $(1) run name, $(2) corner, $(3) mode, $(4) case or empty
+# Release 1.2 holds the leakage at SS under that of its baseline, the
+# release 1.1 function built afresh (run R30).
+POWER_LEAKAGE_SS_MW := 5.687
+
+# $(1) run name, $(2) corner, $(3) mode, $(4) case or empty, $(5) leakage bound
 define power_run
 	@mkdir -p $(POWER_DIR)
-	@STAGE_INPUT=$(abspath $(FLOW_BUILD)/final/final.odb) POWER_CORNER=$(2) POWER_MODE=$(3) \
+	@STAGE_INPUT=$(abspath $(FLOW_BUILD)/final/final.odb) POWER_CORNER=$(2) POWER_MODE=$(3) POWER_LEAKAGE_MAX_MW=$(5) \
 	  POWER_SDC=$(abspath constraints/$(3).sdc) POWER_SPEF=$(abspath $(POWER_SIGNOFF)/parasitics/TT.spef) \
 	  POWER_ACTIVITY=$(abspath $(POWER_SIGNOFF)/activity/activity.tcl) POWER_LIMITS=$(abspath signoff/ottawa_stk.limits.toml) \
 	  POWER_OUT=$(abspath $(POWER_DIR)/$(1).tsv) CHECK_EDIT=$(4) \
@@ -279,10 +283,11 @@ power-breakdown:
 	$(power_inputs)
 	$(call power_run,func_TT,TT,func,)
 	$(call power_run,shift_TT,TT,shift,)
-	$(call power_run,func_SS,SS,func,)
+	$(call power_run,func_SS,SS,func,,$(POWER_LEAKAGE_SS_MW))
 	$(call power_run,func_FF,FF,func,)
 
-# The case clocks one register from a floating net.
+# The case clocks one register from a floating net, and a bound of 1 mW
+# must fail the leakage at SS.
 power-breakdown-fails:
 	$(power_inputs)
 	@mkdir -p $(POWER_DIR)
@@ -298,6 +303,18 @@ power-breakdown-fails:
 	    echo "power-breakdown-fails: the check failed on power_clock_cut.tcl as it must"; \
 	  else \
 	    echo "power-breakdown-fails: the check did not fail on power_clock_cut.tcl"; exit 1; \
+	  fi
+	@STAGE_INPUT=$(abspath $(FLOW_BUILD)/final/final.odb) POWER_CORNER=SS POWER_MODE=func POWER_LEAKAGE_MAX_MW=1.0 \
+	  POWER_SDC=$(abspath constraints/func.sdc) POWER_SPEF=$(abspath $(POWER_SIGNOFF)/parasitics/TT.spef) \
+	  POWER_ACTIVITY=$(abspath $(POWER_SIGNOFF)/activity/activity.tcl) POWER_LIMITS=$(abspath signoff/ottawa_stk.limits.toml) \
+	  POWER_OUT=$(abspath $(POWER_DIR)/case_leakage.tsv) \
+	  $(CHECK_RUN) scripts/power_breakdown.tcl > $(POWER_DIR)/case_leakage.log 2>&1; \
+	  status=$$?; \
+	  grep -e 'POWER BREAKDOWN' $(POWER_DIR)/case_leakage.log; \
+	  if [ $$status -ne 0 ] && grep -q '^POWER BREAKDOWN FAIL: leakage' $(POWER_DIR)/case_leakage.log; then \
+	    echo "power-breakdown-fails: the check failed on a leakage bound of 1 mW at SS as it must"; \
+	  else \
+	    echo "power-breakdown-fails: the check did not fail on a leakage bound of 1 mW at SS"; exit 1; \
 	  fi
 
 # ----------------------------------------------------------------------

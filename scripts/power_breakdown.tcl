@@ -398,6 +398,17 @@ foreach vt [lsort [dict keys $leakage_by_vt]] {
   puts $out [format "%s\t%.5f" $vt [expr {$value * 1e3}]]
 }
 
+set leakage 0.0
+dict for {vt value} $leakage_by_vt {
+  set leakage [expr {$leakage + $value}]
+}
+puts [format "  %-8s %10.4f mW" total [expr {$leakage * 1e3}]]
+if {[info exists ::env(POWER_LEAKAGE_MAX_MW)] && $::env(POWER_LEAKAGE_MAX_MW) ne ""} {
+  if {$leakage * 1e3 > $::env(POWER_LEAKAGE_MAX_MW)} {
+    lappend failures [format "leakage %.4f mW at %s, over its bound of %s mW" [expr {$leakage * 1e3}] $corner $::env(POWER_LEAKAGE_MAX_MW)]
+  }
+}
+
 puts ""
 puts "registers by unit, corner $corner, mode $mode"
 puts [format "  %-28s %9s %7s %8s %10s %10s %10s" unit registers gated "rare" "idle" "pins mW" "idle mW"]

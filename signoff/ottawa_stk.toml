@@ -25,6 +25,20 @@ committed = "flow/abstract.txt"
 built     = "build/flow/final/abstract.txt"
 
 # ----------------------------------------------------------------------
+# Targets of release 1.2
+# ----------------------------------------------------------------------
+
+# Power 10% under release 1.1's 238.0 mW on the same workload, period and
+# memory figures, and room under the 3% drop limit on each rail
+[[goal]]
+figure = "power_mw"
+max    = 214.2
+
+[[goal]]
+figure = "ir_drop_pct"
+max    = 2.5
+
+# ----------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------
 
