@@ -88,7 +88,12 @@ if {$mode eq "func"} {
   set_power_activity -input_ports [get_ports scan_in*] -activity 0.5 -duty 0.5 -clock core_clk
   set flop_outputs [get_pins -hierarchical -filter "direction == output" */QN]
   set_power_activity -pins $flop_outputs -activity 0.5 -duty 0.5 -clock core_clk
-  puts "power: shift activity on [llength $flop_outputs] flop outputs"
+
+  # scan_en opens every clock gate in shift, which the timer's own
+  # propagation through the gate's enable does not see.
+  set gate_outputs [get_pins -hierarchical */GCLK]
+  set_power_activity -pins $gate_outputs -activity 2 -duty 0.5 -clock core_clk
+  puts "power: shift activity on [llength $flop_outputs] flop outputs and [llength $gate_outputs] open clock gates"
 }
 
 # ----------------------------------------------------------------------
