@@ -67,10 +67,15 @@ puts "cts: [llength $memory_clocks] memory clocks taken off, $memory_gates of th
 
 # core_clk enters at the north centre and spans the core; the lane and
 # transmit clocks enter at the south beside their registers. The skew
-# bound keeps the builder from trading skew for slack.
-set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# bound keeps the builder from trading skew for slack. At 40 ps it left
+# 33.8 ps in the core_clk tree of release 1.2, which routing widened to
+# 41 ps between the north output registers and the mean of the port
+# registers, over sign-off's 5% of the period (33.9 ps). At 25 ps with
+# BUFx12 as the largest tree buffer, the tree reached 381 ps, over the
+# 380 ps insertion bound; BUFx16f in the tree brings it to 364 ps.
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set root_buffer  BUFx16f_ASAP7_75t_L
-set max_skew     40
+set max_skew     25
 
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer -max_skew $max_skew
 

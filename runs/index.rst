@@ -57,11 +57,23 @@ on their typical-only views, so they are estimates.
         PASS
    R29  release 1.1, release  134,232        +7.9       0.0          +4.9       none       0     n/a          9359bea      ``r10_release_1_1.rst``
         bars, PASS
+   R30  baseline of 1.2,      138,022        +12.3      0.0          +0.9       none       0     49,104       5ac9b04      ``r11_release_1_2.rst``
+        whole sign-off, FAIL
+   R31  memory clock gates,   135,648        +25.7      0.0          +8.4       none       0     48,821       36f241a RTL  ``r11_release_1_2.rst``
+        to GDS
+   R32  clock tree, power     135,378        -2.3       -0.002       +10.0      n/a        n/a   48,800       none         ``r11_release_1_2.rst``
+        recovery, taken back
+   R33  clock tree, delay     133,665        -2.3       -0.002       +9.9       n/a        n/a   48,496       36f241a      ``r11_release_1_2.rst``
+        cells for hold
+   R34  whole sign-off of the 133,903        +32.6      0.0          +6.3       none       0     48,510       633b7b9      ``r11_release_1_2.rst``
+        gated layout, FAIL
+   R35  tree skew bound 25 ps 135,129        +18.1      0.0          +9.1       none       0     48,606       none         ``r11_release_1_2.rst``
+   R36  tree with BUFx16f     134,766        +2.5       0.0          +9.1       none       0     48,444       none         ``r11_release_1_2.rst``
    ==== ===================== ============== ========== ============ ========== ========== ===== ============ ============ ====================================
 
 Cells are synthesized cells for R01 and R02 and placed instances without
-fill for the later runs. R13, R16 and R23 to R29 give sign-off's own slack, and
-the other runs the flow's. The report excerpt of R13 is in
+fill for the later runs. R13, R16, R23 to R30 and R34 give sign-off's own
+slack, and the other runs the flow's. The report excerpt of R13 is in
 ``r04_route_closure.rst``, and those of R23 and R24 are in their records.
 
 The commit column names the commit that a run's figures come from. For R03 to
