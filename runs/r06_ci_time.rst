@@ -206,29 +206,29 @@ again, that read may meet the flow writing the file. A clean build has no
 6. Measured landing runs
 ========================
 
-Five whole landing runs of ``.ci/run`` were timed on clean checkouts with an
+Six whole landing runs of ``.ci/run`` were timed on clean checkouts with an
 empty home folder. The step times are those that the script prints.
 
 .. table:: Measured landing runs (s)
 
-   ===================== ============================ ============================ ============================ ============================ ============================
-   Step                  commit 39f2d96, beside R23   commit a7f2d0b, machine idle commit 0ec9b53, beside R26   commit b3e3fbe, machine idle commit 6827775, machine idle
-   ===================== ============================ ============================ ============================ ============================ ============================
-   flow                  800                          698                          381                          330                          279
-   signoff-early         828                          931                          523                          500                          380
-   floorplan-check       32                           36                           19                           22                           18
-   floorplan-fails       37                           48                           18                           27                           19
-   equivalence           100                          110                          54                           62                           43
-   signoff-layout        1,111                        1,143                        681                          676                          510
-   project-checks        150                          149                          81                           104                          66
-   project-fails         55                           63                           40                           46                           27
-   eco-layout            not a step                   not a step                   185                          176                          111
-   eco-m7                not a step                   not a step                   17                           16                           12
-   eco-equivalence       not a step                   not a step                   59                           58                           43
-   signoff-eco-function  not a step                   not a step                   361                          322                          281
-   signoff-function      2,728                        3,342                        1,456                        1,483                        1,133
-   total                 2,728                        3,345                        1,457                        1,483                        1,133
-   ===================== ============================ ============================ ============================ ============================ ============================
+   ===================== ============================ ============================ ============================ ============================ ============================ ============================
+   Step                  commit 39f2d96, beside R23   commit a7f2d0b, machine idle commit 0ec9b53, beside R26   commit b3e3fbe, machine idle commit 6827775, machine idle commit 3d52c35, beside R37
+   ===================== ============================ ============================ ============================ ============================ ============================ ============================
+   flow                  800                          698                          381                          330                          279 427
+   signoff-early         828                          931                          523                          500                          380 429
+   floorplan-check       32                           36                           19                           22                           18 16
+   floorplan-fails       37                           48                           18                           27                           19 16
+   equivalence           100                          110                          54                           62                           43 46
+   signoff-layout        1,111                        1,143                        681                          676                          510 606
+   project-checks        150                          149                          81                           104                          66 112
+   project-fails         55                           63                           40                           46                           27 36
+   eco-layout            not a step                   not a step                   185                          176                          111 not a step
+   eco-m7                not a step                   not a step                   17                           16                           12 not a step
+   eco-equivalence       not a step                   not a step                   59                           58                           43 not a step
+   signoff-eco-function  not a step                   not a step                   361                          322                          281 not a step
+   signoff-function      2,728                        3,342                        1,456                        1,483                        1,133 2,149
+   total                 2,728                        3,345                        1,457                        1,483                        1,133 2,150
+   ===================== ============================ ============================ ============================ ============================ ============================ ============================
 
 The runs of commits ``39f2d96`` and ``a7f2d0b`` passed all 9 steps. The
 function group sets the total in both, far over the estimate of section 4.
@@ -256,3 +256,12 @@ The run of commit ``6827775`` holds the testbench whose run ``single_stream``
 holds every stream at its window. It was made alone on the machine and passed
 all 13 steps in 1,133 s. Why it took 350 s less than the run of ``b3e3fbe``
 on the same machine was not analysed.
+
+The run of commit ``3d52c35`` is the first of release 1.2, whose landing
+steps no longer hold the release 1.1 ECO, so it has 9 steps. It was made
+beside the sign-off run R37 (12 jobs) and the release build before it, and
+passed all 9 steps in 2,150 s, over the 30-minute aim. Its function group,
+which runs the bench, coverage and mutants on four jobs, took 2,149 s, against
+1,133 s for the same group of commit ``6827775`` alone on the machine, while
+its flow took 427 s beside the release build. No run of release 1.2's steps
+alone on the machine was made, so their time alone is not known.

@@ -293,3 +293,33 @@ the insertion bound of 380 ps, and a bound of 30 ps built the same tree. R36
 added BUFx16f to the tree's buffers, which took the insertion to 363.6 ps and
 kept the spread. Its abstract's pin table equals release 1.1's. R36's
 settings were taken for the release run.
+
+7. Release layout
+=================
+
+R37 is ``make signoff SIGNOFF_JOBS=12`` with R36's settings, from a clean
+checkout of commit ``3d52c35`` with an empty home folder: synthesis to GDS
+(DEF sha256 ``1fa27709``, byte-identical to R36's), the project's checks,
+which all passed, and then the whole sign-off run with ``--record``. The
+first call of that run had asked for ``--release --record`` together, which
+the command refuses, since a release compares its figures with a record
+written by a run of its own. The run was then started with ``--record``
+alone on the same build. It took 4,145 s, beside the landing run of the same
+commit, and ended in SIGNOFF PASS.
+
+.. code-block:: text
+
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 1740 s
+    PASS  power        8 of 8 items passed, 2248 s
+    PASS  mutants      2 of 2 items passed, 2408 s
+    PASS  ir           2 of 2 items passed, 2458 s
+    PASS  clocks       40 of 40 items passed, 4118 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS ottawa_stk: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Setup is +7.5 ps and hold +6.3 ps, the port registers lie within 24.4 ps of
+their mean (40.9 ps on R34), power is 136.3 mW and the drop 1.54% on VDD and
+1.28% on VSS. The power breakdown on R37's activity gives 136.29 mW, scan
+shift 29.6 mW, and leakage of 3.65, 4.70 and 3.59 mW at TT, SS and FF, so
+the leakage at SS is 0.98 mW under the baseline's 5.69 mW.
