@@ -12,12 +12,16 @@ its scan chains, SPEF at both corners and stand-alone constraints of the
 functional and shift modes. The chip instantiates it once per stack trunk.
 These notes give what the level above must provide and what it must leave
 alone. The views described here were made from the final database of release
-1.1, the ECO that run R25 built on the release 1.0 layout of R23 and R24. The
-ECO leaves the outline, the pins and their order, the supply grid above M7 and
-every cell that stayed where it was, so the pin, grid and M7 figures below are
-those of R23 and hold for both releases. The timing figures were measured
-again on the release 1.1 layout, and release 1.0's are in the same sections of
-the notes at commit 2d59fac.
+1.2, whose whole sign-off run is R37 (sources of commit 3d52c35). Release 1.2
+is a new implementation of the release 1.1 function, in which each memory's
+clock is gated by its access enable, apart from the elastic buffers' write
+clocks. Its outline, its pins and their order and its reserved M7 bands are
+those of release 1.1. Sign-off's rebuilt check in R37 found the built
+abstract's table of outline, pins and M7 obstructions equal to the one written
+from the release 1.1 abstract. Every figure below is of the release 1.2 layout
+unless it names another release.
+
+Run R37 signed off. Every check of the run that applies passed.
 
 1. Placement and edges
 ======================
@@ -30,7 +34,8 @@ register port and scan at the west edge. The pins of each 128-bit slice of
 the switch core should keep the same order.
 
 The pins are listed below by edge, with their layer and the span of their
-centres along the edge in the abstract of the R23 layout.
+centres along the edge. The spans are those of the release 1.1 abstract,
+which release 1.2 keeps pin for pin.
 
 .. table:: Pins by edge
 
@@ -54,8 +59,8 @@ centres along the edge in the abstract of the R23 layout.
                  ``scan_out``
    ====== ====== ============================================= ==================
 
-Of the 1,814 signal pins, 45 inputs reach no cell of the netlist of either
-release: ``cell_in_data[540:520]``, whose sequence field the stamper
+Of the 1,814 signal pins, 45 inputs reach no cell of the release 1.2 netlist,
+as in release 1.1: ``cell_in_data[540:520]``, whose sequence field the stamper
 overwrites (Ottawa-STK interface specification, section 3), and
 ``reg_wdata[31:8]``, which no register uses. They carry no arc in the timing
 views and may be tied or left driven.
@@ -64,8 +69,8 @@ views and may be tied or left driven.
 =========================
 
 The supply pins lie on the block's top grid. Each strap is 1.6 um wide and the
-straps of one rail repeat every 10.8 um, as the table gives for the R23
-abstract.
+straps of one rail repeat every 10.8 um, as the table gives for the release
+1.2 abstract.
 
 .. table:: Supply pins
 
@@ -78,14 +83,108 @@ abstract.
    VSS    M8     horizontal   20      y = 2.28 to 207.48, over x = 1.08 to 334.26
    ====== ====== ============ ======= ==============================================
 
-The block's own static IR drop, measured by the sign-off run R25 on the
-release 1.1 layout, is 2.73% of the supply on ``VDD`` and 2.59% on ``VSS``, as
-on release 1.0. These are estimates, because the memories' currents come from
-their typical-only views (section 11). The drops of the levels add, so the
-chip's budget for its own grid and bumps is the chip's limit less these
-figures.
+The block's own static IR drop, measured by the sign-off run R37 on the
+release 1.2 layout, is 1.54% of the 0.7 V supply (10.8 mV) on ``VDD`` and
+1.28% (9.0 mV) on ``VSS``, against 2.73% and 2.59% on release 1.1. These are
+estimates, because the memories' currents come from their typical-only views
+(section 12). The drops of the levels add, so the chip's budget for its own
+grid and bumps is the chip's limit less these figures.
 
-3. Routing and reserved M7 tracks
+3. Power
+========
+
+The block's power was measured on the release 1.2 layout of run R37, with the
+activity of that run's sign-off workload (11.37 us of operation) and the
+typical parasitics. Each part holds the internal, switching and leakage power
+of its cells. The clock parts are traced from each clock port through the
+buffers and clock gates to the clock pins of the registers and memories, and
+a register's or memory's clock-pin part is its power with every other pin
+held still. The memories' fixed figures are the power that the
+specification gives each memory beside its Liberty view, and that sign-off
+adds, 3.0 mW for each ``fakeram_256x128`` and 1.0 mW for each other memory.
+The table gives the functional power by part at the three corners, all with
+the same activity and parasitics. The parts are rounded to 0.1 mW.
+
+.. table:: Functional power by part, run R37, sign-off workload (mW)
+
+   ==================================== ======= ======= =======
+   Part                                 TT      SS      FF
+   ==================================== ======= ======= =======
+   memory clock pins on ``core_clk``    13.3    13.3    13.3
+   memory clock pins on lane clocks     8.9     8.9     8.9
+   memories' fixed figures              59.0    59.0    59.0
+   memories' other Liberty power        3.7     3.7     3.7
+   register clock pins                  22.6    17.9    28.8
+   clock buffers and gates              6.0     5.1     8.2
+   clock wires                          3.2     2.6     3.9
+   clock sink pin load                  6.1     4.6     8.1
+   registers' data pins and outputs     7.4     6.2     9.5
+   logic and buffers                    6.0     5.6     7.8
+   total                                136.3   127.0   151.2
+   ==================================== ======= ======= =======
+
+Sign-off's own power figure of R37 is 136.28 mW at TT, and the parts add to
+136.29 mW. The memories take 84.9 mW of it. Release 1.1 took 238.0 mW on the
+same workload (run R29).
+
+Each memory clock pin's Liberty view charges 1.345 pJ for each clock edge,
+which is 3.97 mW for a pin clocked on every ``core_clk`` cycle. The 29 memory
+clock pins on ``core_clk`` are clocked through gates that their access
+enables open, and take 13.3 mW on the workload, which enables each payload
+and header bank on 3.6 to 4.1% of the core cycles (Ottawa-STK block
+specification, section 6). With every gate open on every cycle the same pins
+would take 115.1 mW. The four elastic buffers' write clocks are not gated and
+take 2.23 mW each. The views charge a clock edge alike whether or not the
+memory is enabled, so the figures credit each gate with the whole clock power
+of the cycles that it blocks. The saving of the gates on silicon depends on
+what the real memories draw on a clock edge without an access.
+
+In scan shift all six clocks run at 100 MHz with ``scan_en`` at 1, which
+holds every clock gate open, the memories' included. The figures below take a
+random bit entering every chain on each shift cycle, so each flop output
+changes on half of the cycles, while the functional inputs stand still. They
+leave out the memories' fixed figures, which the specification gives for the
+functional mode. A chip that budgets those in shift too adds 59.0 mW.
+
+.. table:: Scan shift power by part, run R37, TT, 100 MHz (mW)
+
+   ==================================== =======
+   Part                                 TT
+   ==================================== =======
+   memory clock pins on ``core_clk``    7.8
+   memory clock pins on lane clocks     1.1
+   memories' other Liberty power        3.5
+   register clock pins                  3.1
+   clock buffers and gates              0.9
+   clock wires                          0.5
+   clock sink pin load                  0.9
+   registers' data pins and outputs     4.0
+   logic and buffers                    7.7
+   total                                29.6
+   ==================================== =======
+
+Leakage is part of every figure above. The table gives it by threshold
+voltage in the functional mode. The memories' 3.48 mW comes from their
+typical-only views and is the same at every corner. The cells leak 1.22 mW
+at SS, 0.77 mW of it in SLVT cells.
+
+.. table:: Leakage by threshold voltage, run R37, functional mode (mW)
+
+   ========== ======= ======= =======
+   Cells      TT      SS      FF
+   ========== ======= ======= =======
+   LVT        0.026   0.261   0.014
+   RVT        0.015   0.198   0.010
+   SLVT       0.126   0.766   0.081
+   memories   3.480   3.480   3.480
+   total      3.647   4.704   3.585
+   ========== ======= ======= =======
+
+Every figure of this section is an estimate (section 12). The activity comes
+from a simulation without cell delays, so glitch power is left out, and the
+SS and FF figures keep the typical parasitics and the memories' typical views.
+
+4. Routing and reserved M7 tracks
 =================================
 
 Signal routing inside the block uses M1 to M7, and M8 and M9 carry the
@@ -110,53 +209,69 @@ x = 0.016 + 0.064 k um, and each band holds 224 tracks.
 
 The bands hold 1,792 of the block's 5,240 M7 tracks (34.2%). Routing
 obstructions keep the block's signals and supply straps out of them from the
-floorplan on. On the routed layouts of runs R22, R23 and R25 (release 1.1),
-2,412 tracks (46.0%) hold no shape of the block over the full height, and none
-of the reserved ones does. The abstract covers M7 except for the bands, each
-widened by one M7 spacing (0.032 um) on both sides, so a top-level wire on a
-band's edge track keeps its spacing to the block's nearest wire. The floorplan
-check measures both the routed DEF and the abstract and fails on a block wire
-in a band.
+floorplan on. On the routed layout of release 1.2 (run R37), 2,356 tracks
+(45.0%) hold no shape of the block over the full height, and none of the
+reserved ones does. The abstract covers M7 except for the bands, each widened
+by one M7 spacing (0.032 um) on both sides, so a top-level wire on a band's
+edge track keeps its spacing to the block's nearest wire. The floorplan check
+measures both the routed DEF and the abstract and fails on a block wire in a
+band.
 
-4. Clocks
+5. Clocks
 =========
 
 The six clocks are asynchronous to each other and need no balancing between
 them. For each clock, the chip balances its own registers that talk to the
 block against the block's insertion delay below. The figures are those of the
-clock report on the release 1.1 layout with its extracted parasitics. They
-count from the ideal clock edge at the input of the BUFx4 driver that the
-constraints place at every input pin, and they carry no on-chip derate. Memory
-clock pins count as sinks, so the figures of ``core_clk`` and ``rx_clkN`` are
-estimates.
+clock report on the release 1.2 layout of run R37 with its extracted
+parasitics. They count from the ideal clock edge at the input of the BUFx4
+driver that the constraints place at every input pin, and they carry no
+on-chip derate. Memory clock pins count as sinks, so the figures of
+``core_clk`` and ``rx_clkN`` are estimates.
 
-.. table:: Clock trees, release 1.1 layout (ps)
+.. table:: Clock trees, release 1.2 layout, run R37 (ps)
 
    ============ ====== ========= ======== ======== ======== ====== ========
    Clock        Corner Registers Memory   Earliest Latest   Skew   Estimate
                                  pins
    ============ ====== ========= ======== ======== ======== ====== ========
-   ``core_clk`` SS     30,278    29       292.3    336.4    44.1   yes
-   ``core_clk`` FF     30,278    29       165.8    203.1    37.3   yes
-   ``rx_clk0``  SS     97        1        79.9     89.1     9.2    yes
-   ``rx_clk0``  FF     97        1        46.4     50.8     4.4    yes
-   ``rx_clk1``  SS     97        1        74.2     92.0     17.8   yes
-   ``rx_clk1``  FF     97        1        42.9     52.6     9.6    yes
-   ``rx_clk2``  SS     97        1        64.5     76.8     12.3   yes
-   ``rx_clk2``  FF     97        1        37.0     45.2     8.2    yes
-   ``rx_clk3``  SS     97        1        71.4     82.0     10.5   yes
-   ``rx_clk3``  FF     97        1        41.7     46.9     5.2    yes
-   ``tx_clk``   SS     334       0        143.8    146.4    2.6    no
-   ``tx_clk``   FF     334       0        89.6     92.0     2.4    no
+   ``core_clk`` SS     30,278    29       317.7    363.6    45.8   yes
+   ``core_clk`` FF     30,278    29       196.0    229.9    33.9   yes
+   ``rx_clk0``  SS     97        1        72.3     83.3     11.0   yes
+   ``rx_clk0``  FF     97        1        42.0     48.6     6.6    yes
+   ``rx_clk1``  SS     97        1        65.2     76.1     10.9   yes
+   ``rx_clk1``  FF     97        1        37.8     44.5     6.7    yes
+   ``rx_clk2``  SS     97        1        62.9     72.2     9.2    yes
+   ``rx_clk2``  FF     97        1        36.4     43.5     7.1    yes
+   ``rx_clk3``  SS     97        1        67.6     78.9     11.3   yes
+   ``rx_clk3``  FF     97        1        39.6     45.8     6.2    yes
+   ``tx_clk``   SS     334       0        147.6    149.7    2.1    no
+   ``tx_clk``   FF     334       0        86.6     89.9     3.3    no
    ============ ====== ========= ======== ======== ======== ====== ========
 
-The latest arrival is the insertion delay. The Ottawa-STK block specification,
-section 6, holds each tree to a skew of 60 ps and an insertion delay of 380
-ps, and every tree meets both at both corners. The ECO's 64 new registers are
-clocked from the leaves of their neighbours, and the figures moved by 0.1 ps
-at most from those of release 1.0.
+The register count of ``core_clk`` includes the 27 memory clock pins named
+``clk`` and ``rclk``, which the memory pins count again, so ``core_clk``
+clocks 30,251 flops. The latest arrival is the insertion delay. The
+Ottawa-STK block specification, section 6, holds each tree to a skew of 60 ps
+and an insertion delay of 380 ps, and every tree meets both at both corners,
+``core_clk`` at SS with the least margin (45.8 ps of skew and 363.6 ps of
+insertion delay). Each memory clock on ``core_clk`` passes a clock gate that
+is the memory's leaf, placed within 5 um of the memory and joined to the
+register tree at the depth of the register leaves around it. The memory's
+clock pin behind the gate is the sink that the table counts. The memory pin
+of each ``rx_clkN`` is an elastic buffer's write clock, which is not gated.
 
-5. Resets
+Sign-off also holds the registers at each clock's ports to within 5% of the
+period of the mean arrival at that clock's registers (33.9 ps on
+``core_clk``). In R37 the largest spread on ``core_clk`` is at SS, where the
+register ``u_rx_core.u_output.select[38]`` is clocked at 356.1 ps against a
+mean of 331.7 ps, 24.4 ps apart, and none of the 1,803 registers at
+``core_clk`` ports is over the bound. At TT and FF the largest spread is
+21.5 ps and 19.7 ps, and every other clock stays within 1.6 ps of its mean.
+These arrivals come from sign-off's own timing of the block's constraints,
+with the BUFx4 driver, so they differ from the table.
+
+6. Resets
 =========
 
 Every reset input is asserted and released asynchronously, and its clock must
@@ -180,11 +295,12 @@ of every lane between the two blocks must stay 15 ns below one marker interval
 interface specification, section 9, gives the smallest usable interval for a
 given lane delay (28 frames for 150 ns). The lane must pass words on without
 valid-low cycles while it runs, since two or more such cycles just before a
-marker spoil its slot (same specification, section 4.4). A release 1.1 block
-can face a release 1.0 block across a trunk, with the limits given in section
-7.1 of the same specification.
+marker spoil its slot (same specification, section 4.4). A release 1.2 block
+behaves as one of release 1.1 at its ports, and either can face a release 1.0
+block across a trunk, with the limits given in section 7.1 of the same
+specification.
 
-6. Timing at the boundary
+7. Timing at the boundary
 =========================
 
 The port budgets of the block's constraints are listed below. Each budget
@@ -215,7 +331,7 @@ the time outside the block, and every -min budget is 0.
 
 In the functional mode 30% of the period is 203.4 ps on ``core_clk`` and
 361.4 ps on the lane clocks. The register port and the resets have no port
-delay there. Their inputs are bounded inside the block as sections 5 and 7
+delay there. Their inputs are bounded inside the block as sections 6 and 8
 give, and they keep no hold relation. In the shift mode all six clocks run at
 100 MHz, and every pin is timed against its domain's clock, the register port
 on ``core_clk`` and each reset on its own clock.
@@ -226,31 +342,34 @@ at the register that the budget counts from, so the numbers hold at one
 corner, and each mode has a file for each corner. An input takes that
 register's late arrival for -max and its early arrival for -min, and an output
 takes the early arrival for -max and the late one for -min, with the sign
-reversed. The arrivals of the release 1.1 layout, with the constraints'
-derates and without the BUFx4 driver, are these.
+reversed. The arrivals of the release 1.2 layout (run R37), with the
+constraints' derates and without the BUFx4 driver, are these.
 
-.. table:: Clock arrival at the reference registers, release 1.1 layout (ps)
+.. table:: Clock arrival at the reference registers, run R37 (ps)
 
    ============ ========== ========== ========== ==========
    Clock        SS early   SS late    FF early   FF late
    ============ ========== ========== ========== ==========
-   ``core_clk`` 250.9      292.4      154.5      180.1
-   ``rx_clk0``  57.8       67.2       36.6       42.6
-   ``rx_clk1``  53.3       62.4       33.3       38.6
-   ``rx_clk2``  48.7       57.1       30.1       34.7
-   ``rx_clk3``  50.9       59.7       32.1       37.6
-   ``tx_clk``   123.0      141.8      79.0       90.4
+   ``core_clk`` 293.7      342.9      184.2      213.9
+   ``rx_clk0``  55.1       63.9       34.1       39.3
+   ``rx_clk1``  49.2       57.6       30.1       34.8
+   ``rx_clk2``  46.8       55.5       28.9       34.0
+   ``rx_clk3``  49.4       58.0       30.8       35.9
+   ``tx_clk``   111.5      129.9      71.1       82.5
    ============ ========== ========== ========== ==========
 
-For example ``cell_in_data`` has an input delay of 562.4 ps (-max) and 250.9
-ps (-min) at SS, and ``cell_out_data`` an output delay of 19.1 ps (-max) and
--292.4 ps (-min). Against release 1.0 the ``core_clk`` budgets moved by 0.5 ps
-at most, and those of the lane clocks by less than 0.1 ps. The functional mode
-holds ``scan_en`` at 0 and the shift mode at 1. The constraints load every
-output with 3 fF and carry the clock uncertainties of 20 ps (setup,
-``core_clk``), 30 ps (setup, lane clocks) and 8 ps (hold).
+For example ``cell_in_data`` has an input delay of 612.9 ps (-max) and 293.7
+ps (-min) at SS, and ``cell_out_data`` an output delay of -23.7 ps (-max) and
+-342.9 ps (-min). The budgets are those of release 1.1, and each plain port
+delay moved with its arrival. Against release 1.1 the arrivals of
+``core_clk`` came 42.8 to 50.5 ps later at SS and 29.7 to 33.8 ps later at
+FF, those of ``tx_clk`` 11.5 to 11.8 ps earlier at SS and 7.9 ps earlier at
+FF, and those of the lane receive clocks 0.7 to 4.9 ps earlier. The
+functional mode holds ``scan_en`` at 0 and the shift mode at 1. The
+constraints load every output with 3 fF and carry the clock uncertainties of
+20 ps (setup, ``core_clk``), 30 ps (setup, lane clocks) and 8 ps (hold).
 
-7. Register port
+8. Register port
 ================
 
 The register port is a four-phase handshake from a domain asynchronous to
@@ -280,37 +399,38 @@ data and ``reg_write`` stable from 2 ns before ``reg_req`` rises until
 ``reg_req`` falls. ``reg_rdata`` is then settled at the pins before the manager
 can see ``reg_ack``.
 
-8. Test
+9. Test
 =======
 
 The block has 21 scan chains, and chain k runs from ``scan_in[k]`` to
-``scan_out[k]``. No chain crosses a clock. The chains of the R23 layout are
-listed below. The release 1.1 ECO leaves them as they are: its 64 new
-registers (in the deskew and marker view of each link) are plain flops outside
-the chains.
+``scan_out[k]``. No chain crosses a clock. The chains of the release 1.2
+layout (run R37) are listed below. Every register of the block is a scan flop
+on a chain, the 64 registers in the deskew of each link that release 1.1 had
+left outside the chains included.
 
-.. table:: Scan chains, R23 layout
+.. table:: Scan chains, release 1.2 layout, run R37
 
    ========= ================== ========== ======== =====================================
    Chains    Clock              Length     Flops    Pins
    ========= ================== ========== ======== =====================================
-   0 to 15   ``core_clk``       1,886 or   30,187   ``scan_in[15:0]``, ``scan_out[15:0]``
-                                1,887
+   0 to 15   ``core_clk``       1,890 or   30,251   ``scan_in[15:0]``, ``scan_out[15:0]``
+                                1,891
    16 to 19  ``rx_clk0`` to     97 each    388      ``scan_in[19:16]``,
              ``rx_clk3``                            ``scan_out[19:16]``
    20        ``tx_clk``         334        334      ``scan_in[20]``, ``scan_out[20]``
    ========= ================== ========== ======== =====================================
 
-Chains 0, 3, 6, 9 and 12 hold 1,886 flops and the other core chains 1,887,
-30,909 flops in all. The ASAP7 scan flop has only an inverted output, so a
+Chains 0, 3, 6, 9 and 12 hold 1,890 flops and the other core chains 1,891,
+30,973 flops in all. The ASAP7 scan flop has only an inverted output, so a
 chain's data leave it inverted or not according to its length. Shift runs at
-100 MHz on all six clocks with ``scan_en`` at 1.
+100 MHz on all six clocks with ``scan_en`` at 1, which opens every clock gate,
+the memories' included (section 3 gives the power).
 
-9. Hand-off views
-=================
+10. Hand-off views
+==================
 
 Each view and what it was made from and checked against is given below. The
-check is the loading of section 10 unless another is named.
+check is the loading of section 11 unless another is named.
 
 .. table:: Hand-off views
 
@@ -318,12 +438,12 @@ check is the loading of section 10 unless another is named.
    View                       Made from                                 Checked against
    ========================== ========================================= ==========================================
    ``ottawa_stk.gds``         final DEF streamed with the kit's cell    one top cell whose outline is the
-                              layouts; the memories are empty cells     abstract's; sign-off's drc and lvs in R25
+                              layouts; the memories are empty cells     abstract's; sign-off's drc and lvs in R37
    ``ottawa_stk.lef``         abstract written by the final stage       technology LEF; its pins against both
                                                                         Liberty views and the GDS outline
    ``ottawa_stk_slow.lib``,   timing model of the final database, one   its pins against the LEF, an arc on every
    ``ottawa_stk_fast.lib``    session per corner, functional            connected pin, port arcs against the
-                              constraints without the BUFx4 driver,     routed database (section 10)
+                              constraints without the BUFx4 driver,     routed database (section 11)
                               extracted wires
    ``ottawa_stk.v``           netlist of the final stage, with the      linked on the kit's LEF and Liberty and
                               scan chains and without fill, decap and   read with both SPEF files
@@ -338,6 +458,11 @@ check is the loading of section 10 unless another is named.
    ``shift_internal.sdc``     that name cells or pins inside the block  file
    ========================== ========================================= ==========================================
 
+In R37, sign-off's drc ran its deck on 150 of the die's 748 windows, and its
+lvs traced the GDS's metal and vias to the cells' pins without extracting
+devices, since ASAP7 has no LVS deck. Both take the memories as their LEF
+pins.
+
 ASAP7 has one set of extraction rules, so the two SPEF files hold the same
 wires. Each timing view is written in a timing session of its own, because
 with both corners loaded the fast view takes the slow corner's clock-to-output
@@ -347,9 +472,9 @@ shift mode is timed flat.
 The setup and hold arcs of the timing views carry the derates of the block's
 constraints, 5% early and late on cells and wires and 10% on the memories.
 Their clock-to-output arcs come out without it, and on the pins of
-section 10 the routed design's figure is the view's times 1.05 at SS and 0.95
-at FF. A chip that puts its own 5% cell derate on the block's instance
-therefore gets the block's own clock-to-output. The
+section 11 the routed design's figure is the view's times 1.05 at SS and 0.95
+at FF, to within 1 ps. A chip that puts its own 5% cell derate on the block's
+instance therefore gets the block's own clock-to-output. The
 views leave out the path exceptions that name an end or a through point, such
 as the register port's output bound and the bounds inside the block, which the
 hand-off constraints carry instead.
@@ -362,26 +487,27 @@ file and then the mode's internal file, whose cell and pin names count from
 the block's top. Both internal files hold the 600 ps bounds of the Gray
 pointers and lane FIFO words, the 1200 ps bounds of the FIFO side resets and
 the memories' 10% derate. The functional one also holds the register port
-and reset bounds of sections 5 and 7.
+and reset bounds of sections 6 and 8.
 
-10. Loading check
+11. Loading check
 =================
 
-The views of the release 1.1 layout were read together once, in a fresh timing
-session, as the chip reads them (the repository's ``handoff-check`` target).
-The session read the technology LEF, the kit's cell and memory LEFs and the
-block's LEF, the GDS (for its top cell and outline), both Liberty views beside
-the kit's libraries, a chip netlist of one block instance, and each mode's
-file of each corner on the timing views. It then took the block's netlist in
-place of the chip's, read both SPEF files for each mode and corner, and each
-mode's files with the internal ones. Every step read without a warning or an
-error, apart from four notices that the check lists and passes: the block's
-netlist replacing the chip's, the two corners' libraries holding the same
-cells, each SPEF naming the block where the session still names the chip, and
-the kit's FF library lacking four XOR and XNOR arcs of its SS twin, which the
-flow's own stages report too. Both Liberty views hold the LEF's 1,814 signal
-pins, and every pin that reaches a cell has its arc at both corners. The check
-failed, as it must, on a slow view with the pin ``lane2_rx_valid`` taken out.
+The views of the release 1.2 layout (run R37) were read together once, in a
+fresh timing session, as the chip reads them (the repository's
+``handoff-check`` target). The session read the technology LEF, the kit's
+cell and memory LEFs and the block's LEF, the GDS (for its top cell and
+outline), both Liberty views beside the kit's libraries, a chip netlist of one
+block instance, and each mode's file of each corner on the timing views. It
+then took the block's netlist in place of the chip's, read both SPEF files for
+each mode and corner, and each mode's files with the internal ones. Every step
+read without a warning or an error, apart from four notices that the check
+lists and passes: the block's netlist replacing the chip's, the two corners'
+libraries holding the same cells, each SPEF naming the block where the
+session still names the chip, and the kit's FF library lacking four XOR and
+XNOR arcs of its SS twin, which the flow's own stages report too. Both
+Liberty views hold the LEF's 1,814 signal pins, and every pin that reaches a
+cell has its arc at both corners. The check failed, as it must, on a slow
+view with the pin ``lane2_rx_valid`` taken out.
 
 The port arcs below compare the timing view with the routed database at the
 same corner, on the worst pin of each group. An input's figure is its setup
@@ -389,26 +515,37 @@ or hold time at the block's pin, and an output's its delay from the clock edge
 at the pin, latest at SS and earliest at FF. No path of the table passes
 through a memory.
 
-.. table:: Port arcs, hand-off views of the release 1.1 layout (ps)
+.. table:: Port arcs, hand-off views of the release 1.2 layout, run R37 (ps)
 
    ========================= ================== ======= ============= ===============
    Check                     Pin                Corner  Timing view   Routed database
    ========================= ================== ======= ============= ===============
-   setup                     cell_in_data[13]   SS      29.8          29.8
-   setup                     lane0_rx_data[19]  SS      41.3          41.3
-   clock to output           cell_out_data[279] SS      564.3         591.9
-   clock to output           lane0_tx_data[60]  SS      408.5         428.7
-   hold                      cell_in_data[512]  FF      140.7         140.7
-   hold                      lane0_rx_data[25]  FF      20.7          20.7
-   clock to output           cell_out_data[235] FF      244.6         232.5
-   clock to output           lane0_tx_data[57]  FF      164.1         155.9
+   setup                     cell_in_data[442]  SS      -10.1         -10.1
+   setup                     lane0_rx_data[21]  SS      66.9          66.9
+   clock to output           cell_out_data[404] SS      599.9         629.2
+   clock to output           lane0_tx_data[43]  SS      427.9         448.9
+   hold                      cell_in_data[514]  FF      168.9         168.9
+   hold                      lane0_rx_data[41]  FF      16.0          16.0
+   clock to output           cell_out_data[507] FF      254.9         242.2
+   clock to output           lane0_tx_data[0]   FF      166.8         158.5
    ========================= ================== ======= ============= ===============
 
 Setup and hold agree to the tenth of a picosecond. The clock-to-output figures
-differ by the derate of section 9 (564.3 ps x 1.05 is 592.5 ps, and 244.6 ps x
-0.95 is 232.4 ps). The routed figures come from each corner's own session on
-the final database with its extracted wires and the functional constraints
-without the BUFx4 driver.
+differ by the derate of section 10 (599.9 ps x 1.05 is 629.9 ps against
+629.2 ps, and 254.9 ps x 0.95 is 242.2 ps). The routed figures come from each
+corner's own session on the final database with its extracted wires and the
+functional constraints without the BUFx4 driver.
+
+The check also prints each port arc's slack against the hand-off constraints
+of its corner and does not judge it. Against those constraints, with their
+8 ps hold uncertainty, the worst hold check of ``cell_in_data`` at FF, on
+``cell_in_data[514]``, has a slack of +7.3 ps on the timing view and on the
+routed database alike (+5.8 ps on release 1.1), and that of the lane inputs,
+on ``lane0_rx_data[41]``, +10.1 ps. The flat netlist without on-chip derates
+has no hold slack below 10.2 ps at FF. No hold check of ``cell_in_data`` at
+FF is negative on this layout. A chip that times the block through its fast
+timing view and drives ``cell_in_data`` at exactly its -min port delay meets
+them with 7.3 ps to spare.
 
 The following were not loaded or not checked.
 
@@ -424,7 +561,7 @@ The following were not loaded or not checked.
 - Differences between the timing view and the routed database, which the
   check prints and does not bound.
 
-11. Estimates
+12. Estimates
 =============
 
 The kit's memories (``fakeram_256x128``, ``fakeram_256x64``,
@@ -433,6 +570,7 @@ and abstracts without layout, and the constraints derate them by 10% in place
 of 5%. The GDS holds them as empty cells named after their abstracts, the
 block's LEF and SPEF take their outlines and pins from those abstracts, and
 the internal constraints carry their derate. Every figure of a path through a
-memory, the clock figures of ``core_clk`` and ``rx_clkN`` in section 4 and the
-static drop in section 2 rest on them and are estimates. The timing views'
-arcs in section 10 run between pins and registers and do not.
+memory, the clock figures of ``core_clk`` and ``rx_clkN`` in section 5, the
+static drop in section 2 and the power of section 3 rest on them and are
+estimates. The timing views' arcs in section 11 run between pins and
+registers and do not.
