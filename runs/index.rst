@@ -71,11 +71,13 @@ on their typical-only views, so they are estimates.
    R36  tree with BUFx16f     134,766        +2.5       0.0          +9.1       none       0     48,444       none         ``r11_release_1_2.rst``
    R37  release 1.2 layout,   134,766        +7.5       0.0          +6.3       none       0     48,444       3d52c35      ``r11_release_1_2.rst``
         whole sign-off, PASS
+   R38  release 1.2, release  134,766        +7.5       0.0          +6.3       none       0     48,444       1361bf5      ``r11_release_1_2.rst``
+        bars, PASS
    ==== ===================== ============== ========== ============ ========== ========== ===== ============ ============ ====================================
 
 Cells are synthesized cells for R01 and R02 and placed instances without
-fill for the later runs. R13, R16, R23 to R30, R34 and R37 give sign-off's
-own slack, and the other runs the flow's. The report excerpt of R13 is in
+fill for the later runs. R13, R16, R23 to R30, R34, R37 and R38 give
+sign-off's own slack, and the other runs the flow's. The report excerpt of R13 is in
 ``r04_route_closure.rst``, and those of R23 and R24 are in their records.
 
 The commit column names the commit that a run's figures come from. For R03 to

@@ -263,5 +263,9 @@ beside the sign-off run R37 (12 jobs) and the release build before it, and
 passed all 9 steps in 2,150 s, over the 30-minute aim. Its function group,
 which runs the bench, coverage and mutants on four jobs, took 2,149 s, against
 1,133 s for the same group of commit ``6827775`` alone on the machine, while
-its flow took 427 s beside the release build. No run of release 1.2's steps
-alone on the machine was made, so their time alone is not known.
+its flow took 427 s beside the release build. The run of commit ``83c073c``, which adds
+the records of R37 and the rebuilt integration notes, was made beside the
+release run R38 (12 jobs) and passed all 9 steps in 2,212 s, its function
+group again setting the total (flow 407 s, function group 2,212 s). No run of
+release 1.2's steps alone on the machine was made, so their time alone is
+not known.

@@ -323,3 +323,63 @@ their mean (40.9 ps on R34), power is 136.3 mW and the drop 1.54% on VDD and
 1.28% on VSS. The power breakdown on R37's activity gives 136.29 mW, scan
 shift 29.6 mW, and leakage of 3.65, 4.70 and 3.59 mW at TT, SS and FF, so
 the leakage at SS is 0.98 mW under the baseline's 5.69 mW.
+
+8. Release run
+==============
+
+R38 is the release run: ``make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--release``
+from a clean checkout of commit ``1361bf5``, which holds R37's record in
+``runs/signoff.csv``, with an empty home folder. Its flow rebuilt the layout
+byte for byte (DEF sha256 ``1fa27709``), every project check passed, and the
+sign-off run ended in SIGNOFF PASS under the release bars with nothing open.
+The whole run took 4,029 s beside the landing run of commit ``83c073c``.
+
+.. code-block:: text
+
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 2424 s
+            note: survivor 8 (all): rtl/stk_reseq.sv:529: u_rx_core.u_reseq.group_hold[0] stuck at 0
+            note: survivor 109 (control): rtl/stk_frame_check.sv:236: u_rx_link1.u_check.check_pending inverted ...
+    PASS  clocks       40 of 40 items passed, 3525 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS ottawa_stk: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every figure equals R37's: setup +7.5 ps, hold +6.3 ps, power 136.3 mW,
+drop 1.54% and 1.28%, port registers within 24.4 ps, mutants 96.7% and 95.0%
+of the draw by the design's own bench, coverage 99.4% of lines and 98.8% of
+branches. The table sets release 1.2 beside the baseline and release 1.1.
+
+.. table:: Release 1.2 (R38) beside the baseline (R30) and release 1.1 (R29)
+
+   ============================== ===================== =============== =============== ===============
+   Figure                         Bound                 R29, 1.1        R30, baseline   R38, 1.2
+   ============================== ===================== =============== =============== ===============
+   power                          214.2 mW (1.2 goal)   238.0 mW        239.4 mW        136.3 mW
+   static drop VDD, VSS           2.5% (1.2 goal)       2.73%, 2.59%    2.72%, 2.58%    1.54%, 1.28%
+   leakage at SS                  under 5.687 mW        not measured    5.687 mW        4.704 mW
+   setup, hold slack              0 ps, 0 ps            +7.9, +4.9 ps   +12.3, +0.9 ps  +7.5, +6.3 ps
+   core_clk skew at SS            60 ps                 44.1 ps         42.9 ps         45.8 ps
+   core_clk insertion at SS       380 ps                336.4 ps        352.2 ps        363.6 ps
+   Gray worst, spread at SS       600 ps, 100 ps        201.8, 30.2 ps  245.0, 83.4 ps  219.3, 39.2 ps
+   Gray worst, spread at FF       600 ps, 100 ps        92.5, 13.0 ps   112.1, 37.0 ps  100.2, 16.8 ps
+   SLVT share of cells            28%                   6.6%            15.9%           8.3%
+   utilization, final             70% (own check)       69.8%           70.7%           69.8%
+   abstract against release 1.1   equal                 equal           pins moved      equal
+   mutants, own bench             85%, 70%              96.7%, 95.0%    96.7%, 95.0%    96.7%, 95.0%
+   verdict                        SIGNOFF PASS          PASS, release   FAIL            PASS, release
+   ============================== ===================== =============== =============== ===============
+
+9. Not run or open
+==================
+
+* No sign-off run without the release bars was made on commit ``1361bf5``
+  itself. R37 made it on the same layout at ``3d52c35``.
+* The power breakdown and the Gray table were made from R37's build, not from
+  R38's, whose layout is byte-identical.
+* The landing runs of the release 1.2 steps were timed only beside sign-off
+  runs, at 2,150 s and 2,212 s.
+* Survivors 8 and 109 stay, with the arguments of the review record.
+* The memories' views charge every clock edge alike, so the gates' saving on
+  silicon depends on the real memories, and every power and drop figure is an
+  estimate.
