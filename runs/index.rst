@@ -73,10 +73,12 @@ on their typical-only views, so they are estimates.
         whole sign-off, PASS
    R38  release 1.2, release  134,766        +7.5       0.0          +6.3       none       0     48,444       1361bf5      ``r11_release_1_2.rst``
         bars, PASS
+   R39  release 1.2 layout    134,766        +7.5       0.0          +6.3       none       n/a   48,444       f8b15f4      ``r12_release_1_3.rst``
+        rebuilt, hold split
    ==== ===================== ============== ========== ============ ========== ========== ===== ============ ============ ====================================
 
 Cells are synthesized cells for R01 and R02 and placed instances without
-fill for the later runs. R13, R16, R23 to R30, R34, R37 and R38 give
+fill for the later runs. R13, R16, R23 to R30, R34 and R37 to R39 give
 sign-off's own slack, and the other runs the flow's. The report excerpt of R13 is in
 ``r04_route_closure.rst``, and those of R23 and R24 are in their records.
 

@@ -4,7 +4,8 @@
 
 .PHONY: checks checks-fails gray-report gray-report-fails gray-table clock-report clock-report-fails \
         vt-share vt-share-fails utilization utilization-fails handoff-check handoff-check-fails \
-        xcheck xcheck-netlist xcheck-fails scan-shift scan-shift-fails power-breakdown power-breakdown-fails
+        xcheck xcheck-netlist xcheck-fails scan-shift scan-shift-fails power-breakdown power-breakdown-fails \
+        hold-split hold-split-fails
 
 # ----------------------------------------------------------------------
 # Inputs and settings
@@ -127,6 +128,33 @@ utilization:
 
 utilization-fails:
 	$(call layout_check_fails,utilization,scripts/utilization.tcl,extra_macros.tcl,UTILIZATION FAIL)
+
+# Hold buffers by what they pad, and the scan hops' clocks and slack
+# under the placement estimate and the flow's extraction. Sign-off's
+# fast-corner parasitics of the same layout join the comparison when
+# they are named (HOLD_SIGNOFF_SPEF=FILE), and a bound on the count when
+# it is given (HOLD_BUFFER_MAX).
+HOLD_BUFFER_MAX   ?=
+HOLD_SIGNOFF_SPEF ?=
+HOLD_ENV = HOLD_CHAINS=$(abspath $(SCAN_CHAINS)) HOLD_FUNC_SDC=$(abspath constraints/func.sdc) \
+           HOLD_SHIFT_SDC=$(abspath constraints/shift.sdc) HOLD_SIGNOFF_SPEF=$(HOLD_SIGNOFF_SPEF)
+
+hold-split: $(CHECK_PARASITICS) $(SCAN_CHAINS)
+	$(call layout_check,hold-split,scripts/hold_split.tcl,$(HOLD_ENV) HOLD_BUFFER_MAX=$(HOLD_BUFFER_MAX) HOLD_REPORT=$(abspath $(CHECK_REPORTS)/hold_hops.tsv))
+
+# The case exchanges two scan inputs of one chain, which then disagrees
+# with the chain list; a bound of one buffer must fail too.
+hold-split-fails: $(CHECK_PARASITICS) $(SCAN_CHAINS)
+	$(call layout_check_fails,hold-split,scripts/hold_split.tcl,scan_hop_swapped.tcl,HOLD SPLIT FAIL,$(HOLD_ENV))
+	@STAGE_INPUT=$(abspath $(CHECK_DB)) $(HOLD_ENV) HOLD_BUFFER_MAX=1 \
+	  $(CHECK_RUN) scripts/hold_split.tcl > $(CHECK_REPORTS)/hold-split-bound.log 2>&1; \
+	  status=$$?; \
+	  grep -e 'HOLD SPLIT' $(CHECK_REPORTS)/hold-split-bound.log; \
+	  if [ $$status -ne 0 ] && grep -q '^HOLD SPLIT FAIL: .* over the bound of 1$$' $(CHECK_REPORTS)/hold-split-bound.log; then \
+	    echo "hold-split-fails: the check failed on a bound of one hold buffer as it must"; \
+	  else \
+	    echo "hold-split-fails: the check did not fail on a bound of one hold buffer"; exit 1; \
+	  fi
 
 # ----------------------------------------------------------------------
 # Hand-off views
@@ -321,7 +349,7 @@ power-breakdown-fails:
 # All checks
 # ----------------------------------------------------------------------
 
-checks: gray-report clock-report vt-share utilization xcheck xcheck-netlist scan-shift handoff-check
+checks: gray-report clock-report vt-share utilization hold-split xcheck xcheck-netlist scan-shift handoff-check
 
-checks-fails: gray-report-fails clock-report-fails vt-share-fails utilization-fails xcheck-fails scan-shift-fails \
-              handoff-check-fails
+checks-fails: gray-report-fails clock-report-fails vt-share-fails utilization-fails hold-split-fails xcheck-fails \
+              scan-shift-fails handoff-check-fails

@@ -1,0 +1,115 @@
+.. ----------------------------------------------------------------------
+.. r12_release_1_3.rst   Release 1.3 hold split, area and spare cells
+.. ----------------------------------------------------------------------
+
+===============================================
+R39 onward Release 1.3 area and spare cells
+===============================================
+
+1. Baseline split (R39)
+=======================
+
+Release 1.3 keeps the function of release 1.2 and recovers area on the scan
+paths for spare cells. R39 is its baseline: the release 1.2 layout rebuilt
+from main at commit ``f8b15f4`` (``make gds``, 405 s), whose DEF is
+byte-identical to that of R37 (sha256 ``1fa27709``). Sign-off's parasitics
+and slack of that layout were taken by ``signoff run
+signoff/ottawa_stk.toml --only parasitics,slack,placement -j 6`` with an
+output folder of its own (3 passed, setup +7.5 ps and hold +6.3 ps, as in
+R37). The new project script ``scripts/hold_split.tcl`` then read the final
+database at the fast corner alone, the chain list of placement and
+sign-off's fast-corner SPEF (``make hold-split
+HOLD_SIGNOFF_SPEF=FILE``).
+
+The script names a hold buffer by its instance name (``holdN``, as the
+repair writes it), follows its output through buffers to its loads, and
+classes it as padding scan inputs, data inputs of registers whose worst
+hold path starts at a register of the same clock, or others. Every scan
+hop of the chain list is traced from the capture flop's SI back to the
+launch flop's QN, and a hop that is wired otherwise fails the check. Its
+failing cases are ``tests/cases/scan_hop_swapped.tcl``, which exchanges two
+scan inputs of one chain, and a bound of one buffer (``make
+hold-split-fails``); both fail as they must.
+
+.. table:: Hold buffers of the release 1.2 layout by what they pad, R39
+
+   ================================ ======== ==========
+   Class                            Count    Area um2
+   ================================ ======== ==========
+   scan inputs                      8,463    529.7
+   data inputs within one clock     3,029    208.4
+   others                           1,280    85.3
+   total                            12,772   823.4
+   ================================ ======== ==========
+
+Of the others, 1,107 pad memory inputs and 66 logic gates, and 107 have
+loads of several kinds. The clock tree stage placed 12,333 of them and the
+repair round 439. The figure of 10,907 that the release 1.2 scripts quote
+counts the clock tree stage of an earlier build. The final database holds
+134,766 instances without fill, so the hold buffers are 9.5% of them and
+823 um2, 1.2 points of the 69,448 um2 core.
+
+The 30,952 scan hops cross a leaf driver in 17,799 cases and a clock gate
+in 12,966, since the chains were stitched by position before any tree
+existed. The table gives the capture clock arrival minus the launch clock
+arrival at FF on the flow's extraction, with the derates taken off, and
+the hops that hold repair padded.
+
+.. table:: Scan hops by clock skew at FF, R39
+
+   ================ ======= ======== =========
+   Skew ps          Hops    Padded   Buffers
+   ================ ======= ======== =========
+   under -10        297     124      125
+   -10 to -5        1,450   677      686
+   -5 to 0          13,814  2,652    2,663
+   0 to 5           13,648  3,532    3,547
+   5 to 10          1,443   1,189    1,232
+   10 to 20         294     273      296
+   20 and over      6       6        6
+   ================ ======= ======== =========
+
+A hop whose capture clock is late is padded three times as often as one
+whose capture clock is early, but a fifth of the early hops are padded too.
+The SI hold requirement lies between -27.5 and +0.8 ps (5th to 95th
+percentile, sign-off's wires), clock to QN between 3.3 and 25.7 ps, and the
+skew between -5.4 and +5.4 ps. Those hops that cross leaves which part near
+the root also pay the constraints' early and late derates of 5% on every
+cell and wire that the two clock paths do not share.
+
+The hold slack of every endpoint was read under three sets of wires: the
+placement estimate that the clock tree stage repairs on, the extraction of
+the flow's repair round, and sign-off's SPEF. Near the margin, where
+sign-off reads under 15 ps, the differences decide a repair.
+
+.. table:: Hold slack minus sign-off's at FF by class of endpoint, R39
+
+   ======== =========== ======== ============ =========== ============ ========
+   Class    Wires       Worst ps Near margin  p5 to p95   Near p99     Near max
+   ======== =========== ======== ============ =========== ============ ========
+   scan     placement   5.7      3,298        -3.9..3.6   9.4          14.8
+   scan     extraction  9.1      3,298        -0.3..2.1   3.8          6.0
+   data     placement   8.9      1,133        -5.0..7.4   11.3         21.4
+   data     extraction  9.1      1,133        -0.9..3.5   2.4          4.0
+   memory   placement   10.9     194          -3.2..54.1  37.9         40.0
+   memory   extraction  9.4      194          -2.9..3.9   4.9          4.9
+   ======== =========== ======== ============ =========== ============ ========
+
+Sign-off's worst hold slack is 6.7 ps on the scan hops, 7.5 ps on data
+inputs and 6.2 ps on memory inputs. The flow's extraction reads at most
+6.0 ps more than sign-off on a scan hop near the margin, and at most 4.9 ps
+on the other classes, while the placement estimate strays by up to 40 ps
+on memory inputs. The repair round's target of 8 ps therefore holds
+sign-off clear on every class, and the estimate-based margin of the clock
+tree stage decides the count.
+
+.. code-block:: text
+
+    Hold buffers of final.odb by what they pad
+    class              count   area um2
+    scan                8463      529.7
+    data_one_clock      3029      208.4
+    other               1280       85.3
+    total              12772      823.4
+    Scan hops: 30952 in 21 chains, 8453 padded, 17799 across leaf drivers, 12966 across clock gates
+    HOLD SPLIT PASS: 12772 hold buffers
