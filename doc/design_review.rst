@@ -408,9 +408,9 @@ checks, the scan-shift check and the equivalence check passed on those runs.
           0.03 mW, as the write enable is high on                their reads and the other memories are gated
           99.7% of the lane cycles, and raise the
           lane clocks' skew from 15 to 31 ps
-   R12-4  A memory that is not enabled holds its read  minor     none: every reader takes read data exactly in the      reasoning; the bench runs
-          data in simulation where its model gave X,             cycle after an enabled access
-          so a reader a cycle late would no longer
+   R12-4  A memory that is not enabled holds its read  minor     release 1.3: a check bound into every memory wrapper   ``make memread`` in CI, which
+          data in simulation where its model gave X,             spoils the read data in every cycle but the one after  fails on a counter read taken
+          so a reader a cycle late would no longer               an enabled read                                        a cycle late
           show in the bench
    R12-5  The plan said that the memory clock pins are minor     the memory and clock plan describe the gates           text only
           joined to the register tree
@@ -419,3 +419,47 @@ checks, the scan-shift check and the equivalence check passed on those runs.
           stops the clock tree stage without naming
           the gate
    ====== ============================================ ========= ====================================================== ===============================
+
+Release 1.3 orders the scan chains again once the clock trees are built and
+repairs hold with a margin for each class of path. The change was read
+before the release layout by a reviewer who had no part in it, against the
+block specification's sections on clocks and modes and on the clock plan,
+the interface specification, the constraints and the sign-off
+configuration, with measurements on trial layouts. The findings and their
+fixes are below.
+
+.. table:: Findings of the release 1.3 scan order and hold review
+
+   ====== ============================================ ========= ====================================================== ===============================
+   Id     Failing case                                 Severity  Fix                                                    Cover
+   ====== ============================================ ========= ====================================================== ===============================
+   R13-1  The first re-stitching moved the scan output serious   the cut is the input of the first buffer that serves   the clock tree stage compares
+          port's load off the old last flop, and on              the port's path alone and sees QN with an even number  every flop's functional loads
+          19 of 21 chains of the release 1.2                     of inversions; the stage stops if any flop's           before and after and stops on a
+          placement that load also drove logic, which            functional loads change                                change; equivalence of the
+          then followed the new last flop                                                                               final netlist
+   R13-2  Ordering by the walk alone, within each      moderate  the chains of a clock share its flops in the walk's    the routing stage's overflow
+          chain's strip of placement, doubled the scan           order, and flops under one leaf follow by position:    judge; scan wire in the run
+          wiring (76.7 to 160.6 mm) and left a gcell             99.6 mm and no overflow (R49)                          record
+          edge over in global routing
+   R13-3  The repair round did not list the hold       moderate  both are inputs of their stages' keys                  the stage keys
+          classes among its inputs, nor the clock
+          tree stage placement's chain list, so a
+          change there did not rerun them
+   R13-4  With no scan input timed, the hold judge     moderate  the judge stops unless every scan input has a hold     a probe with every scan input
+          read no figure and passed                              slack and the other ends give one                      set false stops the judge
+                                                                                                                        (30,973 inputs without slack)
+   R13-5  The comments that founded the margins        minor     the margins and targets are derived from the hold      text and sign-off's hold slack
+          quoted figures that the correlation record             split of run R39 by class (plan, section 8.1); the
+          does not hold, and a scan target of 7 ps               scan target is 8 ps
+          left sign-off 1.0 ps clear
+   R13-6  Text still described the old order and       minor     the stitching, cell and sign-off texts and the tools   text only
+          the old share of scan padding                          table were brought up to date
+   R13-7  No check followed a chain from its scan      moderate  the hold split follows each chain from its scan input  ``make hold-split-fails`` with
+          input port to its scan output port, nor its            port to its scan output port, checks each flop's       a scan output taken from the
+          clock, length or last flop                             clock, the length and the last flop                    first flop of a chain
+   R13-8  Membership, clocks, first stages, dangling   none      none                                                   the reviewer's measurements on
+          nets, scan port timing and the temporary                                                                      a trial layout
+          exception were found sound
+   ====== ============================================ ========= ====================================================== ===============================
+

@@ -62,8 +62,12 @@ In the functional mode ``func`` every clock runs at its frequency. In the scan
 shift mode ``shift`` all six clocks run at 100 MHz with ``scan_en`` at 1, and
 every clock gate is open. There are 21 scan chains: sixteen on ``core_clk``,
 one on each lane clock and one on ``tx_clk``. No chain crosses a clock. The
-ASAP7 scan flop has only an inverted output, so each chain inverts. Capture is
-run at the functional frequency and is not a signed-off mode.
+sixteen ``core_clk`` chains are equal to one flop. Once the clock trees are
+built, the flops of each clock are ordered by a walk of its tree, leaf by
+leaf, so that a scan hop seldom runs from an early clock to a late one, and
+no chain ends on a synchronizer's first stage (section 8). The ASAP7 scan
+flop has only an inverted output, so each chain inverts. Capture is run at
+the functional frequency and is not a signed-off mode.
 
 Every crossing between clocks passes a two-stage synchronizer. The sixteen
 Gray pointer buses (eight of the elastic buffers, eight of the lane FIFOs) are
@@ -334,3 +338,109 @@ quarter larger than the register it replaces (1.35 um wide against 1.08 um).
 Beside the cells of the table, the final database holds 2,155 taps, 8,708
 row-end cells, 158,525 fill and decap cells and the 27 macros, or 301,942
 instances in all.
+
+8. Area and spare cells
+=======================
+
+Release 1.3 recovers area on the hold repair of the scan paths and spends
+part of it on spare cells, so that a fault found after tape-out can be
+mended on the metal masks alone. The function is that of release 1.2.
+
+8.1 Hold repair
+---------------
+
+The release 1.2 layout holds 12,772 hold buffers (823 um2, 1.2 points of
+the core), counted by the project's hold split on a rebuild of its final
+database (run R39). Of these, 8,463 pad scan inputs, 3,029 data inputs whose
+worst hold path starts at a register of the same clock, and 1,280 others,
+1,107 of them memory inputs. The chains were stitched by position before the
+clock trees existed, so 17,799 of the 30,952 scan hops cross a leaf driver
+and 12,966 a clock gate. Such a hop pays the skew between two branches and
+the 5% early and late derates on every cell and wire of the clock paths that
+the two flops do not share, while its SI hold requirement lies between
+-27.5 and +0.8 ps and its clock to QN between 3.3 and 25.7 ps at FF.
+
+The hold split also compares each endpoint's hold slack under the placement
+estimate, the flow's extraction and sign-off's parasitics. Near the margin
+(sign-off slack under 15 ps) the flow's extraction read at most 6.0 ps more
+than sign-off on a scan hop, 4.0 ps on a data input and 4.9 ps on a memory
+input, while the placement estimate strayed by up to 14.8, 21.4 and 40.0 ps.
+On scan hops within one leaf the estimate stayed within 2.6 ps of sign-off.
+
+.. table:: Area measures of release 1.3
+
+   ==== ================================= =============================== ================ ===============================
+   No.  Measure                           Report lines of run R39         Expected         Result
+   ==== ================================= =============================== ================ ===============================
+   A1   order the chains after the trees, 8,463 scan hold buffers; 12,966 most scan hold   taken: 36 scan hold buffers
+        by a walk of each tree, leaf by   hops across a clock gate        buffers          (R49)
+        leaf
+   A2   hold margins by class of path     extraction within 6.0 ps of     a fifth of the   taken: 3,195 hold buffers in
+        from the measured correlation     sign-off near the margin        data padding     all (R49)
+   A3   delay cells at the scan inputs    1.0 buffer a padded hop         none after A1    not taken
+   A4   size recovery by slack after      R32 of release 1.2 saved none   under 0.5 point  tried in R46: no cell changed
+        routing
+   A5   placement's own timing repair     9,081 buffers, 631 um2 before   part of 631 um2  tried in R47: no saving, and
+        left to the clock tree stage      the tree                                         one overflowed gcell edge
+   ==== ================================= =============================== ================ ===============================
+
+A1 re-stitches every chain in the clock tree stage. The chains of one
+clock share its flops again in the order of the walk, each chain taking as
+many flops as placement gave it, so that its clock and its length stay and
+it covers one part of the tree and of the core. The walk starts at the
+clock's port and visits the later-arriving of two branches first, so that
+neighbouring leaves share most of their path from the root. Within a leaf,
+whose flops are clocked within a few picoseconds of each other, each next
+flop is the nearest to the one before. The scan output port keeps its own
+path, and the new last flop drives it through the first buffer that serves
+that path alone with an even number of inversions. The stage stops if any
+flop's functional loads change, and the chain list is written from the final
+order. In the layouts of this release 94% of the hops then lie within one
+leaf and under 0.5% cross a clock gate.
+
+A2 repairs hold in two passes, first every path but the scan hops to its
+margin, then the scan hops to theirs. The clock tree stage pads data and
+memory paths to 8 ps and scan hops to 4 ps on the placement estimate, and
+leaves ends that meet their margin alone. The repair round on the routed
+database pads to targets of 7 ps for data and memory paths and 8 ps for scan
+hops on the flow's extraction, which keeps sign-off more than 2 ps clear of
+the largest difference measured near the margin in each class. A3 is not
+needed once A1 has taken the skew out of the scan hops. A4 and A5 were tried
+for the utilization goal below and changed nothing that counts.
+
+8.2 Spare cells
+---------------
+
+Spare-cell groups are spread over the standard-cell area so that every
+register lies within 25 um of a group's centre. Each group holds the kinds
+and sizes that the netlist uses most, in RVT: one scan flop (SDFHx1), four
+inverters (INVx1), two buffers (BUFx3), three NAND2x1, two NOR2x1, one
+XOR2x2, two AO22x1 in place of a 2:1 mux, which the library lacks, one
+AOI21x1 and two OAI22x1, with one TIELO and one TIEHI cell. The groups are
+planned on a square grid whose pitch keeps every point within 22 um of a
+centre, with groups added where registers of the placement lie farther, and
+each is placed in two rows, fixed, before the other cells are legalized
+around it. The build of this release holds 67 groups of 20 cells, 1,340
+cells in all, about 1% of the placed instances and 139 um2.
+
+Every spare input is tied through the group's tie cells, and every spare
+output is left open. The flop's data, scan input and scan enable are tied
+low, and so is its clock, which keeps it off the clock trees and the scan
+chains: it takes no clock power and no skew, and a fix connects it by metal
+to the nearest leaf net of the clock it needs. The ASAP7 scan flop has no
+reset, so a fix that needs one builds it with a spare gate on the data
+input. The spare cells are not compare points of the equivalence checks,
+since their outputs drive nothing. The flow writes a table of the groups,
+their cells and coordinates, which the hand-off ships beside the netlist,
+and the integration notes say how a fix uses them.
+
+8.3 Targets
+-----------
+
+Release 1.3 holds the cell area with the spare cells at 21,380 um2 and the
+power at 137.6 mW, 1% over release 1.2's 136.3 mW, with the drop goal of
+2.5% per rail, as goals of the sign-off configuration. The project's checks
+hold the hold buffers at 3,600, the standard cells without the spare cells
+at 20,800 um2 and the utilization with them at 68.5%. Every signed-off
+figure of release 1.2 still holds.
+
