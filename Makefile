@@ -286,6 +286,7 @@ clean-flow:
 	rm -rf $(FLOW_BUILD)/synth $(addprefix $(FLOW_BUILD)/,$(LAYOUT_STAGES)) $(HANDOFF)
 include tools/equiv.mk
 include scripts/checks.mk
+include tests/memread/memread.mk
 include model/model.mk
 
 # ----------------------------------------------------------------------

@@ -10,8 +10,10 @@ mkdir -p build/ci
 rm -f build/ci/*.status
 
 # Thread budget
-# At most three steps run at once, and their thread counts are pinned so
-# that together they ask for no more than 14 of the machine's 15 cores.
+# At most three long steps run at once, and their thread counts are
+# pinned so that together they ask for no more than 14 of the machine's
+# 15 cores. The memory read check, one simulator thread for under a
+# minute, runs beside them at the start.
 # A loaded machine then slows the steps without pushing the sign-off
 # tools past their time-outs. The early run takes as long with 4 jobs
 # as with 6, but 1.6 times as long with 3, as its two audits then run in
@@ -56,6 +58,10 @@ not_run() {
 # Lock, design, bench, coverage and mutants read only the sources.
 step signoff-function signoff run signoff/ottawa_stk.toml --only lock,design,bench,coverage,mutants \
   -j $function_jobs --out build/signoff/ci_function &
+
+# The memory read cycle check and its failing case run the RTL bench
+# on their own, short runs.
+step memory-read make memread memread-fails &
 
 # ----------------------------------------------------------------------
 # Flow
@@ -102,7 +108,7 @@ wait
 # A step that left no verdict, such as one that was killed, fails too.
 passed=0
 failed=0
-for name in signoff-function flow $layout_steps; do
+for name in signoff-function memory-read flow $layout_steps; do
   if [ "$(cat build/ci/$name.status 2>/dev/null)" = PASS ]; then
     passed=$((passed + 1))
   else
