@@ -84,10 +84,12 @@ scan_swap_start  := $(FLOW_BUILD)/floorplan/floorplan.odb
 scan_swap_inputs := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/reports.tcl $(FLOW_SCRIPTS)/scan_swap.tcl
 
 place_start      := $(FLOW_BUILD)/scan_swap/scan_swap.odb
-place_inputs     := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/routing_layers.tcl $(FLOW_SCRIPTS)/reports.tcl $(FLOW_SCRIPTS)/place.tcl $(patsubst $(CURDIR)/%,%,$(PLACE_AFTER_GLOBAL))
+place_inputs     := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/routing_layers.tcl $(FLOW_SCRIPTS)/reports.tcl $(FLOW_SCRIPTS)/place.tcl \
+                    $(FLOW_SCRIPTS)/spare_cells.tcl $(patsubst $(CURDIR)/%,%,$(PLACE_AFTER_GLOBAL))
 
 cts_start        := $(FLOW_BUILD)/place/place.odb
-cts_inputs       := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/routing_layers.tcl $(FLOW_SCRIPTS)/modes.tcl $(FLOW_SCRIPTS)/reports.tcl $(FLOW_SCRIPTS)/cts.tcl
+cts_inputs       := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/routing_layers.tcl $(FLOW_SCRIPTS)/modes.tcl $(FLOW_SCRIPTS)/reports.tcl $(FLOW_SCRIPTS)/cts.tcl \
+                    $(FLOW_SCRIPTS)/scan_restitch.tcl $(FLOW_SCRIPTS)/hold_classes.tcl $(FLOW_BUILD)/place/scan_chains.txt
 
 route_start      := $(FLOW_BUILD)/cts/cts.odb
 route_inputs     := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/routing_layers.tcl $(FLOW_SCRIPTS)/modes.tcl $(FLOW_SCRIPTS)/reports.tcl $(FLOW_SCRIPTS)/pdn_straps.tcl $(FLOW_SCRIPTS)/route.tcl
@@ -95,11 +97,13 @@ route_inputs     := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/routing_layers.tcl
 # The ECO round repairs the routed database and judges its slack; the
 # final stage takes it unless FINAL_FROM names another stage.
 eco_start        := $(FLOW_BUILD)/route/route.odb
-eco_inputs       := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/routing_layers.tcl $(FLOW_SCRIPTS)/modes.tcl $(FLOW_SCRIPTS)/reports.tcl $(FLOW_SCRIPTS)/eco.tcl
+eco_inputs       := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/routing_layers.tcl $(FLOW_SCRIPTS)/modes.tcl $(FLOW_SCRIPTS)/reports.tcl $(FLOW_SCRIPTS)/eco.tcl \
+                    $(FLOW_SCRIPTS)/hold_classes.tcl
 
 FINAL_FROM       ?= eco
 final_start      := $(FLOW_BUILD)/$(FINAL_FROM)/$(FINAL_FROM).odb
-final_inputs     := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/modes.tcl $(FLOW_SCRIPTS)/reports.tcl $(FLOW_SCRIPTS)/final.tcl
+final_inputs     := $(FLOW_SCRIPTS)/setup.tcl $(FLOW_SCRIPTS)/modes.tcl $(FLOW_SCRIPTS)/reports.tcl $(FLOW_SCRIPTS)/final.tcl \
+                    $(FLOW_SCRIPTS)/spare_table.tcl
 
 # Shift constraints are timed beside the flow's own from the tree on.
 SHIFT_SDC        ?= constraints/shift.sdc
@@ -126,11 +130,12 @@ endef
 
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
 
-# The chains are stitched inside placement and listed beside it.
-SCAN_CHAINS := $(FLOW_BUILD)/place/scan_chains.txt
+# The chains are stitched inside placement and ordered again by clock
+# arrival once the trees are built; the clock tree stage lists them.
+SCAN_CHAINS := $(FLOW_BUILD)/cts/scan_chains.txt
 
-$(SCAN_CHAINS): $(FLOW_BUILD)/place/place.odb
-	@test -s $@ || { echo "scan: placement wrote no chain list"; exit 1; }
+$(SCAN_CHAINS): $(FLOW_BUILD)/cts/cts.odb
+	@test -s $@ || { echo "scan: the clock tree stage wrote no chain list"; exit 1; }
 
 scan: $(SCAN_CHAINS)
 
@@ -176,7 +181,7 @@ HANDOFF_CORNERS := slow fast
 HANDOFF_MODES   := func shift
 HANDOFF_SDC     := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(mode)_$(corner).sdc) \
                      $(HANDOFF)/$(mode)_internal.sdc)
-HANDOFF_VIEWS   := $(addprefix $(HANDOFF)/,$(DESIGN_TOP).gds $(DESIGN_TOP).lef $(DESIGN_TOP).v) \
+HANDOFF_VIEWS   := $(addprefix $(HANDOFF)/,$(DESIGN_TOP).gds $(DESIGN_TOP).lef $(DESIGN_TOP).v $(DESIGN_TOP)_spare_cells.txt) \
                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_TOP)_$(corner).lib $(HANDOFF)/$(DESIGN_TOP)_$(corner).spef) \
                    $(HANDOFF_SDC)
 
@@ -192,6 +197,12 @@ $(HANDOFF)/$(DESIGN_TOP).lef: $(HANDOFF_DB)
 $(HANDOFF)/$(DESIGN_TOP).v: $(HANDOFF_DB)
 	@mkdir -p $(@D)
 	@cp $(FLOW_BUILD)/final/final.v $@
+
+# The spare-cell groups go beside the netlist, for metal-only fixes.
+$(HANDOFF)/$(DESIGN_TOP)_spare_cells.txt: $(HANDOFF_DB)
+	@mkdir -p $(@D)
+	@test -s $(FLOW_BUILD)/final/spare_cells.txt || { echo "handoff: the final stage wrote no spare-cell table"; exit 1; }
+	@cp $(FLOW_BUILD)/final/spare_cells.txt $@
 
 # The timing views are made from constraints without the driving cell,
 # whose delay would be counted into every arc.

@@ -5,6 +5,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/routing_layers.tcl
 source $::env(FLOW_DIR)/reports.tcl
+source $::env(FLOW_DIR)/hold_classes.tcl
 
 set block    [ord::get_db_block]
 set out_dir  $::env(STAGE_DIR)
@@ -193,11 +194,26 @@ report_tree_table cts
 report_clock_table "cts before repair"
 
 # ----------------------------------------------------------------------
+# Scan chains in order of clock arrival
+# ----------------------------------------------------------------------
+
+set chain_input   [file dirname $::env(STAGE_INPUT)]/scan_chains.txt
+source $::env(FLOW_DIR)/scan_restitch.tcl
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
 # Repair at both corners
 # ----------------------------------------------------------------------
 
-# The hold margin covers what extracted wires take from the estimate.
-set hold_margin 10
+# Hold margins by class of path, on the placement estimate. The repair
+# round pads on extracted wires what the estimate misses, so a margin
+# here sets how much is padded before routing rather than after. Data
+# and memory paths take 8 ps. Scan hops take 4 ps: in the order of the
+# clock trees nearly every hop lies within one leaf, where the estimate
+# read at most 2.6 ps more than sign-off on the release 1.2 layout. Ends
+# that meet their margin get no further padding.
+set hold_margin      8
+set scan_hold_margin 4
 
 # Repair weighs the area of each step against the slack it gains. At
 # its default weight it stopped with the resequencer's entry compare
@@ -209,8 +225,17 @@ set_opt_config -area_per_period 10
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup
+
+# The repair leaves out its closing steps when it ends more than 8% of
+# the period short. A build of release 1.3 stopped so at -60 ps, and a
+# second call from its own result took it to -35 ps.
+set setup_worst [lindex [dict get [mode_slacks] func:setup] 0]
+puts [format "cts: setup after the first repair %.1f ps" $setup_worst]
+if {$setup_worst < -0.04 * 677.9} {
+  repair_timing -setup
+}
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+hold_by_class $hold_margin $scan_hold_margin -hold_missed_only
 set_dont_use $hold_cells
 
 detailed_placement

@@ -8,6 +8,7 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/routing_layers.tcl
 source $::env(FLOW_DIR)/reports.tcl
 source $::env(FLOW_DIR)/modes.tcl
+source $::env(FLOW_DIR)/hold_classes.tcl
 
 set block    [ord::get_db_block]
 set out_dir  $::env(STAGE_DIR)
@@ -44,22 +45,45 @@ proc cell_masters {} {
 # Sign-off extracts the block with its own tool. Its RC networks on the
 # clock trees put the capture clock of the worst hold path 7.7 ps and its
 # launch 4.2 ps later than this stage's extraction, so sign-off read hold
-# 3.9 ps worse and setup 2.6 ps better. The targets keep sign-off more
-# than 2 ps clear of failing on both, with room for the spread between
-# paths. Repair aims 1 ps past each target, since it stops a little
-# short of its margin. Sign-off's extraction also read one hold buffer's
-# output 1 ps over the slew limit that this stage's own met, so repair
-# keeps a slew margin.
-set setup_target 2
-set hold_target  8
+# 3.9 ps worse and setup 2.6 ps better. Each target keeps sign-off more
+# than 2 ps clear of failing. Near the hold margin of the release 1.2
+# layout this stage's extraction read at most 4.9 ps more hold slack
+# than sign-off on data and memory inputs, and 6.0 ps on scan hops, so
+# those take targets of 7 ps and 8 ps. Repair aims 1 ps past each target,
+# since it stops a little short of its margin. Sign-off's extraction also
+# read one hold buffer's output 1 ps over the slew limit that this
+# stage's own met, so repair keeps a slew margin.
+set setup_target     2
+set hold_target      7
+set scan_hold_target 8
 
 proc repair_cells {} {
-  global setup_target hold_target hold_cells
+  global setup_target hold_target scan_hold_target hold_cells
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin [expr {$setup_target + 1}]
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin [expr {$hold_target + 1}] -hold_missed_only
+  hold_by_class [expr {$hold_target + 1}] [expr {$scan_hold_target + 1}] -hold_missed_only
   set_dont_use $hold_cells
+}
+
+# Setup of each mode and hold of each class against their targets, as
+# a dict of KEY {worst target}
+proc target_misses {} {
+  global setup_target hold_target scan_hold_target
+  set misses [dict create]
+  dict for {key figures} [mode_slacks] {
+    if {[string match *:setup $key] && [llength $figures] == 2 && [lindex $figures 0] < $setup_target} {
+      dict set misses setup:[lindex [split $key :] 0] [list [lindex $figures 0] $setup_target]
+    }
+  }
+  set classes [class_hold_slacks]
+  if {[dict get $classes other] < $hold_target} {
+    dict set misses hold:other [list [dict get $classes other] $hold_target]
+  }
+  if {[dict get $classes scan] < $scan_hold_target} {
+    dict set misses hold:scan [list [dict get $classes scan] $scan_hold_target]
+  }
+  return $misses
 }
 
 # Unchanged cells are locked while the new and resized ones are
@@ -131,15 +155,7 @@ route_changes 1 $standing
 # folded release 1.1 sources, so a second round repairs on the extracted
 # detailed wires when the first one ends under a target.
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-set short 0
-dict for {key figures} [mode_slacks] {
-  lassign [split $key :] mode check
-  set target [expr {$check eq "setup" ? $setup_target : $hold_target}]
-  if {[llength $figures] == 2 && [lindex $figures 0] < $target} {
-    set short 1
-  }
-}
-if {$short} {
+if {[dict size [target_misses]] > 0} {
   report_clock_table "eco after round 1"
   set standing [cell_masters]
   global_route -start_incremental
@@ -186,13 +202,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 set violations [count_markers $out_dir/eco_drc.rpt]
 set slacks [mode_slacks]
 judge eco eco:drc [expr {$violations > 0}] "$violations router violations, see $out_dir/eco_drc.rpt"
-dict for {key figures} $slacks {
-  lassign [split $key :] mode check
-  set target [expr {$check eq "setup" ? $setup_target : $hold_target}]
-  if {[llength $figures] == 2 && [lindex $figures 0] < $target} {
-    judge eco eco:$check:$mode 1 [format "%s slack of mode %s %.1f ps under the target of %d ps, TNS %.1f ps" \
-      $check $mode [lindex $figures 0] $target [lindex $figures 1]]
-  }
+dict for {key figures} [target_misses] {
+  lassign $figures worst target
+  judge eco eco:$key 1 [format "%s slack %.1f ps under the target of %d ps" $key $worst $target]
 }
 report_stage_summary eco $slacks - $violations
 

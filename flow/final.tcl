@@ -38,6 +38,10 @@ write_def     $out_dir/final.def
 write_netlist $out_dir/final.v
 write_abstract_lef -bloat_occupied_layers $out_dir/$top.lef
 
+# Spare-cell groups, shipped beside the netlist
+source $::env(FLOW_DIR)/spare_table.tcl
+write_spare_table $block $out_dir/spare_cells.txt
+
 # ----------------------------------------------------------------------
 # Abstract: M7 bands open
 # ----------------------------------------------------------------------

@@ -41,6 +41,15 @@ buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
 repair_design -slew_margin 10 -cap_margin 10
 
 # ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+# The groups go in after the tie repair, which would otherwise give
+# every spare input a tie cell of its own, and are fixed before the
+# other cells are legalized around them.
+source $::env(FLOW_DIR)/spare_cells.tcl
+
+# ----------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------
 

@@ -250,8 +250,8 @@ proc report_stage_summary {stage {slacks ""} {overflow "-"} {violations "-"}} {
 
 # A stage fails on overflow, router violations or negative slack unless
 # the item's key stands in the sign-off pending list (rows of KEY and
-# reason): route:overflow, route:drc, eco:drc, eco:setup:MODE or
-# eco:hold:MODE. A missing list holds nothing.
+# reason): route:overflow, route:drc, eco:drc, eco:setup:MODE,
+# eco:hold:other or eco:hold:scan. A missing list holds nothing.
 set ::pending_file [file join [file dirname $::env(FLOW_DIR)] signoff pending]
 set ::failures {}
 

@@ -78,8 +78,8 @@ if {[llength $untraced] > 0} {
 # ----------------------------------------------------------------------
 
 # A chain runs south down the western half of its flops and back north
-# up the eastern half, so both of its ends lie at the north, near the
-# scan pins of the west edge.
+# up the eastern half. This first order only sets each chain's clock and
+# length; the clock tree stage orders the chains again by their trees.
 proc snake {flops} {
   set by_x   [lsort -integer -index 1 $flops]
   set half   [expr {[llength $by_x] / 2}]

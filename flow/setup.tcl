@@ -64,8 +64,8 @@ read_sdc $::env(DESIGN_SDC)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
 
 # Hold repair alone may use the kit's delay cells, which the bar on
-# *xp* cells keeps from every other step. Most hold repairs pad scan
-# inputs. With BUFx2 and BUFx4 alone they took 12,618 cells and put the
+# *xp* cells keeps from every other step. With BUFx2 and BUFx4 alone the
+# clock tree stage of release 1.2 took 12,618 hold buffers and put the
 # core at 70.3%; with the delay cells 10,907 and 69.8%.
 set hold_cells {}
 foreach vt {L R} {

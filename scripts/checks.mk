@@ -5,7 +5,7 @@
 .PHONY: checks checks-fails gray-report gray-report-fails gray-table clock-report clock-report-fails \
         vt-share vt-share-fails utilization utilization-fails handoff-check handoff-check-fails \
         xcheck xcheck-netlist xcheck-fails scan-shift scan-shift-fails power-breakdown power-breakdown-fails \
-        hold-split hold-split-fails
+        hold-split hold-split-fails spare-check spare-check-fails
 
 # ----------------------------------------------------------------------
 # Inputs and settings
@@ -129,6 +129,22 @@ utilization:
 utilization-fails:
 	$(call layout_check_fails,utilization,scripts/utilization.tcl,extra_macros.tcl,UTILIZATION FAIL)
 
+# The spare-cell groups are measured without timing, so no parasitics
+# are needed, on the routed layout too.
+spare-check spare-check-fails: CHECK_PARASITICS :=
+
+spare-check:
+	$(call layout_check,spare-check,scripts/spare_check.tcl)
+
+# The cases take out the group that alone reaches the most registers,
+# leave one spare input open, put one spare output on a net and take
+# out every spare cell.
+spare-check-fails:
+	$(call layout_check_fails,spare-check,scripts/spare_check.tcl,spare_group_removed.tcl,SPARE CELLS FAIL)
+	$(call layout_check_fails,spare-check,scripts/spare_check.tcl,spare_input_open.tcl,SPARE CELLS FAIL)
+	$(call layout_check_fails,spare-check,scripts/spare_check.tcl,spare_output_loaded.tcl,SPARE CELLS FAIL)
+	$(call layout_check_fails,spare-check,scripts/spare_check.tcl,spare_cells_removed.tcl,SPARE CELLS FAIL)
+
 # Hold buffers by what they pad, and the scan hops' clocks and slack
 # under the placement estimate and the flow's extraction. Sign-off's
 # fast-corner parasitics of the same layout join the comparison when
@@ -142,10 +158,12 @@ HOLD_ENV = HOLD_CHAINS=$(abspath $(SCAN_CHAINS)) HOLD_FUNC_SDC=$(abspath constra
 hold-split: $(CHECK_PARASITICS) $(SCAN_CHAINS)
 	$(call layout_check,hold-split,scripts/hold_split.tcl,$(HOLD_ENV) HOLD_BUFFER_MAX=$(HOLD_BUFFER_MAX) HOLD_REPORT=$(abspath $(CHECK_REPORTS)/hold_hops.tsv))
 
-# The case exchanges two scan inputs of one chain, which then disagrees
-# with the chain list; a bound of one buffer must fail too.
+# The cases exchange two scan inputs of one chain, which then disagrees
+# with the chain list, and take a chain's scan output from its first
+# flop; a bound of one buffer must fail too.
 hold-split-fails: $(CHECK_PARASITICS) $(SCAN_CHAINS)
 	$(call layout_check_fails,hold-split,scripts/hold_split.tcl,scan_hop_swapped.tcl,HOLD SPLIT FAIL,$(HOLD_ENV))
+	$(call layout_check_fails,hold-split,scripts/hold_split.tcl,scan_out_moved.tcl,HOLD SPLIT FAIL,$(HOLD_ENV))
 	@STAGE_INPUT=$(abspath $(CHECK_DB)) $(HOLD_ENV) HOLD_BUFFER_MAX=1 \
 	  $(CHECK_RUN) scripts/hold_split.tcl > $(CHECK_REPORTS)/hold-split-bound.log 2>&1; \
 	  status=$$?; \
@@ -349,7 +367,8 @@ power-breakdown-fails:
 # All checks
 # ----------------------------------------------------------------------
 
-checks: gray-report clock-report vt-share utilization hold-split xcheck xcheck-netlist scan-shift handoff-check
+checks: gray-report clock-report vt-share utilization hold-split spare-check xcheck xcheck-netlist scan-shift \
+        handoff-check
 
-checks-fails: gray-report-fails clock-report-fails vt-share-fails utilization-fails hold-split-fails xcheck-fails \
-              scan-shift-fails handoff-check-fails
+checks-fails: gray-report-fails clock-report-fails vt-share-fails utilization-fails hold-split-fails spare-check-fails \
+              xcheck-fails scan-shift-fails handoff-check-fails

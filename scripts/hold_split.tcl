@@ -68,7 +68,7 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------
 
 proc is_buffer {inst} {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
 }
 
 proc is_hold_buffer {inst} {
@@ -258,32 +258,92 @@ foreach inst [$block getInsts] {
 }
 
 set hops {}
-set chain_count 0
+set chains {}
 set handle [open $chain_file]
 set previous ""
 while {[gets $handle line] >= 0} {
   if {[regexp {^\s*#} $line] || [string trim $line] eq ""} {
     continue
   }
-  if {[regexp {^chain\s+(\d+)\s+(\S+)\s+(\d+)} $line]} {
+  if {[regexp {^chain\s+(\d+)\s+(\S+)\s+(\d+)} $line -> number clock length]} {
     set previous ""
-    incr chain_count
+    lappend chains [list $number $clock $length {}]
     continue
   }
   set name [string trim $line]
-  if {![dict exists $flop_by_name $name]} {
+  if {![dict exists $flop_by_name $name] || [llength $chains] == 0} {
     close $handle
     fail "chain list names $name, which is no scan flop of the layout"
   }
   set flop [dict get $flop_by_name $name]
+  lset chains end 3 [concat [lindex $chains end 3] [list $flop]]
   if {$previous ne ""} {
     lappend hops [list $previous $flop]
   }
   set previous $flop
 }
 close $handle
+set chain_count [llength $chains]
 if {[llength $hops] == 0} {
   fail "the chain list at $chain_file holds no hop"
+}
+
+# Each chain runs from its scan input port to its scan output port, on
+# one clock, with the length that the list gives, and ends on no
+# synchronizer first stage.
+proc reaches_port {net port} {
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending current]
+    if {$port in [lmap bterm [$current getBTerms] {$bterm getName}]} {
+      return 1
+    }
+    foreach iterm [$current getITerms] {
+      if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+        set next [output_net [$iterm getInst]]
+        if {$next ne "NULL"} {
+          lappend pending $next
+        }
+      }
+    }
+  }
+  return 0
+}
+
+proc driven_from_port {net port} {
+  while {$net ne "NULL"} {
+    if {$port in [lmap bterm [$net getBTerms] {$bterm getName}]} {
+      return 1
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+      return 0
+    }
+    set net [input_net [$driver getInst]]
+  }
+  return 0
+}
+
+set_mode func
+foreach chain $chains {
+  lassign $chain number clock length flops
+  if {[llength $flops] != $length} {
+    fail "chain $number lists [llength $flops] flops, its header $length"
+  }
+  if {![driven_from_port [[[lindex $flops 0] findITerm SI] getNet] "scan_in\[$number\]"]} {
+    fail "the first flop of chain $number is not driven from scan_in\[$number\]"
+  }
+  if {![reaches_port [[[lindex $flops end] findITerm QN] getNet] "scan_out\[$number\]"]} {
+    fail "the last flop of chain $number does not reach scan_out\[$number\]"
+  }
+  if {[regexp {\.stage1(\[[0-9]+\])?\$} [string map {\\ ""} [[lindex $flops end] getName]]]} {
+    fail "chain $number ends on the synchronizer first stage [[lindex $flops end] getName]"
+  }
+  foreach flop $flops {
+    if {$clock ni [clock_of [$flop findITerm CLK]]} {
+      fail "[$flop getName] of chain $number is not clocked by $clock"
+    }
+  }
 }
 
 # The tree above a clock pin: its leaf driver and the clock gates on the
@@ -367,6 +427,9 @@ set data_pins {}
 set memory_pins {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[string match SDF* [$master getName]]} {
     set iterm [$inst findITerm D]
     if {[$iterm getNet] ne "NULL"} {

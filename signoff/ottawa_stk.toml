@@ -103,7 +103,7 @@ reason = "the writable registers hold at most bits 7 to 0, and other written bit
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the scan flops are swapped after the floorplan and the chains stitched after the first global placement"
+reason = "the scan flops are swapped after the floorplan, the chains stitched after the first global placement and ordered again after the clock trees"
 
 # ----------------------------------------------------------------------
 # Crossings
