@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# slvt_swapped.tcl   Every second RVT cell swapped for its SLVT twin
+# slvt_swapped.tcl   Every second free RVT cell swapped for its SLVT twin
 # ----------------------------------------------------------------------
 
 set db      [ord::get_db]
@@ -7,7 +7,7 @@ set swapped 0
 set index   0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [[$inst getMaster] getName]
-  if {![regexp {^(.*)_ASAP7_75t_R$} $name -> base] || [incr index] % 2} {
+  if {![regexp {^(.*)_ASAP7_75t_R$} $name -> base] || [$inst isDoNotTouch] || [incr index] % 2} {
     continue
   }
   set twin [$db findMaster ${base}_ASAP7_75t_SL]
