@@ -127,7 +127,8 @@ utilization:
 	$(call layout_check,utilization,scripts/utilization.tcl)
 
 utilization-fails:
-	$(call layout_check_fails,utilization,scripts/utilization.tcl,extra_macros.tcl,UTILIZATION FAIL)
+	$(call layout_check_fails,utilization,scripts/utilization.tcl,extra_macros.tcl,UTILIZATION FAIL,CHECK_IGNORE_PENDING=1)
+	$(call layout_check_fails,utilization,scripts/utilization.tcl,extra_cells.tcl,UTILIZATION FAIL .*standard cells,CHECK_IGNORE_PENDING=1)
 
 # The spare-cell groups are measured without timing, so no parasitics
 # are needed, on the routed layout too.
@@ -148,9 +149,9 @@ spare-check-fails:
 # Hold buffers by what they pad, and the scan hops' clocks and slack
 # under the placement estimate and the flow's extraction. Sign-off's
 # fast-corner parasitics of the same layout join the comparison when
-# they are named (HOLD_SIGNOFF_SPEF=FILE), and a bound on the count when
-# it is given (HOLD_BUFFER_MAX).
-HOLD_BUFFER_MAX   ?=
+# they are named (HOLD_SIGNOFF_SPEF=FILE). Release 1.3 holds the count
+# at 3,600, under a third of release 1.2's 12,772 (run R39).
+HOLD_BUFFER_MAX   ?= 3600
 HOLD_SIGNOFF_SPEF ?=
 HOLD_ENV = HOLD_CHAINS=$(abspath $(SCAN_CHAINS)) HOLD_FUNC_SDC=$(abspath constraints/func.sdc) \
            HOLD_SHIFT_SDC=$(abspath constraints/shift.sdc) HOLD_SIGNOFF_SPEF=$(HOLD_SIGNOFF_SPEF)

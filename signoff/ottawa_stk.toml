@@ -25,15 +25,22 @@ committed = "flow/abstract.txt"
 built     = "build/flow/final/abstract.txt"
 
 # ----------------------------------------------------------------------
-# Targets of release 1.2
+# Targets of release 1.3
 # ----------------------------------------------------------------------
 
-# Power 10% under release 1.1's 238.0 mW on the same workload, period and
-# memory figures, and room under the 3% drop limit on each rail
+# The spare cells are paid for by the area that the hold repair gives
+# back, so the cell area stays within release 1.2's (21,380.8 um2, run
+# R38).
+[[goal]]
+figure = "cell_area_um2"
+max    = 21380
+
+# Power within 1% of release 1.2's 136.3 mW on the same workload
 [[goal]]
 figure = "power_mw"
-max    = 214.2
+max    = 137.6
 
+# Room under the 3% drop limit on each rail, as in release 1.2
 [[goal]]
 figure = "ir_drop_pct"
 max    = 2.5
