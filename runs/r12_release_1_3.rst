@@ -113,3 +113,79 @@ tree stage decides the count.
     total              12772      823.4
     Scan hops: 30952 in 21 chains, 8453 padded, 17799 across leaf drivers, 12966 across clock gates
     HOLD SPLIT PASS: 12772 hold buffers
+
+2. Trials of the area measures (R40 to R52)
+===========================================
+
+Each trial started from the placement of the release 1.2 sources (R39's
+database up to placement, or a placement of its own where the measure
+changed it) and ran the clock tree stage, and where that looked sound the
+routing and the repair round, in a clone of its own with 6 threads. The
+figures are the flow's: hold buffers and standard-cell area of the final
+database of the repair round, or of the clock tree stage where the trial
+stopped there, and the Manhattan length of the scan hops.
+
+.. table:: Trials of release 1.3 against the baseline
+
+   ===== ======================================== ======== ============ ====== ======== ========= ==================================
+   Run   Change                                   Hold     Cells um2    Util   Setup ps Scan mm   Outcome
+                                                  buffers
+   ===== ======================================== ======== ============ ====== ======== ========= ==================================
+   R39   release 1.2 layout                       12,772   21,380.7     69.8%  +2.5     76.7      baseline
+   R40   chains in bands of 4 ps of arrival,      4,105    21,407       69.8%  -10.3    139.9     clock tree stage only: the longer
+         margins 10 ps data, 4 ps scan            (tree)   (tree)                                 scan wires cost setup repair area
+   R41   walk of the tree, latest first in a      3,940    20,832       69.0%  +2.9     160.6     7 scan hold buffers; one gcell
+         leaf, each chain in its strip                                                            edge over, passed by a trial row
+   R42   as R41, chains re-shared in walk order   3,871    21,278       69.6%  -20.3    174.6     clock tree stage only
+                                                  (tree)   (tree)
+   R43   walk, nearest flop within a leaf,        3,993    21,246       69.6%  -18.2    103.7     one gcell edge over
+         each chain in its strip                  (tree)   (tree)
+   R44   R43 with margins 8 and 4 ps, ends that   3,188    21,194       69.5%  +4.3     103.7     routed clean
+         meet left alone, targets 7 and 7 ps
+   R45   R41's order with R44's margins           3,013    20,775       68.9%  +2.5     160.6     routed clean
+   R46   R45 with size recovery in the repair     3,013    20,775       68.9%  +2.5     160.6     no cell changed
+         round
+   R47   placement's own timing repair left to    2,947    20,794       68.9%  -6.1     161.2     one gcell edge over
+         the clock tree stage                     (tree)   (tree)
+   R48   R45 with the review's fixes, scan        2,822    20,915       69.1%  -8.7     160.4     one gcell edge over
+         target 8 ps                              (tree)   (tree)
+   R49   chains re-shared in walk order, nearest  3,195    20,828       69.0%  +2.9     99.6      routed clean
+         flop within a leaf
+   R50   R49 with each chain in its strip         3,280    20,897       69.1%  +3.1     104.0     routed clean
+   R51   R49 with the spare cells                 2,092    20,915       69.2%  -65.5    102.0     setup repair stopped at -60.4 ps;
+                                                  (tree)   (tree)                                 one gcell edge over
+   R52   R51 with a second setup repair           2,653    20,891.2     69.3%  +2.8     102.1     routed clean
+   ===== ======================================== ======== ============ ====== ======== ========= ==================================
+
+Cells are the standard cells without the spare cells, and the utilization
+counts the spare cells where they exist. Setup is the flow's worst
+functional slack after the repair round, or at global routing where the
+trial stopped there.
+
+Ordering the chains by the clock trees takes the scan hold buffers from
+8,463 to a few dozen in every trial: in R49 94 of the 30,952 hops cross a
+clock gate and 1,135 a leaf driver, against 12,966 and 17,799 in R39, and
+the median SI hold slack at FF rose from 24.3 to 26.9 ps. Margins by class
+(R44, R45) then take most of the rest of the padding, from 3,940 to about
+3,000. What the orders did to the wiring decided between them. Bands of
+arrival (R40) and the walk alone within a strip (R41) nearly doubled the scan
+wiring, and the longer loads on the flops' outputs cost area in setup repair
+or a gcell edge in global routing. Taking flops by position within a leaf
+and sharing each clock's flops among its chains in walk order (R49) kept the
+scan wiring to 99.6 mm, 30% over R39's, and routed clean.
+
+The standard-cell area moved by about 400 um2 between trials that changed
+nothing but the scan order, since the order changes the loads that setup
+repair starts from, and its path through its steps with them. R45 reached
+20,775 um2 and R40 21,407 um2. Size recovery after routing (R46) and leaving
+placement's own timing repair to the clock tree stage (R47) changed the area
+by nothing that counts, so the utilization goal of 68.5% was not reached by
+any of the three kinds of measure (orders and margins, size recovery, and
+placement repair).
+
+With the spare cells (R51) the clock tree stage's setup repair stopped at
+-60.4 ps, more than 8% of the period short, where the repair leaves out its
+closing steps; the tree reached a clock gate 256.9 ps before its last
+register, against 210 ps in the other trials. A second call of the repair
+when the first ends more than 4% short (R52) took it to -34.5 ps, and the
+repair round to +2.8 ps.
