@@ -75,6 +75,19 @@ on their typical-only views, so they are estimates.
         bars, PASS
    R39  release 1.2 layout    134,766        +7.5       0.0          +6.3       none       n/a   48,444       f8b15f4      ``r12_release_1_3.rst``
         rebuilt, hold split
+   R40  chains by arrival     129,048        -10.3      n/a          +4.3       n/a        n/a   48,471       none         ``r12_release_1_3.rst``
+   R41  chains by tree walk   126,046        +2.9       0.0          +8.2       1 edge     0     47,896       none         ``r12_release_1_3.rst``
+   R42  walk, chains shared   126,367        -20.3      n/a          +5.3       n/a        n/a   48,342       none         ``r12_release_1_3.rst``
+   R43  walk, nearest in leaf 126,271        -18.2      n/a          -2.5       1 edge     n/a   48,310       none         ``r12_release_1_3.rst``
+   R44  hold margins by class 125,466        +4.3       0.0          +8.1       none       0     48,258       none         ``r12_release_1_3.rst``
+   R45  R41 order, margins    125,119        +2.5       0.0          +8.1       none       0     47,839       none         ``r12_release_1_3.rst``
+   R46  size recovery, eco    125,119        +2.5       0.0          +8.1       none       0     47,839       none         ``r12_release_1_3.rst``
+   R47  placement repair off  124,054        -6.1       n/a          -7.5       1 edge     n/a   47,858       none         ``r12_release_1_3.rst``
+   R48  review fixes          125,016        -8.7       n/a          -2.5       1 edge     n/a   47,979       none         ``r12_release_1_3.rst``
+   R49  shared walk, nearest  124,980        +2.9       0.0          +9.0       none       0     47,892       none         ``r12_release_1_3.rst``
+   R50  R49 in strips         125,527        +3.1       0.0          +9.0       none       0     47,961       none         ``r12_release_1_3.rst``
+   R51  R49 with spare cells  126,569        -65.5      n/a          -13.1      1 edge     n/a   48,027       none         ``r12_release_1_3.rst``
+   R52  second setup repair   127,375        +2.8       0.0          +8.9       none       0     48,094       f8440de      ``r12_release_1_3.rst``
    ==== ===================== ============== ========== ============ ========== ========== ===== ============ ============ ====================================
 
 Cells are synthesized cells for R01 and R02 and placed instances without
