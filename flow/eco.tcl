@@ -57,9 +57,29 @@ set setup_target     2
 set hold_target      7
 set scan_hold_target 8
 
+# The scan enable is a constant in both modes, so the timer gives its
+# tree no slew and repair passes it by, while sign-off reads the slew of
+# every net. A scan enable leaf 40 um from its twelve loads read 0.352 ns
+# there, over the 0.32 ns limit, on a build of release 1.3. The constant
+# is lifted while the design is repaired and set again after.
+proc set_scan_enable_constant {constant} {
+  set modes [dict keys [mode_scenes]]
+  foreach mode $modes {
+    set_mode $mode
+    if {$constant} {
+      set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+    } else {
+      unset_case_analysis [get_ports scan_en]
+    }
+  }
+  set_mode [lindex $modes 0]
+}
+
 proc repair_cells {} {
   global setup_target hold_target scan_hold_target hold_cells
+  set_scan_enable_constant 0
   repair_design -slew_margin 10 -cap_margin 10
+  set_scan_enable_constant 1
   repair_timing -setup -setup_margin [expr {$setup_target + 1}]
   unset_dont_use $hold_cells
   hold_by_class [expr {$hold_target + 1}] [expr {$scan_hold_target + 1}] -hold_missed_only

@@ -216,6 +216,9 @@ foreach cell $cells {
     if {![dict exists $clock_of $name]} {
       lappend unclocked $name
     }
+  } elseif {[string match spare_* $name]} {
+    # Spare cells, flops too, are tied and take leakage alone.
+    add parts "spare cells" $all
   } elseif {[is_register $master]} {
     if {![dict exists $clock_of $name]} {
       lappend unclocked $name
