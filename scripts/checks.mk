@@ -90,7 +90,8 @@ gray-report-fails: $(CHECK_PARASITICS)
 # The committed table names the run and the commit whose sources built
 # the layout. The stage keys hold the hash of every source file, and each
 # must match that commit's file, so a layout from another commit or from
-# uncommitted changes is refused.
+# uncommitted changes is refused. Databases, the synthesized netlist and
+# the chain list are built, not sources.
 GRAY_DOC    := doc/gray_buses.rst
 GRAY_RUN    ?=
 GRAY_COMMIT ?= $(shell git rev-parse --short HEAD)
@@ -100,7 +101,7 @@ gray-table: $(CHECK_PARASITICS)
 	@test -n "$(GRAY_RUN)" || { echo "gray-table: no run name, give it as GRAY_RUN=NAME"; exit 1; }
 	@git rev-parse -q --verify "$(GRAY_COMMIT)^{commit}" > /dev/null || { echo "gray-table: no commit $(GRAY_COMMIT)"; exit 1; }
 	@test -n "$(GRAY_KEYS)" || { echo "gray-table: no stage keys under $(FLOW_BUILD)"; exit 1; }
-	@sources=$$(awk 'NF == 2 && $$2 !~ /\.odb$$|synth\.v$$/ { print $$1, $$2 }' $(GRAY_KEYS) | sort -u); \
+	@sources=$$(awk 'NF == 2 && $$2 !~ /\.odb$$|synth\.v$$|scan_chains\.txt$$/ { print $$1, $$2 }' $(GRAY_KEYS) | sort -u); \
 	  test -n "$$sources" || { echo "gray-table: the stage keys name no source file"; exit 1; }; \
 	  differing=$$(echo "$$sources" | while read hash file; do \
 	    [ "$$(git show $(GRAY_COMMIT):$$file 2> /dev/null | sha256sum | cut -d' ' -f1)" = "$$hash" ] || echo "$$file"; \
