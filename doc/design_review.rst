@@ -463,3 +463,37 @@ fixes are below.
           exception were found sound
    ====== ============================================ ========= ====================================================== ===============================
 
+The repair round's lifting of the scan enable's constant, added after that
+review to mend a slew that sign-off read on one scan enable leaf, was read by
+a second reviewer who had no part in it, against the same sections, on the
+release layout of run R53. The case analysis was found restored exactly in
+both modes, with the driving cell kept and the slack unchanged, and the
+equivalence and scan-shift checks unaffected. The findings below stay open in
+release 1.3, since their fixes change the layout after its sign-off run.
+
+.. table:: Findings of the release 1.3 scan enable review
+
+   ====== ============================================ ========= ====================================================== ===============================
+   Id     Failing case                                 Severity  Fix                                                    Cover
+   ====== ============================================ ========= ====================================================== ===============================
+   R13-9  No check of the flow measures the scan       moderate  open: measure the tree with the constant lifted after  sign-off's electrical check (13
+          enable tree's slew, since every slew report            the last extraction of the repair round and judge it   of 13 in R53)
+          runs with the constant set; sign-off's
+          electrical check is the first to see a long
+          leaf
+   R13-10 The clock tree stage has the same blind      moderate  open: lift the constant, estimate again and repair in  the repair round, which mends
+          spot: on the placement estimate the leaf               the clock tree stage too                               it on routed wires
+          that failed read 346.5 ps with the constant
+          lifted and the wires estimated again
+   R13-11 The scan enable tree is not the one the      moderate  open: keep the enable net out of the placement's       none; listed as a weakness
+          stitching builds: the first global                     repair, or stitch before it, and stop when the net is
+          placement's own repair split the enable net            already split
+          before stitching (2 loads found, no tree
+          built), leaving a tree of 1,807 cells in 23
+          levels sized for capacitance alone, in this
+          and earlier releases
+   R13-12 The restored constants are written by hand   minor     open: read each mode's value before lifting it and     none
+          in the repair round (1 in the shift mode, 0            restore from that record
+          in the others), so a change of the
+          constraints would not follow
+   ====== ============================================ ========= ====================================================== ===============================
