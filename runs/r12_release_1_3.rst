@@ -189,3 +189,92 @@ closing steps; the tree reached a clock gate 256.9 ps before its last
 register, against 210 ps in the other trials. A second call of the repair
 when the first ends more than 4% short (R52) took it to -34.5 ps, and the
 repair round to +2.8 ps.
+
+3. Release layout and whole sign-off (R53)
+==========================================
+
+The flow of R52 was committed with one more change (commit ``bb317ec``). A
+partial sign-off of R52's layout (``--only
+parasitics,slack,clocks,electrical,constrained,equiv,structure``) failed the
+electrical check: 13 scan enable pins read 0.352 ns of slew at SS against
+0.32 ns. Their leaf is an INVx1 40 um from its twelve loads, placed by the
+placement's own repair. The scan enable is a constant in both modes, so the
+flow's timer gives its tree no slew and its repair passes it by. The repair
+round now lifts the constant while it repairs the design, and sets it again
+after. It then resized 10 cells and added one buffer on that leaf, and
+sign-off's electrical check passed (13 of 13) on the same routed database.
+A second fresh reviewer read that change (findings R13-9 to R13-12, open).
+
+R53 is ``make signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record`` from a clean
+checkout of ``bb317ec`` with an empty home folder. It built the layout to
+GDS (DEF sha256 ``870cb6bf``), every project check passed, the two area
+bounds as pending, and the sign-off run ended in SIGNOFF PASS in 3,469 s in
+all.
+
+.. code-block:: text
+
+    UTILIZATION PASS (69.3%, standard cells 20891.3 um2)
+    HOLD SPLIT PASS: 2653 hold buffers, bound 3600
+    SPARE CELLS PASS (67 groups, 1340 cells, worst register 22.2 um)
+    PASS  electrical   13 of 13 items passed, 645 s
+    PASS  slack        36 of 36 items passed, 651 s
+    PASS  rtl          7 of 7 items passed, 1328 s
+            note: not a full proof: 368 of 97237 compare points rest on 20000 random cycles
+    PASS  ir           2 of 2 items passed, 2107 s
+    PASS  mutants      2 of 2 items passed, 2587 s
+    PASS  clocks       40 of 40 items passed, 2931 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS ottawa_stk: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+The hold split of R53's final database with sign-off's fast-corner SPEF
+(``make hold-split HOLD_SIGNOFF_SPEF=...``) gives the table below. Only 4
+of the 30,952 scan hops are padded, 1,976 cross a leaf driver and 96 a clock
+gate. Sign-off's worst hold slack is 9.3 ps on the scan hops, 7.6 ps on data
+inputs and 5.0 ps on memory inputs. Near the margin the flow's extraction
+read at most 0.9, 3.8 and 6.6 ps more than sign-off on the three classes.
+
+.. table:: Hold buffers of the release layout by what they pad, R53 against R39
+
+   ================================ ======== ========= ========== ==========
+   Class                            R39      R53       R39 um2    R53 um2
+   ================================ ======== ========= ========== ==========
+   scan inputs                      8,463    5         529.7      0.3
+   data inputs within one clock     3,029    1,095     208.4      74.2
+   others                           1,280    1,553     85.3       118.1
+   total                            12,772   2,653     823.4      192.6
+   ================================ ======== ========= ========== ==========
+
+Of the others, 1,238 pad memory inputs and 313 data inputs behind logic. The
+memory inputs took 131 more than in R39, since the repair round's target of
+7 ps reaches them on extracted wires where the clock tree stage's estimate
+missed them.
+
+.. table:: Release 1.3 (R53) beside release 1.2 (R37)
+
+   ============================== ===================== =============== ===============
+   Figure                         Bound                 R37, 1.2        R53, 1.3
+   ============================== ===================== =============== ===============
+   power                          137.6 mW (1.3 goal)   136.3 mW        137.2 mW
+   static drop VDD, VSS           2.5% (goal)           1.54%, 1.28%    1.49%, 1.26%
+   cell area with spare cells     21,380 um2 (1.3 goal) 21,380.8 um2    21,030.0 um2
+   standard cells without spares  20,800 um2 (own)      21,380.8 um2    20,891.3 um2
+   utilization, final             68.5% (own check)     69.8%           69.3%
+   hold buffers                   3,600 (own check)     12,772          2,653
+   placed instances without fill  none                  134,766         127,376
+   setup, hold slack              0 ps, 0 ps            +7.5, +6.3 ps   +6.0, +5.1 ps
+   core_clk skew at SS            60 ps                 45.8 ps         37.7 ps
+   core_clk insertion at SS       380 ps                363.6 ps        340.0 ps
+   port registers' spread         33.9 ps               24.4 ps         22.6 ps
+   Gray worst, spread at SS       600 ps, 100 ps        219.3, 39.2 ps  203.4, 32.3 ps
+   SLVT share of cells            28%                   8.3%            6.6%
+   routed wire, sign-off          none                  1,133,700 um    1,186,180 um
+   free M7 tracks                 a third               45.0%           43.1%
+   mutants, own bench             85%, 70%              96.7%, 95.0%    96.7%, 95.0%
+   verdict                        SIGNOFF PASS          PASS            PASS
+   ============================== ===================== =============== ===============
+
+The power rose by 0.9 mW: the core_clk tree with the spare cells in place
+has 2,422 buffers against 1,365 without them, and its buffers and gates take
+6.6 mW, while the logic and buffers fell to 5.9 mW with the hold buffers.
+Why the tree builder made smaller leaf clusters with the spare groups fixed
+in the rows was not found.
