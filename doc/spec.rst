@@ -372,11 +372,11 @@ On scan hops within one leaf the estimate stayed within 2.6 ps of sign-off.
    ==== ================================= =============================== ================ ===============================
    No.  Measure                           Report lines of run R39         Expected         Result
    ==== ================================= =============================== ================ ===============================
-   A1   order the chains after the trees, 8,463 scan hold buffers; 12,966 most scan hold   taken: 36 scan hold buffers
-        by a walk of each tree, leaf by   hops across a clock gate        buffers          (R49)
+   A1   order the chains after the trees, 8,463 scan hold buffers; 12,966 most scan hold   taken: 5 scan hold buffers
+        by a walk of each tree, leaf by   hops across a clock gate        buffers          (R53)
         leaf
-   A2   hold margins by class of path     extraction within 6.0 ps of     a fifth of the   taken: 3,195 hold buffers in
-        from the measured correlation     sign-off near the margin        data padding     all (R49)
+   A2   hold margins by class of path     extraction within 6.0 ps of     a fifth of the   taken: 2,653 hold buffers in
+        from the measured correlation     sign-off near the margin        data padding     all (R53)
    A3   delay cells at the scan inputs    1.0 buffer a padded hop         none after A1    not taken
    A4   size recovery by slack after      R32 of release 1.2 saved none   under 0.5 point  tried in R46: no cell changed
         routing
@@ -395,8 +395,8 @@ flop is the nearest to the one before. The scan output port keeps its own
 path, and the new last flop drives it through the first buffer that serves
 that path alone with an even number of inversions. The stage stops if any
 flop's functional loads change, and the chain list is written from the final
-order. In the layouts of this release 94% of the hops then lie within one
-leaf and under 0.5% cross a clock gate.
+order. In the release layout (run R53) 94% of the hops lie within one leaf
+and 0.3% cross a clock gate.
 
 A2 repairs hold in two passes, first every path but the scan hops to its
 margin, then the scan hops to theirs. The clock tree stage pads data and
@@ -443,4 +443,10 @@ power at 137.6 mW, 1% over release 1.2's 136.3 mW, with the drop goal of
 hold the hold buffers at 3,600, the standard cells without the spare cells
 at 20,800 um2 and the utilization with them at 68.5%. Every signed-off
 figure of release 1.2 still holds.
+
+With the spare groups fixed in the rows, the clock tree stage's setup repair
+once stopped more than 8% of the period short, where it leaves out its
+closing steps, so the stage calls it a second time when the first call ends
+more than 4% short. The repair round lifts the scan enable's constant while
+it repairs the design, since the timer gives a constant net no slew.
 
