@@ -8,20 +8,22 @@ Ottawa-STK integration notes
 
 Ottawa-STK is delivered as one hard block with its GDS, an abstract LEF,
 Liberty views at the slow (SS) and fast (FF) corners, the routed netlist with
-its scan chains, SPEF at both corners and stand-alone constraints of the
-functional and shift modes. The chip instantiates it once per stack trunk.
-These notes give what the level above must provide and what it must leave
-alone. The views described here were made from the final database of release
-1.2, whose whole sign-off run is R37 (sources of commit 3d52c35). Release 1.2
-is a new implementation of the release 1.1 function, in which each memory's
-clock is gated by its access enable, apart from the elastic buffers' write
-clocks. Its outline, its pins and their order and its reserved M7 bands are
-those of release 1.1. Sign-off's rebuilt check in R37 found the built
-abstract's table of outline, pins and M7 obstructions equal to the one written
-from the release 1.1 abstract. Every figure below is of the release 1.2 layout
-unless it names another release.
+its scan chains and spare cells, SPEF at both corners, stand-alone
+constraints of the functional and shift modes and a table of the spare cells.
+The chip instantiates it once per stack trunk. These notes give what the
+level above must provide and what it must leave alone. The views described
+here were made from the final database of release 1.3, whose whole sign-off
+run is R53 (sources of commit bb317ec). Release 1.3 has the function of
+release 1.2. Its layout orders the scan chains by the clock trees, repairs
+hold with a margin for each class of path and holds 67 groups of spare cells
+for fixes on the metal masks alone. Its outline, its pins and their order
+and its reserved M7 bands are those of releases 1.1 and 1.2. Sign-off's
+rebuilt check in R53 found the built abstract's table of outline, pins and
+M7 obstructions equal to the one written from the release 1.1 abstract.
+Every figure below is of the release 1.3 layout of R53 unless it names
+another run.
 
-Run R37 signed off. Every check of the run that applies passed.
+Run R53 signed off. Every check of the run that applies passed.
 
 1. Placement and edges
 ======================
@@ -35,7 +37,7 @@ the switch core should keep the same order.
 
 The pins are listed below by edge, with their layer and the span of their
 centres along the edge. The spans are those of the release 1.1 abstract,
-which release 1.2 keeps pin for pin.
+which release 1.3 keeps pin for pin.
 
 .. table:: Pins by edge
 
@@ -59,9 +61,9 @@ which release 1.2 keeps pin for pin.
                  ``scan_out``
    ====== ====== ============================================= ==================
 
-Of the 1,814 signal pins, 45 inputs reach no cell of the release 1.2 netlist,
-as in release 1.1: ``cell_in_data[540:520]``, whose sequence field the stamper
-overwrites (Ottawa-STK interface specification, section 3), and
+Of the 1,814 signal pins, 45 inputs reach no cell of the release 1.3 netlist,
+as in releases 1.1 and 1.2: ``cell_in_data[540:520]``, whose sequence field
+the stamper overwrites (Ottawa-STK interface specification, section 3), and
 ``reg_wdata[31:8]``, which no register uses. They carry no arc in the timing
 views and may be tied or left driven.
 
@@ -70,7 +72,7 @@ views and may be tied or left driven.
 
 The supply pins lie on the block's top grid. Each strap is 1.6 um wide and the
 straps of one rail repeat every 10.8 um, as the table gives for the release
-1.2 abstract.
+1.3 abstract.
 
 .. table:: Supply pins
 
@@ -83,17 +85,17 @@ straps of one rail repeat every 10.8 um, as the table gives for the release
    VSS    M8     horizontal   20      y = 2.28 to 207.48, over x = 1.08 to 334.26
    ====== ====== ============ ======= ==============================================
 
-The block's own static IR drop, measured by the sign-off run R37 on the
-release 1.2 layout, is 1.54% of the 0.7 V supply (10.8 mV) on ``VDD`` and
-1.28% (9.0 mV) on ``VSS``, against 2.73% and 2.59% on release 1.1. These are
-estimates, because the memories' currents come from their typical-only views
-(section 12). The drops of the levels add, so the chip's budget for its own
-grid and bumps is the chip's limit less these figures.
+The block's own static IR drop, measured by the sign-off run R53 on the
+release 1.3 layout, is 1.49% of the 0.7 V supply (10.4 mV) on ``VDD`` and
+1.26% (8.8 mV) on ``VSS``, against 1.54% and 1.28% on release 1.2 (run R37).
+These are estimates, because the memories' currents come from their
+typical-only views (section 15). The drops of the levels add, so the chip's
+budget for its own grid and bumps is the chip's limit less these figures.
 
 3. Power
 ========
 
-The block's power was measured on the release 1.2 layout of run R37, with the
+The block's power was measured on the release 1.3 layout of run R53, with the
 activity of that run's sign-off workload (11.37 us of operation) and the
 typical parasitics. Each part holds the internal, switching and leakage power
 of its cells. The clock parts are traced from each clock port through the
@@ -105,7 +107,7 @@ adds, 3.0 mW for each ``fakeram_256x128`` and 1.0 mW for each other memory.
 The table gives the functional power by part at the three corners, all with
 the same activity and parasitics. The parts are rounded to 0.1 mW.
 
-.. table:: Functional power by part, run R37, sign-off workload (mW)
+.. table:: Functional power by part, run R53, sign-off workload (mW)
 
    ==================================== ======= ======= =======
    Part                                 TT      SS      FF
@@ -114,18 +116,22 @@ the same activity and parasitics. The parts are rounded to 0.1 mW.
    memory clock pins on lane clocks     8.9     8.9     8.9
    memories' fixed figures              59.0    59.0    59.0
    memories' other Liberty power        3.7     3.7     3.7
-   register clock pins                  22.6    17.9    28.8
-   clock buffers and gates              6.0     5.1     8.2
-   clock wires                          3.2     2.6     3.9
-   clock sink pin load                  6.1     4.6     8.1
-   registers' data pins and outputs     7.4     6.2     9.5
-   logic and buffers                    6.0     5.6     7.8
-   total                                136.3   127.0   151.2
+   register clock pins                  22.7    17.9    28.9
+   clock buffers and gates              6.8     5.8     9.5
+   clock wires                          3.3     2.7     4.0
+   clock sink pin load                  6.1     4.6     8.0
+   registers' data pins and outputs     7.5     6.3     9.6
+   logic and buffers                    5.9     5.3     7.6
+   spare cells                          0.0     0.0     0.0
+   total                                137.2   127.5   152.5
    ==================================== ======= ======= =======
 
-Sign-off's own power figure of R37 is 136.28 mW at TT, and the parts add to
-136.29 mW. The memories take 84.9 mW of it. Release 1.1 took 238.0 mW on the
-same workload (run R29).
+Sign-off's own power figure of R53 is 137.18 mW at TT, and the parts add to
+137.19 mW. The memories take 84.9 mW of it. Release 1.2 took 136.28 mW on
+the same workload (run R37), and the 0.9 mW between them lies mostly in the
+clock buffers and gates (6.8 mW against 6.0 mW). Release 1.1 took 238.0 mW
+(run R29). The spare cells, whose inputs are tied and whose flops are
+clocked by no tree, take under 0.01 mW at every corner.
 
 Each memory clock pin's Liberty view charges 1.345 pJ for each clock edge,
 which is 3.97 mW for a pin clocked on every ``core_clk`` cycle. The 29 memory
@@ -146,7 +152,7 @@ changes on half of the cycles, while the functional inputs stand still. They
 leave out the memories' fixed figures, which the specification gives for the
 functional mode. A chip that budgets those in shift too adds 59.0 mW.
 
-.. table:: Scan shift power by part, run R37, TT, 100 MHz (mW)
+.. table:: Scan shift power by part, run R53, TT, 100 MHz (mW)
 
    ==================================== =======
    Part                                 TT
@@ -155,36 +161,78 @@ functional mode. A chip that budgets those in shift too adds 59.0 mW.
    memory clock pins on lane clocks     1.1
    memories' other Liberty power        3.5
    register clock pins                  3.1
-   clock buffers and gates              0.9
+   clock buffers and gates              1.1
    clock wires                          0.5
    clock sink pin load                  0.9
-   registers' data pins and outputs     4.0
-   logic and buffers                    7.7
-   total                                29.6
+   registers' data pins and outputs     4.1
+   logic and buffers                    7.6
+   spare cells                          0.0
+   total                                29.7
    ==================================== =======
 
 Leakage is part of every figure above. The table gives it by threshold
 voltage in the functional mode. The memories' 3.48 mW comes from their
-typical-only views and is the same at every corner. The cells leak 1.22 mW
-at SS, 0.77 mW of it in SLVT cells.
+typical-only views and is the same at every corner. The cells leak 1.04 mW
+at SS, 0.55 mW of it in SLVT cells, against 1.22 mW and 0.77 mW on release
+1.2 (run R37).
 
-.. table:: Leakage by threshold voltage, run R37, functional mode (mW)
+.. table:: Leakage by threshold voltage, run R53, functional mode (mW)
 
    ========== ======= ======= =======
    Cells      TT      SS      FF
    ========== ======= ======= =======
-   LVT        0.026   0.261   0.014
-   RVT        0.015   0.198   0.010
-   SLVT       0.126   0.766   0.081
+   LVT        0.029   0.292   0.015
+   RVT        0.015   0.199   0.011
+   SLVT       0.090   0.545   0.058
    memories   3.480   3.480   3.480
-   total      3.647   4.704   3.585
+   total      3.614   4.517   3.564
    ========== ======= ======= =======
 
-Every figure of this section is an estimate (section 12). The activity comes
+Every figure of this section is an estimate (section 15). The activity comes
 from a simulation without cell delays, so glitch power is left out, and the
 SS and FF figures keep the typical parasitics and the memories' typical views.
 
-4. Routing and reserved M7 tracks
+4. Area
+=======
+
+The block's standard cells take 20,891.3 um2 without the spare cells and
+21,030.0 um2 with them on the final database of R53. The table splits them
+by kind, by instance name and master. Registers are the scan flops, and the clock gates,
+which the utilization check counts with them, are given apart. Setup and
+slew repair are the buffers and remapped gates that timing repair added.
+
+.. table:: Standard cells by kind, run R53
+
+   ============================== ========= ===========
+   Kind                           Cells     Area (um2)
+   ============================== ========= ===========
+   registers                      30,973    11,344.5
+   clock gates                    106       62.8
+   logic                          76,770    7,798.2
+   setup and slew repair          11,284    876.3
+   hold buffers                   2,653     192.6
+   clock tree buffers             2,493     482.7
+   port buffers                   1,757     134.2
+   total without spare cells      126,036   20,891.3
+   spare cells                    1,340     138.7
+   total                          127,376   21,030.0
+   ============================== ========= ===========
+
+With the 27 memories (26,746.8 um2) and the 10,863 tap and row-end cells
+(316.8 um2), the cells fill 48,093.6 um2 of the 69,448.0 um2 core, a
+utilization of 69.3% with the spare cells by the utilization check of R53.
+Sign-off's cell area figure of R53 is 21,030 um2, within its goal of
+21,380 um2 for release 1.3. Release 1.2 took 21,380.7 um2 of standard cells
+and 69.8% of the core (R39, a rebuild of the R37 layout), of which 823.4 um2
+were hold buffers.
+
+Two area targets of release 1.3 stand open (Ottawa-STK block specification,
+section 8.3). The standard cells without the spare cells take 20,891 um2
+against a target of 20,800 um2, and the utilization is 69.3% against 68.5%.
+Neither changes the outline, the pins or the room that the block leaves the
+chip.
+
+5. Routing and reserved M7 tracks
 =================================
 
 Signal routing inside the block uses M1 to M7, and M8 and M9 carry the
@@ -209,69 +257,72 @@ x = 0.016 + 0.064 k um, and each band holds 224 tracks.
 
 The bands hold 1,792 of the block's 5,240 M7 tracks (34.2%). Routing
 obstructions keep the block's signals and supply straps out of them from the
-floorplan on. On the routed layout of release 1.2 (run R37), 2,356 tracks
-(45.0%) hold no shape of the block over the full height, and none of the
-reserved ones does. The abstract covers M7 except for the bands, each widened
-by one M7 spacing (0.032 um) on both sides, so a top-level wire on a band's
-edge track keeps its spacing to the block's nearest wire. The floorplan check
-measures both the routed DEF and the abstract and fails on a block wire in a
-band.
+floorplan on. On the routed layout of R53 the M7 track check finds 2,261
+tracks (43.1%) that hold no shape of the block over the full height, against
+2,356 (45.0%) on release 1.2, and none of the reserved ones holds a shape. The abstract covers M7 except for
+the bands, each widened by one M7 spacing (0.032 um) on both sides, so a
+top-level wire on a band's edge track keeps its spacing to the block's
+nearest wire. The floorplan check measures both the routed DEF and the
+abstract and fails on a block wire in a band.
 
-5. Clocks
+6. Clocks
 =========
 
 The six clocks are asynchronous to each other and need no balancing between
 them. For each clock, the chip balances its own registers that talk to the
 block against the block's insertion delay below. The figures are those of the
-clock report on the release 1.2 layout of run R37 with its extracted
+clock report on the release 1.3 layout of run R53 with its extracted
 parasitics. They count from the ideal clock edge at the input of the BUFx4
 driver that the constraints place at every input pin, and they carry no
 on-chip derate. Memory clock pins count as sinks, so the figures of
 ``core_clk`` and ``rx_clkN`` are estimates.
 
-.. table:: Clock trees, release 1.2 layout, run R37 (ps)
+.. table:: Clock trees, release 1.3 layout, run R53 (ps)
 
    ============ ====== ========= ======== ======== ======== ====== ========
    Clock        Corner Registers Memory   Earliest Latest   Skew   Estimate
                                  pins
    ============ ====== ========= ======== ======== ======== ====== ========
-   ``core_clk`` SS     30,278    29       317.7    363.6    45.8   yes
-   ``core_clk`` FF     30,278    29       196.0    229.9    33.9   yes
-   ``rx_clk0``  SS     97        1        72.3     83.3     11.0   yes
-   ``rx_clk0``  FF     97        1        42.0     48.6     6.6    yes
-   ``rx_clk1``  SS     97        1        65.2     76.1     10.9   yes
-   ``rx_clk1``  FF     97        1        37.8     44.5     6.7    yes
-   ``rx_clk2``  SS     97        1        62.9     72.2     9.2    yes
-   ``rx_clk2``  FF     97        1        36.4     43.5     7.1    yes
-   ``rx_clk3``  SS     97        1        67.6     78.9     11.3   yes
-   ``rx_clk3``  FF     97        1        39.6     45.8     6.2    yes
-   ``tx_clk``   SS     334       0        147.6    149.7    2.1    no
-   ``tx_clk``   FF     334       0        86.6     89.9     3.3    no
+   ``core_clk`` SS     30,278    29       302.3    340.0    37.7   yes
+   ``core_clk`` FF     30,278    29       181.1    219.8    38.7   yes
+   ``rx_clk0``  SS     97        1        73.5     85.3     11.8   yes
+   ``rx_clk0``  FF     97        1        42.6     50.1     7.5    yes
+   ``rx_clk1``  SS     97        1        65.9     85.3     19.3   yes
+   ``rx_clk1``  FF     97        1        37.8     49.4     11.6   yes
+   ``rx_clk2``  SS     97        1        64.6     77.9     13.3   yes
+   ``rx_clk2``  FF     97        1        37.8     46.7     8.9    yes
+   ``rx_clk3``  SS     97        1        72.3     82.7     10.4   yes
+   ``rx_clk3``  FF     97        1        41.8     47.4     5.6    yes
+   ``tx_clk``   SS     334       0        143.3    146.8    3.5    no
+   ``tx_clk``   FF     334       0        83.7     87.6     3.9    no
    ============ ====== ========= ======== ======== ======== ====== ========
 
 The register count of ``core_clk`` includes the 27 memory clock pins named
 ``clk`` and ``rclk``, which the memory pins count again, so ``core_clk``
-clocks 30,251 flops. The latest arrival is the insertion delay. The
-Ottawa-STK block specification, section 6, holds each tree to a skew of 60 ps
-and an insertion delay of 380 ps, and every tree meets both at both corners,
-``core_clk`` at SS with the least margin (45.8 ps of skew and 363.6 ps of
-insertion delay). Each memory clock on ``core_clk`` passes a clock gate that
-is the memory's leaf, placed within 5 um of the memory and joined to the
-register tree at the depth of the register leaves around it. The memory's
-clock pin behind the gate is the sink that the table counts. The memory pin
-of each ``rx_clkN`` is an elastic buffer's write clock, which is not gated.
+clocks 30,251 flops. The 67 spare flops of section 12 are on no tree. The
+latest arrival is the insertion delay. The Ottawa-STK block specification,
+section 6, holds each tree to a skew of 60 ps and an insertion delay of
+380 ps, and every tree meets both at both corners, ``core_clk`` with the
+least margin (38.7 ps of skew at FF and 340.0 ps of insertion delay at SS,
+against 45.8 ps and 363.6 ps, both at SS, on release 1.2). Each memory clock on
+``core_clk`` passes a clock gate that is the memory's leaf, placed within
+5 um of the memory and joined to the register tree at the depth of the
+register leaves around it. The memory's clock pin behind the gate is the
+sink that the table counts. The memory pin of each ``rx_clkN`` is an elastic
+buffer's write clock, which is not gated.
 
 Sign-off also holds the registers at each clock's ports to within 5% of the
 period of the mean arrival at that clock's registers (33.9 ps on
-``core_clk``). In R37 the largest spread on ``core_clk`` is at SS, where the
-register ``u_rx_core.u_output.select[38]`` is clocked at 356.1 ps against a
-mean of 331.7 ps, 24.4 ps apart, and none of the 1,803 registers at
-``core_clk`` ports is over the bound. At TT and FF the largest spread is
-21.5 ps and 19.7 ps, and every other clock stays within 1.6 ps of its mean.
-These arrivals come from sign-off's own timing of the block's constraints,
-with the BUFx4 driver, so they differ from the table.
+``core_clk``). In R53 the largest spread on ``core_clk`` is at FF, where the
+register ``u_rx_core.u_output.select[36]`` is clocked at 216.3 ps against a
+mean of 193.7 ps, 22.6 ps apart, and none of the 1,813 registers at
+``core_clk`` ports is over the bound. At SS and TT the largest spread is
+21.0 ps and 21.7 ps, against 24.4 ps at SS on release 1.2, and every other
+clock stays within 2.2 ps of its mean. These arrivals come from sign-off's
+own timing of the block's constraints, with the BUFx4 driver, so they differ
+from the table.
 
-6. Resets
+7. Resets
 =========
 
 Every reset input is asserted and released asynchronously, and its clock must
@@ -295,12 +346,12 @@ of every lane between the two blocks must stay 15 ns below one marker interval
 interface specification, section 9, gives the smallest usable interval for a
 given lane delay (28 frames for 150 ns). The lane must pass words on without
 valid-low cycles while it runs, since two or more such cycles just before a
-marker spoil its slot (same specification, section 4.4). A release 1.2 block
-behaves as one of release 1.1 at its ports, and either can face a release 1.0
-block across a trunk, with the limits given in section 7.1 of the same
-specification.
+marker spoil its slot (same specification, section 4.4). A release 1.3 block
+behaves as one of releases 1.1 and 1.2 at its ports, and any of them can face
+a release 1.0 block across a trunk, with the limits given in section 7.1 of
+the same specification.
 
-7. Timing at the boundary
+8. Timing at the boundary
 =========================
 
 The port budgets of the block's constraints are listed below. Each budget
@@ -331,7 +382,7 @@ the time outside the block, and every -min budget is 0.
 
 In the functional mode 30% of the period is 203.4 ps on ``core_clk`` and
 361.4 ps on the lane clocks. The register port and the resets have no port
-delay there. Their inputs are bounded inside the block as sections 6 and 8
+delay there. Their inputs are bounded inside the block as sections 7 and 9
 give, and they keep no hold relation. In the shift mode all six clocks run at
 100 MHz, and every pin is timed against its domain's clock, the register port
 on ``core_clk`` and each reset on its own clock.
@@ -342,34 +393,35 @@ at the register that the budget counts from, so the numbers hold at one
 corner, and each mode has a file for each corner. An input takes that
 register's late arrival for -max and its early arrival for -min, and an output
 takes the early arrival for -max and the late one for -min, with the sign
-reversed. The arrivals of the release 1.2 layout (run R37), with the
+reversed. The arrivals of the release 1.3 layout (run R53), with the
 constraints' derates and without the BUFx4 driver, are these.
 
-.. table:: Clock arrival at the reference registers, run R37 (ps)
+.. table:: Clock arrival at the reference registers, run R53 (ps)
 
    ============ ========== ========== ========== ==========
    Clock        SS early   SS late    FF early   FF late
    ============ ========== ========== ========== ==========
-   ``core_clk`` 293.7      342.9      184.2      213.9
-   ``rx_clk0``  55.1       63.9       34.1       39.3
-   ``rx_clk1``  49.2       57.6       30.1       34.8
-   ``rx_clk2``  46.8       55.5       28.9       34.0
-   ``rx_clk3``  49.4       58.0       30.8       35.9
-   ``tx_clk``   111.5      129.9      71.1       82.5
+   ``core_clk`` 276.0      318.2      172.7      199.0
+   ``rx_clk0``  56.0       65.7       35.5       41.2
+   ``rx_clk1``  50.6       59.0       30.9       35.7
+   ``rx_clk2``  49.9       58.5       31.1       36.0
+   ``rx_clk3``  50.4       59.3       31.8       37.1
+   ``tx_clk``   111.2      128.3      69.3       79.9
    ============ ========== ========== ========== ==========
 
-For example ``cell_in_data`` has an input delay of 612.9 ps (-max) and 293.7
-ps (-min) at SS, and ``cell_out_data`` an output delay of -23.7 ps (-max) and
--342.9 ps (-min). The budgets are those of release 1.1, and each plain port
-delay moved with its arrival. Against release 1.1 the arrivals of
-``core_clk`` came 42.8 to 50.5 ps later at SS and 29.7 to 33.8 ps later at
-FF, those of ``tx_clk`` 11.5 to 11.8 ps earlier at SS and 7.9 ps earlier at
-FF, and those of the lane receive clocks 0.7 to 4.9 ps earlier. The
-functional mode holds ``scan_en`` at 0 and the shift mode at 1. The
-constraints load every output with 3 fF and carry the clock uncertainties of
-20 ps (setup, ``core_clk``), 30 ps (setup, lane clocks) and 8 ps (hold).
+For example ``cell_in_data`` has an input delay of 588.2 ps (-max) and 276.0
+ps (-min) at SS, and ``cell_out_data`` an output delay of -6.0 ps (-max) and
+-318.2 ps (-min). The budgets are those of release 1.1, and each plain port
+delay moved with its arrival. Against release 1.2 (run R37) the arrivals of
+``core_clk`` came 17.7 to 24.7 ps earlier at SS and 11.5 to 14.9 ps earlier
+at FF, those of the lane receive clocks 0.8 to 3.1 ps later, and those of
+``tx_clk`` 0.3 to 2.6 ps earlier, so the hand-off constraints of release 1.2
+do not serve this layout. The functional mode holds ``scan_en`` at 0 and the
+shift mode at 1. The constraints load every output with 3 fF and carry the
+clock uncertainties of 20 ps (setup, ``core_clk``), 30 ps (setup, lane
+clocks) and 8 ps (hold).
 
-8. Register port
+9. Register port
 ================
 
 The register port is a four-phase handshake from a domain asynchronous to
@@ -399,66 +451,237 @@ data and ``reg_write`` stable from 2 ns before ``reg_req`` rises until
 ``reg_req`` falls. ``reg_rdata`` is then settled at the pins before the manager
 can see ``reg_ack``.
 
-9. Test
-=======
+10. Hold margins
+================
+
+Hold is repaired twice, in the clock tree stage on the placement estimate of
+the wires and in the repair round on the routed database with the flow's
+extraction. Each pass pads every path but the scan hops to its margin first,
+then the scan hops to theirs, and leaves alone an end that already meets its
+margin. The margins count above the constraints' 8 ps hold uncertainty and
+their 5% derates, and the repair round aims 1 ps past each target. They are
+these for each class of path.
+
+.. table:: Hold margins by class of path (ps)
+
+   ===================================== ================== ===============
+   Class                                 Clock tree stage   Repair round
+   ===================================== ================== ===============
+   data inputs of registers              8                  7
+   memory inputs                         8                  7
+   scan inputs (SI)                      4                  8
+   ===================================== ================== ===============
+
+The margins rest on a comparison of each end's hold slack at FF under the
+placement estimate, the flow's extraction and sign-off's parasitics. It was
+made on the release 1.2 layout (R39, a rebuild of R37) and again on R53. The
+table gives, for the ends near the margin (sign-off slack under 15 ps), the
+most by which each estimate read more slack than sign-off.
+
+.. table:: Largest excess of hold slack over sign-off's near the margin, FF (ps)
+
+   ======== ========== =========== ============ ========== =========== ============
+   Class    Ends, R39  Placement,  Extraction,  Ends, R53  Placement,  Extraction,
+                       R39         R39                     R53         R53
+   ======== ========== =========== ============ ========== =========== ============
+   scan     3,298      14.8        6.0          100        2.4         0.9
+   data     1,133      21.4        4.0          1,157      7.2         3.8
+   memory   194        40.0        4.9          195        39.0        6.6
+   ======== ========== =========== ============ ========== =========== ============
+
+The repair round's targets lie at least 2 ps above the largest excess of the
+flow's extraction on R39 in every class. In the order of the clock trees
+nearly every scan hop lies within one leaf, where the placement estimate
+follows sign-off closely, so the clock tree stage pads scan hops to 4 ps
+only. The estimate strays by up to 40 ps on memory inputs, which the repair
+round then pads on extracted wires. On R53 the flow's extraction read up to
+6.6 ps more than sign-off on a memory input near the margin, over the 4.9 ps
+of R39, and the worst memory input kept 5.0 ps with sign-off's parasitics.
+
+The hold buffers of the release 1.2 and 1.3 layouts are split below by what
+they pad. A buffer pads a data input when the worst hold path of its load
+starts at a register of the same clock. Of the others in R53, 1,238 pad
+memory inputs, 313 data inputs and logic, and 2 logic and memory inputs.
+
+.. table:: Hold buffers by what they pad, runs R39 and R53
+
+   ================================ ========= =========== ========= ===========
+   Class                            R39       R39 (um2)   R53       R53 (um2)
+   ================================ ========= =========== ========= ===========
+   scan inputs                      8,463     529.7       5         0.3
+   data inputs within one clock     3,029     208.4       1,095     74.2
+   others                           1,280     85.3        1,553     118.1
+   total                            12,772    823.4       2,653     192.6
+   ================================ ========= =========== ========= ===========
+
+The block leaves the following hold margins. All are slacks at FF against
+constraints that carry the 8 ps hold uncertainty.
+
+- Inside the block, sign-off's worst hold slack of R53 is +5.1 ps in both
+  modes, on a memory's write data input
+  (``u_rx_core.u_rob.g_slice[0].u_slice.g_bank[2].u_ram.u_macro/wd_in[50]``),
+  against +6.3 ps on release 1.2. The hold split of R53, timed with
+  sign-off's parasitics, reads a worst slack of 9.3 ps on scan inputs,
+  7.6 ps on data inputs and 5.0 ps on memory inputs.
+- At the outputs, sign-off's worst hold slack is +52.9 ps
+  (``cell_out_data[499]``).
+- At the inputs, against the hand-off constraints, the worst hold slack is
+  +8.0 ps on ``cell_in_data`` and +9.9 ps on the lane inputs, on the timing
+  view and the routed database alike (section 14).
+
+11. Test
+========
 
 The block has 21 scan chains, and chain k runs from ``scan_in[k]`` to
-``scan_out[k]``. No chain crosses a clock. The chains of the release 1.2
-layout (run R37) are listed below. Every register of the block is a scan flop
-on a chain, the 64 registers in the deskew of each link that release 1.1 had
-left outside the chains included.
+``scan_out[k]``. No chain crosses a clock. Every register of the block is a
+scan flop on a chain, apart from the 67 spare flops of section 12. The
+chains are ordered after the clock trees are built. The flops of each clock
+are taken in the order of a walk of its tree from the clock port, which
+visits the later-arriving of two branches first, and within one leaf each
+next flop is the one nearest the flop before. The chains of one clock then
+share those flops in that order, each keeping the length that placement
+gave it, so that a chain covers one part of the tree. No chain ends on a
+synchronizer's first stage. In R53, 28,976 of the 30,952 scan hops (93.6%)
+lie within one leaf and 96 cross a clock gate, against 13,153 and 12,966 on
+the release 1.2 layout (R39).
 
-.. table:: Scan chains, release 1.2 layout, run R37
+The chains of the release 1.3 layout (run R53) are listed below.
 
-   ========= ================== ========== ======== =====================================
-   Chains    Clock              Length     Flops    Pins
-   ========= ================== ========== ======== =====================================
-   0 to 15   ``core_clk``       1,890 or   30,251   ``scan_in[15:0]``, ``scan_out[15:0]``
-                                1,891
-   16 to 19  ``rx_clk0`` to     97 each    388      ``scan_in[19:16]``,
-             ``rx_clk3``                            ``scan_out[19:16]``
-   20        ``tx_clk``         334        334      ``scan_in[20]``, ``scan_out[20]``
-   ========= ================== ========== ======== =====================================
+.. table:: Scan chains, release 1.3 layout, run R53
 
-Chains 0, 3, 6, 9 and 12 hold 1,890 flops and the other core chains 1,891,
-30,973 flops in all. The ASAP7 scan flop has only an inverted output, so a
-chain's data leave it inverted or not according to its length. Shift runs at
-100 MHz on all six clocks with ``scan_en`` at 1, which opens every clock gate,
-the memories' included (section 3 gives the power).
+   ================== ================== ========= ========= =====================================
+   Chains             Clock              Length    Output    Pins
+   ================== ================== ========= ========= =====================================
+   0, 3, 6, 9, 12     ``core_clk``       1,890     true      ``scan_in[k]``, ``scan_out[k]``
+   1, 2, 4, 5, 7, 8,  ``core_clk``       1,891     inverted  ``scan_in[k]``, ``scan_out[k]``
+   10, 11, 13 to 15
+   16 to 19           ``rx_clk0`` to     97 each   inverted  ``scan_in[19:16]``,
+                      ``rx_clk3``                            ``scan_out[19:16]``
+   20                 ``tx_clk``         334       true      ``scan_in[20]``, ``scan_out[20]``
+   ================== ================== ========= ========= =====================================
 
-10. Hand-off views
+The sixteen ``core_clk`` chains hold 30,251 flops and all chains 30,973. The
+ASAP7 scan flop has only an inverted output, so a chain of an odd length
+delivers its bits inverted at ``scan_out[k]``, and one of an even length as
+they entered. The scan shift check of R53 shifted 256 bits through each chain
+and found every one as the table gives. The ``scan_in`` pins lie at
+y = 199.40 to 206.22 um and the ``scan_out`` pins at y = 179.05 to
+180.97 um on the west edge. Shift runs at 100 MHz on all six clocks with
+``scan_en`` at 1, which opens every clock gate, the memories' included
+(section 3 gives the power).
+
+The clock tree stage writes the chain list ``scan_chains.txt``: a line for
+each chain with its number, clock and length, followed by its flops from
+``scan_in`` to ``scan_out``, named as in the netlist without escapes. It is
+not one of the hand-off views of section 13, and the SI connections of the
+netlist give the same order.
+
+12. Spare cells
+===============
+
+The block holds 67 groups of spare cells, so that a fault found after
+tape-out can be mended on the metal masks alone. Each group holds the 20
+cells below, in RVT apart from the two tie cells (LVT), in two adjacent rows
+3.9 um long. The groups were placed and fixed before the other cells were
+legalized around them, 41 on a square grid across the rows and 26 more
+beside the registers that the grid left out of reach. Every register lies
+within 25 um of a group's centre. The spare check of R53 found the farthest
+at 22.2 um (``u_rx_core.u_reseq.record_read_select[52]``, from group
+``spare_g060``).
+
+.. table:: Cells of a spare group
+
+   =========== ====== =============================== ===============================
+   Cell        Count  Use                             Inputs tied to
+   =========== ====== =============================== ===============================
+   SDFHx1      1      scan flop without reset         low
+   INVx1       4                                      high
+   BUFx3       2                                      high
+   NAND2x1     3                                      one low, two high
+   NOR2x1      2                                      one low, one high
+   XOR2x2      1                                      low
+   AO22x1      2      2:1 mux, which the library      one low, one high
+                      lacks
+   AOI21x1     1                                      high
+   OAI22x1     2                                      one low, one high
+   TIELOx1     1      low tie of the flop's row
+   TIEHIx1     1      high tie of the other row
+   =========== ====== =============================== ===============================
+
+Every input of a spare cell is tied, those of the flop and of the cells in
+its row to the group's TIELO and those of the other row to its TIEHI. Every
+spare output is left open. The flop's D, SI, SE and CLK are all tied low, so
+it stands off the clock trees and the scan chains and takes no clock power.
+A fix that needs it connects CLK by metal to the nearest leaf net of the
+clock it needs. The flop has no reset pin, so a fix that needs a reset builds
+it with a spare gate on D. The spare cells are in the netlist as
+``spare_gNNN_KIND_M`` with the tie nets ``spare_gNNN_tielo_net`` and
+``spare_gNNN_tiehi_net``.
+
+The spare-cell table ``ottawa_stk_spare_cells.txt`` ships beside the
+netlist. It is written from the layout and holds a line for each group's
+centre, followed by a line for each of its cells, in these columns.
+
+.. table:: Columns of the spare-cell table
+
+   ============== ============================================================
+   Column         Content
+   ============== ============================================================
+   group          ``spare_g000`` to ``spare_g066``
+   instance       the cell's instance name, or ``center`` on the group's line
+   master         the cell's master, empty on the group's line
+   x, y           a cell's lower left corner, or the centre of the group's
+                  cells, in um in the block's coordinates
+   orientation    the cell's orientation (R0 or MX)
+   ============== ============================================================
+
+A metal-only fix changes only the metal layers M1 to M7 and the via layers
+V0 to V6. No cell moves and no base layer changes. M8 and M9 carry the supply
+grid and stay as they are, and the fix keeps its M7 wiring out of the bands
+of section 5, so the block's abstract and its pins stay valid. The fix takes
+the spare cells of the group nearest the fault, cuts the tie of each input
+that it uses and wires the cell's inputs and output into the logic. The
+fixed block is then extracted again and timed in both modes at both corners,
+its views are written again, and its netlist is checked for equivalence with
+the changed RTL. The spare cells are not compare points of the equivalence
+checks, since their outputs drive nothing, and a spare cell that a fix uses
+becomes part of the logic that they compare.
+
+13. Hand-off views
 ==================
 
 Each view and what it was made from and checked against is given below. The
-check is the loading of section 11 unless another is named.
+check is the loading of section 14 unless another is named.
 
 .. table:: Hand-off views
 
-   ========================== ========================================= ==========================================
-   View                       Made from                                 Checked against
-   ========================== ========================================= ==========================================
-   ``ottawa_stk.gds``         final DEF streamed with the kit's cell    one top cell whose outline is the
-                              layouts; the memories are empty cells     abstract's; sign-off's drc and lvs in R37
-   ``ottawa_stk.lef``         abstract written by the final stage       technology LEF; its pins against both
-                                                                        Liberty views and the GDS outline
-   ``ottawa_stk_slow.lib``,   timing model of the final database, one   its pins against the LEF, an arc on every
-   ``ottawa_stk_fast.lib``    session per corner, functional            connected pin, port arcs against the
-                              constraints without the BUFx4 driver,     routed database (section 11)
-                              extracted wires
-   ``ottawa_stk.v``           netlist of the final stage, with the      linked on the kit's LEF and Liberty and
-                              scan chains and without fill, decap and   read with both SPEF files
-                              taps
-   ``ottawa_stk_slow.spef``,  extraction of the final database with     read on the netlist for each mode and
-   ``ottawa_stk_fast.spef``   the kit's rules, in each corner's session corner
-   ``func_slow.sdc``,         written by the timing sessions from the   read on the timing views and on the
-   ``func_fast.sdc``,         project's constraints, with the port      netlist; none sources a file or needs
-   ``shift_slow.sdc``,        budgets as plain numbers of their corner  the sign-off helper
+   ============================== ========================================= ==========================================
+   View                           Made from                                 Checked against
+   ============================== ========================================= ==========================================
+   ``ottawa_stk.gds``             final DEF streamed with the kit's cell    one top cell whose outline is the
+                                  layouts; the memories are empty cells     abstract's; sign-off's drc and lvs in R53
+   ``ottawa_stk.lef``             abstract written by the final stage       technology LEF; its pins against both
+                                                                            Liberty views and the GDS outline
+   ``ottawa_stk_slow.lib``,       timing model of the final database, one   its pins against the LEF, an arc on every
+   ``ottawa_stk_fast.lib``        session per corner, functional            connected pin, port arcs against the
+                                  constraints without the BUFx4 driver,     routed database (section 14)
+                                  extracted wires
+   ``ottawa_stk.v``               netlist of the final stage, with the      linked on the kit's LEF and Liberty and
+                                  scan chains and spare cells and without   read with both SPEF files
+                                  fill, decap and taps
+   ``ottawa_stk_slow.spef``,      extraction of the final database with     read on the netlist for each mode and
+   ``ottawa_stk_fast.spef``       the kit's rules, in each corner's session corner
+   ``func_slow.sdc``,             written by the timing sessions from the   read on the timing views and on the
+   ``func_fast.sdc``,             project's constraints, with the port      netlist; none sources a file or needs
+   ``shift_slow.sdc``,            budgets as plain numbers of their corner  the sign-off helper
    ``shift_fast.sdc``
-   ``func_internal.sdc``,     the same writing, bounds and derates      read on the netlist after the corner's
-   ``shift_internal.sdc``     that name cells or pins inside the block  file
-   ========================== ========================================= ==========================================
+   ``func_internal.sdc``,         the same writing, bounds and derates      read on the netlist after the corner's
+   ``shift_internal.sdc``         that name cells or pins inside the block  file
+   ``ottawa_stk_spare_cells.txt`` the final stage's table of the spare      the spare check, which reads the same
+                                  cells (section 12)                        database (section 12)
+   ============================== ========================================= ==========================================
 
-In R37, sign-off's drc ran its deck on 150 of the die's 748 windows, and its
+In R53, sign-off's drc ran its deck on 150 of the die's 748 windows, and its
 lvs traced the GDS's metal and vias to the cells' pins without extracting
 devices, since ASAP7 has no LVS deck. Both take the memories as their LEF
 pins.
@@ -472,7 +695,7 @@ shift mode is timed flat.
 The setup and hold arcs of the timing views carry the derates of the block's
 constraints, 5% early and late on cells and wires and 10% on the memories.
 Their clock-to-output arcs come out without it, and on the pins of
-section 11 the routed design's figure is the view's times 1.05 at SS and 0.95
+section 14 the routed design's figure is the view's times 1.05 at SS and 0.95
 at FF, to within 1 ps. A chip that puts its own 5% cell derate on the block's
 instance therefore gets the block's own clock-to-output. The
 views leave out the path exceptions that name an end or a through point, such
@@ -487,12 +710,12 @@ file and then the mode's internal file, whose cell and pin names count from
 the block's top. Both internal files hold the 600 ps bounds of the Gray
 pointers and lane FIFO words, the 1200 ps bounds of the FIFO side resets and
 the memories' 10% derate. The functional one also holds the register port
-and reset bounds of sections 6 and 8.
+and reset bounds of sections 7 and 9.
 
-11. Loading check
+14. Loading check
 =================
 
-The views of the release 1.2 layout (run R37) were read together once, in a
+The views of the release 1.3 layout (run R53) were read together once, in a
 fresh timing session, as the chip reads them (the repository's
 ``handoff-check`` target). The session read the technology LEF, the kit's
 cell and memory LEFs and the block's LEF, the GDS (for its top cell and
@@ -506,7 +729,7 @@ libraries holding the same cells, each SPEF naming the block where the
 session still names the chip, and the kit's FF library lacking four XOR and
 XNOR arcs of its SS twin, which the flow's own stages report too. Both
 Liberty views hold the LEF's 1,814 signal pins, and every pin that reaches a
-cell has its arc at both corners. The check failed, as it must, on a slow
+cell has its arc at both corners. The check fails, as it must, on a slow
 view with the pin ``lane2_rx_valid`` taken out.
 
 The port arcs below compare the timing view with the routed database at the
@@ -515,37 +738,37 @@ or hold time at the block's pin, and an output's its delay from the clock edge
 at the pin, latest at SS and earliest at FF. No path of the table passes
 through a memory.
 
-.. table:: Port arcs, hand-off views of the release 1.2 layout, run R37 (ps)
+.. table:: Port arcs, hand-off views of the release 1.3 layout, run R53 (ps)
 
    ========================= ================== ======= ============= ===============
    Check                     Pin                Corner  Timing view   Routed database
    ========================= ================== ======= ============= ===============
-   setup                     cell_in_data[442]  SS      -10.1         -10.1
-   setup                     lane0_rx_data[21]  SS      66.9          66.9
-   clock to output           cell_out_data[404] SS      599.9         629.2
-   clock to output           lane0_tx_data[43]  SS      427.9         448.9
-   hold                      cell_in_data[514]  FF      168.9         168.9
-   hold                      lane0_rx_data[41]  FF      16.0          16.0
-   clock to output           cell_out_data[507] FF      254.9         242.2
-   clock to output           lane0_tx_data[0]   FF      166.8         158.5
+   setup                     cell_in_data[470]  SS      -34.4         -34.4
+   setup                     lane0_rx_data[43]  SS      65.1          65.1
+   clock to output           cell_out_data[301] SS      634.3         665.1
+   clock to output           lane0_tx_data[51]  SS      413.4         433.7
+   hold                      cell_in_data[356]  FF      156.8         156.8
+   hold                      lane0_rx_data[56]  FF      17.7          17.7
+   clock to output           cell_out_data[480] FF      244.9         232.7
+   clock to output           lane0_tx_data[53]  FF      158.0         150.1
    ========================= ================== ======= ============= ===============
 
 Setup and hold agree to the tenth of a picosecond. The clock-to-output figures
-differ by the derate of section 10 (599.9 ps x 1.05 is 629.9 ps against
-629.2 ps, and 254.9 ps x 0.95 is 242.2 ps). The routed figures come from each
+differ by the derate of section 13 (634.3 ps x 1.05 is 666.0 ps against
+665.1 ps, and 244.9 ps x 0.95 is 232.7 ps). The routed figures come from each
 corner's own session on the final database with its extracted wires and the
 functional constraints without the BUFx4 driver.
 
 The check also prints each port arc's slack against the hand-off constraints
 of its corner and does not judge it. Against those constraints, with their
 8 ps hold uncertainty, the worst hold check of ``cell_in_data`` at FF, on
-``cell_in_data[514]``, has a slack of +7.3 ps on the timing view and on the
-routed database alike (+5.8 ps on release 1.1), and that of the lane inputs,
-on ``lane0_rx_data[41]``, +10.1 ps. The flat netlist without on-chip derates
+``cell_in_data[356]``, has a slack of +8.0 ps on the timing view and on the
+routed database alike (+7.3 ps on release 1.2), and that of the lane inputs,
+on ``lane0_rx_data[56]``, +9.9 ps. The flat netlist without on-chip derates
 has no hold slack below 10.2 ps at FF. No hold check of ``cell_in_data`` at
 FF is negative on this layout. A chip that times the block through its fast
 timing view and drives ``cell_in_data`` at exactly its -min port delay meets
-them with 7.3 ps to spare.
+them with 8.0 ps to spare.
 
 The following were not loaded or not checked.
 
@@ -560,8 +783,9 @@ The following were not loaded or not checked.
   derates and does not judge.
 - Differences between the timing view and the routed database, which the
   check prints and does not bound.
+- The spare-cell table, which the check does not read.
 
-12. Estimates
+15. Estimates
 =============
 
 The kit's memories (``fakeram_256x128``, ``fakeram_256x64``,
@@ -570,7 +794,7 @@ and abstracts without layout, and the constraints derate them by 10% in place
 of 5%. The GDS holds them as empty cells named after their abstracts, the
 block's LEF and SPEF take their outlines and pins from those abstracts, and
 the internal constraints carry their derate. Every figure of a path through a
-memory, the clock figures of ``core_clk`` and ``rx_clkN`` in section 5, the
-static drop in section 2 and the power of section 3 rest on them and are
-estimates. The timing views' arcs in section 11 run between pins and
-registers and do not.
+memory, the clock figures of ``core_clk`` and ``rx_clkN`` in section 6, the
+hold figures of memory inputs in section 10, the static drop in section 2 and
+the power of section 3 rest on them and are estimates. The timing views' arcs
+in section 14 run between pins and registers and do not.
