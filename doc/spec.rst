@@ -66,8 +66,8 @@ sixteen ``core_clk`` chains are equal to one flop. Once the clock trees are
 built, the flops of each clock are ordered by a walk of its tree, leaf by
 leaf, so that a scan hop seldom runs from an early clock to a late one, and
 no chain ends on a synchronizer's first stage (section 8). The ASAP7 scan
-flop has only an inverted output, so each chain inverts. Capture is run at
-the functional frequency and is not a signed-off mode.
+flop has only an inverted output, so a chain of odd length inverts its data.
+Capture is run at the functional frequency and is not a signed-off mode.
 
 Every crossing between clocks passes a two-stage synchronizer. The sixteen
 Gray pointer buses (eight of the elastic buffers, eight of the lane FIFOs) are
@@ -403,8 +403,10 @@ margin, then the scan hops to theirs. The clock tree stage pads data and
 memory paths to 8 ps and scan hops to 4 ps on the placement estimate, and
 leaves ends that meet their margin alone. The repair round on the routed
 database pads to targets of 7 ps for data and memory paths and 8 ps for scan
-hops on the flow's extraction, which keeps sign-off more than 2 ps clear of
-the largest difference measured near the margin in each class. A3 is not
+hops on the flow's extraction, which keeps sign-off at least 2 ps clear of
+the largest difference measured near the margin in each class of run R39. On
+the release layout the memory inputs read up to 6.6 ps more on the flow's
+extraction than in sign-off, which still left them 5.0 ps of hold. A3 is not
 needed once A1 has taken the skew out of the scan hops. A4 and A5 were tried
 for the utilization goal below and changed nothing that counts.
 
