@@ -90,10 +90,12 @@ on their typical-only views, so they are estimates.
    R52  second setup repair   127,375        +2.8       0.0          +8.9       none       0     48,094       f8440de      ``r12_release_1_3.rst``
    R53  release 1.3 layout,   127,376        +6.0       0.0          +5.1       none       0     48,094       bb317ec      ``r12_release_1_3.rst``
         whole sign-off, PASS
+   R54  release 1.3, release  127,376        +6.0       0.0          +5.1       none       0     48,094       28ba3f0      ``r12_release_1_3.rst``
+        bars, PASS
    ==== ===================== ============== ========== ============ ========== ========== ===== ============ ============ ====================================
 
 Cells are synthesized cells for R01 and R02 and placed instances without
-fill for the later runs. R13, R16, R23 to R30, R34, R37 to R39 and R53 give
+fill for the later runs. R13, R16, R23 to R30, R34, R37 to R39, R53 and R54 give
 sign-off's own slack, and the other runs the flow's. The report excerpt of R13 is in
 ``r04_route_closure.rst``, and those of R23 and R24 are in their records.
 

@@ -278,3 +278,27 @@ has 2,422 buffers against 1,365 without them, and its buffers and gates take
 6.6 mW, while the logic and buffers fell to 5.9 mW with the hold buffers.
 Why the tree builder made smaller leaf clusters with the spare groups fixed
 in the rows was not found.
+
+4. Release run (R54)
+====================
+
+R54 is the release run: ``make signoff SIGNOFF_JOBS=10
+SIGNOFF_FLAGS=--release`` from a clean checkout of commit ``28ba3f0``, which
+holds R53's record in ``runs/signoff.csv``, with an empty home folder. Its
+flow rebuilt the layout byte for byte (DEF sha256 ``870cb6bf``), every
+project check passed with the two area bounds pending, and the sign-off run
+ended in SIGNOFF PASS under the release bars. The whole run took 3,467 s,
+alone on the machine but for the writing of documents.
+
+.. code-block:: text
+
+    UTILIZATION PASS (69.3%, standard cells 20891.3 um2)
+    HOLD SPLIT PASS: 2653 hold buffers, bound 3600
+    SPARE CELLS PASS (67 groups, 1340 cells, worst register 22.2 um)
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS ottawa_stk: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+Every figure equals R53's. The project's rows for the two area bounds in the
+sign-off pending list are the project's own, and the release bars did not
+count them as open.
