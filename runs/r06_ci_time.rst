@@ -269,3 +269,36 @@ release run R38 (12 jobs) and passed all 9 steps in 2,212 s, its function
 group again setting the total (flow 407 s, function group 2,212 s). No run of
 release 1.2's steps alone on the machine was made, so their time alone is
 not known.
+
+The landing runs of release 1.3 hold ten steps, the memory read check being
+the new one. The run of commit ``d414871`` was made alone on the machine
+with the function group on 4 jobs and the layout group on 6. It passed all
+10 steps in 2,098 s, over the 30-minute aim: the function group's bench
+ended at 1,621 s and its mutants at 2,096 s, while the layout steps had
+ended at about 1,170 s. Commit ``abd8480`` gives the function group 6 jobs
+and the layout group 4, which keeps the three long steps within 14 of the 15
+cores. Its run, alone on the machine, passed all 10 steps in 1,113 s, within
+the aim, with the function group setting the total.
+
+.. table:: Landing runs of release 1.3, alone on the machine (s)
+
+   ===================== ======================= =======================
+   Step                  commit d414871, 4 jobs  commit abd8480, 6 jobs
+   ===================== ======================= =======================
+   memory-read           18                      20
+   flow                  446                     374
+   signoff-early         432                     367
+   floorplan-check       17                      15
+   floorplan-fails       18                      15
+   equivalence           51                      39
+   signoff-layout        553                     488
+   project-checks        113                     100
+   project-fails         91                      81
+   signoff-function      2,098                   1,112
+   total                 2,098                   1,113
+   ===================== ======================= =======================
+
+The bench ended at 621 s on 6 jobs against 1,621 s on 4, and the mutants at
+1,110 s against 2,096 s. Why the group gained far more than its share of
+jobs was not analysed.
+

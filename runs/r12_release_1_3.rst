@@ -302,3 +302,36 @@ alone on the machine but for the writing of documents.
 Every figure equals R53's. The project's rows for the two area bounds in the
 sign-off pending list are the project's own, and the release bars did not
 count them as open.
+
+5. Landing runs
+===============
+
+The landing run of commit ``d414871``, alone on the machine, passed all 10
+steps in 2,098 s, over the 30-minute aim, since the function group's bench
+on 4 jobs ran to 1,621 s. Commit ``abd8480`` gives the function group 6 jobs
+and the layout group 4, and its run, alone on the machine, passed all 10
+steps in 1,113 s. The step times are in the record of the landing run's
+time.
+
+6. Not run or open
+==================
+
+* The utilization with the spare cells (69.3%) and the standard cells
+  without them (20,891.3 um2) miss the release bounds of 68.5% and
+  20,800 um2, and stand in the sign-off pending list. Orders and margins,
+  size recovery after routing and placement's repair left to the clock tree
+  stage were the three kinds of attempt.
+* The scan enable review's findings R13-9 to R13-12 are open: no flow check
+  of the enable tree's slew, the same blind spot at the clock tree stage, an
+  enable tree built by the placer's own repair, and constants written by
+  hand in the repair round.
+* Why the core_clk tree has 2,422 buffers with the spare groups in place,
+  against 1,365 without them, was not found. Its buffers and gates take
+  0.8 mW more than in release 1.2, and the power is 0.4 mW under its goal.
+* The scan chain list is built but is not among the hand-off views.
+* No sign-off run without the release bars was made on commit ``28ba3f0``
+  itself. R53 made it on the same layout at ``bb317ec``.
+* The Gray table, the pictures, the power breakdown and the integration notes
+  were made from R53's build, not from R54's, whose layout is byte-identical.
+* The hold split's correlation rests on the fast corner and on two layouts
+  (R39 and R53).
