@@ -81,8 +81,8 @@ asserted.
    ``rx_rst_nN``     20 ns          empties lane N's elastic buffer; the link of lane N leaves service
                                     until its lanes realign and the peer's markers qualify again
    ``tx_rst_n``      20 ns          empties all four lane FIFOs and drives ``laneN_tx_valid`` low; both
-                                    links leave service, and each framer starts with a marker when the
-                                    reset ends
+                                    links leave service until their views qualify again (section 7.2),
+                                    and each framer starts with a marker when the reset ends
    ================= ============== ===================================================================
 
 The minimum length covers the two-stage synchronizer in the reset's own
@@ -174,7 +174,9 @@ control word is formed, and the marker fields from the cycle before.
 A cell that a framer holds counts as sent for the credit decision. When a lane
 FIFO of the link enters reset, the framer abandons the frame in progress,
 which stays in the sent count, keeps its held cell, and starts with a marker
-after the reset. Sent counts are kept through a transmit reset and a restart.
+after the reset. The peer has then lost its lock on the link's words, so the
+held cell waits until the link is in service again (section 7.2). Sent counts
+are kept through a transmit reset and a restart.
 
 Every ``MARKER_INTERVAL`` frames the framer writes one marker word into both
 lanes of the link at the same position, and it writes a marker first after
@@ -292,9 +294,11 @@ A link aligns its lanes in this sequence:
    taken as the same position and the lanes are read in pairs from then on.
    If the leading lane's buffer fills to H words before the other lane finds
    its marker, both lanes hunt again, with H = min(48, (5M + 1) / 2) for an
-   interval of M frames. Markers alone cannot resolve a skew of half the
-   marker spacing, so the skew tolerance is 32 words or less than half the
-   spacing, whichever is smaller (32 words for M of 13 or more).
+   interval of M frames, and the lane that held discards the words in its
+   buffer. They follow its marker by fewer than H words, so none of them is a
+   marker, and the lane hunts from the newest word on. Markers alone cannot
+   resolve a skew of half the marker spacing, so the skew tolerance is 32
+   words or H - 1 words, whichever is smaller (32 words for M of 13 or more).
 3. The position 5 x ``MARKER_INTERVAL`` words after a marker is the next marker
    slot. The word pairs between slots form frames of five pairs each, which are
    checked from the lock on. A marker slot is good when at least one lane shows
@@ -408,7 +412,8 @@ For each link the block keeps the peer's qualified view: aligned, restarting,
 epoch and accept. A new value of these four fields is taken only when both
 lanes show it in good markers at two consecutive good marker slots (section
 7.1, item 3). The view is cleared (aligned 0, restarting 0, epoch 0, accept 0)
-while the link is not aligned and while any FIFO of the link is in reset.
+while the link is not aligned and while any FIFO of the link, its two elastic
+buffers or its two lane FIFOs, is in reset.
 
 A view that holds an epoch (not 0) is also cleared at once at a good slot
 where both lanes show the same fields with restarting 1 and an epoch other
@@ -521,8 +526,26 @@ next stream, in rotation, whose freed count changed since its last record,
 or, when none has, of the next stream in rotation. The sender replaces its
 copy of the stream's freed count with the record's when the record's count
 lies from the copy up to the stream's stamped count, modulo 32, and ignores it
-otherwise. A lost or repeated record is thus corrected by the next one, and a
-record overtaken on the other link never moves the copy back.
+otherwise. A lost or repeated record is thus corrected by the next one.
+
+Records of one link arrive in the order they were formed, but a record that
+the other link delivers later can lag the copy by 16 or more counts, and
+modulo 32 it then reads as ahead. For each stream the sender therefore keeps
+the link of the record that last set the copy, and two move counts: how far
+the copy moved since the last tick of a guard timer, and how far in the tick
+period before, each saturating at 7. The tick comes every
+10 x ``MARKER_INTERVAL`` + 65 core cycles, which is longer than a marker
+interval (8.9 x ``MARKER_INTERVAL`` + 1.8 core cycles) and the receive path
+together. Section 9 bounds each lane's path by one marker interval, so every
+record reaches the sender within one tick period of being formed, and a
+record of the other link lags the copy by no more than the two move counts
+together. A record of the link that set the copy is judged by the range test
+alone, and one of the other link only while neither move count has
+saturated. It is ignored otherwise. A record overtaken on the other link thus
+never moves the copy back, at any difference between the links' delays that
+section 9 allows. The count of an ignored record comes again in a later
+record on the link that set the copy, or on either link once the copy has
+stood still for two tick periods.
 
 8.3 Position records
 --------------------

@@ -6,8 +6,10 @@
 Ottawa-STK protocol model
 =====================================
 
-Three Murphi models check the rules of the Ottawa-STK interface
-specification. ``model/stk_link.m`` covers the messages between the two ends
+Four Murphi models check the rules of the Ottawa-STK interface
+specification, among them ``model/stk_token.m`` for the sender's rule for
+token records (section 6).
+``model/stk_link.m`` covers the messages between the two ends
 of a trunk (sections 6 to 9 of the specification), and ``model/stk_reseq.m``
 covers the receive pipeline from the window check to the reorder buffer
 read, one rule per core cycle. Both were written before the resequencer and
@@ -898,3 +900,290 @@ The model leaves out the following.
   so the slot's own pair is never taken as the next lock.
 * A restart of a receiver that is already hunting, which would change only
   the recovery counter.
+
+6. Token model
+==============
+
+``model/stk_token.m`` checks the sender's rule for token records, as section
+8.2 of the specification states it and the RTL builds it, against the skew
+between the two links. It covers one stream in one direction, with time in
+steps. ``make model-token`` builds and runs its thirteen runs in
+``build/model_token``, and ``make model`` runs them too.
+
+The range check of section 8.2 takes a record whose count lies from the
+sender's copy up to the stamped count, modulo 32. Each link delivers its
+records in order, but section 9 lets the path of every lane take up to one
+marker interval, with no bound between the two links. A record can therefore
+arrive on the slower link after a record of the other link that was formed
+16 or more releases later. Modulo 32 its count then reads as up to 16 ahead
+of the copy, which moves forward by as much, and the sender stamps beyond the
+window. The receiver drops a cell 16 or more ahead of its head as an overrun
+(section 7.3), so the cell is lost. At the single-stream rate of section 8.4,
+about 4.9 core cycles per cell, 16 releases take about 53 ns, and at one
+release or skip per core cycle (section 7.4) they take 10.8 ns. Both are far
+below one marker interval, which is 386.7 ns at the reset value. The message
+model checks the range check with two cells (C2), which are too few for a
+record to be overtaken by a whole window (section 1.3).
+
+The sender therefore adds an order check. For each stream it keeps the link
+of the record that last set its copy, and two move counts. ``recent`` is how
+far the copy moved since the last tick of a guard timer, as the sum of the
+moves (record - copy) modulo 32 of the records taken, and ``earlier`` is how
+far it moved in the tick period before. Each saturates at K = 7. At a tick
+``earlier`` takes the value of ``recent`` and ``recent`` is cleared, and a
+take in the same core cycle as a tick puts its new sum into ``earlier``. A
+record of the link that set the copy is judged by the range check alone. A
+record of the other link is judged by it only while both move counts are
+below K, and is ignored otherwise. The tick period P is
+10 x ``MARKER_INTERVAL`` + 65 core cycles, longer than the longest path D of
+a record, which is below one marker interval plus the receive path.
+
+The rule holds for the following reasons. Records of one link arrive in the
+order in which they were formed, so a record of the link that set the copy is
+never older than the copy. A record of the other link that arrives now was
+formed less than P ago, so after the tick before last. The copy never lies
+ahead of the freed count, so the record's count is at least the copy as it
+stood at that tick. While neither count has saturated, the copy has moved
+since that tick by no more than ``recent`` + ``earlier``, which is at most
+2(K - 1), and the record lags the copy by no more. With counts modulo N and a
+window of W, a record that lags by L reads as N - L ahead of the copy, and
+the stamped count is at most W ahead. The range check therefore refuses every
+lagging record when 2(K - 1) + W < N, which in the design is 28 < 32.
+
+A refused record is dropped, and its count comes again in a later record,
+because the framer offers the stream's record again in the next control word
+when no other stream's count has changed. That record is taken on the link
+that set the copy, or on either link once the copy has stood still for two
+tick periods.
+
+6.1 Structure
+-------------
+
+One step is one frame time on a link (five word pairs, 6.0 ns). The parts are
+the following.
+
+* Sender. It stamps a cell at any time while stamped minus copy, modulo N, is
+  below W. A record that arrives is taken or refused at once. Taking a record
+  sets the copy and its link and adds the move to ``recent``, saturating at
+  K. The link is set also when the count equals the copy, as in the RTL.
+* Guard timer. It ticks in every P-th step, at any point of that step
+  relative to the records formed and taken in it, because the timer runs on
+  core cycles while a step is a frame time. A step ends only after its tick.
+* Receiver. It frees a stamped cell at any time, which adds one to the freed
+  count. At any point of a step it can form a record of its freed count on
+  either link, at most one per link and step. A record that is not formed
+  stands for a lost frame, a frame dropped by its CRC, a link out of service
+  and the turns of other streams.
+* Links. Each link holds its records by age, from 0 to D steps, and delivers
+  its oldest record first, at any time. A step ends only after every record
+  of age D has arrived, so the two links reorder freely within D.
+
+A record formed in step s thus arrives by step s + D, and with P = D + 1 the
+tick before last ahead of its arrival falls in step s - 1 or earlier. Stamps, releases and
+skips are not bounded in rate, so the results do not rest on the rates of
+sections 7.4 and 8.4. In the design the freed count moves by up to about
+nine between two control words of one link. The model starts with the
+stamped and freed counts and both move counts at 0 and no record on a link,
+so the first record of either link is taken. Two ghost values, which the rules never
+read, hold the sender's lead (cells stamped minus cells freed) and lag
+(freed count minus copy) in full.
+
+All counts are held modulo N as offsets from the copy, which is thus always
+0, and a take moves every count down by its move. This removes the states
+that differ only by a rotation of all counts, about a factor of N.
+
+6.2 Sizes
+---------
+
+A window of 2 with counts modulo 4 is the smallest case in which a record
+overtaken by a whole window reads as ahead of the copy, and it allows K = 1
+only, so only a copy that has stood still for two tick periods admits a
+record of the other link. Counts modulo 8 with W = 2 allow K = 3, so each
+move count can stand at 1 or 2 while such a record is taken. W = 4 with
+counts modulo 8 keeps the design's ratio of N to W and allows K = 2. D = 2
+lets one link hold two records while the other holds records of other ages,
+and the ``path3`` runs take D = 3. P is D + 1 steps in every configuration.
+The sizes are listed below with the values of the design.
+
+.. table:: Token model sizes
+
+   ============================ ========= ========= ========= ============ ========= ==============================
+   Quantity                     ``run``   ``path3`` ``n8``    ``n8_path3`` ``w4``    Design
+   ============================ ========= ========= ========= ============ ========= ==============================
+   window W, cells              2         2         2         2            4         16
+   freed count modulus N        4         4         8         8            8         32
+   move count saturation K      1         1         3         3            2         7
+   2(K - 1) + W                 2         2         6         6            6         28
+   longest path D of a record   2 steps   3 steps   2 steps   3 steps      2 steps   below one marker interval
+                                                                                     (386.7 ns at the reset value)
+                                                                                     plus the receive path
+   tick period P                3 steps   4 steps   3 steps   4 steps      3 steps   10 x ``MARKER_INTERVAL`` + 65
+                                                                                     core cycles (478 ns at the
+                                                                                     reset value)
+   records per link             1 a step  1 a step  1 a step  1 a step     1 a step  1 a frame
+   releases and skips           any       any       any       any          any       1 a core cycle, about 9 a
+                                                                                     frame
+   streams                      1         1         1         1            1         64
+   ============================ ========= ========= ========= ============ ========= ==============================
+
+6.3 Properties
+--------------
+
+The properties below are checked in every configuration, except the copy
+property in ``token_old``.
+
+.. table:: Token model properties
+
+   =============================== =========================================================
+   Property                        Check
+   =============================== =========================================================
+   copy                            the sender's copy never lies ahead of the receiver's
+                                   freed count (``copy ahead of the freed count``)
+   window                          no cell is stamped W or more ahead of the receiver's
+                                   head (``window overrun``)
+   progress (liveness)             from every state, a state in which the copy equals the
+                                   freed count is reachable (``copy up to date``)
+   order check reached (cover)     a record of the other link is taken while both move
+                                   counts stand at K - 1 (``other link taken with both
+                                   move counts at K - 1``)
+   =============================== =========================================================
+
+A cell stamped W or more ahead of the head is taken as lost, because it can
+reach the receiver while the head cell is still on its way. The window
+property follows from the copy property. ``CHECK_COPY`` turns the copy
+property off so that the lost cell itself can be reached. A cover that is
+never reached fails the run, so every passing run shows records of the other
+link taken at the largest lag that the order check admits.
+
+6.4 Runs
+--------
+
+The figures below are from a ``make model-token`` run on two threads, with
+rumur 2025.02.02, on a machine shared with other jobs. Each passing run
+includes the liveness pass. A variant that must fail is made by changing one
+rule or size, and the run fails unless it stops on the named property.
+
+.. table:: Token model run figures
+
+   ========================== ===================================== ========== ======= ===============================
+   Run                        Change to the source                  States     Seconds Result
+   ========================== ===================================== ========== ======= ===============================
+   ``token_run``              none                                  119,496    1       no error
+   ``token_path3``            D = 3, P = 4                          973,148    8       no error
+   ``token_n8``               N = 8, K = 3                          969,208    6       no error
+   ``token_n8_path3``         N = 8, K = 3, D = 3, P = 4            9,950,878  82      no error
+   ``token_w4``               W = 4, N = 8, K = 2                   3,099,862  26      no error
+   ``token_old``              ``FIX_ORDER`` and ``CHECK_COPY`` off  --         0       window overrun
+   ``token_short_period``     P = D = 2                             --         0       copy ahead of the freed count
+   ``token_n8_short_period``  N = 8, K = 3, P = D = 2               --         1       copy ahead of the freed count
+   ``token_k2``               K = 2                                 --         0       copy ahead of the freed count
+   ``token_n8_k4``            N = 8, K = 4                          --         1       copy ahead of the freed count
+   ``token_w4_k3``            W = 4, N = 8, K = 3                   --         2       copy ahead of the freed count
+   ``token_n8_recent``        N = 8, K = 3, ``earlier`` not checked --         1       copy ahead of the freed count
+   ``token_open_end``         range check stops short of the        --         1       copy up to date (liveness)
+                              stamped count
+   ========================== ===================================== ========== ======= ===============================
+
+The three ``_k`` runs take K one above the largest value that passes, so
+2(K - 1) + W = N, and the bound of section 6 is exact. In trial runs P = D
+also fails with W = 4 and with D = 3, the range check alone also fails with
+N = 8, and a cover that cannot be reached fails the run. W = 4 with D = 3
+ran past five minutes and is not run.
+
+6.5 Counterexamples
+-------------------
+
+The shortest traces, found on one thread, are listed below in full counts
+with the rule that removes each.
+
+.. table:: Token model counterexamples
+
+   ====================== ======================================== ========================================
+   Run                    Trace                                    Rule that removes it
+   ====================== ======================================== ========================================
+   ``token_old``          (W = 2, counts modulo 4) The sender      ``FIX_ORDER``: the link 0 record comes
+                          stamps cells 0 and 1. The receiver forms from the other link while ``recent``
+                          a record with freed 0 on link 0, frees   stands at K = 1, so it is ignored.
+                          both cells and forms a record with freed
+                          2 on link 1. The link 1 record arrives
+                          first and sets the copy to 2, and the
+                          sender stamps cells 2 and 3. The link 0
+                          record then arrives, and its count 0
+                          lies 2 ahead of the copy, within the
+                          stamped count 0. The copy moves to 0, a
+                          whole window ahead of the freed count,
+                          and the sender stamps cell 4, 2 ahead of
+                          the receiver's head.
+   ``token_short_period`` The same records with P = D = 2, all in  P = D + 1. The link 0 record then
+                          the step of a tick and before it. The    arrives before the next tick, with
+                          tick puts the saturated count of 1 into  ``earlier`` at 1, and is ignored.
+                          ``earlier``. Two steps later the next
+                          tick clears it, and the link 0 record
+                          arrives just after, at age 2. Both move
+                          counts are 0, so the record is judged by
+                          the range check alone and moves the copy
+                          to 0 as in ``token_old``.
+   ``token_k2``           (W = 2, counts modulo 4, K = 2) The      K = 1, from 0        + W < N.
+                          sender stamps cells 0 and 1. The
+                          receiver forms a record with freed 0 on
+                          link 0, frees cell 0 and forms one with
+                          freed 1 on link 1, which sets the copy
+                          to 1. The sender stamps cell 2, and the
+                          receiver frees cell 1 and forms a record
+                          with freed 2 on link 1. At the first
+                          tick ``earlier`` takes 1. The second
+                          link 1 record then sets the copy to 2,
+                          with ``recent`` at 1, and the sender
+                          stamps cell 3. The link 0 record arrives
+                          with both move counts at 1, below K. It
+                          lags the copy by 2 = N - W, reads as 2
+                          ahead, within the stamped count, and
+                          moves the copy 2 ahead of the freed
+                          count.
+   ``token_open_end``     The sender stamps cells 0 and 1, the     the range check includes the stamped
+                          receiver frees cell 0, and a record with count (section 8.2).
+                          freed 1 sets the copy to 1. The sender
+                          stamps cell 2, so the window
+                          is full, and the receiver frees cells 1
+                          and 2. Every record then carries freed
+                          3, which equals the stamped count and is
+                          refused. No cell can be stamped or
+                          freed, and the stream stalls.
+   ====================== ======================================== ========================================
+
+``token_n8_recent`` fails as ``token_short_period`` does, with P = D + 1. A
+move of the copy in the period before a tick shows only in ``earlier`` after
+it, so a record formed before that move is taken on ``recent`` alone. In the
+``token_old`` trace both records are formed in one step, since the model does
+not bound the rate of releases. In the design the two records are at least 16
+core cycles (10.8 ns) apart, so the fault needs a difference of that much
+between the paths of the two links, which section 9 allows.
+
+6.6 What the model leaves out
+-----------------------------
+
+The model leaves out the following.
+
+* Streams other than the one. Each stream keeps its own copy, link and move
+  counts under one guard timer, so the streams do not meet in the rule, and
+  the rotation of section 8.2 only thins each stream's records, which
+  records that are not formed cover.
+* The restart, epochs and the accept bit of section 7.3. No record of an
+  earlier session is ever on a link.
+* Frames delivered twice, and records that wait longer than D.
+* The receive pipeline. The overrun is judged at the stamp against the
+  freed count, not at the window check of section 7.3.
+* The stamper's two pipeline stages. The RTL judges a record one core cycle
+  before it writes the copy and the move counts, and forwards that write to
+  the record behind it. A record judged in the cycle of a tick is written
+  after the tick, so its new sum, which includes the moves before the tick,
+  goes into ``recent`` while ``earlier`` holds them too. Those moves are then
+  counted twice, which only refuses more records until the tick after next.
+  Two records of one stream that reach the check in the same cycle on both
+  links are judged against the same copy. When both are taken, the link 1
+  record wins the write, which is the model's case of the link 1 record
+  taken with the link 0 record lost.
+* The width and clock of the guard timer. The model's tick may fall at any
+  point of its step, so two ticks lie P - 1 to P + 1 steps apart. In the
+  design P must exceed the longest time from the forming of a record to its
+  use at the sender, both counted in core cycles.

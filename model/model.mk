@@ -158,3 +158,45 @@ model-lock:
 	$(call model_check,lock_l4,stk_lock.m,$(LOCK_STOP),pass)
 	$(call model_check,lock_l4_no_pause,stk_lock.m,$(LOCK_STOP_PAUSE),aligned away from the sender's marker)
 	$(call model_check,lock_l4_view,stk_lock.m,$(LOCK_STOP_VIEW),view taken from traffic)
+
+# ----------------------------------------------------------------------
+# Token record rule
+# ----------------------------------------------------------------------
+
+# Token model configurations (Ottawa-STK protocol model, section 6), built
+# in their own folder. The run one is the source as it stands: window 2,
+# counts modulo 4, move counts saturating at 1, records on their way up to
+# 2 steps, tick period 3 steps.
+MODEL_TOKEN_BUILD := build/model_token
+TOKEN_N8          := s/^(  N +: )[0-9]+;/\18;/;s/^(  K +: )[0-9]+;/\13;/
+TOKEN_W4          := s/^(  W +: )[0-9]+;/\14;/;s/^(  N +: )[0-9]+;/\18;/;s/^(  K +: )[0-9]+;/\12;/
+TOKEN_PATH3       := s/^(  PATH +: )[0-9]+;/\13;/
+TOKEN_OLD         := s/^(  FIX_ORDER +: )true;/\1false;/;s/^(  CHECK_COPY +: )true;/\1false;/
+TOKEN_SHORT       := s/^(  PERIOD_CUT +: )0;/\11;/
+TOKEN_K_UP        := s/^(  K +: )([0-9]+);/\1\2 + 1;/
+
+# The order check made to ignore the earlier move count, and the range
+# check made to stop short of the stamped count, which must fail the
+# liveness property.
+TOKEN_RECENT      := s/\(recent < K & earlier < K\)/recent < K/
+TOKEN_OPEN_END    := s/if count > stamped then/if count >= stamped then/
+
+.PHONY: model-token
+model: model-token
+model-token: MODEL_BUILD = $(MODEL_TOKEN_BUILD)
+model-token:
+	@command -v rumur > /dev/null || { echo "model-token: rumur not found"; exit 1; }
+	@mkdir -p $(MODEL_BUILD)
+	$(call model_check,token_run,stk_token.m,,pass)
+	$(call model_check,token_path3,stk_token.m,$(TOKEN_PATH3),pass)
+	$(call model_check,token_n8,stk_token.m,$(TOKEN_N8),pass)
+	$(call model_check,token_n8_path3,stk_token.m,$(TOKEN_N8);$(TOKEN_PATH3),pass)
+	$(call model_check,token_w4,stk_token.m,$(TOKEN_W4),pass)
+	$(call model_check,token_old,stk_token.m,$(TOKEN_OLD),window overrun)
+	$(call model_check,token_short_period,stk_token.m,$(TOKEN_SHORT),copy ahead of the freed count)
+	$(call model_check,token_n8_short_period,stk_token.m,$(TOKEN_N8);$(TOKEN_SHORT),copy ahead of the freed count)
+	$(call model_check,token_k2,stk_token.m,$(TOKEN_K_UP),copy ahead of the freed count)
+	$(call model_check,token_n8_k4,stk_token.m,$(TOKEN_N8);$(TOKEN_K_UP),copy ahead of the freed count)
+	$(call model_check,token_w4_k3,stk_token.m,$(TOKEN_W4);$(TOKEN_K_UP),copy ahead of the freed count)
+	$(call model_check,token_n8_recent,stk_token.m,$(TOKEN_N8);$(TOKEN_RECENT),copy ahead of the freed count)
+	$(call model_check,token_open_end,stk_token.m,$(TOKEN_OPEN_END),copy up to date)

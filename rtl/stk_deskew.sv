@@ -12,6 +12,7 @@ module stk_deskew
   input  logic [1:0]       lane_ready,
   output logic [1:0]       lane_read,
   output logic [1:0]       lane_flush,
+  output logic [1:0]       lane_drop,
   input  logic [1:0]       lane_word_valid,
   input  logic [1:0][63:0] lane_word,
   input  logic [1:0][6:0]  lane_fill,
@@ -130,7 +131,7 @@ module stk_deskew
     if (!rst_n) begin
       check_valid <= '0;
     end else begin
-      check_valid <= lane_word_valid & ~lane_flush;
+      check_valid <= lane_word_valid & ~lane_flush & ~lane_drop;
     end
   end
 
@@ -144,6 +145,11 @@ module stk_deskew
   assign hold_full[0]  = hold[0] && lane_fill[0] >= hold_limit;
   assign hold_full[1]  = hold[1] && lane_fill[1] >= hold_limit;
   assign release_hold  = !paired && !lock && hold_full != 2'b00;
+  // A lane released from its hold drops its buffered words, which follow
+  // its marker by less than the limit and hold no marker. Read at the core
+  // rate, they would delay its next marker until the other lane reached
+  // the limit, and the lanes could take turns holding.
+  assign lane_drop     = release_hold ? hold : 2'b00;
   assign lane_read[0]  = paired ? &lane_ready : lane_ready[0] && !hold[0];
   assign lane_read[1]  = paired ? &lane_ready : lane_ready[1] && !hold[1];
 

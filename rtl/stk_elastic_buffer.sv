@@ -14,6 +14,7 @@ module stk_elastic_buffer (
   output logic        ready,
   input  logic        read,
   input  logic        flush,
+  input  logic        drop,
   output logic        word_valid,
   output logic [63:0] word,
   output logic [6:0]  fill
@@ -45,6 +46,9 @@ module stk_elastic_buffer (
   logic [6:0]  issue_gray;
   logic [6:0]  consume_binary;
   logic [6:0]  consume_binary_next;
+  logic [6:0]  consume_target;
+  logic [6:0]  free_binary;
+  logic [6:0]  free_binary_next;
   logic [6:0]  read_gray_q;
   logic [6:0]  fill_next;
   logic        consume;
@@ -146,33 +150,53 @@ module stk_elastic_buffer (
 
   // Issue and consume pointers
   assign ready               = read_rst_n && issue_gray != write_gray_seen;
-  assign consume             = capture_valid && !flush;
+  assign consume             = capture_valid && !flush && !drop;
   assign issue_binary_next   = issue_binary + 7'd1;
   assign consume_binary_next = consume_binary + 7'd1;
 
   // A flush drops the reads in flight and issues again from the word after
   // the last one consumed, so the deskew can stop a lane on a marker that
-  // it sees three cycles after the read.
+  // it sees three cycles after the read. A drop discards every word seen
+  // written, so a lane that held its marker restarts at the newest word.
   always_ff @(posedge clk) begin
     if (!read_rst_n) begin
       issue_binary <= '0;
       issue_gray   <= '0;
+    end else if (drop) begin
+      issue_binary <= write_seen_binary;
+      issue_gray   <= write_gray_seen;
     end else if (flush) begin
       issue_binary <= consume_binary;
-      issue_gray   <= read_gray_q;
+      issue_gray   <= to_gray(consume_binary);
     end else if (read) begin
       issue_binary <= issue_binary_next;
       issue_gray   <= to_gray(issue_binary_next);
     end
   end
 
+  always_comb begin
+    if (drop)
+      consume_target = write_seen_binary;
+    else if (consume)
+      consume_target = consume_binary_next;
+    else
+      consume_target = consume_binary;
+  end
+
+  // The pointer sent to the write side follows the consume pointer one
+  // step per cycle, so that it stays a Gray count across a drop. It then
+  // lags by up to the words dropped, which only makes the full test early.
+  assign free_binary_next = (free_binary != consume_target) ? free_binary + 7'd1 : free_binary;
+
   always_ff @(posedge clk) begin
     if (!read_rst_n) begin
       consume_binary <= '0;
+      free_binary    <= '0;
       read_gray_q    <= '0;
-    end else if (consume) begin
-      consume_binary <= consume_binary_next;
-      read_gray_q    <= to_gray(consume_binary_next);
+    end else begin
+      consume_binary <= consume_target;
+      free_binary    <= free_binary_next;
+      read_gray_q    <= to_gray(free_binary_next);
     end
   end
 
@@ -182,8 +206,8 @@ module stk_elastic_buffer (
       fetch_valid   <= 1'b0;
       capture_valid <= 1'b0;
     end else begin
-      fetch_valid   <= read && !flush;
-      capture_valid <= fetch_valid && !flush;
+      fetch_valid   <= read && !flush && !drop;
+      capture_valid <= fetch_valid && !flush && !drop;
     end
   end
 

@@ -10,6 +10,7 @@ module stk_framer #(
   input  logic               scan_en,
   input  logic               restart_clear,
   input  logic               open,
+  input  logic               in_service,
   // next cell
   input  logic               load,
   input  logic [575:0]       cell_data,
@@ -65,6 +66,8 @@ module stk_framer #(
   logic [1:0][63:0] word_q;
   logic [19:0]  fields_q;
   logic         cell_start_q;
+  logic         service_wait_q;
+  logic         send;
 
   logic         next_clock;
   logic         payload_clock;
@@ -146,14 +149,26 @@ module stk_framer #(
   assign is_low        = write_q ? low[1] : low[0];
   assign can_write     = has_room && !fifo_reset;
 
+  // After a lane FIFO reset the peer has lost its lock on the link's
+  // words, so the held cell waits until the link is in service again.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      service_wait_q <= 1'b0;
+    else if (fifo_reset)
+      service_wait_q <= 1'b1;
+    else if (in_service)
+      service_wait_q <= 1'b0;
+  end
+
   // Open comes from afar, so each start is formed both ways from local
   // state and open only chooses between them.
+  assign send         = open && !service_wait_q;
   assign start_slot   = can_write && !in_frame && !marker_needed;
   assign write_pair   = can_write && in_frame;
   assign write_marker = can_write && !in_frame && marker_needed;
-  assign start        = open ? start_slot && (next_valid_q || is_low) : start_slot && is_low;
-  assign start_cell   = open ? start_slot && next_valid_q : 1'b0;
-  assign start_idle   = open ? start_slot && !next_valid_q && is_low : start_slot && is_low;
+  assign start        = send ? start_slot && (next_valid_q || is_low) : start_slot && is_low;
+  assign start_cell   = send ? start_slot && next_valid_q : 1'b0;
+  assign start_idle   = send ? start_slot && !next_valid_q && is_low : start_slot && is_low;
 
   assign tok_take      = start;
   assign position_take = start_idle;
@@ -324,7 +339,7 @@ module stk_framer #(
   end
 
   always_ff @(posedge clk) begin
-    cell_start_q <= cell_slot && open;
+    cell_start_q <= cell_slot && send;
   end
 
   always_ff @(posedge clk) begin

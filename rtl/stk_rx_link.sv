@@ -13,6 +13,7 @@ module stk_rx_link #(
   input  logic [1:0]       lane_rx_valid,
   input  logic [1:0][63:0] lane_rx_data,
   input  logic [7:0]       marker_interval,
+  input  logic             tx_in_reset,
   output logic             fifo_in_reset,
   output logic             aligned,
   output logic             view_aligned,
@@ -38,6 +39,7 @@ module stk_rx_link #(
   logic [1:0]       lane_ready;
   logic [1:0]       lane_read;
   logic [1:0]       lane_flush;
+  logic [1:0]       lane_drop;
   logic [1:0]       lane_word_valid;
   logic [1:0][63:0] lane_word;
   logic [1:0][6:0]  lane_fill;
@@ -76,6 +78,7 @@ module stk_rx_link #(
       .ready      (lane_ready[lane]),
       .read       (lane_read[lane]),
       .flush      (lane_flush[lane]),
+      .drop       (lane_drop[lane]),
       .word_valid (lane_word_valid[lane]),
       .word       (lane_word[lane]),
       .fill       (lane_fill[lane])
@@ -97,6 +100,7 @@ module stk_rx_link #(
     .lane_ready      (lane_ready),
     .lane_read       (lane_read),
     .lane_flush      (lane_flush),
+    .lane_drop       (lane_drop),
     .lane_word_valid (lane_word_valid),
     .lane_word       (lane_word),
     .lane_fill       (lane_fill),
@@ -111,9 +115,11 @@ module stk_rx_link #(
     .pair_data       (pair_data)
   );
 
+  // The view is also cleared while the link's lane FIFOs on transmit are
+  // in reset, since the peer then loses its lock on this end's words.
   stk_marker_view u_view (
     .clk             (clk),
-    .rst_n           (!fifo_in_reset),
+    .rst_n           (!fifo_in_reset && !tx_in_reset),
     .aligned         (aligned),
     .slot_valid      (slot_valid),
     .slot_good       (slot_good),

@@ -10,6 +10,7 @@ module stk_stamper #(
   input  logic                   scan_en,
   input  logic                   restart_clear,
   output logic                   seq_clear_done,
+  input  logic [7:0]             marker_interval,
   // input stage
   input  logic                   in_valid,
   input  logic [575:0]           in_cell,
@@ -59,10 +60,54 @@ module stk_stamper #(
   logic [1:0][4:0]  record_copy;
   logic [1:0][4:0]  record_stamped;
   logic [1:0][4:0]  record_base;
+  logic [1:0]       record_source;
+  logic [1:0][2:0]  record_recent;
+  logic [1:0][2:0]  record_earlier;
+  logic [1:0]       record_is_source;
+  logic [1:0][2:0]  record_moved;
+  logic [1:0]       record_ordered;
+  logic [1:0][4:0]  record_ahead;
+  logic [1:0][5:0]  record_moved_sum;
+  logic [1:0][2:0]  record_moved_next;
   logic [1:0]       record_taken;
+
+  logic [1:0][2:0]  token_moved_q;
 
   logic [4:0] stamped_q [NUM_STREAMS];
   logic [4:0] freed_q   [NUM_STREAMS];
+  logic [2:0] recent_q  [NUM_STREAMS];
+  logic [2:0] earlier_q [NUM_STREAMS];
+  logic [NUM_STREAMS-1:0] source_q;
+
+  // Guard ticks
+  // Every record reaching the stamper left the peer less than one marker
+  // interval and the receive path ago. The tick comes every
+  // 10 x MARKER_INTERVAL + 65 core cycles, while the interval is
+  // 8.9 x MARKER_INTERVAL + 1.8, so a record is never older than the
+  // copy as it stood two ticks back.
+  logic [7:0]  guard_interval;
+  logic [11:0] guard_limit;
+  logic [11:0] guard_count;
+  logic        guard_tick;
+
+  always_ff @(posedge clk) begin
+    guard_interval <= (marker_interval < 8'd4) ? 8'd4 : marker_interval;
+    guard_limit    <= (12'(guard_interval) << 3) + (12'(guard_interval) << 1) + 12'd63;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || guard_tick)
+      guard_count <= '0;
+    else
+      guard_count <= guard_count + 12'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      guard_tick <= 1'b0;
+    else
+      guard_tick <= !guard_tick && guard_count >= guard_limit;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || restart_clear)
@@ -90,24 +135,50 @@ module stk_stamper #(
     for (int link = 0; link < 2; link++) begin
       record_copy[link]    = '0;
       record_stamped[link] = '0;
+      record_source[link]  = 1'b0;
+      record_recent[link]  = '0;
+      record_earlier[link] = '0;
       for (int stream = 0; stream < NUM_STREAMS; stream++) begin
         if (record_group_q[link][stream/8] && record_member_q[link][stream%8]) begin
           record_copy[link]    = record_copy[link]    | freed_q[stream];
           record_stamped[link] = record_stamped[link] | stamped_q[stream];
+          record_source[link]  = record_source[link]  | source_q[stream];
+          record_recent[link]  = record_recent[link]  | recent_q[stream];
+          record_earlier[link] = record_earlier[link] | earlier_q[stream];
         end
       end
     end
   end
 
+  // Order check
+  // Records of one link arrive in the order they were formed, but one of
+  // the other link can lag the copy by any number of counts, and read
+  // modulo 32 a lag of 16 or more looks ahead. Each stream keeps the link
+  // that last set its copy, and how far the copy moved since the last
+  // tick and in the tick period before, each saturating at 7. A record of
+  // the other link lags the copy by no more than their sum, and is taken
+  // only while neither has saturated.
   always_comb begin
     for (int link = 0; link < 2; link++) begin
-      if (token_valid_q[1] && token_index[1] == record_index_q[link])
-        record_base[link] = token_freed_q[1];
-      else if (token_valid_q[0] && token_index[0] == record_index_q[link])
-        record_base[link] = token_freed_q[0];
-      else
-        record_base[link] = record_copy[link];
-      record_taken[link] = 5'(record_freed_q[link] - record_base[link]) <= 5'(record_stamped[link] - record_base[link]);
+      if (token_valid_q[1] && token_index[1] == record_index_q[link]) begin
+        record_base[link]      = token_freed_q[1];
+        record_is_source[link] = link == 1;
+        record_moved[link]     = token_moved_q[1];
+      end else if (token_valid_q[0] && token_index[0] == record_index_q[link]) begin
+        record_base[link]      = token_freed_q[0];
+        record_is_source[link] = link == 0;
+        record_moved[link]     = token_moved_q[0];
+      end else begin
+        record_base[link]      = record_copy[link];
+        record_is_source[link] = record_source[link] == 1'(link);
+        record_moved[link]     = record_recent[link];
+      end
+      record_ordered[link]    = record_is_source[link] || (record_moved[link] != 3'd7 && record_earlier[link] != 3'd7);
+      record_ahead[link]      = 5'(record_freed_q[link] - record_base[link]);
+      record_taken[link]      = record_ordered[link] &&
+                                record_ahead[link] <= 5'(record_stamped[link] - record_base[link]);
+      record_moved_sum[link]  = 6'(record_moved[link]) + 6'(record_ahead[link]);
+      record_moved_next[link] = (record_moved_sum[link] >= 6'd7) ? 3'd7 : record_moved_sum[link][2:0];
     end
   end
 
@@ -123,6 +194,7 @@ module stk_stamper #(
     token_member_q <= record_member_q;
     token_index    <= record_index_q;
     token_freed_q  <= record_freed_q;
+    token_moved_q  <= record_moved_next;
   end
 
   // ----------------------------------------------------------------------
@@ -147,6 +219,33 @@ module stk_stamper #(
           freed_q[stream] <= token_freed_q[1];
         else if (token_valid_q[0] && token_group_q[0][stream/8] && token_member_q[0][stream%8])
           freed_q[stream] <= token_freed_q[0];
+      end
+    end
+
+    // Link of the copy and its moves
+    always_ff @(posedge clk) begin
+      if (!rst_n || restart_clear) begin
+        source_q[stream]  <= 1'b0;
+        recent_q[stream]  <= 3'd0;
+        earlier_q[stream] <= 3'd0;
+      end else begin
+        if (token_valid_q[1] && token_group_q[1][stream/8] && token_member_q[1][stream%8]) begin
+          source_q[stream] <= 1'b1;
+          if (guard_tick)
+            earlier_q[stream] <= token_moved_q[1];
+          else
+            recent_q[stream]  <= token_moved_q[1];
+        end else if (token_valid_q[0] && token_group_q[0][stream/8] && token_member_q[0][stream%8]) begin
+          source_q[stream] <= 1'b0;
+          if (guard_tick)
+            earlier_q[stream] <= token_moved_q[0];
+          else
+            recent_q[stream]  <= token_moved_q[0];
+        end else if (guard_tick) begin
+          earlier_q[stream] <= recent_q[stream];
+        end
+        if (guard_tick)
+          recent_q[stream] <= 3'd0;
       end
     end
 
