@@ -217,9 +217,9 @@ were changed before the RTL as the table gives.
           of a spoiled slot were unclear                         slots (7.1, 7.2)
    R11-10 The 150 ns of the recovery bound had no      minor     its parts are given, and the last cell frame "begins   lock model ``lock_any_tight``
           stated basis                                           to arrive" (7.1)
-   R11-11 A change of ``MARKER_INTERVAL`` does not say minor     none in release 1.1                                    open
-          which slot uses the new value, and the links
-          hunt until both ends are written
+   R11-11 A change of ``MARKER_INTERVAL`` does not say minor     transmit side stated in 4.3 (the running interval      open for the receive side
+          which slot uses the new value, and the links           ends at the first frame boundary that holds the new
+          hunt until both ends are written                       count); the receive side and the hunts stay open
    R11-12 Counting and delivery during a lock, a lane  minor     stated in 7.1 and 7.2                                  text only
           reset and the treatment of a clear view were
           not stated

@@ -68,7 +68,11 @@ The lower-numbered lane of a link is its first lane. In functional mode
 The six clocks are asynchronous to each other. Every reset input is asserted
 and released asynchronously. Inside the block each reset passes a two-stage
 synchronizer in its own domain, so a clock must run while its reset is
-asserted.
+asserted. Each reset acts within four cycles of its own clock after its pin
+changes: three in the block, and one more where the first stage resolves
+late. The effects below, and every statement that something holds during a
+reset, start that late. A lane clock may stop. Its link then hunts (section
+7.1, item 5), and ``rx_rst_nN`` is asserted once the clock runs again.
 
 .. table:: Effect of each reset alone
 
@@ -95,9 +99,10 @@ Each two-clock FIFO is reset as one unit. While either side's reset is
 asserted, both pointers and both pointer synchronizers are held at zero, and
 the write side discards words. A link is out of service until both sides of
 all its FIFOs are out of reset. No port accepts a transfer while the logic
-behind it is in reset: ``cell_in_ready`` and ``cell_out_valid`` are low during
-``core_rst_n`` and until the restart opens the trunk, and lane words arriving
-during ``core_rst_n`` or ``rx_rst_nN`` are discarded.
+behind it is in reset: ``cell_in_ready`` is low during ``core_rst_n`` and until
+the restart opens the trunk, and ``cell_out_valid`` until the block accepts
+(section 9), and lane words arriving during ``core_rst_n`` or ``rx_rst_nN`` are
+discarded.
 
 The register handshake is not cleared by ``core_rst_n`` (section 10.1).
 
@@ -182,6 +187,8 @@ Every ``MARKER_INTERVAL`` frames the framer writes one marker word into both
 lanes of the link at the same position, and it writes a marker first after
 ``tx_rst_n`` or ``core_rst_n`` ends. The lane word stream of each lane is
 therefore a marker followed by 5 x ``MARKER_INTERVAL`` frame words, repeated.
+A new value ends the running interval at the first frame boundary at which it
+holds at least that many frames.
 
 4.4 Lane FIFO and lane outputs
 ------------------------------
@@ -476,7 +483,7 @@ and a gap is shown, the stream's loss timer runs. A gap is shown by a stored
 later cell of the stream, or while the head lies behind the furthest position
 record received for the stream, one whose ``next`` lay 1 to 16 ahead of the
 head modulo 2^21. The timer saturates at 255. The timer counts ticks of a shared 16-cycle
-prescaler, restarts whenever the head moves, and when it reaches
+prescaler, restarts whenever the head moves, and when it is at or above
 ``LOSS_TIMEOUT`` the head is skipped: it advances by one, and the skip is
 counted in the stream's ``SKIPPED`` counter. A skip therefore comes between
 16 x (``LOSS_TIMEOUT`` - 1) and 16 x ``LOSS_TIMEOUT`` + 16 core cycles after the
@@ -590,7 +597,8 @@ reset clears all three.
    restarting peer with an epoch other than 0, its own or its own plus one
    sends the end into restarting itself (step 1 without the reset), unless
    another counted link shows the end's own epoch, because the two links'
-   views change at different marker slots.
+   views change at different marker slots. Cells taken on ``cell_in`` and not
+   yet in a frame are discarded then.
 5. An end sets accept in its markers once it is not restarting and its
    sequence memory is cleared. It opens (``cell_in_ready`` may rise) when every
    aligned link whose view shows aligned 1 also shows its epoch with accept 1,
@@ -686,9 +694,11 @@ high and for 2 ns before it rises. The block synchronizes ``reg_req`` into
 then falls.
 
 The handshake state is cleared only while the synchronized ``reg_req`` is low,
-never by ``core_rst_n``. A request that is not yet acknowledged when
-``core_rst_n`` is asserted is issued again after the core domain leaves reset
-and then acknowledged, so it takes effect once, in the state after the reset.
+never by ``core_rst_n``. A request whose ``reg_ack`` rises within four core
+cycles of the assertion of ``core_rst_n`` may have acted in the state before
+the reset. One not yet acknowledged by then is issued again after the core
+domain leaves reset and then acknowledged, so it takes effect once, in the
+state after the reset.
 A request already acknowledged keeps ``reg_ack`` and ``reg_rdata`` until
 ``reg_req`` falls. Every request is acknowledged exactly once. A write returns
 0 on ``reg_rdata``.
@@ -696,10 +706,13 @@ A request already acknowledged keeps ``reg_ack`` and ``reg_rdata`` until
 10.2 Register map
 -----------------
 
-Addresses are byte addresses of 32-bit registers. Reads of unmapped addresses
-return 0 and writes to them or to read-only registers are ignored, and all are
-acknowledged. Bits not listed read 0. Every register returns to its reset
-value on ``core_rst_n``. Counters wrap.
+Addresses are byte addresses of 32-bit registers. Only the addresses of the
+table are mapped, so an address that is not a multiple of 4 is unmapped. The
+stream counters exist for s below ``NUM_STREAMS``, and other addresses in their
+ranges are unmapped. Reads of unmapped addresses return 0 and writes to them or
+to read-only registers are ignored, and all are acknowledged. Bits not listed
+read 0. Every register returns to its reset value on ``core_rst_n``. Counters
+wrap.
 
 .. table:: Register map
 
@@ -730,9 +743,12 @@ The revision field of ``ID`` reads 0x01 in release 1.0 and 0x02 in release
 
 A read of a low word of ``DELIVERED`` or ``SKIPPED`` returns bits 31:0 and
 loads bits 63:32 of the same counter into a hold register, which a read of any
-high word returns. The per-stream counters are cleared by 64 writes after each
-``core_rst_n``. A counter read in that time waits for the whole clear, and other
-accesses do not wait.
+high word returns. The hold register reads 0 after ``core_rst_n``. The
+per-stream counters are cleared by 64 writes after each ``core_rst_n``. A
+counter read in that time waits for the whole clear, and other accesses do not
+wait. A stream counter read is served in a core cycle without a release or
+skip, so it waits while they come back to back, as when a full reorder buffer
+drains.
 
 11. Requests that meet
 ======================
