@@ -68,11 +68,13 @@ The lower-numbered lane of a link is its first lane. In functional mode
 The six clocks are asynchronous to each other. Every reset input is asserted
 and released asynchronously. Inside the block each reset passes a two-stage
 synchronizer in its own domain, so a clock must run while its reset is
-asserted. Each reset acts within four cycles of its own clock after its pin
-changes: three in the block, and one more where the first stage resolves
-late. The effects below, and every statement that something holds during a
-reset, start that late. A lane clock may stop. Its link then hunts (section
-7.1, item 5), and ``rx_rst_nN`` is asserted once the clock runs again.
+asserted. Each reset acts in its own domain within four cycles of its own
+clock after its pin changes: three in the block, and one more where the first
+stage resolves late. An effect in another domain follows through that
+domain's synchronizer, up to four cycles of its clock later. The effects
+below, and every statement that something holds during a reset, start that
+late. A lane clock may stop. Its link then hunts (section 7.1, item 5), and
+``rx_rst_nN`` must be asserted once the clock runs again.
 
 .. table:: Effect of each reset alone
 
@@ -179,9 +181,10 @@ control word is formed, and the marker fields from the cycle before.
 A cell that a framer holds counts as sent for the credit decision. When a lane
 FIFO of the link enters reset, the framer abandons the frame in progress,
 which stays in the sent count, keeps its held cell, and starts with a marker
-after the reset. The peer has then lost its lock on the link's words, so the
-held cell waits until the link is in service again (section 7.2). Sent counts
-are kept through a transmit reset and a restart.
+after the reset. The peer may then have lost its lock on the link's words, so
+the held cell waits until the link is in service again (section 7.2), and
+while a framer holds a cell this way no idle frame carries a position record
+(section 8.3). Sent counts are kept through a transmit reset and a restart.
 
 Every ``MARKER_INTERVAL`` frames the framer writes one marker word into both
 lanes of the link at the same position, and it writes a marker first after
@@ -299,11 +302,12 @@ A link aligns its lanes in this sequence:
 1. Each lane hunts for a good marker, discarding the words before it.
 2. A lane that has found one holds. When both lanes hold, the two markers are
    taken as the same position and the lanes are read in pairs from then on.
-   If the leading lane's buffer fills to H words before the other lane finds
-   its marker, both lanes hunt again, with H = min(48, (5M + 1) / 2) for an
-   interval of M frames, and the lane that held discards the words in its
-   buffer. They follow its marker by fewer than H words, so none of them is a
-   marker, and the lane hunts from the newest word on. Markers alone cannot
+   If the leading lane's buffer fills to H + 2 words before the other lane
+   finds its marker, both lanes hunt again, with H = min(48, (5M + 1) / 2) for
+   an interval of M frames, and the lane that held discards the words in its
+   buffer. They follow its marker by fewer words than the marker spacing, so
+   none of them is a marker, and the lane hunts from the newest word on. The
+   two words cover the read of the other lane's marker. Markers alone cannot
    resolve a skew of half the marker spacing, so the skew tolerance is 32
    words or H - 1 words, whichever is smaller (32 words for M of 13 or more).
 3. The position 5 x ``MARKER_INTERVAL`` words after a marker is the next marker
@@ -420,7 +424,15 @@ epoch and accept. A new value of these four fields is taken only when both
 lanes show it in good markers at two consecutive good marker slots (section
 7.1, item 3). The view is cleared (aligned 0, restarting 0, epoch 0, accept 0)
 while the link is not aligned and while any FIFO of the link, its two elastic
-buffers or its two lane FIFOs, is in reset.
+buffers or its two lane FIFOs, is in reset. After a reset of its lane FIFOs
+the peer may still hold its lock on the old words and show aligned 1 until it
+has seen two slots fail, up to one lane delay and two marker intervals later.
+The view therefore stays clear until a good slot that agrees on both lanes
+shows the peer not aligned, at least 9 x ``MARKER_INTERVAL`` + 32 core cycles
+(one marker interval and the receive path) after the reset, or until
+36 x ``MARKER_INTERVAL`` + 64 core cycles (four marker intervals) have passed.
+A view taken after that rests on markers that the peer formed after it had
+seen the new words.
 
 A view that holds an epoch (not 0) is also cleared at once at a good slot
 where both lanes show the same fields with restarting 1 and an epoch other
@@ -543,16 +555,19 @@ the copy moved since the last tick of a guard timer, and how far in the tick
 period before, each saturating at 7. The tick comes every
 10 x ``MARKER_INTERVAL`` + 65 core cycles, which is longer than a marker
 interval (8.9 x ``MARKER_INTERVAL`` + 1.8 core cycles) and the receive path
-together. Section 9 bounds each lane's path by one marker interval, so every
-record reaches the sender within one tick period of being formed, and a
-record of the other link lags the copy by no more than the two move counts
-together. A record of the link that set the copy is judged by the range test
+together. Section 9 requires each lane's path to be shorter than one marker
+interval, so every record then reaches the sender within one tick period of
+being formed, and a record of the other link lags the copy by no more than
+the two move counts together. A record of the link that set the copy is judged by the range test
 alone, and one of the other link only while neither move count has
 saturated. It is ignored otherwise. A record overtaken on the other link thus
 never moves the copy back, at any difference between the links' delays that
 section 9 allows. The count of an ignored record comes again in a later
 record on the link that set the copy, or on either link once the copy has
-stood still for two tick periods.
+stood still for two tick periods. A stream whose copy moves by 7 or more in a
+tick period thus uses the records of one link only, and one whose last record
+came on the other link can wait up to two tick periods and one token rotation
+for its count, with the input held behind it (section 4.1).
 
 8.3 Position records
 --------------------
@@ -562,7 +577,10 @@ has cells in flight, giving the sequence that follows the stream's last cell
 handed to a framer. A cell still waiting for a link is never covered. The
 record carries all 21 bits, so a record overtaken on the other link by any
 number of the stream's cells never reads as a gap ahead of the head. With no
-stream in flight, ``present`` is 0.
+stream in flight, ``present`` is 0. It is also 0 while a framer holds a cell
+after a reset of its lane FIFOs (section 4.3), since a record would show the
+peer a gap at that cell, whose loss timer could skip it before the link is in
+service again.
 
 8.4 Round trip and the single-stream bound
 ------------------------------------------

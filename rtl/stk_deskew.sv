@@ -146,9 +146,9 @@ module stk_deskew
   assign hold_full[1]  = hold[1] && lane_fill[1] >= hold_limit;
   assign release_hold  = !paired && !lock && hold_full != 2'b00;
   // A lane released from its hold drops its buffered words, which follow
-  // its marker by less than the limit and hold no marker. Read at the core
-  // rate, they would delay its next marker until the other lane reached
-  // the limit, and the lanes could take turns holding.
+  // its marker by less than the marker spacing and hold no marker. Read at
+  // the core rate, they would delay its next marker until the other lane
+  // reached the limit, and the lanes could take turns holding.
   assign lane_drop     = release_hold ? hold : 2'b00;
   assign lane_read[0]  = paired ? &lane_ready : lane_ready[0] && !hold[0];
   assign lane_read[1]  = paired ? &lane_ready : lane_ready[1] && !hold[1];
@@ -193,12 +193,15 @@ module stk_deskew
   // The hold limit is 48 words, or half the marker spacing where that is
   // less. With markers closer than 48 words plus the lane skew, a 48-word
   // hold can pair markers one slot apart after a lane reset, and every
-  // later hunt would pair them the same way.
+  // later hunt would pair them the same way. The fill is compared with the
+  // limit plus two, the words that arrive while the other lane's marker
+  // passes the read pipeline, so that a skew of one word below the limit
+  // still pairs.
   always_ff @(posedge clk) begin
     if (interval_used >= 8'd19) begin
-      hold_limit <= 7'd48;
+      hold_limit <= 7'd50;
     end else begin
-      hold_limit <= 7'((8'd5 * interval_used + 8'd1) >> 1);
+      hold_limit <= 7'((8'd5 * interval_used + 8'd1) >> 1) + 7'd2;
     end
   end
 

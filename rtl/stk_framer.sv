@@ -16,6 +16,7 @@ module stk_framer #(
   input  logic [575:0]       cell_data,
   input  logic [31:0]        cell_crc,
   output logic               pending,
+  output logic               waiting,
   output logic [7:0]         committed,
   // control word fields
   input  logic [7:0]         own_consumed,
@@ -163,6 +164,7 @@ module stk_framer #(
   // Open comes from afar, so each start is formed both ways from local
   // state and open only chooses between them.
   assign send         = open && !service_wait_q;
+  assign waiting      = service_wait_q && next_valid_q;
   assign start_slot   = can_write && !in_frame && !marker_needed;
   assign write_pair   = can_write && in_frame;
   assign write_marker = can_write && !in_frame && marker_needed;

@@ -115,11 +115,46 @@ module stk_rx_link #(
     .pair_data       (pair_data)
   );
 
-  // The view is also cleared while the link's lane FIFOs on transmit are
-  // in reset, since the peer then loses its lock on this end's words.
+  // ====================================================================
+  // Transmit reset guard
+  // ====================================================================
+
+  // After a reset of the link's lane FIFOs the peer may still hold its
+  // lock on the old words, and its markers show aligned 1 until it sees
+  // two bad slots, up to one lane delay and two marker intervals later.
+  // The view stays clear until a good slot shows the peer not aligned, at
+  // least one marker interval after the reset, so that the peer has seen
+  // the new words, or until four marker intervals have passed. Counted in
+  // core cycles, an interval is 8.9 x MARKER_INTERVAL + 1.8.
+  logic [7:0]  guard_interval;
+  logic [13:0] guard_short;
+  logic [13:0] guard_long;
+  logic [13:0] guard_count;
+  logic        guard_q;
+  logic        peer_down;
+
+  always_ff @(posedge clk) begin
+    guard_interval <= (marker_interval < 8'd4) ? 8'd4 : marker_interval;
+    guard_short    <= (14'(guard_interval) << 3) + 14'(guard_interval) + 14'd32;
+    guard_long     <= (14'(guard_interval) << 5) + (14'(guard_interval) << 2) + 14'd64;
+  end
+
+  assign peer_down = slot_valid && &slot_good && slot_fields[0] == slot_fields[1] &&
+                     !slot_fields[0][10] && guard_count >= guard_short;
+
+  always_ff @(posedge clk) begin
+    if (!check_rst_n || tx_in_reset) begin
+      guard_q     <= 1'b1;
+      guard_count <= '0;
+    end else if (guard_q) begin
+      guard_q     <= !peer_down && guard_count < guard_long;
+      guard_count <= guard_count + 14'd1;
+    end
+  end
+
   stk_marker_view u_view (
     .clk             (clk),
-    .rst_n           (!fifo_in_reset && !tx_in_reset),
+    .rst_n           (!fifo_in_reset && !guard_q),
     .aligned         (aligned),
     .slot_valid      (slot_valid),
     .slot_good       (slot_good),

@@ -20,6 +20,7 @@ module stk_sprayer #(
   input  logic [1:0][7:0]        peer_consumed,
   input  logic [6:0]             link_credit,
   input  logic [1:0]             framer_pending,
+  input  logic [1:0]             framer_waiting,
   input  logic [1:0][7:0]        framer_committed,
   output logic [1:0]             load,
   // position records
@@ -53,6 +54,7 @@ module stk_sprayer #(
   logic                   first_found;
   logic [INDEX_BITS-1:0]  first_index;
   logic                   record_found_q;
+  logic                   withhold_q;
   logic [INDEX_BITS-1:0]  record_index_q;
   logic [7:0][20:0]       record_group_q;
   logic [20:0]            record_next;
@@ -233,11 +235,21 @@ module stk_sprayer #(
 
   assign record_next = record_group_q[record_index_q[2:0]];
 
+  // A record would cover a cell that a framer holds until its link is in
+  // service again after a lane FIFO reset, and the peer could skip the
+  // cell before it arrives, so records stop meanwhile.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      withhold_q <= 1'b0;
+    else
+      withhold_q <= framer_waiting != 2'b00;
+  end
+
   always_comb begin
     record                                = '0;
-    record[POS_PRESENT_BIT]               = record_found_q;
+    record[POS_PRESENT_BIT]               = record_found_q && !withhold_q;
     record[POS_STREAM_LSB +: INDEX_BITS]  = record_index_q;
-    record[POS_NEXT_LSB +: SEQUENCE_BITS] = record_found_q ? record_next : '0;
+    record[POS_NEXT_LSB +: SEQUENCE_BITS] = (record_found_q && !withhold_q) ? record_next : '0;
   end
 
   always_ff @(posedge clk) begin

@@ -57,6 +57,7 @@ module stk_tx #(
 
   logic [1:0]             load;
   logic [1:0]             framer_pending;
+  logic [1:0]             framer_waiting;
   logic [1:0][7:0]        framer_committed;
   logic [1:0]             position_take;
   logic [63:0]            position_word;
@@ -144,6 +145,7 @@ module stk_tx #(
     .peer_consumed       (peer_consumed),
     .link_credit         (link_credit),
     .framer_pending      (framer_pending),
+    .framer_waiting      (framer_waiting),
     .framer_committed    (framer_committed),
     .load                (load),
     .position_take       (position_take),
@@ -167,6 +169,7 @@ module stk_tx #(
       .cell_data       (head_cell),
       .cell_crc        (head_crc),
       .pending         (framer_pending[link]),
+      .waiting         (framer_waiting[link]),
       .committed       (framer_committed[link]),
       .own_consumed    (own_consumed[link]),
       .tok_stream      (tok_stream),
