@@ -25,20 +25,22 @@ committed = "flow/abstract.txt"
 built     = "build/flow/final/abstract.txt"
 
 # ----------------------------------------------------------------------
-# Targets of release 1.3
+# Targets of release 1.4
 # ----------------------------------------------------------------------
 
 # The spare cells are paid for by the area that the hold repair gives
 # back, so the cell area stays within release 1.2's (21,380.8 um2, run
-# R38).
+# R38), plus the 455 um2 that the mends of release 1.4 add at synthesis
+# (43,238.3 to 43,692.8 um2 of cells and macros).
 [[goal]]
 figure = "cell_area_um2"
-max    = 21380
+max    = 21835
 
-# Power within 1% of release 1.2's 136.3 mW on the same workload
+# Power within 1% of release 1.3's 137.2 mW (run R53) on the same
+# workload
 [[goal]]
 figure = "power_mw"
-max    = 137.6
+max    = 138.5
 
 # Room under the 3% drop limit on each rail, as in release 1.2
 [[goal]]
@@ -62,13 +64,15 @@ sdc  = ["constraints/shift.sdc"]
 # ----------------------------------------------------------------------
 
 # The design's bench holds twelve runs, the most that sign-off takes. The
-# lock-loss run of review case C9 and the marker-payload run of finding L5
-# (interface specification, section 7.1) are further runs of the same
-# testbench.
+# lock-loss run of review case C9, the marker-payload run of finding L5
+# (interface specification, section 7.1) and the runs of the release 1.4
+# mends (transmit reset, deskew turns, token records over links of unequal
+# delay) are further runs of the same testbench.
 [[extra_bench]]
 top       = "ottawa_stk_tb"
 files     = ["tb/stk_tb_ref_model.sv", "tb/stk_tb_peer.sv", "tb/ottawa_stk_tb.sv"]
-plusargs  = ["+test=lane_stall", "+test=marker_payload"]
+plusargs  = ["+test=lane_stall", "+test=marker_payload", "+test=tx_reset_service", "+test=deskew_turns",
+             "+test=token_skew"]
 timescale = "1ns/1ps"
 
 # ----------------------------------------------------------------------
