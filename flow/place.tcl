@@ -20,15 +20,17 @@ set place_density 0.50
 
 # The pins are fixed by the floorplan. Letting them float (-skip_io)
 # would also switch off the timing and routability aims of the placer.
-# Cells swell where routes would fill nine tenths of a gcell edge, since
-# the channels' last edges stayed a track over at the full measure.
-global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 -density $place_density
+# Cells swell where routes would fill 85% of a gcell edge. At nine tenths
+# one M4 edge among the resequencer's record registers, near (222, 169),
+# stayed a track over in global routing on three builds of release 1.4,
+# and at the full measure the channels' last edges did.
+global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.85 -density $place_density
 
 # Scripts that work on the first placement, such as scan stitching by
 # location, are named by the make flow and run here.
 foreach script $::env(PLACE_AFTER_GLOBAL) {
   source $script
-  global_placement -incremental -timing_driven -routability_driven -routability_target_rc_metric 0.9 -density $place_density
+  global_placement -incremental -timing_driven -routability_driven -routability_target_rc_metric 0.85 -density $place_density
 }
 
 # ----------------------------------------------------------------------
