@@ -298,6 +298,7 @@ clean-flow:
 include tools/equiv.mk
 include scripts/checks.mk
 include tests/memread/memread.mk
+include tests/extra/extra.mk
 include model/model.mk
 
 # ----------------------------------------------------------------------

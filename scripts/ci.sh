@@ -12,8 +12,8 @@ rm -f build/ci/*.status
 # Thread budget
 # At most three long steps run at once, and their thread counts are
 # pinned so that together they ask for no more than 14 of the machine's
-# 15 cores. The memory read check, one simulator thread for under a
-# minute, runs beside them at the start.
+# 15 cores. The memory read check and the further bench runs, one
+# simulator thread for under a minute, run beside them at the start.
 # A loaded machine then slows the steps without pushing the sign-off
 # tools past their time-outs. The early run takes as long with 4 jobs
 # as with 6, but 1.6 times as long with 3, as its two audits then run in
@@ -62,8 +62,10 @@ step signoff-function signoff run signoff/ottawa_stk.toml --only lock,design,ben
   -j $function_jobs --out build/signoff/ci_function &
 
 # The memory read cycle check and its failing case run the RTL bench
-# on their own, short runs.
-step memory-read make memread memread-fails &
+# on their own, short runs. The further runs of the bench, which sign-off
+# takes into coverage and mutants alone, follow on the same thread.
+( step memory-read make memread memread-fails
+  step bench-extra make bench-extra bench-extra-fails ) &
 
 # ----------------------------------------------------------------------
 # Flow
@@ -110,7 +112,7 @@ wait
 # A step that left no verdict, such as one that was killed, fails too.
 passed=0
 failed=0
-for name in signoff-function memory-read flow $layout_steps; do
+for name in signoff-function memory-read bench-extra flow $layout_steps; do
   if [ "$(cat build/ci/$name.status 2>/dev/null)" = PASS ]; then
     passed=$((passed + 1))
   else
