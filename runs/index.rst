@@ -92,10 +92,21 @@ on their typical-only views, so they are estimates.
         whole sign-off, PASS
    R54  release 1.3, release  127,376        +6.0       0.0          +5.1       none       0     48,094       28ba3f0      ``r12_release_1_3.rst``
         bars, PASS
+   R55  release 1.4 first     131,252        +7.5       0.0          +3.3       none       0     48,625       4be08cc      ``r13_release_1_4.rst``
+        mends, some checks
+   R56  R55, stamper clock    129,840        -13.7      -0.14        -9.0       2 edges    n/a   n/a          none         ``r13_release_1_4.rst``
+        gates
+   R57  second mends          131,867        +5.9       0.0          -16.7      1 edge     n/a   n/a          none         ``r13_release_1_4.rst``
+   R58  R57, density 0.48     131,867        +5.9       0.0          -16.7      1 edge     n/a   n/a          none         ``r13_release_1_4.rst``
+   R59  R57, 18% reserve      131,867        +5.7       0.0          -13.1      1 edge     n/a   n/a          none         ``r13_release_1_4.rst``
+   R60  R57, routability      130,247        -0.4       0.0          +9.1       none       0     48,586       none         ``r13_release_1_4.rst``
+        target 0.85
+   R61  release 1.4 layout,   130,247        +5.2       0.0          +5.3       none       0     48,586       826638d      ``r13_release_1_4.rst``
+        whole sign-off, PASS
    ==== ===================== ============== ========== ============ ========== ========== ===== ============ ============ ====================================
 
 Cells are synthesized cells for R01 and R02 and placed instances without
-fill for the later runs. R13, R16, R23 to R30, R34, R37 to R39, R53 and R54 give
+fill for the later runs. R13, R16, R23 to R30, R34, R37 to R39, R53 to R55 and R61 give
 sign-off's own slack, and the other runs the flow's. The report excerpt of R13 is in
 ``r04_route_closure.rst``, and those of R23 and R24 are in their records.
 
