@@ -497,3 +497,71 @@ release 1.3, since their fixes change the layout after its sign-off run.
           in the others), so a change of the
           constraints would not follow
    ====== ============================================ ========= ====================================================== ===============================
+
+Release 1.4 mends three function faults of release 1.3, each of which lost
+cells or kept a link down with inputs that the interface specification
+allows: cell frames after a transmit reset that left before the peer could
+receive them, lanes inside the skew tolerance that took turns holding, and
+token records that a slower link delivered 16 or more releases late. The
+first mends were then read by a reviewer who had no part in them, against
+sections 2, 4, 7, 8, 9 and 11 of the interface specification and the RTL,
+with runs of the testbench made for the purpose. The findings and their
+fixes are below.
+
+.. table:: Findings of release 1.4
+
+   ====== ============================================ ========= ====================================================== ===============================
+   Id     Failing case                                 Severity  Fix                                                    Cover
+   ====== ============================================ ========= ====================================================== ===============================
+   R14-1  After ``tx_rst_n`` both links were in        serious   the view is cleared while a lane FIFO of the link is   run ``tx_reset_service``
+          service 11 ns after the release, and the               in reset, and a framer holds its cell after a lane
+          held cells and new cells went out while the            FIFO reset until the link is in service (4.3, 7.2)
+          peer still held its lock on the old words
+   R14-2  Lanes within the skew tolerance took turns   serious   the held lane drops its buffered words at a release;   run ``deskew_turns``;
+          holding when the skew exceeded 0.437 of the            the pointer sent to the write side follows one step a  ``make bench-extra-fails``
+          marker spacing, and the link never aligned             cycle (7.1, item 2)
+   R14-3  A token record that the slower link          serious   per stream the link that set the copy and two move     run ``token_skew``; token
+          delivered 16 or more releases late read as             counts per guard tick; a record of the other link is   model (protocol model,
+          ahead modulo 32, and the stream overran the            judged only while neither has saturated (8.2)          section 6)
+          peer's window
+   R14-4  The view could qualify again on markers      serious   the view stays clear until a good slot shows the peer  the review's runs (no cell
+          that the peer formed before it saw two bad             not aligned one interval after the reset, or for four  lost after the release in
+          slots, so cells went out while it was still            intervals (7.2)                                        about 1,800 per run at M 4,
+          misaligned (12 cells in 3 of 16 resets at M                                                                   8, 16 and 64)
+          4)
+   R14-5  Position records covered the held cells,     moderate  idle frames carry no position record while a framer    run ``tx_reset_service``
+          and the peer's loss timer skipped them                 holds a cell after a lane FIFO reset (4.3, 8.3)
+          before the links were back in service
+   R14-6  At H - 1 words of skew the leading lane's    serious   the hold is released at H + 2 words (7.1, item 2)      run ``deskew_turns`` (H - 1 at
+          fill reached H before the other lane's                                                                        M 9, 10, 12 and 13)
+          marker passed the read pipeline (M 4, 6,
+          12, 13)
+   R14-7  Clearing the view after a transmit reset     minor     none: the view rule of 7.2 is kept as it stands        none
+          also drops the peer's token and position
+          records and the restart unit's count of
+          both links until the views qualify
+   R14-8  The order check costs throughput: a          moderate  open: 4-bit move counts judged by their sum, or the    none; listed as a weakness
+          window-limited stream went from 36.8 to 40.3           receiver carrying each changed count on both links
+          core cycles per cell, and one whose records
+          come late on one link can wait up to two
+          tick periods for its count
+   R14-9  The text of 8.2 called section 9 a bound     minor     the text gives the condition and the wait              text only
+          where it states a condition, and hid the
+          wait of an ignored record
+   R14-10 Section 2 gave one delay for effects in      minor     the cross-domain delay is given, ``rx_rst_nN`` must    text only
+          other domains, and stated a requirement as a           be asserted, and the peer may have lost its lock
+          fact
+   R14-11 Sign-off runs the further bench runs in      moderate  ``make bench-extra`` runs them on the RTL in CI        its failing case
+          coverage and mutants only, so no check gave
+          them a verdict
+   R14-12 The deskew and stamper mends were found      none      none                                                   the review's runs
+          sound in their Gray pointer, forwarding and
+          reset behaviour
+   ====== ============================================ ========= ====================================================== ===============================
+
+The bench's ``tx_reset_service`` judges a return to service against the
+two-slot rule of 7.2 and not against the guard of R14-4, so the guard's
+bound rests on the review's runs. ``token_skew`` shows the fault only at
+some clock phases, with slow frees and a drift of ``tx_clk``, and the skew
+of ``deskew_turns`` is a timing skew above N - 1 and at most N lane words,
+since the specification does not say how a fractional skew counts.
