@@ -372,11 +372,11 @@ On scan hops within one leaf the estimate stayed within 2.6 ps of sign-off.
    ==== ================================= =============================== ================ ===============================
    No.  Measure                           Report lines of run R39         Expected         Result
    ==== ================================= =============================== ================ ===============================
-   A1   order the chains after the trees, 8,463 scan hold buffers; 12,966 most scan hold   taken: 5 scan hold buffers
-        by a walk of each tree, leaf by   hops across a clock gate        buffers          (R53)
+   A1   order the chains after the trees, 8,463 scan hold buffers; 12,966 most scan hold   taken: 23 scan hold buffers
+        by a walk of each tree, leaf by   hops across a clock gate        buffers          (R61)
         leaf
-   A2   hold margins by class of path     extraction within 6.0 ps of     a fifth of the   taken: 2,653 hold buffers in
-        from the measured correlation     sign-off near the margin        data padding     all (R53)
+   A2   hold margins by class of path     extraction within 6.0 ps of     a fifth of the   taken: 2,741 hold buffers in
+        from the measured correlation     sign-off near the margin        data padding     all (R61)
    A3   delay cells at the scan inputs    1.0 buffer a padded hop         none after A1    not taken
    A4   size recovery by slack after      R32 of release 1.2 saved none   under 0.5 point  tried in R46: no cell changed
         routing
@@ -395,7 +395,7 @@ flop is the nearest to the one before. The scan output port keeps its own
 path, and the new last flop drives it through the first buffer that serves
 that path alone with an even number of inversions. The stage stops if any
 flop's functional loads change, and the chain list is written from the final
-order. In the release layout (run R53) 94% of the hops lie within one leaf
+order. In the release layout (run R61) 96% of the hops lie within one leaf
 and 0.3% cross a clock gate.
 
 A2 repairs hold in two passes, first every path but the scan hops to its
@@ -405,8 +405,8 @@ leaves ends that meet their margin alone. The repair round on the routed
 database pads to targets of 7 ps for data and memory paths and 8 ps for scan
 hops on the flow's extraction, which keeps sign-off at least 2 ps clear of
 the largest difference measured near the margin in each class of run R39. On
-the release layout the memory inputs read up to 6.6 ps more on the flow's
-extraction than in sign-off, which still left them 5.0 ps of hold. A3 is not
+the release layout the data inputs read up to 7.9 ps more on the flow's
+extraction than in sign-off, which still left them 4.7 ps of hold. A3 is not
 needed once A1 has taken the skew out of the scan hops. A4 and A5 were tried
 for the utilization goal below and changed nothing that counts.
 
