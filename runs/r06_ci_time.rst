@@ -302,3 +302,35 @@ The bench ended at 621 s on 6 jobs against 1,621 s on 4, and the mutants at
 1,110 s against 2,096 s. Why the group gained far more than its share of
 jobs was not analysed.
 
+
+Release 1.4 adds the step ``bench-extra``, which runs the further bench runs
+on the RTL after the memory read check, and three further runs that
+sign-off's coverage and mutants take in. The landing run of commit
+``5f2e800``, alone on the machine with the shares of jobs of release 1.3,
+passed all 11 steps in 2,370 s, over the 30-minute aim. The function group
+set the total again: its bench check ended at 1,250 s, against 621 s in
+release 1.3, while its runs took 59 s in all against about 50 s, and the
+layout steps had ended at about 1,210 s. Why the bench check took twice as
+long was not analysed. An earlier landing run of commit ``872e545``, beside
+the end of run R61, failed its project-fails step: the clock check passed
+the failing case that loads one ``tx_clk`` leaf with 150 fF on the release
+1.4 layout, and the case now loads 500 fF.
+
+.. table:: Landing run of release 1.4, alone on the machine (s)
+
+   ===================== =======================
+   Step                  commit 5f2e800, 6 jobs
+   ===================== =======================
+   memory-read           26
+   bench-extra           13
+   flow                  409
+   signoff-early         484
+   floorplan-check       19
+   floorplan-fails       20
+   equivalence           57
+   signoff-layout        653
+   project-checks        119
+   project-fails         104
+   signoff-function      2,370
+   total                 2,370
+   ===================== =======================
