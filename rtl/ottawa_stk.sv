@@ -159,8 +159,8 @@ module ottawa_stk #(
   logic [1:0] tx_fifo_in_reset;
 
   // Tokens from the receive core to the framers
-  logic [5:0] tok_stream;
-  logic [4:0] tok_freed;
+  logic [1:0][5:0] tok_stream;
+  logic [1:0][4:0] tok_freed;
   logic [1:0] tok_take;
 
   // Stream counters and drop counts

@@ -15,6 +15,9 @@ module stk_framer #(
   input  logic               load,
   input  logic [575:0]       cell_data,
   input  logic [31:0]        cell_crc,
+  input  logic               give,
+  output logic [575:0]       held_data,
+  output logic [31:0]        held_crc,
   output logic               pending,
   output logic               waiting,
   output logic [7:0]         committed,
@@ -133,11 +136,13 @@ module stk_framer #(
       next_valid_q <= 1'b0;
     else if (load)
       next_valid_q <= 1'b1;
-    else if (start_cell)
+    else if (start_cell || give)
       next_valid_q <= 1'b0;
   end
 
-  assign pending = next_valid_q;
+  assign pending   = next_valid_q;
+  assign held_data = next_cell_q;
+  assign held_crc  = next_crc_q;
 
   // ----------------------------------------------------------------------
   // Frame sequencing
@@ -151,7 +156,8 @@ module stk_framer #(
   assign can_write     = has_room && !fifo_reset;
 
   // After a lane FIFO reset the peer has lost its lock on the link's
-  // words, so the held cell waits until the link is in service again.
+  // words, so the held cell waits until the link is in service again or
+  // the sprayer gives it to the other link.
   always_ff @(posedge clk) begin
     if (!rst_n)
       service_wait_q <= 1'b0;
@@ -220,12 +226,14 @@ module stk_framer #(
   // Cell frames sent plus the held cell, for the credit decision. A
   // held cell that a restart flushes before its start, or one loaded in
   // the restart cycle, leaves the count one cycle later, which only holds
-  // the credit back for that cycle.
+  // the credit back for that cycle. A given cell leaves at once. A framer
+  // never gives and loads in one cycle, and after a flush it holds no
+  // cell to give.
   always_ff @(posedge clk) begin
     if (!rst_n)
       flushed_q <= 1'b0;
     else
-      flushed_q <= restart_clear && ((next_valid_q && !start_cell) || load);
+      flushed_q <= restart_clear && ((next_valid_q && !start_cell && !give) || load);
   end
 
   always_ff @(posedge clk) begin
@@ -233,7 +241,7 @@ module stk_framer #(
       committed_q <= 8'd0;
     else if (load && !flushed_q)
       committed_q <= committed_q + 8'd1;
-    else if (flushed_q && !load)
+    else if ((flushed_q || give) && !load)
       committed_q <= committed_q - 8'd1;
   end
 

@@ -42,8 +42,8 @@ module stk_reseq
 
   // tokens
   input  logic [1:0]          tok_take,
-  output logic [5:0]          tok_stream,
-  output logic [4:0]          tok_freed,
+  output logic [1:0][5:0]     tok_stream,
+  output logic [1:0][4:0]     tok_freed,
 
   // drops
   output logic                late_drop,
@@ -63,9 +63,9 @@ module stk_reseq
   logic [NUM_STREAMS-1:0][15:0] bitmap;
   logic [NUM_STREAMS-1:0]       release_ready;
   logic [NUM_STREAMS-1:0]       skip_ready;
-  logic [NUM_STREAMS-1:0]       changed;
+  logic [1:0][NUM_STREAMS-1:0]  changed;
   logic [NUM_STREAMS-1:0][4:0]  freed;
-  logic [NUM_STREAMS-1:0]       token_clear;
+  logic [1:0][NUM_STREAMS-1:0]  token_clear;
   logic [NUM_STREAMS-1:0]       arrival;
 
   // Restart clear copies
@@ -427,12 +427,12 @@ module stk_reseq
       .timeout_less     (group_timeout_less[s / GROUP]),
       .next_check_valid (head_valid),
       .next_check_bank  (head_sequence[1:0]),
-      .token_clear      (token_clear[s]),
+      .token_clear      ({token_clear[1][s], token_clear[0][s]}),
       .head             (head[s]),
       .bitmap           (bitmap[s]),
       .release_ready    (release_ready[s]),
       .skip_ready       (skip_ready[s]),
-      .changed          (changed[s])
+      .changed          ({changed[1][s], changed[0][s]})
     );
 
     assign freed[s] = head[s][4:0];
@@ -698,21 +698,25 @@ module stk_reseq
   // Token records
   // ----------------------------------------------------------------------
 
-  stk_token_rotation #(
-    .NUM_STREAMS (NUM_STREAMS),
-    .SW          (SW)
-  ) u_tokens (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .restart_clear_next (restart_clear_next),
-    .changed            (changed),
-    .freed              (freed),
-    .event_valid        (event_valid),
-    .event_index        (event_index),
-    .tok_take           (tok_take),
-    .tok_stream         (tok_stream),
-    .tok_freed          (tok_freed),
-    .token_clear        (token_clear)
-  );
+  // Each link has its own rotation and changed flags, so that a count
+  // taken by one framer is still offered on the other link.
+  for (genvar link = 0; link < 2; link++) begin : g_tokens
+    stk_token_rotation #(
+      .NUM_STREAMS (NUM_STREAMS),
+      .SW          (SW)
+    ) u_tokens (
+      .clk                (clk),
+      .rst_n              (rst_n),
+      .restart_clear_next (restart_clear_next),
+      .changed            (changed[link]),
+      .freed              (freed),
+      .event_valid        (event_valid),
+      .event_index        (event_index),
+      .take               (tok_take[link]),
+      .tok_stream         (tok_stream[link]),
+      .tok_freed          (tok_freed[link]),
+      .token_clear        (token_clear[link])
+    );
+  end
 
 endmodule

@@ -23,6 +23,8 @@ module stk_sprayer #(
   input  logic [1:0]             framer_waiting,
   input  logic [1:0][7:0]        framer_committed,
   output logic [1:0]             load,
+  output logic [1:0]             move,
+  output logic [1:0]             give,
   // position records
   input  logic [1:0]             position_take,
   output logic [63:0]            position_word,
@@ -133,7 +135,7 @@ module stk_sprayer #(
 
   assign preferred = !last_q;
   assign target    = eligible_q[preferred] ? preferred : last_q;
-  assign handoff   = head_valid && eligible_q[target] && !framer_pending[target] && !handed_q;
+  assign handoff   = head_valid && eligible_q[target] && !framer_pending[target] && !handed_q && move == 2'b00;
 
   always_ff @(posedge clk) begin
     if (!rst_n || restart_clear)
@@ -146,8 +148,8 @@ module stk_sprayer #(
     handed_target_q <= target;
   end
 
-  assign load[0] = handed_q && !handed_target_q;
-  assign load[1] = handed_q && handed_target_q;
+  assign load[0] = (handed_q && !handed_target_q) || move[0];
+  assign load[1] = (handed_q && handed_target_q) || move[1];
   assign pop     = handed_q;
 
   always_ff @(posedge clk) begin
@@ -155,6 +157,22 @@ module stk_sprayer #(
       last_q <= 1'b1;
     else if (handed_q && !restart_clear)
       last_q <= handed_target_q;
+  end
+
+  // ----------------------------------------------------------------------
+  // Held cell move
+  // ----------------------------------------------------------------------
+
+  // A cell that a framer holds after a lane FIFO reset of its link goes
+  // to the other link once that one can take it, ahead of any later cell
+  // from the stamper. Later cells of its stream on the other link would
+  // otherwise show the peer a gap, and its loss timer could skip the held
+  // cell before the first link is in service again. The move is made in
+  // the cycle it is decided, from registers only, so the holder cannot
+  // start the cell in between.
+  for (genvar link = 0; link < 2; link++) begin : g_move
+    assign move[link] = framer_waiting[1 - link] && eligible_q[link] && !framer_pending[link] && !handed_q;
+    assign give[link] = move[1 - link];
   end
 
   // ----------------------------------------------------------------------

@@ -63,6 +63,13 @@ module stk_stamper #(
   logic [1:0]       record_source;
   logic [1:0][2:0]  record_recent;
   logic [1:0][2:0]  record_earlier;
+  logic [1:0][4:0]  record_lag;
+  logic [1:0][4:0]  record_lag_now;
+  logic [1:0][5:0]  record_lag_sum;
+  logic [1:0][4:0]  record_lag_next;
+  logic [1:0]       record_tracked;
+  logic [1:0][4:0]  record_behind;
+  logic [1:0]       record_lag_write;
   logic [1:0]       record_is_source;
   logic [1:0][2:0]  record_moved;
   logic [1:0]       record_ordered;
@@ -72,11 +79,14 @@ module stk_stamper #(
   logic [1:0]       record_taken;
 
   logic [1:0][2:0]  token_moved_q;
+  logic [1:0][4:0]  token_lag_q;
+  logic [1:0]       lag_write_q;
 
   logic [4:0] stamped_q [NUM_STREAMS];
   logic [4:0] freed_q   [NUM_STREAMS];
   logic [2:0] recent_q  [NUM_STREAMS];
   logic [2:0] earlier_q [NUM_STREAMS];
+  logic [4:0] lag_q     [NUM_STREAMS];
   logic [NUM_STREAMS-1:0] source_q;
 
   // Guard ticks
@@ -138,6 +148,7 @@ module stk_stamper #(
       record_source[link]  = 1'b0;
       record_recent[link]  = '0;
       record_earlier[link] = '0;
+      record_lag[link]     = '0;
       for (int stream = 0; stream < NUM_STREAMS; stream++) begin
         if (record_group_q[link][stream/8] && record_member_q[link][stream%8]) begin
           record_copy[link]    = record_copy[link]    | freed_q[stream];
@@ -145,6 +156,7 @@ module stk_stamper #(
           record_source[link]  = record_source[link]  | source_q[stream];
           record_recent[link]  = record_recent[link]  | recent_q[stream];
           record_earlier[link] = record_earlier[link] | earlier_q[stream];
+          record_lag[link]     = record_lag[link]     | lag_q[stream];
         end
       end
     end
@@ -154,39 +166,69 @@ module stk_stamper #(
   // Records of one link arrive in the order they were formed, but one of
   // the other link can lag the copy by any number of counts, and read
   // modulo 32 a lag of 16 or more looks ahead. Each stream keeps the link
-  // that last set its copy, and how far the copy moved since the last
-  // tick and in the tick period before, each saturating at 7. A record of
-  // the other link lags the copy by no more than their sum, and is taken
-  // only while neither has saturated.
+  // that last set its copy and how far the copy lies ahead of the other
+  // link's last record, saturating at 16. A record of the other link is
+  // never older than that link's last record, so it lags the copy by no
+  // more than this count, and is judged while the count is below 16.
+  // Two move counts, since the last tick and in the tick period before,
+  // each saturating at 7, bound the lag of any record by their sum, and
+  // the other link is also taken while neither has saturated.
   always_comb begin
     for (int link = 0; link < 2; link++) begin
       if (token_valid_q[1] && token_index[1] == record_index_q[link]) begin
         record_base[link]      = token_freed_q[1];
         record_is_source[link] = link == 1;
         record_moved[link]     = token_moved_q[1];
+        record_lag_now[link]   = token_lag_q[1];
       end else if (token_valid_q[0] && token_index[0] == record_index_q[link]) begin
         record_base[link]      = token_freed_q[0];
         record_is_source[link] = link == 0;
         record_moved[link]     = token_moved_q[0];
+        record_lag_now[link]   = token_lag_q[0];
       end else begin
         record_base[link]      = record_copy[link];
         record_is_source[link] = record_source[link] == 1'(link);
         record_moved[link]     = record_recent[link];
+        if (lag_write_q[1] && token_index[1] == record_index_q[link])
+          record_lag_now[link] = token_lag_q[1];
+        else if (lag_write_q[0] && token_index[0] == record_index_q[link])
+          record_lag_now[link] = token_lag_q[0];
+        else
+          record_lag_now[link] = record_lag[link];
       end
-      record_ordered[link]    = record_is_source[link] || (record_moved[link] != 3'd7 && record_earlier[link] != 3'd7);
+      record_tracked[link]    = record_lag_now[link] < 5'd16;
+      record_ordered[link]    = record_is_source[link] || record_tracked[link] ||
+                                (record_moved[link] != 3'd7 && record_earlier[link] != 3'd7);
       record_ahead[link]      = 5'(record_freed_q[link] - record_base[link]);
       record_taken[link]      = record_ordered[link] &&
                                 record_ahead[link] <= 5'(record_stamped[link] - record_base[link]);
       record_moved_sum[link]  = 6'(record_moved[link]) + 6'(record_ahead[link]);
       record_moved_next[link] = (record_moved_sum[link] >= 6'd7) ? 3'd7 : record_moved_sum[link][2:0];
+
+      // A take by the other link makes the former source the other link,
+      // whose last take set the copy just before. A record of the other
+      // link that is ignored while its lag is known lies behind the copy
+      // by exactly that much, which becomes the lag.
+      record_lag_sum[link]    = 6'(record_lag_now[link]) + 6'(record_ahead[link]);
+      record_behind[link]     = 5'(5'd0 - record_ahead[link]);
+      record_lag_write[link]  = !record_taken[link] && !record_is_source[link] && record_tracked[link];
+      if (record_lag_write[link])
+        record_lag_next[link] = (record_behind[link] < record_lag_now[link]) ? record_behind[link] : record_lag_now[link];
+      else if (!record_is_source[link])
+        record_lag_next[link] = (record_ahead[link] >= 5'd16) ? 5'd16 : record_ahead[link];
+      else
+        record_lag_next[link] = (record_lag_sum[link] >= 6'd16) ? 5'd16 : record_lag_sum[link][4:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || restart_clear)
+    if (!rst_n || restart_clear) begin
       token_valid_q <= 2'b00;
-    else
+      lag_write_q   <= 2'b00;
+    end else begin
       token_valid_q <= record_valid_q & record_taken;
+      lag_write_q   <= record_valid_q & record_lag_write;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -195,6 +237,7 @@ module stk_stamper #(
     token_index    <= record_index_q;
     token_freed_q  <= record_freed_q;
     token_moved_q  <= record_moved_next;
+    token_lag_q    <= record_lag_next;
   end
 
   // ----------------------------------------------------------------------
@@ -228,21 +271,29 @@ module stk_stamper #(
         source_q[stream]  <= 1'b0;
         recent_q[stream]  <= 3'd0;
         earlier_q[stream] <= 3'd0;
+        lag_q[stream]     <= 5'd0;
       end else begin
         if (token_valid_q[1] && token_group_q[1][stream/8] && token_member_q[1][stream%8]) begin
           source_q[stream] <= 1'b1;
+          lag_q[stream]    <= token_lag_q[1];
           if (guard_tick)
             earlier_q[stream] <= token_moved_q[1];
           else
             recent_q[stream]  <= token_moved_q[1];
         end else if (token_valid_q[0] && token_group_q[0][stream/8] && token_member_q[0][stream%8]) begin
           source_q[stream] <= 1'b0;
+          lag_q[stream]    <= token_lag_q[0];
           if (guard_tick)
             earlier_q[stream] <= token_moved_q[0];
           else
             recent_q[stream]  <= token_moved_q[0];
-        end else if (guard_tick) begin
-          earlier_q[stream] <= recent_q[stream];
+        end else begin
+          if (lag_write_q[1] && token_group_q[1][stream/8] && token_member_q[1][stream%8])
+            lag_q[stream] <= token_lag_q[1];
+          else if (lag_write_q[0] && token_group_q[0][stream/8] && token_member_q[0][stream%8])
+            lag_q[stream] <= token_lag_q[0];
+          if (guard_tick)
+            earlier_q[stream] <= recent_q[stream];
         end
         if (guard_tick)
           recent_q[stream] <= 3'd0;

@@ -19,12 +19,12 @@ module stk_stream_entry (
   input  logic [7:0]      timeout_less,
   input  logic            next_check_valid,
   input  logic [1:0]      next_check_bank,
-  input  logic            token_clear,
+  input  logic [1:0]      token_clear,
   output logic [20:0]     head,
   output logic [15:0]     bitmap,
   output logic            release_ready,
   output logic            skip_ready,
-  output logic            changed
+  output logic [1:0]      changed
 );
 
   logic [7:0]  timer;
@@ -134,7 +134,7 @@ module stk_stream_entry (
       wrapped       <= '0;
       release_ready <= 1'b0;
       skip_ready    <= 1'b0;
-      changed       <= 1'b0;
+      changed       <= 2'b00;
     end else if (grant) begin
       head          <= head_plus;
       bitmap        <= bitmap_moved;
@@ -143,7 +143,7 @@ module stk_stream_entry (
       wrapped       <= {wrapped[0], head[4:0] == 5'd31};
       release_ready <= ready_moved && !conflict_moved;
       skip_ready    <= 1'b0;
-      changed       <= 1'b1;
+      changed       <= 2'b11;
     end else begin
       bitmap        <= bitmap_stay;
       timer         <= timer + 8'(step);
@@ -151,7 +151,7 @@ module stk_stream_entry (
       wrapped       <= {wrapped[0], 1'b0};
       release_ready <= ready_stay && !conflict_stay;
       skip_ready    <= skip_stay;
-      changed       <= changed && !token_clear;
+      changed       <= changed & ~token_clear;
     end
   end
 

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------
-// stk_token_rotation.sv   Token record offered to the framers
+// stk_token_rotation.sv   Token record offered to one framer
 // ----------------------------------------------------------------------
 
 module stk_token_rotation #(
@@ -13,7 +13,7 @@ module stk_token_rotation #(
   input  logic [NUM_STREAMS-1:0][4:0] freed,
   input  logic                        event_valid,
   input  logic [SW-1:0]               event_index,
-  input  logic [1:0]                  tok_take,
+  input  logic                        take,
   output logic [5:0]                  tok_stream,
   output logic [4:0]                  tok_freed,
   output logic [NUM_STREAMS-1:0]      token_clear
@@ -49,7 +49,7 @@ module stk_token_rotation #(
     if (!rst_n || clear) begin
       taken <= 1'b0;
     end else begin
-      taken <= |tok_take;
+      taken <= take;
     end
   end
 

@@ -28,8 +28,8 @@ module stk_tx #(
   input  logic [1:0][5:0]  token_stream,
   input  logic [1:0][4:0]  token_freed,
   input  logic [1:0][7:0]  own_consumed,
-  input  logic [5:0]       tok_stream,
-  input  logic [4:0]       tok_freed,
+  input  logic [1:0][5:0]  tok_stream,
+  input  logic [1:0][4:0]  tok_freed,
   output logic [1:0]       tok_take,
   output logic [1:0]       fifo_in_reset,
   // config
@@ -56,6 +56,10 @@ module stk_tx #(
   logic [NUM_STREAMS-1:0] in_flight;
 
   logic [1:0]             load;
+  logic [1:0]             move;
+  logic [1:0]             give;
+  logic [1:0][575:0]      held_data;
+  logic [1:0][31:0]       held_crc;
   logic [1:0]             framer_pending;
   logic [1:0]             framer_waiting;
   logic [1:0][7:0]        framer_committed;
@@ -148,6 +152,8 @@ module stk_tx #(
     .framer_waiting      (framer_waiting),
     .framer_committed    (framer_committed),
     .load                (load),
+    .move                (move),
+    .give                (give),
     .position_take       (position_take),
     .position_word       (position_word),
     .position_crc        (position_crc)
@@ -158,6 +164,13 @@ module stk_tx #(
   // ----------------------------------------------------------------------
 
   for (genvar link = 0; link < 2; link++) begin : g_link
+    logic [575:0] cell_data;
+    logic [31:0]  cell_crc;
+
+    // Held cell of the other framer, or the stamper's head
+    assign cell_data = move[link] ? held_data[1 - link] : head_cell;
+    assign cell_crc  = move[link] ? held_crc[1 - link] : head_crc;
+
     stk_framer #(.LINK(link)) u_framer (
       .clk             (clk),
       .rst_n           (framer_rst_n[link]),
@@ -166,14 +179,17 @@ module stk_tx #(
       .open            (open),
       .in_service      (in_service[link]),
       .load            (load[link]),
-      .cell_data       (head_cell),
-      .cell_crc        (head_crc),
+      .cell_data       (cell_data),
+      .cell_crc        (cell_crc),
+      .give            (give[link]),
+      .held_data       (held_data[link]),
+      .held_crc        (held_crc[link]),
       .pending         (framer_pending[link]),
       .waiting         (framer_waiting[link]),
       .committed       (framer_committed[link]),
       .own_consumed    (own_consumed[link]),
-      .tok_stream      (tok_stream),
-      .tok_freed       (tok_freed),
+      .tok_stream      (tok_stream[link]),
+      .tok_freed       (tok_freed[link]),
       .tok_take        (tok_take[link]),
       .position_word   (position_word),
       .position_crc    (position_crc),
