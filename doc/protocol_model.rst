@@ -926,35 +926,45 @@ model checks the range check with two cells (C2), which are too few for a
 record to be overtaken by a whole window (section 1.3).
 
 The sender therefore adds an order check. For each stream it keeps the link
-of the record that last set its copy, and two move counts. ``recent`` is how
+of the record that last set its copy, a lag count and two move counts. The
+lag count is by how much the copy lies ahead of the other link's last record,
+saturating at N - W = 16. ``recent`` is how
 far the copy moved since the last tick of a guard timer, as the sum of the
 moves (record - copy) modulo 32 of the records taken, and ``earlier`` is how
 far it moved in the tick period before. Each saturates at K = 7. At a tick
 ``earlier`` takes the value of ``recent`` and ``recent`` is cleared, and a
 take in the same core cycle as a tick puts its new sum into ``earlier``. A
 record of the link that set the copy is judged by the range check alone. A
-record of the other link is judged by it only while both move counts are
-below K, and is ignored otherwise. The tick period P is
+record of the other link is judged by it while the lag count is below N - W
+or both move counts are below K, and is ignored otherwise. A take by the
+other link starts the lag count again from the take's move, and a record of
+the other link ignored while the count is below N - W sets it to that
+record's own lag. The tick period
+P is
 10 x ``MARKER_INTERVAL`` + 65 core cycles, longer than the longest path D of
 a record, which is below one marker interval plus the receive path.
 
 The rule holds for the following reasons. Records of one link arrive in the
 order in which they were formed, so a record of the link that set the copy is
-never older than the copy. A record of the other link that arrives now was
+never older than the copy, and one of the other link is never older than that
+link's last record, so it lags the copy by no more than the lag count. A
+record that lags by L reads as N - L ahead of the copy, and the stamped count
+is at most W ahead, so the range check refuses every lagging record while the
+lag count is below N - W. A record of the other link that arrives now was
 formed less than P ago, so after the tick before last. The copy never lies
 ahead of the freed count, so the record's count is at least the copy as it
 stood at that tick. While neither count has saturated, the copy has moved
 since that tick by no more than ``recent`` + ``earlier``, which is at most
-2(K - 1), and the record lags the copy by no more. With counts modulo N and a
-window of W, a record that lags by L reads as N - L ahead of the copy, and
-the stamped count is at most W ahead. The range check therefore refuses every
-lagging record when 2(K - 1) + W < N, which in the design is 28 < 32.
+2(K - 1), and the record lags the copy by no more. The range check therefore
+refuses every lagging record when 2(K - 1) + W < N, which in the design is
+28 < 32.
 
-A refused record is dropped, and its count comes again in a later record,
-because the framer offers the stream's record again in the next control word
-when no other stream's count has changed. That record is taken on the link
-that set the copy, or on either link once the copy has stood still for two
-tick periods.
+A refused record is dropped. Each link has its own rotation and changed
+flags (section 8.2), so the same count also goes out on the link that set the
+copy, and is taken there, or on the other link once its lag count is below
+N - W again or the copy has stood still for two tick periods. The model checks that no record is taken wrongly, not how
+soon a count comes again, and the bench's ``stream_rate`` run measures the
+single-stream rate that follows from it.
 
 6.1 Structure
 -------------
@@ -965,7 +975,11 @@ the following.
 * Sender. It stamps a cell at any time while stamped minus copy, modulo N, is
   below W. A record that arrives is taken or refused at once. Taking a record
   sets the copy and its link and adds the move to ``recent``, saturating at
-  K. The link is set also when the count equals the copy, as in the RTL.
+  K. It adds the move to the lag count when the link is unchanged, and
+  starts the lag count from the move when the other link takes, saturating
+  at N - W. A record of the other link that is refused while the lag count
+  is below N - W sets the count to its own lag. The link is set also when
+  the count equals the copy, as in the RTL.
 * Guard timer. It ticks in every P-th step, at any point of that step
   relative to the records formed and taken in it, because the timer runs on
   core cycles while a step is a frame time. A step ends only after its tick.
@@ -983,10 +997,10 @@ tick before last ahead of its arrival falls in step s - 1 or earlier. Stamps, re
 skips are not bounded in rate, so the results do not rest on the rates of
 sections 7.4 and 8.4. In the design the freed count moves by up to about
 nine between two control words of one link. The model starts with the
-stamped and freed counts and both move counts at 0 and no record on a link,
-so the first record of either link is taken. Two ghost values, which the rules never
-read, hold the sender's lead (cells stamped minus cells freed) and lag
-(freed count minus copy) in full.
+stamped and freed counts, the lag count and both move counts at 0 and no
+record on a link, so the first record of either link is taken. Two ghost
+values, which the rules never read, hold the sender's lead (cells stamped
+minus cells freed) and lag (freed count minus copy) in full.
 
 All counts are held modulo N as offsets from the copy, which is thus always
 0, and a take moves every count down by its move. This removes the states
@@ -1013,6 +1027,7 @@ The sizes are listed below with the values of the design.
    window W, cells              2         2         2         2            4         16
    freed count modulus N        4         4         8         8            8         32
    move count saturation K      1         1         3         3            2         7
+   lag count saturation N - W   2         2         6         6            4         16
    2(K - 1) + W                 2         2         6         6            6         28
    longest path D of a record   2 steps   3 steps   2 steps   3 steps      2 steps   below one marker interval
                                                                                      (386.7 ns at the reset value)
@@ -1046,6 +1061,9 @@ property in ``token_old``.
    order check reached (cover)     a record of the other link is taken while both move
                                    counts stand at K - 1 (``other link taken with both
                                    move counts at K - 1``)
+   lag check reached (cover)       a record of the other link moves the copy while its lag
+                                   count stands at N - W - 1 and ``recent`` at K
+                                   (``other link taken with its lag at the bound``)
    =============================== =========================================================
 
 A cell stamped W or more ahead of the head is taken as lost, because it can
@@ -1058,8 +1076,8 @@ link taken at the largest lag that the order check admits.
 6.4 Runs
 --------
 
-The figures below are from a ``make model-token`` run on two threads, with
-rumur 2025.02.02, on a machine shared with other jobs. Each passing run
+The figures below are from a ``make model-token MODEL_THREADS=4`` run, with
+rumur 2025.02.02, on a machine shared with other jobs (402 s in all). Each passing run
 includes the liveness pass. A variant that must fail is made by changing one
 rule or size, and the run fails unless it stops on the named property.
 
@@ -1068,18 +1086,21 @@ rule or size, and the run fails unless it stops on the named property.
    ========================== ===================================== ========== ======= ===============================
    Run                        Change to the source                  States     Seconds Result
    ========================== ===================================== ========== ======= ===============================
-   ``token_run``              none                                  119,496    1       no error
-   ``token_path3``            D = 3, P = 4                          973,148    8       no error
-   ``token_n8``               N = 8, K = 3                          969,208    6       no error
-   ``token_n8_path3``         N = 8, K = 3, D = 3, P = 4            9,950,878  82      no error
-   ``token_w4``               W = 4, N = 8, K = 2                   3,099,862  26      no error
+   ``token_run``              none                                  236,712    1       no error
+   ``token_path3``            D = 3, P = 4                          1,791,172  15      no error
+   ``token_n8``               N = 8, K = 3                          3,114,330  22      no error
+   ``token_n8_path3``         N = 8, K = 3, D = 3, P = 4            24,853,364 245     no error
+   ``token_w4``               W = 4, N = 8, K = 2                   8,031,526  79      no error
+   ``token_no_lag``           ``FIX_LAG`` off, lag cover left out   183,880    1       no error
    ``token_old``              ``FIX_ORDER`` and ``CHECK_COPY`` off  --         0       window overrun
    ``token_short_period``     P = D = 2                             --         0       copy ahead of the freed count
-   ``token_n8_short_period``  N = 8, K = 3, P = D = 2               --         1       copy ahead of the freed count
+   ``token_n8_short_period``  N = 8, K = 3, P = D = 2               --         2       copy ahead of the freed count
    ``token_k2``               K = 2                                 --         0       copy ahead of the freed count
-   ``token_n8_k4``            N = 8, K = 4                          --         1       copy ahead of the freed count
-   ``token_w4_k3``            W = 4, N = 8, K = 3                   --         2       copy ahead of the freed count
+   ``token_n8_k4``            N = 8, K = 4                          --         2       copy ahead of the freed count
+   ``token_w4_k3``            W = 4, N = 8, K = 3                   --         0       copy ahead of the freed count
    ``token_n8_recent``        N = 8, K = 3, ``earlier`` not checked --         1       copy ahead of the freed count
+   ``token_lag_up``           lag bound N - W + 1                   --         0       copy ahead of the freed count
+   ``token_n8_lag_up``        N = 8, K = 3, lag bound N - W + 1     --         1       copy ahead of the freed count
    ``token_open_end``         range check stops short of the        --         1       copy up to date (liveness)
                               stamped count
    ========================== ===================================== ========== ======= ===============================
@@ -1088,7 +1109,9 @@ The three ``_k`` runs take K one above the largest value that passes, so
 2(K - 1) + W = N, and the bound of section 6 is exact. In trial runs P = D
 also fails with W = 4 and with D = 3, the range check alone also fails with
 N = 8, and a cover that cannot be reached fails the run. W = 4 with D = 3
-ran past five minutes and is not run.
+ran past five minutes and is not run. The two ``lag_up`` runs take the lag bound one above N - W, so that
+bound is exact as well. The lag count multiplies the states by up to
+N - W + 1, and ``make model-token`` gives each run 900 s.
 
 6.5 Counterexamples
 -------------------

@@ -175,6 +175,11 @@ TOKEN_OLD         := s/^(  FIX_ORDER +: )true;/\1false;/;s/^(  CHECK_COPY +: )tr
 TOKEN_SHORT       := s/^(  PERIOD_CUT +: )0;/\11;/
 TOKEN_K_UP        := s/^(  K +: )([0-9]+);/\1\2 + 1;/
 
+# The other link's lag bound one above N - W, which must fail, and the rule
+# without the lag count, whose cover is then left out
+TOKEN_LAG_UP      := s/^(  LAG_UP +: )0;/\11;/
+TOKEN_NO_LAG      := s/^(  FIX_LAG +: )true;/\1false;/;s/^( +cover "other link taken with its lag)/-- \1/;s/^( +l != copy_link & other_lag)/-- \1/
+
 # The order check made to ignore the earlier move count, and the range
 # check made to stop short of the stamped count, which must fail the
 # liveness property.
@@ -184,6 +189,7 @@ TOKEN_OPEN_END    := s/if count > stamped then/if count >= stamped then/
 .PHONY: model-token
 model: model-token
 model-token: MODEL_BUILD = $(MODEL_TOKEN_BUILD)
+model-token: MODEL_TIMEOUT = 900
 model-token:
 	@command -v rumur > /dev/null || { echo "model-token: rumur not found"; exit 1; }
 	@mkdir -p $(MODEL_BUILD)
@@ -199,4 +205,7 @@ model-token:
 	$(call model_check,token_n8_k4,stk_token.m,$(TOKEN_N8);$(TOKEN_K_UP),copy ahead of the freed count)
 	$(call model_check,token_w4_k3,stk_token.m,$(TOKEN_W4);$(TOKEN_K_UP),copy ahead of the freed count)
 	$(call model_check,token_n8_recent,stk_token.m,$(TOKEN_N8);$(TOKEN_RECENT),copy ahead of the freed count)
+	$(call model_check,token_no_lag,stk_token.m,$(TOKEN_NO_LAG),pass)
+	$(call model_check,token_lag_up,stk_token.m,$(TOKEN_LAG_UP),copy ahead of the freed count)
+	$(call model_check,token_n8_lag_up,stk_token.m,$(TOKEN_N8);$(TOKEN_LAG_UP),copy ahead of the freed count)
 	$(call model_check,token_open_end,stk_token.m,$(TOKEN_OPEN_END),copy up to date)

@@ -12,6 +12,7 @@ const
   K          : 1;      -- saturation value of the move counts
   PATH       : 2;      -- longest path of a record, in steps
   PERIOD_CUT : 0;      -- steps taken off the tick period
+  LAG_UP     : 0;      -- added to the bound of the other link's lag
 
 -- ======================================================================
 -- Rule switches
@@ -20,6 +21,10 @@ const
   -- a record of the other link is judged only while neither move count
   -- has saturated; the range check alone when false
   FIX_ORDER  : true;
+
+  -- a record of the other link is also judged while the copy has moved
+  -- less than N - W since that link last set it
+  FIX_LAG    : true;
 
   -- the copy property is checked; off only to reach the overrun, which
   -- lies beyond it
@@ -31,6 +36,9 @@ const
 
   -- tick period, longer than the longest path of a record
   PERIOD : PATH + 1 - PERIOD_CUT;
+
+  -- saturation value of the other link's lag, read as unknown
+  LAG_MAX : N - W + LAG_UP;
 
 -- ======================================================================
 -- Types
@@ -57,6 +65,7 @@ var
   copy_link : Link;
   recent    : Moves;           -- copy moves since the last tick
   earlier   : Moves;           -- copy moves in the tick period before
+  other_lag : 0..LAG_MAX;      -- copy ahead of the other link's last record
 
   -- guard timer
   timer     : 0..PERIOD-1;     -- steps since the step of the last tick
@@ -87,7 +96,16 @@ begin
   if count > stamped then
     return false;
   end;
-  return !FIX_ORDER | l = copy_link | (recent < K & earlier < K);
+  return !FIX_ORDER | l = copy_link | (FIX_LAG & other_lag < N - W + LAG_UP) |
+         (recent < K & earlier < K);
+end;
+
+function lag_saturated(moves: 0..N+LAG_MAX): 0..LAG_MAX;
+begin
+  if moves >= LAG_MAX then
+    return LAG_MAX;
+  end;
+  return moves;
 end;
 
 function saturated(moves: 0..N+K): Moves;
@@ -135,6 +153,8 @@ ruleset l: Link do
     if taken(l, count) then
       cover "other link taken with both move counts at K - 1"
         l != copy_link & recent = K - 1 & earlier = K - 1;
+      cover "other link taken with its lag at the bound"
+        l != copy_link & other_lag = N - W - 1 & recent = K & count > 0;
 
       stamped := stamped - count;
       freed := rebased(freed, count);
@@ -145,9 +165,21 @@ ruleset l: Link do
           end;
         end;
       end;
+      if l = copy_link then
+        other_lag := lag_saturated(other_lag + count);
+      else
+        other_lag := lag_saturated(count);
+      end;
       copy_link := l;
       recent := saturated(recent + count);
       lag := lag - count;
+
+    -- An ignored record of the other link whose lag is known lies behind
+    -- the copy by exactly that much.
+    elsif FIX_LAG & l != copy_link & other_lag < N - W + LAG_UP then
+      if (N - count) % N < other_lag then
+        other_lag := (N - count) % N;
+      end;
     end;
   end;
 end;
@@ -221,6 +253,7 @@ startstate
 begin
   stamped := 0;
   copy_link := 0;
+  other_lag := 0;
   recent := 0;
   earlier := 0;
   timer := 0;
