@@ -182,9 +182,16 @@ A cell that a framer holds counts as sent for the credit decision. When a lane
 FIFO of the link enters reset, the framer abandons the frame in progress,
 which stays in the sent count, keeps its held cell, and starts with a marker
 after the reset. The peer may then have lost its lock on the link's words, so
-the held cell waits until the link is in service again (section 7.2), and
-while a framer holds a cell this way no idle frame carries a position record
-(section 8.3). Sent counts are kept through a transmit reset and a restart.
+the held cell is not sent on the link until it is in service again (section
+7.2). The sprayer moves such a cell to the other link as soon as that link is
+in service, holds credit and its framer holds no cell, and it hands that
+framer no cell from the stamper before the move. The held cell thus leaves on
+whichever link can first take it, ahead of every later cell, and a transmit
+reset loses only the frames in progress and the words in the lane FIFOs,
+whatever the order in which the links return to service. A moved cell leaves
+the credit count of its first link and enters that of the second. While a
+framer holds a cell this way no idle frame carries a position record (section
+8.3). Sent counts are kept through a transmit reset and a restart.
 
 Every ``MARKER_INTERVAL`` frames the framer writes one marker word into both
 lanes of the link at the same position, and it writes a marker first after
@@ -454,7 +461,10 @@ slots.
 
 A link is in service when it is aligned, the view shows aligned 1, the view's
 epoch equals the block's own epoch, the view shows accept 1, the block is open
-(section 9) and no FIFO of the link is in reset.
+(section 9) and no FIFO of the link is in reset. No cell frame is started on
+a link after a reset of its lane FIFOs until it is in service again, and the
+cell that its framer held at the reset leaves on whichever link is in service
+first (section 4.3).
 
 7.3 Frame check and window
 --------------------------
@@ -540,9 +550,12 @@ frames need credit, and idle frames and markers are always sent.
 
 The receiver's freed count of a stream is the number of its releases and
 skips since the restart, modulo 32. A token record carries a stream and its
-freed count. The framer that forms a control word takes the record of the
-next stream, in rotation, whose freed count changed since its last record,
-or, when none has, of the next stream in rotation. The sender replaces its
+freed count. Each link has its own rotation and its own changed flag per
+stream, set at every release or skip of the stream and cleared when that
+link's framer takes a record of it. The framer that forms a control word takes
+the record of the next stream in its link's rotation whose flag is set, or,
+when none is, of the next stream in rotation. Every count is therefore
+offered on both links, whichever takes it first. The sender replaces its
 copy of the stream's freed count with the record's when the record's count
 lies from the copy up to the stream's stamped count, modulo 32, and ignores it
 otherwise. A lost or repeated record is thus corrected by the next one.
@@ -550,24 +563,34 @@ otherwise. A lost or repeated record is thus corrected by the next one.
 Records of one link arrive in the order they were formed, but a record that
 the other link delivers later can lag the copy by 16 or more counts, and
 modulo 32 it then reads as ahead. For each stream the sender therefore keeps
-the link of the record that last set the copy, and two move counts: how far
-the copy moved since the last tick of a guard timer, and how far in the tick
-period before, each saturating at 7. The tick comes every
-10 x ``MARKER_INTERVAL`` + 65 core cycles, which is longer than a marker
-interval (8.9 x ``MARKER_INTERVAL`` + 1.8 core cycles) and the receive path
-together. Section 9 requires each lane's path to be shorter than one marker
-interval, so every record then reaches the sender within one tick period of
-being formed, and a record of the other link lags the copy by no more than
-the two move counts together. A record of the link that set the copy is judged by the range test
-alone, and one of the other link only while neither move count has
-saturated. It is ignored otherwise. A record overtaken on the other link thus
-never moves the copy back, at any difference between the links' delays that
-section 9 allows. The count of an ignored record comes again in a later
-record on the link that set the copy, or on either link once the copy has
-stood still for two tick periods. A stream whose copy moves by 7 or more in a
-tick period thus uses the records of one link only, and one whose last record
-came on the other link can wait up to two tick periods and one token rotation
-for its count, with the input held behind it (section 4.1).
+the link of the record that last set the copy and a lag count, by how much
+the copy lies ahead of the other link's last record, saturating at 16. A take
+by the link that set the copy adds its move to the lag count, and a take by
+the other link makes that link the one that set the copy and starts the count
+from the take's move. A record of the other link that is ignored while the
+count is below 16 lies behind the copy by a known amount, which becomes the
+count. A record of the other link is never older than that link's last
+record, so it lags the copy by no more than the lag count. The sender also
+keeps two move counts: how far the copy moved since the last tick of a guard
+timer, and how far in the tick period before, each saturating at 7. The tick
+comes every 10 x ``MARKER_INTERVAL`` + 65 core cycles, which is longer than a
+marker interval (8.9 x ``MARKER_INTERVAL`` + 1.8 core cycles) and the receive
+path together. Section 9 requires each lane's path to be shorter than one
+marker interval, so every record then reaches the sender within one tick
+period of being formed, and a record of either link lags the copy by no more
+than the two move counts together.
+
+A record of the link that set the copy is judged by the range test alone, and
+one of the other link while the lag count is below 16 or neither move count
+has saturated. It is ignored otherwise. A record overtaken on the other link thus never moves the copy back, at any
+difference between the links' delays that section 9 allows. While the two
+links' paths are close, each link's records come within a few counts of the
+copy, and a stream takes the newer record of either link. A stream whose copy
+moves 16 or more ahead of one link's records, as when that link's path is much
+the longer, uses the records of the other link only, and the count
+of an ignored record also goes out on that link, within one token rotation of
+it. If that link stops forming control words, the stream can wait up to two
+tick periods for its count, with the input held behind it (section 4.1).
 
 8.3 Position records
 --------------------
@@ -579,8 +602,8 @@ record carries all 21 bits, so a record overtaken on the other link by any
 number of the stream's cells never reads as a gap ahead of the head. With no
 stream in flight, ``present`` is 0. It is also 0 while a framer holds a cell
 after a reset of its lane FIFOs (section 4.3), since a record would show the
-peer a gap at that cell, whose loss timer could skip it before the link is in
-service again.
+peer a gap at that cell, whose loss timer could skip it before either link
+can take it.
 
 8.4 Round trip and the single-stream bound
 ------------------------------------------
