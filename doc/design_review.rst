@@ -514,9 +514,9 @@ fixes are below.
    Id     Failing case                                 Severity  Fix                                                    Cover
    ====== ============================================ ========= ====================================================== ===============================
    R14-1  After ``tx_rst_n`` both links were in        serious   the view is cleared while a lane FIFO of the link is   run ``tx_reset_service``
-          service 11 ns after the release, and the               in reset, and a framer holds its cell after a lane
-          held cells and new cells went out while the            FIFO reset until the link is in service (4.3, 7.2)
-          peer still held its lock on the old words
+          service 11 ns after the release, and the               in reset, and no cell frame starts on the link until
+          held cells and new cells went out while the            it is in service again; the held cell leaves on the
+          peer still held its lock on the old words              first link in service (R15-1; 4.3, 7.2)
    R14-2  Lanes within the skew tolerance took turns   serious   the held lane drops its buffered words at a release;   run ``deskew_turns``;
           holding when the skew exceeded 0.437 of the            the pointer sent to the write side follows one step a  ``make bench-extra-fails``
           marker spacing, and the link never aligned             cycle (7.1, item 2)
@@ -540,10 +540,10 @@ fixes are below.
           also drops the peer's token and position
           records and the restart unit's count of
           both links until the views qualify
-   R14-8  The order check costs throughput: a          moderate  open: 4-bit move counts judged by their sum, or the    none; listed as a weakness
-          window-limited stream went from 36.8 to 40.3           receiver carrying each changed count on both links
-          core cycles per cell, and one whose records
-          come late on one link can wait up to two
+   R14-8  The order check costs throughput: a          moderate  each link has its own token rotation and changed       run ``stream_rate``
+          window-limited stream went from 36.8 to 40.3           flags, and the other link's records are also judged
+          core cycles per cell, and one whose records            while the copy lies less than 16 ahead of that link's
+          come late on one link can wait up to two               last record (R15-2; 8.2)
           tick periods for its count
    R14-9  The text of 8.2 called section 9 a bound     minor     the text gives the condition and the wait              text only
           where it states a condition, and hid the
@@ -565,3 +565,35 @@ bound rests on the review's runs. ``token_skew`` shows the fault only at
 some clock phases, with slow frees and a drift of ``tx_clk``, and the skew
 of ``deskew_turns`` is a timing skew above N - 1 and at most N lane words,
 since the specification does not say how a fractional skew counts.
+
+Release 1.5 mends two faults that the release 1.4 mends left. Each has a run
+in the design's bench that fails on the release 1.4 RTL, and a failing case
+of ``make bench-extra-fails`` that brings the fault back in one RTL file.
+
+.. table:: Findings of release 1.5
+
+   ====== ============================================ ========= ====================================================== ===============================
+   Id     Failing case                                 Severity  Fix                                                    Cover
+   ====== ============================================ ========= ====================================================== ===============================
+   R15-1  After ``tx_rst_n`` a framer's held cell      serious   the sprayer moves a held cell to the other link as     run ``tx_reset_apart``; ``make
+          waited for its own link while the stream's             soon as that link is in service with credit and its    bench-extra-fails``
+          later cells went on the other link, so when            framer is free, ahead of any cell from the stamper
+          the links returned apart the peer skipped              (4.3, 7.2)
+          it as lost and dropped it as late
+   R15-2  One stream fell below the single-stream      serious   each link has its own token rotation and changed flag  run ``stream_rate``; ``make
+          rate of 8.4 (up to 6.8 core cycles per                 per stream, so a take by one framer leaves the count   bench-extra-fails``; token
+          cell) in some clock phases: the sender took            offered on the other, and the sender also judges the   model runs
+          only the link that set its copy, and a                 other link's records while the copy lies less than 16
+          count taken by the other link's framer was             ahead of that link's last record (8.2)
+          not offered again until it changed
+   R15-3  The block against itself (lanes looped       moderate  open: the round trip is about 89 core cycles against   none; listed as a weakness
+          back, no delay) runs one stream at 5.54 to             the estimate of 78 in 8.4, and no part of it was
+          5.62 core cycles per cell in every trial of            traced
+          a probe run, above the bound of 8.4, on the
+          RTL of releases 1.3, 1.4 and 1.5 alike
+   R15-4  With the far end's release at the latency    minor     open: the bound of 8.4 is stated for the release of    none; listed as a weakness
+          bound of 7.6 (21 core cycles), some trials             its estimate, 15 core cycles of receive path
+          of a probe run exceed 5.5 core cycles per
+          cell at some seeds, on the release 1.3 RTL
+          as on the release 1.5 RTL
+   ====== ============================================ ========= ====================================================== ===============================
