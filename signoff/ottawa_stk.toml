@@ -25,22 +25,21 @@ committed = "flow/abstract.txt"
 built     = "build/flow/final/abstract.txt"
 
 # ----------------------------------------------------------------------
-# Targets of release 1.4
+# Targets of release 1.5
 # ----------------------------------------------------------------------
 
-# The spare cells are paid for by the area that the hold repair gives
-# back, so the cell area stays within release 1.2's (21,380.8 um2, run
-# R38), plus the 455 um2 that the mends of release 1.4 add at synthesis
-# (43,238.3 to 43,692.8 um2 of cells and macros).
+# The cell area stays within release 1.4's goal (21,835 um2), plus the
+# 566 um2 that the mends of release 1.5 add at synthesis (43,692.8 to
+# 44,258.5 um2 of cells and macros).
 [[goal]]
 figure = "cell_area_um2"
-max    = 21835
+max    = 22401
 
-# Power within 1% of release 1.3's 137.2 mW (run R53) on the same
+# Power within 1% of release 1.4's 138.2 mW (run R61) on the same
 # workload
 [[goal]]
 figure = "power_mw"
-max    = 138.5
+max    = 139.6
 
 # Room under the 3% drop limit on each rail, as in release 1.2
 [[goal]]
@@ -72,7 +71,7 @@ sdc  = ["constraints/shift.sdc"]
 top       = "ottawa_stk_tb"
 files     = ["tb/stk_tb_ref_model.sv", "tb/stk_tb_peer.sv", "tb/ottawa_stk_tb.sv"]
 plusargs  = ["+test=lane_stall", "+test=marker_payload", "+test=tx_reset_service", "+test=deskew_turns",
-             "+test=token_skew"]
+             "+test=token_skew", "+test=tx_reset_apart", "+test=stream_rate"]
 timescale = "1ns/1ps"
 
 # ----------------------------------------------------------------------

@@ -29,19 +29,30 @@ bench-extra:
 	$(call extra_list,rtl,$(RTL_FILES))
 	@$(EXTRA_ENV) $(EXTRA_SCRIPT) $(EXTRA_DIR) rtl $(EXTRA_RUNS)
 
-# The case's deskew never drops the held lane's words at a release, the
-# fault that deskew_turns was written for. The run must fail on it.
-EXTRA_CASE    := stk_deskew_no_drop.sv
-EXTRA_BAD_RTL  = $(patsubst rtl/stk_deskew.sv,$(CHECK_CASES)/$(EXTRA_CASE),$(RTL_FILES))
+# Each case brings back one fault that a further run was written for, as
+# case file, the RTL file it replaces and the run that must fail on it.
+EXTRA_CASES   := stk_deskew_no_drop.sv:stk_deskew.sv:deskew_turns \
+                 stk_sprayer_no_move.sv:stk_sprayer.sv:tx_reset_apart \
+                 stk_stream_entry_one_flag.sv:stk_stream_entry.sv:stream_rate
 
 bench-extra-fails:
-	$(call extra_list,case,$(EXTRA_BAD_RTL))
-	@grep -q '/$(EXTRA_CASE)$$' $(EXTRA_DIR)/case.f || { echo "bench-extra-fails: $(EXTRA_CASE) is not in the file list"; exit 1; }
-	@$(EXTRA_ENV) $(EXTRA_SCRIPT) $(EXTRA_DIR) case deskew_turns > $(EXTRA_DIR)/case.txt; \
+	@mkdir -p $(EXTRA_DIR)
+	@failed=""; \
+	for entry in $(EXTRA_CASES); do \
+	  case_file=$${entry%%:*}; rest=$${entry#*:}; rtl_file=$${rest%%:*}; run=$${rest#*:}; \
+	  name=case_$${case_file%.sv}; \
+	  printf '%s\n' $(abspath $(RTL_FILES)) | sed "s|/rtl/$$rtl_file$$|/$(CHECK_CASES)/$$case_file|" > $(EXTRA_DIR)/$$name.f; \
+	  printf '%s\n' $(abspath $(wildcard models/*.v)) $(EXTRA_BENCH) >> $(EXTRA_DIR)/$$name.f; \
+	  if ! grep -q "/$$case_file$$" $(EXTRA_DIR)/$$name.f || grep -q "/rtl/$$rtl_file$$" $(EXTRA_DIR)/$$name.f; then \
+	    echo "bench-extra-fails: $$case_file does not replace rtl/$$rtl_file in the file list"; failed="$$failed $$run"; continue; \
+	  fi; \
+	  $(EXTRA_ENV) $(EXTRA_SCRIPT) $(EXTRA_DIR) $$name $$run > $(EXTRA_DIR)/$$name.txt; \
 	  status=$$?; \
-	  cat $(EXTRA_DIR)/case.txt; \
-	  if [ $$status -ne 0 ] && grep -q 'failed: exit' $(EXTRA_DIR)/case.txt && grep -q '^    BENCH FAIL' $(EXTRA_DIR)/case.txt; then \
-	    echo "bench-extra-fails: deskew_turns failed on $(EXTRA_CASE) as it must"; \
+	  cat $(EXTRA_DIR)/$$name.txt; \
+	  if [ $$status -ne 0 ] && grep -q 'failed: exit' $(EXTRA_DIR)/$$name.txt && grep -q '^    BENCH FAIL' $(EXTRA_DIR)/$$name.txt; then \
+	    echo "bench-extra-fails: $$run failed on $$case_file as it must"; \
 	  else \
-	    echo "bench-extra-fails: deskew_turns did not fail on $(EXTRA_CASE)"; exit 1; \
-	  fi
+	    echo "bench-extra-fails: $$run did not fail on $$case_file"; failed="$$failed $$run"; \
+	  fi; \
+	done; \
+	[ -z "$$failed" ] || { echo "bench-extra-fails: FAIL:$$failed"; exit 1; }
