@@ -103,10 +103,18 @@ on their typical-only views, so they are estimates.
         target 0.85
    R61  release 1.4 layout,   130,247        +5.2       0.0          +5.3       none       0     48,586       826638d      ``r13_release_1_4.rst``
         whole sign-off, PASS
+   R62  release 1.5 held      132,235        +2.9       0.0          +9.0       none       0     48,823       none         ``r14_release_1_5.rst``
+        cell and rotation
+   R63  R62 with the lag      133,562        +2.7       0.0          +9.0       none       0     49,314       none         ``r14_release_1_5.rst``
+        count
+   R64  R63, lag set by       133,248        +2.4       0.0          +9.1       none       0     49,102       6d58d55      ``r14_release_1_5.rst``
+        ignored records
+   R65  release 1.5 layout,   133,248        +5.9       0.0          +5.2       none       0     49,102       d826424      ``r14_release_1_5.rst``
+        whole sign-off, PASS
    ==== ===================== ============== ========== ============ ========== ========== ===== ============ ============ ====================================
 
 Cells are synthesized cells for R01 and R02 and placed instances without
-fill for the later runs. R13, R16, R23 to R30, R34, R37 to R39, R53 to R55 and R61 give
+fill for the later runs. R13, R16, R23 to R30, R34, R37 to R39, R53 to R55, R61 and R65 give
 sign-off's own slack, and the other runs the flow's. The report excerpt of R13 is in
 ``r04_route_closure.rst``, and those of R23 and R24 are in their records.
 
