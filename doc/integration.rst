@@ -13,28 +13,37 @@ constraints of the functional and shift modes and a table of the spare cells.
 The chip instantiates it once per stack trunk. These notes give what the
 level above must provide and what it must leave alone.
 
-Release 1.4 carries the function mends of the Ottawa-STK interface
-specification, sections 4.3, 7.1, 7.2, 8.2 and 8.3, and a new layout built
-from the mended RTL. After a transmit reset the peer's qualified view stays
-clear until the peer has seen the new words, and a framer's held cell waits
-until its link is in service again, with no position record sent meanwhile.
-A lane that held in the deskew drops its buffered words when both lanes hunt
-again, and the sender checks the order of each stream's token records
-across the two links.
+Release 1.5 carries the further function mends of the Ottawa-STK interface
+specification, sections 4.3, 7.2, 8.2 and 8.3, and a new layout built from
+the mended RTL. The mends of release 1.4 stay in place. After a transmit
+reset a framer's held cell moves to the other framer as soon as that link is
+in service with credit and its framer holds no cell, so the cell leaves
+ahead of the stream's later cells in whatever order the links return. Each
+link forms its token records from its own rotation and changed flag per
+stream, and the sender keeps a lag count per stream, so that it can also
+take the other link's records while their lag is known. The mends add two
+608-bit selects in front of the framers' held-cell registers, a token
+rotation and changed flags for each link in the resequencer and a lag count
+for each stream in the stamper.
 
-The views described here were made from the final database of release 1.4,
-whose whole sign-off run is R61 (sources of commit 826638d). Its layout
+The views described here were made from the final database of release 1.5,
+whose whole sign-off run is R65 (sources of commit d826424). Its layout
 orders the scan chains by the clock trees, repairs hold with a margin for
 each class of path and holds 67 groups of spare cells for fixes on the metal
-masks alone, as that of release 1.3 does, and placement swells cells where
-routes would fill 85% of a gcell edge. Its outline, its pins and their order
-and its reserved M7 bands are those of releases 1.1 to 1.3. Sign-off's
-rebuilt check in R61 found the built abstract's table of outline, pins and
-M7 obstructions equal to the one written from the release 1.1 abstract.
-Every figure below is of the release 1.4 layout of R61 unless it names
-another run.
+masks alone, as those of releases 1.3 and 1.4 do, and placement swells cells
+where routes would fill 85% of a gcell edge, as in release 1.4. Its outline,
+its pins and their order and its reserved M7 bands are those of releases 1.1
+to 1.4. Sign-off's rebuilt check in R65 found the built abstract's table of
+outline, pins and M7 obstructions equal to the one written from the release
+1.1 abstract. Every figure below is of the release 1.5 layout of R65 unless
+it names another run.
 
-Run R61 signed off. Every check of the run that applies passed.
+Run R65 signed off (SIGNOFF PASS, 28 checks passed). The project's own
+checks of the layout and its views all passed (Gray buses, clock trees,
+threshold voltages, utilization, hold split, spare cells, four-state, scan
+shift and hand-off views), with the two open area targets of section 4. The
+power breakdown of section 3 was not remade for R65, and its figures are of
+R61, as section 3 says.
 
 1. Placement and edges
 ======================
@@ -48,7 +57,7 @@ the switch core should keep the same order.
 
 The pins are listed below by edge, with their layer and the span of their
 centres along the edge. The spans are those of the release 1.1 abstract,
-which release 1.4 keeps pin for pin.
+which release 1.5 keeps pin for pin.
 
 .. table:: Pins by edge
 
@@ -72,8 +81,8 @@ which release 1.4 keeps pin for pin.
                  ``scan_out``
    ====== ====== ============================================= ==================
 
-Of the 1,814 signal pins, 45 inputs reach no cell of the release 1.4 netlist,
-as in releases 1.1 to 1.3: ``cell_in_data[540:520]``, whose sequence field
+Of the 1,814 signal pins, 45 inputs reach no cell of the release 1.5 netlist,
+as in releases 1.1 to 1.4: ``cell_in_data[540:520]``, whose sequence field
 the stamper overwrites (Ottawa-STK interface specification, section 3), and
 ``reg_wdata[31:8]``, which no register uses. They carry no arc in the timing
 views and may be tied or left driven.
@@ -83,7 +92,7 @@ views and may be tied or left driven.
 
 The supply pins lie on the block's top grid. Each strap is 1.6 um wide and the
 straps of one rail repeat every 10.8 um, as the table gives for the release
-1.4 abstract.
+1.5 abstract.
 
 .. table:: Supply pins
 
@@ -96,15 +105,22 @@ straps of one rail repeat every 10.8 um, as the table gives for the release
    VSS    M8     horizontal   20      y = 2.28 to 207.48, over x = 1.08 to 334.26
    ====== ====== ============ ======= ==============================================
 
-The block's own static IR drop, measured by the sign-off run R61 on the
-release 1.4 layout, is 1.29% of the 0.7 V supply (9.0 mV) on ``VDD`` and
-1.74% (12.2 mV) on ``VSS``, against 1.49% and 1.26% on release 1.3 (run R53).
-These are estimates, because the memories' currents come from their
-typical-only views (section 15). The drops of the levels add, so the chip's
-budget for its own grid and bumps is the chip's limit less these figures.
+The block's own static IR drop, measured by the sign-off run R65 on the
+release 1.5 layout, is 1.52% of the 0.7 V supply (10.7 mV) on ``VDD`` and
+2.02% (14.1 mV) on ``VSS``, against 1.29% and 1.74% on release 1.4 (run R61). These are
+estimates, because the memories' currents come from their typical-only views
+(section 15). The drops of the levels add, so the chip's budget for its own
+grid and bumps is the chip's limit less these figures.
 
 3. Power
 ========
+
+Sign-off's own power figure of the release 1.5 layout (run R65) is 139.33 mW
+at TT on the sign-off workload, within its goal of 139.6 mW, of which the
+memories take 84.9 mW, the clock network 16.3 mW and leakage 3.65 mW. The
+power breakdown, which runs after a whole sign-off run, was not remade for
+R65, so the other figures of this section are of the release 1.4 layout
+(run R61) or an earlier run, as the text and tables name it.
 
 The block's power was measured on the release 1.4 layout of run R61, with the
 activity of that run's sign-off workload (11.37 us of operation) and the
@@ -209,42 +225,42 @@ SS and FF figures keep the typical parasitics and the memories' typical views.
 4. Area
 =======
 
-The block's standard cells take 21,383.9 um2 without the spare cells and
-21,522.6 um2 with them on the final database of R61. The table splits them
+The block's standard cells take 21,899.7 um2 without the spare cells and
+22,038.4 um2 with them on the final database of R65. The table splits them
 by kind, by instance name and master. Registers are the scan flops, and the clock gates,
 which the utilization check counts with them, are given apart. Setup and
 slew repair are the buffers and remapped gates that timing repair added.
 
-.. table:: Standard cells by kind, run R61
+.. table:: Standard cells by kind, run R65
 
    ============================== ========= ===========
    Kind                           Cells     Area (um2)
    ============================== ========= ===========
-   registers                      31,593    11,573.2
-   clock gates                    106       68.0
-   logic                          81,360    8,282.8
-   setup and slew repair          9,684     727.0
-   hold buffers                   2,741     204.9
+   registers                      32,022    11,723.9
+   clock gates                    106       65.9
+   logic                          83,284    8,622.5
+   setup and slew repair          9,946     729.9
+   hold buffers                   3,126     230.5
    clock tree buffers             1,666     392.8
-   port buffers                   1,757     135.1
-   total without spare cells      128,907   21,383.9
+   port buffers                   1,758     134.3
+   total without spare cells      131,908   21,899.7
    spare cells                    1,340     138.7
-   total                          130,247   21,522.6
+   total                          133,248   22,038.4
    ============================== ========= ===========
 
 With the 27 memories (26,746.8 um2) and the 10,863 tap and row-end cells
-(316.8 um2), the cells fill 48,586.2 um2 of the 69,448.0 um2 core, a
-utilization of 70.0% with the spare cells by the utilization check of R61.
-Sign-off's cell area figure of R61 is 21,523 um2, within its goal of
-21,835 um2 for release 1.4, which is release 1.2's cell area with the 455 um2
-that the mends add at synthesis. Release 1.3 took 21,030.0 um2 with its spare
-cells and 69.3% of the core (R53). Release 1.2 took 21,380.7 um2 of standard
-cells and 69.8% of the core (R39, a rebuild of the R37 layout), of which
-823.4 um2 were hold buffers.
+(316.8 um2), the cells fill 49,102.0 um2 of the 69,448.0 um2 core, a
+utilization of 70.7% with the spare cells by the utilization check of R65.
+Sign-off's goal for the cell area of release 1.5 is 22,401 um2, release 1.4's
+goal of 21,835 um2 with the 566 um2 that the release 1.5 mends add at
+synthesis. Sign-off's own cell area figure of R65 is 22,038 um2. Release 1.4 took 21,522.6 um2 with its spare cells and 70.0%
+of the core (R61), and release 1.3 21,030.0 um2 and 69.3% (R53). Release 1.2
+took 21,380.7 um2 of standard cells and 69.8% of the core (R39, a rebuild of
+the R37 layout), of which 823.4 um2 were hold buffers.
 
 Two area targets of release 1.3 still stand open (Ottawa-STK block
 specification, section 8.3). The standard cells without the spare cells take
-21,384 um2 against a target of 20,800 um2, and the utilization is 70.0%
+21,900 um2 against a target of 20,800 um2, and the utilization is 70.7%
 against 68.5%. Neither changes the outline, the pins or the room that the
 block leaves the chip.
 
@@ -273,9 +289,9 @@ x = 0.016 + 0.064 k um, and each band holds 224 tracks.
 
 The bands hold 1,792 of the block's 5,240 M7 tracks (34.2%). Routing
 obstructions keep the block's signals and supply straps out of them from the
-floorplan on. On the routed layout of R61 the M7 track check finds 2,165
-tracks (41.3%) that hold no shape of the block over the full height, against
-2,261 (43.1%) on release 1.3, and none of the reserved ones holds a shape. The
+floorplan on. On the routed layout of R65 the M7 track check finds 2,201
+tracks (42.0%) that hold no shape of the block over the full height, against
+2,165 (41.3%) on release 1.4, and none of the reserved ones holds a shape. The
 abstract covers M7 except for the bands, each widened by one M7 spacing
 (0.032 um) on both sides, so a top-level wire on a band's edge track keeps its
 spacing to the block's nearest wire. The floorplan check measures both the
@@ -287,40 +303,40 @@ routed DEF and the abstract and fails on a block wire in a band.
 The six clocks are asynchronous to each other and need no balancing between
 them. For each clock, the chip balances its own registers that talk to the
 block against the block's insertion delay below. The figures are those of the
-clock report on the release 1.4 layout of run R61 with its extracted
+clock report on the release 1.5 layout of run R65 with its extracted
 parasitics. They count from the ideal clock edge at the input of the BUFx4
 driver that the constraints place at every input pin, and they carry no
 on-chip derate. Memory clock pins count as sinks, so the figures of
 ``core_clk`` and ``rx_clkN`` are estimates.
 
-.. table:: Clock trees, release 1.4 layout, run R61 (ps)
+.. table:: Clock trees, release 1.5 layout, run R65 (ps)
 
    ============ ====== ========= ======== ======== ======== ====== ========
    Clock        Corner Registers Memory   Earliest Latest   Skew   Estimate
                                  pins
    ============ ====== ========= ======== ======== ======== ====== ========
-   ``core_clk`` SS     30,898    29       306.8    349.0    42.2   yes
-   ``core_clk`` FF     30,898    29       186.6    219.9    33.3   yes
-   ``rx_clk0``  SS     97        1        71.4     84.5     13.1   yes
-   ``rx_clk0``  FF     97        1        42.1     49.2     7.2    yes
-   ``rx_clk1``  SS     97        1        65.9     78.6     12.7   yes
-   ``rx_clk1``  FF     97        1        37.9     45.9     8.0    yes
-   ``rx_clk2``  SS     97        1        68.6     81.5     12.9   yes
-   ``rx_clk2``  FF     97        1        39.3     47.5     8.2    yes
-   ``rx_clk3``  SS     97        1        101.6    111.0    9.4    yes
-   ``rx_clk3``  FF     97        1        58.3     63.7     5.5    yes
-   ``tx_clk``   SS     334       0        180.8    184.8    4.0    no
-   ``tx_clk``   FF     334       0        110.3    113.7    3.4    no
+   ``core_clk`` SS     31,327    29       312.1    356.1    44.0   yes
+   ``core_clk`` FF     31,327    29       185.3    224.6    39.3   yes
+   ``rx_clk0``  SS     97        1        81.3     100.2    18.9   yes
+   ``rx_clk0``  FF     97        1        48.4     59.5     11.1   yes
+   ``rx_clk1``  SS     97        1        65.0     79.8     14.8   yes
+   ``rx_clk1``  FF     97        1        37.2     47.2     10.0   yes
+   ``rx_clk2``  SS     97        1        65.1     83.5     18.4   yes
+   ``rx_clk2``  FF     97        1        37.4     48.4     11.0   yes
+   ``rx_clk3``  SS     97        1        70.9     82.0     11.1   yes
+   ``rx_clk3``  FF     97        1        40.9     47.6     6.6    yes
+   ``tx_clk``   SS     334       0        172.4    174.8    2.4    no
+   ``tx_clk``   FF     334       0        101.9    104.6    2.7    no
    ============ ====== ========= ======== ======== ======== ====== ========
 
 The register count of ``core_clk`` includes the 27 memory clock pins named
 ``clk`` and ``rclk``, which the memory pins count again, so ``core_clk``
-clocks 30,871 flops. The 67 spare flops of section 12 are on no tree. The
+clocks 31,300 flops. The 67 spare flops of section 12 are on no tree. The
 latest arrival is the insertion delay. The Ottawa-STK block specification,
 section 6, holds each tree to a skew of 60 ps and an insertion delay of
 380 ps, and every tree meets both at both corners, ``core_clk`` with the
-least margin (42.2 ps of skew and 349.0 ps of insertion delay, both at SS,
-against 38.7 ps at FF and 340.0 ps at SS on release 1.3). Each memory clock on
+least margin (44.0 ps of skew and 356.1 ps of insertion delay, both at SS,
+against 42.2 ps and 349.0 ps, also at SS, on release 1.4). Each memory clock on
 ``core_clk`` passes a clock gate that is the memory's leaf, placed within
 5 um of the memory and joined to the register tree at the depth of the
 register leaves around it. The memory's clock pin behind the gate is the
@@ -329,13 +345,13 @@ buffer's write clock, which is not gated.
 
 Sign-off also holds the registers at each clock's ports to within 5% of the
 period of the mean arrival at that clock's registers (33.9 ps on
-``core_clk``). In R61 the largest spread on ``core_clk`` is at SS, where the
-register ``u_rx_core.u_output.select[34]`` is clocked at 340.6 ps against a
-mean of 313.2 ps, 27.3 ps apart, against 22.6 ps at FF on release 1.3, and
-none of the 1,817 registers at ``core_clk`` ports is over the bound. At TT and
-FF the largest spread is 24.2 ps and 21.6 ps, and every other clock stays
-within 2.8 ps of its mean. These arrivals come from sign-off's own timing of
-the block's constraints, with the BUFx4 driver, so they differ from the table.
+``core_clk``). In R65 the largest spread on ``core_clk`` is at SS, where the
+register ``u_rx_core.u_output.select[1]`` is clocked at 349.0 ps against a
+mean of 322.7 ps, 26.3 ps apart, and none of the 1,813 registers at
+``core_clk`` ports is over the bound. At TT and FF the largest spread is
+23.0 ps and 21.0 ps, and every other clock stays within 3.9 ps of its mean.
+These arrivals come from sign-off's own timing of the block's constraints,
+with the BUFx4 driver, so they differ from the table.
 
 7. Resets
 =========
@@ -361,11 +377,12 @@ of every lane between the two blocks must stay 15 ns below one marker interval
 interface specification, section 9, gives the smallest usable interval for a
 given lane delay (28 frames for 150 ns). The lane must pass words on without
 valid-low cycles while it runs, since two or more such cycles just before a
-marker spoil its slot (same specification, section 4.4). A release 1.4 block
-keeps the lane word formats of release 1.1, and its mends act at its own end
-(sections 4.3, 7.1, 7.2, 8.2 and 8.3 of the same specification), so it can
-face a block of releases 1.1 to 1.3, whose own faults stay at their end, or
-a release 1.0 block across a trunk, with the limits given in section 7.1.
+marker spoil its slot (same specification, section 4.4). A release 1.5 block
+keeps the lane word formats of release 1.1, and its mends and those of
+release 1.4 act at its own end (sections 4.3, 7.1, 7.2, 8.2 and 8.3 of the
+same specification), so it can face a block of releases 1.1 to 1.4, whose
+own faults stay at their end, or a release 1.0 block across a trunk, with
+the limits given in section 7.1.
 
 8. Timing at the boundary
 =========================
@@ -409,32 +426,33 @@ at the register that the budget counts from, so the numbers hold at one
 corner, and each mode has a file for each corner. An input takes that
 register's late arrival for -max and its early arrival for -min, and an output
 takes the early arrival for -max and the late one for -min, with the sign
-reversed. The arrivals of the release 1.4 layout (run R61), with the
+reversed. The arrivals of the release 1.5 layout (run R65), with the
 constraints' derates and without the BUFx4 driver, are these.
 
-.. table:: Clock arrival at the reference registers, run R61 (ps)
+.. table:: Clock arrival at the reference registers, run R65 (ps)
 
    ============ ========== ========== ========== ==========
    Clock        SS early   SS late    FF early   FF late
    ============ ========== ========== ========== ==========
-   ``core_clk`` 279.0      321.8      174.2      201.8
-   ``rx_clk0``  55.0       64.5       34.4       39.8
-   ``rx_clk1``  48.2       56.5       29.7       34.4
-   ``rx_clk2``  50.7       59.4       31.4       36.4
-   ``rx_clk3``  68.2       79.0       46.4       55.1
-   ``tx_clk``   149.7      172.6      95.2       109.3
+   ``core_clk`` 285.8      332.9      178.5      206.7
+   ``rx_clk0``  64.5       75.0       40.3       46.5
+   ``rx_clk1``  48.7       56.9       30.0       34.8
+   ``rx_clk2``  49.6       57.7       30.4       35.1
+   ``rx_clk3``  51.0       60.0       32.0       37.3
+   ``tx_clk``   132.5      153.3      84.6       97.8
    ============ ========== ========== ========== ==========
 
-For example ``cell_in_data`` has an input delay of 591.8 ps (-max) and 279.0
-ps (-min) at SS, and ``cell_out_data`` an output delay of -9.0 ps (-max) and
--321.8 ps (-min). The budgets are those of release 1.1, and each plain port
-delay moved with its arrival. Against release 1.3 (run R53) the arrivals of
-``core_clk`` came 3.0 to 3.6 ps later at SS and 1.5 to 2.8 ps later at FF,
-those of ``rx_clk0`` to ``rx_clk2`` between 2.5 ps earlier and 0.9 ps later,
-those of ``rx_clk3`` 14.6 to 19.7 ps later, and those of ``tx_clk`` 25.9 to
-44.3 ps later, so the hand-off constraints of release 1.3 do not serve this
-layout. The functional mode holds ``scan_en`` at 0 and the shift mode at 1.
-The constraints load every output with 3 fF and carry the clock uncertainties
+For example ``cell_in_data`` has an input delay of 602.9 ps (-max) and 285.8
+ps (-min) at SS, and ``cell_out_data`` an output delay of -15.8 ps (-max) and
+-332.9 ps (-min). The budgets are those of release 1.1, and each plain port
+delay moved with its arrival. Against release 1.4 (run R61) the arrivals of
+``core_clk`` came 6.8 to 11.1 ps later at SS and 4.3 to 4.8 ps later at FF,
+those of ``rx_clk0`` 5.9 to 10.5 ps later, those of ``rx_clk1`` and
+``rx_clk2`` between 1.7 ps earlier and 0.5 ps later, those of ``rx_clk3``
+14.4 to 19.1 ps earlier, and those of ``tx_clk`` 10.6 to 19.2 ps earlier, so
+the hand-off constraints of release 1.4 do not serve this layout. The
+functional mode holds ``scan_en`` at 0 and the shift mode at 1. The
+constraints load every output with 3 fF and carry the clock uncertainties
 of 20 ps (setup, ``core_clk``), 30 ps (setup, lane clocks) and 8 ps (hold).
 
 9. Register port
@@ -490,19 +508,19 @@ these for each class of path.
 
 The margins rest on a comparison of each end's hold slack at FF under the
 placement estimate, the flow's extraction and sign-off's parasitics. It was
-made on the release 1.2 layout (R39, a rebuild of R37) and again on R53 and
-R61. The table gives, for the ends near the margin (sign-off slack under
+made on the release 1.2 layout (R39, a rebuild of R37) and again on R53, R61
+and R65. The table gives, for the ends near the margin (sign-off slack under
 15 ps), the most by which each estimate read more slack than sign-off.
 
 .. table:: Largest excess of hold slack over sign-off's near the margin, FF (ps)
 
    ======== ========== =========== ============ ========== =========== ============
-   Class    Ends, R39  Placement,  Extraction,  Ends, R61  Placement,  Extraction,
-                       R39         R39                     R61         R61
+   Class    Ends, R39  Placement,  Extraction,  Ends, R65  Placement,  Extraction,
+                       R39         R39                     R65         R65
    ======== ========== =========== ============ ========== =========== ============
-   scan     3,298      14.8        6.0          325        10.6        2.1
-   data     1,133      21.4        4.0          1,676      32.9        7.9
-   memory   194        40.0        4.9          244        38.7        5.1
+   scan     3,298      14.8        6.0          231        5.5         2.1
+   data     1,133      21.4        4.0          994        22.4        4.7
+   memory   194        40.0        4.9          255        39.0        4.9
    ======== ========== =========== ============ ========== =========== ============
 
 The repair round's targets lie at least 2 ps above the largest excess of the
@@ -510,41 +528,41 @@ flow's extraction on R39 in every class. In the order of the clock trees
 nearly every scan hop lies within one leaf, where the placement estimate
 follows sign-off closely, so the clock tree stage pads scan hops to 4 ps
 only. The estimate strays by up to 40 ps on memory inputs, which the repair
-round then pads on extracted wires. On R61 the flow's extraction read up to
-7.9 ps more than sign-off on a data input near the margin, over the 4.0 ps
-of R39, and up to 5.1 ps more on a memory input. The worst data input kept
-4.7 ps and the worst memory input 5.9 ps with sign-off's parasitics.
+round then pads on extracted wires. On R65 the flow's extraction read up to
+4.7 ps more than sign-off on a data input near the margin, over the 4.0 ps
+of R39, and up to 4.9 ps more on a memory input, against 7.9 ps and 5.1 ps
+on release 1.4 (R61). The worst data input kept 6.0 ps and the worst memory
+input 5.8 ps with sign-off's parasitics.
 
-The hold buffers of the release 1.2 and 1.4 layouts are split below by what
+The hold buffers of the release 1.2 and 1.5 layouts are split below by what
 they pad. A buffer pads a data input when the worst hold path of its load
-starts at a register of the same clock. Of the others in R61, 1,103 pad
-memory inputs, 45 logic, 2 logic and memory inputs, and 1 data inputs and
-logic.
+starts at a register of the same clock. Of the others in R65, 1,002 pad
+memory inputs, 31 logic, and 17 data inputs and logic.
 
-.. table:: Hold buffers by what they pad, runs R39 and R61
+.. table:: Hold buffers by what they pad, runs R39 and R65
 
    ================================ ========= =========== ========= ===========
-   Class                            R39       R39 (um2)   R61       R61 (um2)
+   Class                            R39       R39 (um2)   R65       R65 (um2)
    ================================ ========= =========== ========= ===========
-   scan inputs                      8,463     529.7       23        1.4
-   data inputs within one clock     3,029     208.4       1,567     120.9
-   others                           1,280     85.3        1,151     82.6
-   total                            12,772    823.4       2,741     204.9
+   scan inputs                      8,463     529.7       20        1.3
+   data inputs within one clock     3,029     208.4       2,056     157.5
+   others                           1,280     85.3        1,050     71.7
+   total                            12,772    823.4       3,126     230.5
    ================================ ========= =========== ========= ===========
 
 The block leaves the following hold margins. All are slacks at FF against
 constraints that carry the 8 ps hold uncertainty.
 
-- Inside the block, sign-off's worst hold slack of R61 is +5.3 ps in both
-  modes, on a memory's read address input
-  (``u_rx_link0.g_lane[0].u_buffer.u_buffer.u_macro/raddr_in[0]``),
-  against +5.1 ps on release 1.3. The hold split of R61, timed with
-  sign-off's parasitics, reads a worst slack of 7.4 ps on scan inputs,
-  4.7 ps on data inputs and 5.9 ps on memory inputs.
-- At the outputs, sign-off's worst hold slack is +61.7 ps
-  (``cell_out_data[112]``).
+- Inside the block, the hold split of R65, timed with sign-off's parasitics,
+  reads a worst slack of 9.1 ps on scan inputs, 6.0 ps on data inputs and 5.8
+  ps on memory inputs. Sign-off's worst hold slack of R65 is +5.2 ps in both
+  modes, on a memory's write data input in the reorder buffer
+  (``u_rx_core.u_rob.g_slice[2].u_slice.g_bank[1].u_ram.u_macro``), against
+  +5.3 ps on release 1.4 (R61).
+- At the outputs, sign-off's worst hold slack of R65 is +62.2 ps
+  (``scan_out[13]``), against +61.7 ps in R61.
 - At the inputs, against the hand-off constraints, the worst hold slack is
-  +6.0 ps on ``cell_in_data`` and +8.9 ps on the lane inputs, on the timing
+  +9.4 ps on ``cell_in_data`` and +8.1 ps on the lane inputs, on the timing
   view and the routed database alike (section 14).
 
 11. Test
@@ -559,30 +577,30 @@ visits the later-arriving of two branches first, and within one leaf each
 next flop is the one nearest the flop before. The chains of one clock then
 share those flops in that order, each keeping the length that placement
 gave it, so that a chain covers one part of the tree. No chain ends on a
-synchronizer's first stage. In R61, 30,194 of the 31,572 scan hops (95.6%)
-lie within one leaf and 89 cross a clock gate, against 13,153 and 12,966 on
+synchronizer's first stage. In R65, 30,653 of the 32,001 scan hops (95.8%)
+lie within one leaf and 92 cross a clock gate, against 13,153 and 12,966 on
 the release 1.2 layout (R39).
 
-The chains of the release 1.4 layout (run R61) are listed below.
+The chains of the release 1.5 layout (run R65) are listed below.
 
-.. table:: Scan chains, release 1.4 layout, run R61
+.. table:: Scan chains, release 1.5 layout, run R65
 
    ================== ================== ========= ========= =====================================
    Chains             Clock              Length    Output    Pins
    ================== ================== ========= ========= =====================================
-   2, 4, 6, 9, 11,    ``core_clk``       1,930     true      ``scan_in[k]``, ``scan_out[k]``
-   13, 15
-   0, 1, 3, 5, 7, 8,  ``core_clk``       1,929     inverted  ``scan_in[k]``, ``scan_out[k]``
-   10, 12, 14
+   0, 1, 2, 4, 5, 6,  ``core_clk``       1,956     true      ``scan_in[k]``, ``scan_out[k]``
+   8, 9, 10, 12, 13,
+   14
+   3, 7, 11, 15       ``core_clk``       1,957     inverted  ``scan_in[k]``, ``scan_out[k]``
    16 to 19           ``rx_clk0`` to     97 each   inverted  ``scan_in[19:16]``,
                       ``rx_clk3``                            ``scan_out[19:16]``
    20                 ``tx_clk``         334       true      ``scan_in[20]``, ``scan_out[20]``
    ================== ================== ========= ========= =====================================
 
-The sixteen ``core_clk`` chains hold 30,871 flops and all chains 31,593. The
+The sixteen ``core_clk`` chains hold 31,300 flops and all chains 32,022. The
 ASAP7 scan flop has only an inverted output, so a chain of an odd length
 delivers its bits inverted at ``scan_out[k]``, and one of an even length as
-they entered. The scan shift check of R61 shifted 256 bits through each chain
+they entered. The scan shift check of R65 shifted 256 bits through each chain
 and found every one as the table gives. The ``scan_in`` pins lie at
 y = 199.40 to 206.22 um and the ``scan_out`` pins at y = 179.05 to
 180.97 um on the west edge. Shift runs at 100 MHz on all six clocks with
@@ -604,9 +622,9 @@ cells below, in RVT apart from the two tie cells (LVT), in two adjacent rows
 3.9 um long. The groups were placed and fixed before the other cells were
 legalized around them, 41 on a square grid across the rows and 26 more
 beside the registers that the grid left out of reach. Every register lies
-within 25 um of a group's centre. The spare check of R61 found the farthest
-at 22.3 um (``u_rx_core.u_rob.g_slice[3].u_slice.g_bank[3].capture_bank[99]``,
-from group ``spare_g054``).
+within 25 um of a group's centre. The spare check of R65 found the farthest
+at 22.3 um (``u_tx.g_link[1].u_framer.next_cell_q[83]``, from group
+``spare_g061``).
 
 .. table:: Cells of a spare group
 
@@ -678,7 +696,7 @@ check is the loading of section 14 unless another is named.
    View                           Made from                                 Checked against
    ============================== ========================================= ==========================================
    ``ottawa_stk.gds``             final DEF streamed with the kit's cell    one top cell whose outline is the
-                                  layouts; the memories are empty cells     abstract's; sign-off's drc and lvs in R61
+                                  layouts; the memories are empty cells     abstract's; sign-off's drc and lvs
    ``ottawa_stk.lef``             abstract written by the final stage       technology LEF; its pins against both
                                                                             Liberty views and the GDS outline
    ``ottawa_stk_slow.lib``,       timing model of the final database, one   its pins against the LEF, an arc on every
@@ -700,10 +718,10 @@ check is the loading of section 14 unless another is named.
                                   cells (section 12)                        database (section 12)
    ============================== ========================================= ==========================================
 
-In R61, sign-off's drc ran its deck on 150 of the die's 748 windows, and its
-lvs traced the GDS's metal and vias to the cells' pins without extracting
-devices, since ASAP7 has no LVS deck. Both take the memories as their LEF
-pins.
+In R65, sign-off's lvs traced the GDS's metal and vias to the cells' pins
+without extracting devices, since ASAP7 has no LVS deck, and passed. Its drc
+ran its deck on 150 of the die's 748 windows and passed. Both take the memories as
+their LEF pins.
 
 ASAP7 has one set of extraction rules, so the two SPEF files hold the same
 wires. Each timing view is written in a timing session of its own, because
@@ -734,7 +752,7 @@ and reset bounds of sections 7 and 9.
 14. Loading check
 =================
 
-The views of the release 1.4 layout (run R61) were read together once, in a
+The views of the release 1.5 layout (run R65) were read together once, in a
 fresh timing session, as the chip reads them (the repository's
 ``handoff-check`` target). The session read the technology LEF, the kit's
 cell and memory LEFs and the block's LEF, the GDS (for its top cell and
@@ -757,37 +775,37 @@ or hold time at the block's pin, and an output's its delay from the clock edge
 at the pin, latest at SS and earliest at FF. No path of the table passes
 through a memory.
 
-.. table:: Port arcs, hand-off views of the release 1.4 layout, run R61 (ps)
+.. table:: Port arcs, hand-off views of the release 1.5 layout, run R65 (ps)
 
    ========================= ================== ======= ============= ===============
    Check                     Pin                Corner  Timing view   Routed database
    ========================= ================== ======= ============= ===============
-   setup                     cell_in_data[212]  SS      19.7          19.7
-   setup                     lane0_rx_data[24]  SS      51.7          51.7
-   clock to output           cell_out_data[409] SS      583.2         611.6
-   clock to output           lane0_tx_data[12]  SS      451.9         474.3
-   hold                      cell_in_data[514]  FF      160.2         160.2
-   hold                      lane0_rx_data[17]  FF      17.4          17.4
-   clock to output           cell_out_data[112] FF      254.2         241.6
-   clock to output           lane0_tx_data[62]  FF      191.1         181.6
+   setup                     cell_in_data[442]  SS      -27.3         -27.3
+   setup                     lane0_rx_data[24]  SS      54.0          54.0
+   clock to output           cell_out_data[410] SS      607.9         637.9
+   clock to output           lane0_tx_data[30]  SS      456.7         479.1
+   hold                      cell_in_data[516]  FF      161.1         161.1
+   hold                      lane0_rx_data[35]  FF      24.2          24.2
+   clock to output           cell_out_data[557] FF      268.9         255.5
+   clock to output           lane0_tx_data[7]   FF      185.2         176.0
    ========================= ================== ======= ============= ===============
 
 Setup and hold agree to the tenth of a picosecond. The clock-to-output figures
-differ by the derate of section 13 (583.2 ps x 1.05 is 612.4 ps against
-611.6 ps, and 254.2 ps x 0.95 is 241.5 ps against 241.6 ps). The routed
+differ by the derate of section 13 (607.9 ps x 1.05 is 638.3 ps against
+637.9 ps, and 268.9 ps x 0.95 is 255.5 ps against 255.5 ps). The routed
 figures come from each corner's own session on the final database with its
 extracted wires and the functional constraints without the BUFx4 driver.
 
 The check also prints each port arc's slack against the hand-off constraints
 of its corner and does not judge it. Against those constraints, with their
 8 ps hold uncertainty, the worst hold check of ``cell_in_data`` at FF, on
-``cell_in_data[514]``, has a slack of +6.0 ps on the timing view and on the
-routed database alike (+8.0 ps on release 1.3), and that of the lane inputs,
-on ``lane0_rx_data[17]``, +8.9 ps. The flat netlist without on-chip derates
-has no hold slack below 10.6 ps at FF. No hold check of ``cell_in_data`` at
+``cell_in_data[516]``, has a slack of +9.4 ps on the timing view and on the
+routed database alike (+6.0 ps on release 1.4), and that of the lane inputs,
+on ``lane0_rx_data[35]``, +8.1 ps. The flat netlist without on-chip derates
+has no hold slack below 10.3 ps at FF. No hold check of ``cell_in_data`` at
 FF is negative on this layout. A chip that times the block through its fast
 timing view and drives ``cell_in_data`` at exactly its -min port delay meets
-them with 6.0 ps to spare.
+them with 9.4 ps to spare.
 
 The following were not loaded or not checked.
 
