@@ -111,6 +111,10 @@ on their typical-only views, so they are estimates.
         ignored records
    R65  release 1.5 layout,   133,248        +5.9       0.0          +5.2       none       0     49,102       d826424      ``r14_release_1_5.rst``
         whole sign-off, PASS
+   R66  bench probe, one      n/a            n/a        n/a          n/a        n/a        n/a   n/a          05497c0      ``r15_interface_statements.rst``
+        stream looped back
+   R67  bench probe, moved    n/a            n/a        n/a          n/a        n/a        n/a   n/a          05497c0      ``r15_interface_statements.rst``
+        cell order
    ==== ===================== ============== ========== ============ ========== ========== ===== ============ ============ ====================================
 
 Cells are synthesized cells for R01 and R02 and placed instances without
@@ -122,4 +126,6 @@ The commit column names the commit that a run's figures come from. For R03 to
 R07 only the RTL is known to be that commit's, and for R10 only the flow. No
 commit holds the RTL of R01, R02, R08 and R09, and the commit of the R14
 rebuild was not recorded. Their records were written at commits b635ac6 (R01
-and R02), 5bdd6f6 (R08 and R09) and 4e8ac7f (R14).
+and R02), 5bdd6f6 (R08 and R09) and 4e8ac7f (R14). R66 and R67 are runs of
+the bench of commit 05497c0 with the probes of their record, and have no
+layout figures.
