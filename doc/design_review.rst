@@ -586,14 +586,24 @@ of ``make bench-extra-fails`` that brings the fault back in one RTL file.
           only the link that set its copy, and a                 other link's records while the copy lies less than 16
           count taken by the other link's framer was             ahead of that link's last record (8.2)
           not offered again until it changed
-   R15-3  The block against itself (lanes looped       moderate  open: the round trip is about 89 core cycles against   none; listed as a weakness
-          back, no delay) runs one stream at 5.54 to             the estimate of 78 in 8.4, and no part of it was
-          5.62 core cycles per cell in every trial of            traced
-          a probe run, above the bound of 8.4, on the
-          RTL of releases 1.3, 1.4 and 1.5 alike
-   R15-4  With the far end's release at the latency    minor     open: the bound of 8.4 is stated for the release of    none; listed as a weakness
-          bound of 7.6 (21 core cycles), some trials             its estimate, 15 core cycles of receive path
+   R15-3  The block against itself (lanes looped back, moderate  8.4 now gives the round trip and its stages as         probe run R66
+          no delay) runs one stream at 5.5 to 5.6 core           measured, 89.2 core cycles and 5.52 to 5.60 core
+          cycles per cell, slower than the estimate of           cycles per cell (run R66), and sets no bound
+          4.9 that 8.4 gave
+   R15-4  With the far end's release at the latency    minor     none needed: 8.4 sets no single-stream bound, and the  run ``stream_rate`` reports
+          bound of 7.6 (21 core cycles), some trials             rate follows from the far end's round trip             these trials
           of a probe run exceed 5.5 core cycles per
           cell at some seeds, on the release 1.3 RTL
           as on the release 1.5 RTL
+   R15-5  A cell moved after a transmit reset can      minor     none needed: the receiver orders each stream within    probe run R67
+          leave after a later cell of its own stream,            its window. 4.2 and 4.3 state the order (run R67)
+          which the receiving framer held itself
+   R15-6  A frame whose words arrive while its link    minor     none needed: the words wait ahead of deskew, and 7.6   none; from the deskew RTL
+          hunts can exceed the latency bound of 7.6,             states that its bound holds while the link is aligned
+          because a holding lane does not read its
+          elastic buffer
    ====== ============================================ ========= ====================================================== ===============================
+
+R15-3 to R15-6 are cases in which the interface specification said more than
+release 1.5 does, while the design meets the requirements. Sections 4.2, 4.3,
+7.6 and 8.4 now say what the design does, and the RTL is unchanged.

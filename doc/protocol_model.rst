@@ -919,7 +919,7 @@ arrive on the slower link after a record of the other link that was formed
 of the copy, which moves forward by as much, and the sender stamps beyond the
 window. The receiver drops a cell 16 or more ahead of its head as an overrun
 (section 7.3), so the cell is lost. At the single-stream rate of section 8.4,
-about 4.9 core cycles per cell, 16 releases take about 53 ns, and at one
+about 5.6 core cycles per cell, 16 releases take about 61 ns, and at one
 release or skip per core cycle (section 7.4) they take 10.8 ns. Both are far
 below one marker interval, which is 386.7 ns at the reset value. The message
 model checks the range check with two cells (C2), which are too few for a
