@@ -24,7 +24,7 @@ model, review findings R15-3 to R15-6 and two comments of the bench's
 
 Both probes are additions to the design's bench that the committed bench
 does not carry. The patch ``r15_bench_probes.patch`` next to this record
-holds them, and it applies to the bench of commit ``05497c0``. Each run is
+holds them, and it applies to the bench of commit ``05497c0``. Each run used
 the simulator of ``make bench-extra`` on the file list that it writes, with
 the plusargs given below.
 
@@ -39,7 +39,7 @@ each cell at its stamp (the stamper's admission), at the first and last word
 of its frame on the lanes, at ``cell_out_valid`` and at the first control
 word on either link whose token record covers it, and closes the round trip
 at the stamp of the stream's cell 16 later. Seeds 1 to 4 were run
-(``+test=stream_self +trials=64 +seed=N``), 1.7 s each.
+(``+test=stream_self +trials=64 +seed=N``), about 2 s each.
 
 .. code-block:: text
 
@@ -57,11 +57,10 @@ These are the lines of seed 1. The four seeds gave the same rates and means,
 and their extremes make the ranges of the table in 8.4. The probe of the
 release 1.5 record read 5.54 to 5.62 in trials of 2,000 core cycles. A
 trial's rate is its length over a whole number of cells, so both fit a round
-trip of about 89 core cycles. Every cell of the
-stream waited for its window, so the stages add up to the round trip. The
-first records of the two links gave the same figures. The estimate that 8.4 gave
-did not name the end points of its stages, so the table sets each beside the
-nearest measured stage.
+trip of about 89 core cycles. Every cell of the stream waited for its window,
+so the stages add up to the round trip. The first records of the two links
+gave the same figures. The estimate that 8.4 gave did not name the end points
+of its stages, so the table sets each beside the nearest measured stage.
 
 .. table:: Estimate and measurement of the round trip, core cycles
 
@@ -78,9 +77,9 @@ nearest measured stage.
    ============================================ ========== =============
 
 The frame's own time on the lanes and five more cycles of receive path than
-the estimate make most of the difference. The bench's latency check took 687
-in-order cells of seed 1, the worst at 13.41 ns against the 14.61 ns of 7.6.
-The receive stages longer than that bound were not traced. The bench's
+the estimate make most of the difference. The bench's latency check took
+1,368 in-order cells in each seed, the worst at 14.30 ns against the 14.61 ns
+of 7.6. The receive stages longer than that bound were not traced. The bench's
 ``stream_rate``, whose far end uses a record 16 core cycles after it arrives
 and releases 16 core cycles after a cell's last word, keeps its bound of 5.5
 core cycles per cell. At seeds 2 and 3 its late trials read 5.515 to 5.597,
@@ -94,7 +93,7 @@ The probe adds to the bench's tx lane monitor a count of cells of one stream
 that leave a link after a later cell of the same stream, and a plusarg
 ``+one_stream`` that makes ``tx_reset_apart`` offer one stream alone, so that
 both framers hold cells of that stream at each transmit reset. Seeds 1 to 4
-were run (``+test=tx_reset_apart +one_stream +seed=N``).
+were run (``+test=tx_reset_apart +one_stream +seed=N``), about 3 s each.
 
 .. code-block:: text
 
@@ -103,20 +102,19 @@ were run (``+test=tx_reset_apart +one_stream +seed=N``).
     ORDER inversions 7
 
 Each seed gave 5 to 7 such cells, 24 in all, each sent on a link right after
-the next cell of its stream. This is the sprayer's move rule at work: a held
+the next cell of its stream. The sprayer's move rule gives this order: a held
 cell moves only once the receiving framer holds no cell, so that framer's own
-cell leaves first. The far end skipped 37 to 40 sequences per
-run and no cell arrived late, and no round lost more cells than the run
-allows. With the bench's own traffic over all streams (``tx_reset_apart``
+cell leaves first. The far end skipped 37 to 40 sequences per run, no cell
+arrived late, and no round lost more cells than the run allows. With the bench's own traffic over all streams (``tx_reset_apart``
 and ``tx_reset_service``, seeds 1 to 3) no such cell was seen.
 
 The bench's progress checks after each reset, written for traffic over all
 streams, failed 16 to 18 times in each ``+one_stream`` run: no cell frame
 on a link, or fewer cells taken than they expect, in the 1,000 cycles that
-they allow. In the word-drop and two-reset rounds the one stream waits for
-the far end's loss timer to skip its lost cells. The rounds with link 1
-delayed were not traced. These failures belong to the probe's traffic, and
-the committed runs pass.
+they allow. In the word-drop and two-reset rounds the far end's loss timer
+skipped the stream's lost cells, which the one stream waits for, as read
+from the skip counts and not traced. The rounds with link 1 delayed were not
+traced. The committed runs, with traffic over all streams, pass.
 
 4. Latency during a hunt
 ========================
