@@ -115,10 +115,12 @@ on their typical-only views, so they are estimates.
         stream looped back
    R67  bench probe, moved    n/a            n/a        n/a          n/a        n/a        n/a   n/a          05497c0      ``r15_interface_statements.rst``
         cell order
+   R68  release 1.5 release   133,248        +5.9       0.0          +5.2       none       0     49,102       4bdb432      ``r14_release_1_5.rst``
+        run, PASS
    ==== ===================== ============== ========== ============ ========== ========== ===== ============ ============ ====================================
 
 Cells are synthesized cells for R01 and R02 and placed instances without
-fill for the later runs. R13, R16, R23 to R30, R34, R37 to R39, R53 to R55, R61 and R65 give
+fill for the later runs. R13, R16, R23 to R30, R34, R37 to R39, R53 to R55, R61, R65 and R68 give
 sign-off's own slack, and the other runs the flow's. The report excerpt of R13 is in
 ``r04_route_closure.rst``, and those of R23 and R24 are in their records.
 

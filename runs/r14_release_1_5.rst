@@ -171,22 +171,51 @@ SIGNOFF PASS with 28 checks passed and wrote its figures to ``runs/signoff.csv``
 Every failing case of ``make checks-fails`` failed as it must on the layout
 of R65, run by hand in the same checkout after the project's checks.
 
-5. Release run
-==============
+5. Release run (R68)
+====================
 
-No run under the release bars was made for release 1.5. The whole run R65
-took 6,340 s, and the release run, which compares its figures with the
-record that R65 wrote, did not fit in the session after it.
+R68 is ``make signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release`` from a clean
+checkout of commit ``4bdb432`` with an empty home folder, 6,146 s in all.
+That commit holds the RTL, constraints, flow and sign-off configuration of
+``d826424``, and the commits between them change records, documents and two
+comments of the bench. The flow rebuilt R65's layout (DEF sha256
+``a0836ff2``), the project's checks passed, and the run ended in SIGNOFF
+PASS with 29 checks passed. Its record check compared 22 figures with those
+that R65 wrote to ``runs/signoff.csv``.
+
+.. code-block:: text
+
+    PASS  bench        20 of 20 items passed, 1555 s
+    PASS  coverage     3 of 3 items passed, 2035 s
+    PASS  mutants      2 of 2 items passed, 5323 s
+            note: survivor 0 (all): rtl/stk_stamper.sv:159: bit 4 of a constant inverted in 'lag_q[stream]', in th
+            note: survivor 8 (all): rtl/stk_reseq.sv:529: u_rx_core.u_reseq.group_hold[0] stuck at 0
+            note: survivor 28 (all): rtl/stk_rx_link.sv:136: u_rx_link0.guard_short[6] stuck at 0 (Yosys's $dff, p
+            note: survivor 107 (control): rtl/stk_rx_link.sv:150: '!peer_down && guard_count < guard_long' inverted
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS ottawa_stk: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+Every figure of R68 equals R65's except those that the release bars take
+from the design's own bench alone. Line and branch coverage read 99.2% and
+98.4% (99.6% and 99.1% in R65 with the further runs), and the control draw
+95.0% (100% in R65). Mutant 107 of the control draw, the guard comparison of
+link 0 inverted, survived the design's bench. In R65, with the same draw,
+the further run ``tx_reset_apart`` caught it.
 
 6. Not run or open
 ==================
 
-* The run under the release bars (section 5).
 * ``stream_rate`` above 5.5 in late trials at seeds 2 and 3 (section 2),
-  and the block against itself above 5.5 in every trial of a probe run
-  (review finding R15-3). The cause of either was not traced.
+  and the block against itself at 5.5 to 5.6 in every trial of a probe run
+  (review finding R15-3). The cause of the first was not traced. Section 8.4
+  of the interface specification now gives the second as the measured rate
+  (run R66).
 * The far end's release at 21 core cycles is reported by ``stream_rate``
   and not judged (R15-4).
+* Mutant survivors 0, 8 and 28 of the release draw, and 107 of the control
+  draw by the design's bench alone (section 5), are not caught by the
+  design's bench.
 * The CI run of the landing commit was not made by hand before landing. Its
   new steps, ``make bench-extra`` (7 runs) and ``make bench-extra-fails`` (3
   cases), were run by hand and passed.

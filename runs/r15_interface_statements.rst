@@ -124,7 +124,15 @@ a marker does not read its elastic buffer, so words that arrive during a hunt
 wait there until the lanes pair, up to the hold limit of 7.1. 7.6 now states
 that its bound holds for frames that arrive while the link is aligned.
 
-5. Not run
+5. Checks
+=========
+
+``make bench-extra`` passed its seven runs on commit ``a25103d``, whose bench
+differs from that of ``05497c0`` in two comments. A run of ``.ci/run`` on a
+clean checkout of ``a25103d`` with an empty home folder passed 11 steps in
+3,559 s, of which the function group took 3,558 s alongside the others.
+
+6. Not run
 ==========
 
 * No layout or sign-off run, since no RTL changed.
