@@ -13,11 +13,11 @@ the same four lanes, puts them back in sequence per stream and hands them to
 the switch core. This document gives everything that can be seen at the ports
 and registers. The block is verified against it.
 
-This issue of the specification describes release 1.1. It differs from
-release 1.0 only in the receive rules of sections 7.1 and 7.2, marked where
-they apply, and in the revision field of the ``ID`` register. The lane word
-formats are those of release 1.0, so ends of the two releases can form a
-trunk (section 7.1).
+This issue of the specification describes release 1.5. Release 1.1 changed
+the receive rules of sections 7.1 and 7.2, marked where they apply, and the
+revision field of the ``ID`` register. Releases 1.4 and 1.5 changed sections
+4.3, 7.1, 7.2, 8.2 and 8.3. The lane word formats are those of release 1.0,
+so ends of releases 1.0 and 1.1 can form a trunk (section 7.1).
 
 1. Ports
 ========
@@ -800,8 +800,8 @@ wrap.
    0x2004+8s                                          bits 63:32, from the hold register
    ========== =================== ====== ============ =============================================
 
-The revision field of ``ID`` reads 0x01 in release 1.0 and 0x02 in release
-1.1.
+The revision field of ``ID`` reads 0x01 in release 1.0 and 0x02 from
+release 1.1 on.
 
 A read of a low word of ``DELIVERED`` or ``SKIPPED`` returns bits 31:0 and
 loads bits 63:32 of the same counter into a hold register, which a read of any
