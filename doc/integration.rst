@@ -38,12 +38,13 @@ outline, pins and M7 obstructions equal to the one written from the release
 1.1 abstract. Every figure below is of the release 1.5 layout of R65 unless
 it names another run.
 
-Run R65 signed off (SIGNOFF PASS, 28 checks passed). The project's own
-checks of the layout and its views all passed (Gray buses, clock trees,
-threshold voltages, utilization, hold split, spare cells, four-state, scan
-shift and hand-off views), with the two open area targets of section 4. The
-power breakdown of section 3 was not remade for R65, and its figures are of
-R61, as section 3 says.
+Run R65 signed off (SIGNOFF PASS, 28 checks passed), and so did the run
+under the release bars R68 (29 checks passed), which rebuilt the same layout
+from commit 4bdb432. The project's own checks of the layout and its views all
+passed in both runs (Gray buses, clock trees, threshold voltages,
+utilization, hold split, spare cells, four-state, scan shift and hand-off
+views), with the two open area targets of section 4. The power breakdown of
+section 3 was made after R68.
 
 1. Placement and edges
 ======================
@@ -115,14 +116,11 @@ grid and bumps is the chip's limit less these figures.
 3. Power
 ========
 
-Sign-off's own power figure of the release 1.5 layout (run R65) is 139.33 mW
-at TT on the sign-off workload, within its goal of 139.6 mW, of which the
-memories take 84.9 mW, the clock network 16.3 mW and leakage 3.65 mW. The
-power breakdown, which runs after a whole sign-off run, was not remade for
-R65, so the other figures of this section are of the release 1.4 layout
-(run R61) or an earlier run, as the text and tables name it.
+Sign-off's own power figure of the release 1.5 layout is 139.33 mW at TT on
+the sign-off workload (runs R65 and R68), within its goal of 139.6 mW. The
+power breakdown, which runs after a whole sign-off run, was made after R68.
 
-The block's power was measured on the release 1.4 layout of run R61, with the
+The block's power was measured on the release 1.5 layout of run R68, with the
 activity of that run's sign-off workload (11.37 us of operation) and the
 typical parasitics. Each part holds the internal, switching and leakage power
 of its cells. The clock parts are traced from each clock port through the
@@ -134,7 +132,7 @@ adds, 3.0 mW for each ``fakeram_256x128`` and 1.0 mW for each other memory.
 The table gives the functional power by part at the three corners, all with
 the same activity and parasitics. The parts are rounded to 0.1 mW.
 
-.. table:: Functional power by part, run R61, sign-off workload (mW)
+.. table:: Functional power by part, run R68, sign-off workload (mW)
 
    ==================================== ======= ======= =======
    Part                                 TT      SS      FF
@@ -143,25 +141,24 @@ the same activity and parasitics. The parts are rounded to 0.1 mW.
    memory clock pins on lane clocks     8.9     8.9     8.9
    memories' fixed figures              59.0    59.0    59.0
    memories' other Liberty power        3.7     3.7     3.7
-   register clock pins                  23.6    18.7    30.1
-   clock buffers and gates              6.2     5.2     8.5
+   register clock pins                  24.1    19.2    30.8
+   clock buffers and gates              6.5     5.5     9.0
    clock wires                          3.4     2.7     4.1
-   clock sink pin load                  6.2     4.7     8.3
-   registers' data pins and outputs     7.6     6.4     9.8
-   logic and buffers                    6.3     5.7     8.0
+   clock sink pin load                  6.4     4.9     8.5
+   registers' data pins and outputs     7.8     6.6     10.0
+   logic and buffers                    6.1     5.7     7.8
    spare cells                          0.0     0.0     0.0
-   total                                138.2   128.5   153.8
+   total                                139.3   129.5   155.3
    ==================================== ======= ======= =======
 
-Sign-off's own power figure of R61 is 138.19 mW at TT, within its goal of
-138.5 mW for release 1.4, and the parts add to 138.19 mW. The memories take
-84.9 mW of it. Release 1.3 took 137.18 mW on the same workload (run R53),
-and the 1.0 mW between them lies mostly in the register clock pins (23.6 mW
-against 22.7 mW), with 620 more registers, and in the logic and buffers
-(6.3 mW against 5.9 mW), while the clock buffers and gates fell from 6.8 mW
-to 6.2 mW. Release 1.2 took 136.28 mW (run R37) and release 1.1 238.0 mW
-(run R29). The spare cells, whose inputs are tied and whose flops are
-clocked by no tree, take under 0.01 mW at every corner.
+The parts add to 139.34 mW at TT, and the memories take 84.9 mW of it.
+Release 1.4 took 138.19 mW on the same workload (run R61), and the 1.1 mW
+between them lies mostly in the register clock pins (24.1 mW against 23.6
+mW), with 429 more registers, and in the clock buffers and gates (6.5 mW
+against 6.2 mW). Release 1.3 took 137.18 mW (run R53), release 1.2 136.28 mW
+(run R37) and release 1.1 238.0 mW (run R29). The spare cells, whose inputs
+are tied and whose flops are clocked by no tree, take under 0.01 mW at every
+corner.
 
 Each memory clock pin's Liberty view charges 1.345 pJ for each clock edge,
 which is 3.97 mW for a pin clocked on every ``core_clk`` cycle. The 29 memory
@@ -182,7 +179,7 @@ changes on half of the cycles, while the functional inputs stand still. They
 leave out the memories' fixed figures, which the specification gives for the
 functional mode. A chip that budgets those in shift too adds 59.0 mW.
 
-.. table:: Scan shift power by part, run R61, TT, 100 MHz (mW)
+.. table:: Scan shift power by part, run R68, TT, 100 MHz (mW)
 
    ==================================== =======
    Part                                 TT
@@ -190,32 +187,32 @@ functional mode. A chip that budgets those in shift too adds 59.0 mW.
    memory clock pins on ``core_clk``    7.8
    memory clock pins on lane clocks     1.1
    memories' other Liberty power        3.5
-   register clock pins                  3.1
+   register clock pins                  3.2
    clock buffers and gates              1.0
    clock wires                          0.5
    clock sink pin load                  0.9
-   registers' data pins and outputs     4.1
-   logic and buffers                    7.7
+   registers' data pins and outputs     4.3
+   logic and buffers                    7.8
    spare cells                          0.0
-   total                                29.8
+   total                                30.1
    ==================================== =======
 
 Leakage is part of every figure above. The table gives it by threshold
 voltage in the functional mode. The memories' 3.48 mW comes from their
-typical-only views and is the same at every corner. The cells leak 1.14 mW
-at SS, 0.64 mW of it in SLVT cells, against 1.04 mW and 0.55 mW on release
-1.3 (run R53).
+typical-only views and is the same at every corner. The cells leak 1.27 mW
+at SS, 0.78 mW of it in SLVT cells, against 1.14 mW and 0.64 mW on release
+1.4 (run R61).
 
-.. table:: Leakage by threshold voltage, run R61, functional mode (mW)
+.. table:: Leakage by threshold voltage, run R68, functional mode (mW)
 
    ========== ======= ======= =======
    Cells      TT      SS      FF
    ========== ======= ======= =======
-   LVT        0.029   0.295   0.016
-   RVT        0.015   0.203   0.011
-   SLVT       0.106   0.640   0.068
+   LVT        0.029   0.288   0.015
+   RVT        0.015   0.204   0.011
+   SLVT       0.129   0.777   0.083
    memories   3.480   3.480   3.480
-   total      3.631   4.618   3.575
+   total      3.653   4.750   3.589
    ========== ======= ======= =======
 
 Every figure of this section is an estimate (section 15). The activity comes

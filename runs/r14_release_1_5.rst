@@ -203,6 +203,11 @@ from the design's own bench alone. Line and branch coverage read 99.2% and
 link 0 inverted, survived the design's bench. In R65, with the same draw,
 the further run ``tx_reset_apart`` caught it.
 
+``make power-breakdown``, run in the same checkout after R68, took 78 s and
+passed in its four runs (functional at TT, SS and FF, shift at TT). The
+integration notes give its tables: 139.34 mW at TT by parts against sign-off's
+139.33 mW, 129.5 mW at SS and 155.3 mW at FF, and 30.1 mW in scan shift.
+
 6. Not run or open
 ==================
 
